@@ -7,6 +7,7 @@
 import os
 import random
 import sys
+import textwrap
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
@@ -116,7 +117,6 @@ def text_bytes(generator, length, vocabulary):
 
 def fill_minimum_match_lane(window, has_preceding, generator):
     table = [-1] * model.TABLE_ENTRIES
-    pending = []
 
     # Priming, and the lane 0 opening of four distinct literals
     if has_preceding:
@@ -130,8 +130,6 @@ def fill_minimum_match_lane(window, has_preceding, generator):
         position = 4
 
     previous = None
-    matches = 0
-    literals = 0
     while position <= LAST_LOOKUP:
         address = SEGMENT_BYTES + position
         placed = False
@@ -165,7 +163,6 @@ def fill_minimum_match_lane(window, has_preceding, generator):
             table = trial
             pending = [("insert", other) for other in range(address + 1, address + 4)]
             previous = found
-            matches += 1
             position += 4
             placed = True
             break
@@ -175,14 +172,12 @@ def fill_minimum_match_lane(window, has_preceding, generator):
             window[address] = literal_after(window, previous, generator)
             pending.append(("lookup", address))
             previous = None
-            literals += 1
             position += 1
 
     # Trailing literals
     for address in range(SEGMENT_BYTES + position, 2 * SEGMENT_BYTES):
         window[address] = literal_after(window, previous, generator)
         previous = None
-    return matches, literals
 
 
 def literal_after(window, previous, generator):
@@ -308,7 +303,7 @@ def rescan_blocks():
     check_rescan("rescan A", block, history, expected)
     blocks.append(("LL above 0, codes 1 to 3, capped hit", block, history))
 
-    # Hits at LL 0 with codes 3 (rep1 - 1), 1 and 2, with offsets of 0 and
+    # Hits at LL 0 with codes 3 (rep1 minus 1), 1 and 2, with offsets of 0 and
     # above B in the history ahead of them
     history = (0, 5000, 2900)
     builder = Builder(202)
@@ -318,6 +313,12 @@ def rescan_blocks():
     builder.copy(2 * SEGMENT_BYTES, 1499, 40)
     builder.copy(3 * SEGMENT_BYTES - 12, 37, 12)
     builder.copy(3 * SEGMENT_BYTES, 1500, 40)
+
+    # Segment 1 tests rep3 = 5000 at B = 4,096 ahead of its hit. A copy of its
+    # first bytes at block byte 4,096 - 5,000 + 16,384 catches an offset test
+    # that wraps in the block buffer instead of being skipped.
+    wrapped = BLOCK_BYTES + SEGMENT_BYTES - 5000
+    builder.copy(wrapped, wrapped - SEGMENT_BYTES, 40)
     builder.protect(SEGMENT_BYTES - 12 - 1500, SEGMENT_BYTES - 12 - 1500 + 1, SEGMENT_BYTES - 12)
     block = builder.block()
     expected = [
@@ -326,7 +327,7 @@ def rescan_blocks():
         (3, 0, 32, 1500, 2),
     ]
     check_rescan("rescan B", block, history, expected)
-    blocks.append(("LL 0, codes 3, 1 and 2, offsets 0 and above B", block, history))
+    blocks.append(("LL 0, codes 3, 1, 2, offsets 0 and above B", block, history))
 
     # Two segments without a match carry 8,192 literals, then a hit against
     # a history of three equal offsets
@@ -391,6 +392,31 @@ def framing_case():
     return beats
 
 
+CASE_TEXT = {
+    "workload": "Six blocks back to back, each with its own data and history. The "
+                "text-like block opens segment 0 with 20 literals under the history "
+                "1, 4, 8, so the rescan has nothing to test at position 0. The "
+                "all-minimum-match block gives 1,023 sequences in lane 0 and 1,024 in "
+                "lanes 1 to 3, all of ML 4 and LL 0 after lane 0's four opening "
+                "literals. The 2,000-byte period block ends every segment at a match "
+                "end, so each rescan starts at LL 0 with rep1 = 2,000 untested and "
+                "hits rep3 or rep2 = 4,000 instead.",
+    "rescan": "Three blocks aimed at the rescan. Block 0 has hits at LL above 0 "
+              "with codes 1, 2 and 3 after segments without a lane match, the last "
+              "capped at 6 bytes by the lane's first match. Block 1 has hits at LL 0 "
+              "with codes 3 (rep1 minus 1), 1 and 2, behind offsets of 0 and above B "
+              "that must be skipped. A copy at block byte 15,480 makes a wrapped "
+              "test of offset 5,000 in segment 1 hit. Block 2 carries 8,192 "
+              "literals into segment 2 and hits there against three equal offsets.",
+    "framing": "Good, short, good, long and good blocks. The short block ends with "
+               "s_axis_tlast on beat 100 and is completed with zero bytes. The long "
+               "block has no s_axis_tlast on beat 1,023 and is followed by five beats "
+               "that are discarded, the last with s_axis_tlast. Both carry the "
+               "framing-error bit. Beats other than a block's first carry random "
+               "s_axis_tuser bits.",
+}
+
+
 def write_readme(summary):
     lines = [
         ".. " + "=" * 76,
@@ -402,14 +428,13 @@ def write_readme(summary):
         "Test cases",
         "==========",
         "",
-        "Every file in this folder is generated by ``model/gen_cases.py`` and",
-        "checked by ``python3 model/hyx_model.py check``. The generator is",
-        "deterministic, so a rerun rewrites the same files.",
-        "",
         "1. Files",
         "========",
         "",
-        "Each case ``NAME`` has the three files listed below.",
+        "Every file in this folder is generated by ``model/gen_cases.py`` and is",
+        "checked against the model by ``python3 model/hyx_model.py check``. The",
+        "generator uses fixed seeds, so a rerun writes the same files. Each case",
+        "``NAME`` has the three files listed below.",
         "",
         "==================== =========================================================",
         "File                 Content",
@@ -417,42 +442,35 @@ def write_readme(summary):
         "``NAME.in.hex``      line 0 holds the beat count, then one beat a line as 58",
         "                     hex digits: ``s_axis_tdata`` in bits 127:0,",
         "                     ``s_axis_tuser`` in bits 223:128, ``s_axis_tlast`` in",
-        "                     bit 224",
+        "                     bit 224 and zero in bits 231:225",
         "``NAME.exp.hex``     line 0 holds the word count, then the expected",
         "                     ``m_seq_data`` words in order, 16 hex digits each",
-        "``NAME.lanes.txt``   the lane records of every block and lane, for debugging",
+        "``NAME.lanes.txt``   the lane records of every block and lane, 16 hex digits",
+        "                     each, under a ``//`` line naming block and lane",
         "==================== =========================================================",
         "",
         "2. Cases",
         "========",
         "",
-        "The cases and their blocks are listed below, with the sequence count of",
-        "each lane, the rescan hits and the recoded sequences that the model",
-        "gives.",
+    ]
+    for name in ("workload", "rescan", "framing"):
+        lines += textwrap.wrap("``%s``. %s" % (name, CASE_TEXT[name]), 78)
+        lines.append("")
+    lines += [
+        "The blocks are listed below with the sequence count of each lane, the",
+        "rescan hits and the recoded sequences that the model gives.",
         "",
     ]
-    descriptions = {
-        "workload": "Six full blocks back to back, each with its own data and history.",
-        "rescan": "Blocks aimed at the rescan rules.",
-        "framing": "Good, short, good, long and good blocks. The short block ends "
-                   "with ``s_axis_tlast`` on beat 100. The long block has no "
-                   "``s_axis_tlast`` on beat 1,023 and is followed by five beats that "
-                   "are discarded, the last with ``s_axis_tlast``. Beats other than a "
-                   "block's first carry junk in ``s_axis_tuser``.",
-    }
-    table_rule = "========== ===== ================================================ ====================== ====== ======="
-    lines += [table_rule,
-              "Case       Block Content                                          Sequences per lane     Rescan Recoded",
-              table_rule]
+    rule = "========== ===== ============================================== =================== ====== ======="
+    lines += [rule,
+              "Case       Block Content                                        Sequences per lane  Rescan Recoded",
+              rule]
     for name, results, labels in summary:
         for index, result in enumerate(results):
             counts = " ".join("%d" % count for count in result.lane_sequences)
-            lines.append("%-10s %-5d %-48s %-22s %-6d %d" % (name if index == 0 else "", index, labels[index],
-                                                            counts, result.rescan_hits, result.recoded))
-    lines += [table_rule, ""]
-    for name in ("workload", "rescan", "framing"):
-        lines.append("``%s``: %s" % (name, descriptions[name]))
-        lines.append("")
+            lines.append("%-10s %-5d %-46s %-19s %-6d %d" % (name if index == 0 else "", index, labels[index],
+                                                           counts, result.rescan_hits, result.recoded))
+    lines += [rule, ""]
     with open(os.path.join(CASE_DIRECTORY, "README.rst"), "w") as handle:
         handle.write("\n".join(lines))
 

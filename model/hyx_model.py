@@ -6,6 +6,7 @@
 
 import argparse
 import os
+import random
 import sys
 
 # =============================================================================
@@ -29,8 +30,8 @@ MASK32           = 0xFFFFFFFF
 BEAT_HEX_DIGITS  = 58
 WORD_HEX_DIGITS  = 16
 
-BLOCK_END_BIT     = 48
-FRAMING_ERROR_BIT = 49
+BLOCK_END_BIT      = 48
+FRAMING_ERROR_BIT  = 49
 END_OF_SEGMENT_BIT = 61
 
 
@@ -55,7 +56,6 @@ def window_hashes(window, count):
 
 
 def match_length(data, source, target, limit):
-    # Compare 16 bytes at a time first, then finish byte by byte
     length = 0
     while length + 16 <= limit and data[source + length:source + length + 16] == data[target + length:target + length + 16]:
         length += 16
@@ -450,7 +450,7 @@ def format_lanes(results):
     lines = []
     for block_index, result in enumerate(results):
         for lane_index, lane in enumerate(result.lanes):
-            lines.append("# block %d lane %d records %d" % (block_index, lane_index, len(lane.records)))
+            lines.append("// block %d lane %d records %d" % (block_index, lane_index, len(lane.records)))
             lines += ["%0*x" % (WORD_HEX_DIGITS, record) for record in lane.records]
     return "\n".join(lines) + "\n"
 
@@ -547,7 +547,6 @@ def check_decoder(failures):
 
 
 def check_blocks(failures):
-    import random
     generator = random.Random(7)
     text = bytearray()
     words = [bytes(generator.choice(b"etaoinshrdlu") for _ in range(generator.randint(2, 8))) for _ in range(300)]
@@ -561,11 +560,9 @@ def check_blocks(failures):
     ]
     for index, (block, history) in enumerate(blocks):
         try:
-            result = process_block(block, history)
+            process_block(block, history)
         except ModelError as error:
             failures.append("self-test block %d: %s" % (index, error))
-            continue
-        expect(len(result.words) >= 1, "block %d has no words" % index, failures)
 
     # All-zero block, worked by hand
     result = process_block(bytes(BLOCK_BYTES), (2, 1, 3))
@@ -670,7 +667,7 @@ def main():
         return 1
 
     if arguments.command == "encode":
-        sys.stdout.write("".join("%0*x\n" % (WORD_HEX_DIGITS, word) for word in words))
+        sys.stdout.write(format_words(words))
     elif arguments.command == "lanes":
         sys.stdout.write(format_lanes(results))
     else:
