@@ -1,0 +1,133 @@
+# ============================================================================
+# hyx_top_shift.sdc
+# Top-level constraints, scan shift mode
+# ============================================================================
+
+source /opt/signoff/sdc.tcl
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+create_clock -name clk  -period 10000 [get_ports clk]
+create_clock -name hclk -period 10000 [get_ports hclk]
+set_clock_uncertainty -setup 30 [get_clocks {clk hclk}]
+set_clock_uncertainty -hold  10 [get_clocks {clk hclk}]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# ----------------------------------------------------------------------------
+# Derates
+# ----------------------------------------------------------------------------
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The block buffer and output FIFO macros have a typical view only, so their
+# arcs take 10% in place of 5%. The lane has slow and fast views of its own.
+set typical_macros [get_lib_cells {*/fakeram7_256x256 */fakeram_256x64}]
+set_timing_derate -early 0.90 -cell_delay $typical_macros
+set_timing_derate -late  1.10 -cell_delay $typical_macros
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# Every scan flop takes its scan input and every clock gate is held open.
+set_case_analysis 1 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Drivers and loads
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+
+set_load 10 [get_ports s_axis_tready]
+set_load  4 [get_ports {m_seq_valid m_seq_data[*]}]
+set_load 10 [get_ports {hreadyout hresp hrdata[*]}]
+set_load 10 [get_ports {scan_out[*]}]
+
+# ----------------------------------------------------------------------------
+# Port budgets on clk
+# ----------------------------------------------------------------------------
+
+set clk_mean [at_mean_arrival clk]
+
+# Stream and sequence ports, held by the tester
+set core_in  [get_ports {s_axis_tdata[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid m_seq_ready}]
+set core_out [get_ports {s_axis_tready m_seq_valid m_seq_data[*]}]
+set_input_delay  {*}$clk_mean -max 4000 $core_in
+set_input_delay  {*}$clk_mean -min    0 $core_in
+set_output_delay {*}$clk_mean -max 4000 $core_out
+set_output_delay {*}$clk_mean -min    0 $core_out
+
+# Scan chains of the lanes and of the top's core logic
+set core_chains {}
+for {set chain 0} {$chain < 70} {incr chain} {
+    lappend core_chains $chain
+}
+set core_scan_in  [get_ports [lmap chain $core_chains {format {scan_in[%d]} $chain}]]
+set core_scan_out [get_ports [lmap chain $core_chains {format {scan_out[%d]} $chain}]]
+set_input_delay  {*}$clk_mean -max 4000 $core_scan_in
+set_input_delay  {*}$clk_mean -min    0 $core_scan_in
+set_output_delay {*}$clk_mean -max 4000 $core_scan_out
+set_output_delay {*}$clk_mean -min    0 $core_scan_out
+
+# ----------------------------------------------------------------------------
+# Port budgets on hclk
+# ----------------------------------------------------------------------------
+
+set hclk_mean [at_mean_arrival hclk]
+
+# AHB-Lite, held by the tester
+set ahb_in [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
+set ahb_out [get_ports {hreadyout hresp hrdata[*]}]
+set_input_delay  {*}$hclk_mean -max 4000 $ahb_in
+set_input_delay  {*}$hclk_mean -min    0 $ahb_in
+set_output_delay {*}$hclk_mean -max 4000 $ahb_out
+set_output_delay {*}$hclk_mean -min    0 $ahb_out
+
+# Scan chains of the register file
+set hclk_scan_in  [get_ports {scan_in[70] scan_in[71]}]
+set hclk_scan_out [get_ports {scan_out[70] scan_out[71]}]
+set_input_delay  {*}$hclk_mean -max 4000 $hclk_scan_in
+set_input_delay  {*}$hclk_mean -min    0 $hclk_scan_in
+set_output_delay {*}$hclk_mean -max 4000 $hclk_scan_out
+set_output_delay {*}$hclk_mean -min    0 $hclk_scan_out
+
+# ----------------------------------------------------------------------------
+# Asynchronous reset
+# ----------------------------------------------------------------------------
+
+# The pin delay is zero so that the bound below counts from the pin.
+set_input_delay {*}$clk_mean -max 0 [get_ports rst_n]
+set_input_delay {*}$clk_mean -min 0 [get_ports rst_n]
+
+# rst_n is asynchronous and enters only two-flop synchronizers, the top's and
+# one in each lane. Bound it to one core period so that no synchronizer lags.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+
+# A hold check against an asynchronous edge has no meaning, so it is removed.
+set_false_path -hold -from [get_ports rst_n]
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+# Both clocks run at 100 MHz here but come from unrelated sources. Paths
+# between them are bounded to one core period, as in functional mode.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+
+# The clocks are unrelated, so a hold check between them has no meaning.
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+
+# The same bound holds from clk to hclk.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+
+# The clocks are unrelated, so a hold check between them has no meaning.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
