@@ -134,9 +134,10 @@ Offset  Name              Access Reset        Function
                                               SNAP_VALID, bits 15:8 SNAP_COUNT
 0x010   BLOCKS            RO     0x00000000   blocks completed
 0x014   FRAME_ERRORS      RO     0x00000000   blocks with a framing error
-0x018   LAST_SEQUENCES    RO     0x00000000   sequences of the last block
-0x01C   LAST_RECODED      RO     0x00000000   recoded lane sequences, last
-                                              block
+0x018   LAST_SEQUENCES    RO     0x00000000   sequence words of the last
+                                              block, block-end word aside
+0x01C   LAST_RECODED      RO     0x00000000   lane sequences of the last
+                                              block whose code changed
 0x020   LAST_RESCAN       RO     0x00000000   rescan hits, last block
 0x024   LAST_CYCLES       RO     0x00000000   cycles of the last block
 ======= ================= ====== ============ =================================

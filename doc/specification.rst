@@ -83,8 +83,10 @@ it returns the latest earlier insert with the same hash.
 
 Priming. A lane whose header says that a preceding segment exists (lanes 1 to
 3) first inserts window addresses 3,072 to 4,095 in ascending order, which are
-the last 1,024 positions of the preceding segment. Lane 0 has no preceding
-segment and does no priming.
+the last 1,024 positions of the preceding segment. The hashes of addresses
+4,093 to 4,095 include the first bytes of the own segment, so priming needs
+the own segment's first beat. Lane 0 has no preceding segment and does no
+priming.
 
 Parse. Own positions ``p`` run from 0 to 4,095, at window address
 ``a = 4,096 + p``. The parse starts at ``p = 0`` with a literal count of 0.
@@ -96,8 +98,8 @@ Parse. Own positions ``p`` run from 0 to 4,095, at window address
    never passes the segment's end. The copy may overlap (``a - c < L``).
 2. If ``L`` is 4 or more, the lane emits a sequence with the literal count as
    LL, ``L`` as ML and ``a - c`` as offset. Positions ``p + 1`` to
-   ``p + L - 1`` are inserted without a lookup. The parse goes on at
-   ``p + L`` with a literal count of 0.
+   ``p + L - 1`` that are at most 4,092 are inserted without a lookup. The
+   parse goes on at ``p + L`` with a literal count of 0.
 3. Otherwise position ``p`` is a literal, the literal count goes up by one and
    the parse goes on at ``p + 1``.
 4. Positions 4,093 to 4,095 are literals and are neither looked up nor
@@ -111,7 +113,8 @@ sequences and one end-of-segment record for each block.
 -----------------
 
 Each lane encodes its offsets against a guessed history, which is the block's
-incoming history for every lane. For each sequence it computes the offset code
+incoming history for every lane. The guess uses the lane's own LL, without
+literals carried from earlier segments. For each sequence it computes the offset code
 with the rule of 3.6 and then updates its history with the rule of 3.6. The
 lane record carries both the guessed code and the raw offset, so that the
 stitch can recode it.
