@@ -127,6 +127,7 @@ module hyx_lane_receive (
   logic [2:0]         entry_valid;
   logic [2:0][7:0]    entry_word;
   logic [2:0][127:0]  entry_data;
+  logic [2:0]         entry_macro;
   logic [2:0]         entry_free;
   logic [2:0]         entry_pick;
   logic               link_write;
@@ -142,9 +143,10 @@ module hyx_lane_receive (
     entry_valid = {link_valid_q, skid_valid};
     entry_word  = {link_count[7:0], skid_word};
     entry_data  = {link_data_q, skid_data};
+    entry_macro = {link_count[0], skid_word[1][0], skid_word[0][0]};
 
     for (int i = 0; i < 3; i++)
-      entry_free[i] = entry_valid[i] & ~(own_beat & (entry_word[i][0] == own_macro));
+      entry_free[i] = entry_valid[i] & ~(own_beat & (entry_macro[i] == own_macro));
 
     entry_pick[0] = entry_free[0];
     entry_pick[1] = entry_free[1] & ~entry_free[0];
