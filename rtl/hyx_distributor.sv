@@ -20,6 +20,7 @@ module hyx_distributor (
   input  logic [3:0]       lane_busy,
   input  logic             block_end,
   output logic             block_start,
+  output logic             history_valid,
   output logic             busy,
   output logic             idle,
   output logic [95:0]      block_history,
@@ -50,7 +51,7 @@ module hyx_distributor (
   // An accepted beat that cannot be taken yet stays in the port registers,
   // and tready is low for as long as it does.
   always_ff @(posedge clk) begin
-    if (!held) begin
+    if (!held_next) begin
       in_data <= s_axis_tdata;
       in_user <= s_axis_tuser;
       in_last <= s_axis_tlast;
@@ -90,8 +91,8 @@ module hyx_distributor (
     discard_next = discard;
     error_next   = frame_error;
     take         = 1'b0;
-    send      = 1'b0;
-    send_data = in_data;
+    send         = 1'b0;
+    send_data    = in_data;
     block_start  = 1'b0;
 
     // Discard after a block without tlast
@@ -107,10 +108,13 @@ module hyx_distributor (
       IDLE: begin
         if (beat_avail && start_ok) begin
           take        = 1'b1;
-          send     = 1'b1;
+          send        = 1'b1;
           block_start = 1'b1;
           error_next  = in_last;
-          state_next  = in_last ? FILL : RECEIVE;
+          if (in_last)
+            state_next = FILL;
+          else
+            state_next = RECEIVE;
         end
       end
 
@@ -166,9 +170,17 @@ module hyx_distributor (
     end
   end
 
+  // The history is valid from the cycle after the first beat
   always_ff @(posedge clk) begin
     if (block_start)
       block_history <= in_user;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      history_valid <= 1'b0;
+    else
+      history_valid <= block_start;
   end
 
   // Beats are taken in every cycle of a block. From idle, tready is raised

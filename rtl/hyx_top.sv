@@ -98,6 +98,7 @@ module hyx_top (
   // ==========================================================================
 
   logic         dist_busy;
+  logic         history_valid;
   logic         block_end;
   logic [95:0]  block_history;
   logic         frame_error;
@@ -122,6 +123,7 @@ module hyx_top (
     .lane_busy      (lane_busy),
     .block_end      (block_end),
     .block_start    (block_start),
+    .history_valid  (history_valid),
     .busy           (dist_busy),
     .idle           (dist_idle),
     .block_history  (block_history),
@@ -284,7 +286,7 @@ module hyx_top (
     .seq_valid       (seq_valid),
     .seq_data        (seq_data),
     .seq_ready       (seq_ready),
-    .block_start     (block_start),
+    .block_start     (history_valid),
     .block_history   (block_history),
     .frame_error     (frame_error),
     .buf_words       (buf_words),
