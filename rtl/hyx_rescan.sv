@@ -210,12 +210,26 @@ module hyx_rescan (
   localparam int LAST = READ_DELAY - 1;
 
   logic [375:0] current;
-  logic [511:0] window;
-  logic [511:0] aligned;
+  logic [503:0] window;
+  logic [7:0]   unused_high;
+  logic [375:0] shift16;
+  logic [311:0] shift8;
+  logic [279:0] shift4;
+  logic [263:0] shift2;
+  logic [255:0] aligned;
+  logic [4:0]   shift;
   logic [31:0]  equal;
 
-  assign window  = {read_high, read_low};
-  assign aligned = window >> {pipe_shift[LAST], 3'b000};
+  // Byte shifter that narrows at each step to the 32 bytes compared. Byte 63
+  // of the window is never reached, since a start is at most byte 31.
+  assign window      = {read_high[247:0], read_low};
+  assign unused_high = read_high[255:248];
+  assign shift       = pipe_shift[LAST];
+  assign shift16     = shift[4] ? window[503:128] : window[375:0];
+  assign shift8      = shift[3] ? shift16[375:64] : shift16[311:0];
+  assign shift4      = shift[2] ? shift8[311:32]  : shift8[279:0];
+  assign shift2      = shift[1] ? shift4[279:16]  : shift4[263:0];
+  assign aligned     = shift[0] ? shift2[263:8]   : shift2[255:0];
 
   always_comb begin
     for (int i = 0; i < 32; i++)
