@@ -112,9 +112,19 @@ module hyx_lane #(
   logic [13:0]              hash_address;
   logic [9:0]               hash_need;
 
-  // The hash reads ahead of the match, and both keep their words in the buffer
-  assign keep_word = (hash_address < match_keep) ? hash_address[13:4] : match_keep[13:4];
-  assign need_word = ((hash_need > match_need) ? hash_need : match_need) + 10'd1;
+  // The hash reads ahead of the match, and both keep their words in the
+  // buffer. Both bounds are registered to keep them off the issue path. One
+  // cycle late, the keep bound only holds a refill back, and the need bound
+  // only makes it urgent a cycle later.
+  always_ff @(posedge gclk) begin
+    if (reset || block_start) begin
+      keep_word <= '0;
+      need_word <= '0;
+    end else begin
+      keep_word <= (hash_address < match_keep) ? hash_address[13:4] : match_keep[13:4];
+      need_word <= ((hash_need > match_need) ? hash_need : match_need) + 10'd1;
+    end
+  end
 
   hyx_lane_window #(
     .SLOTS (SLOTS)

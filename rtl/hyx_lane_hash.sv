@@ -299,39 +299,57 @@ module hyx_lane_hash #(
   assign push_candidate = row4[16*field4 +: 13];
   assign push_row0      = push_candidate[12:5] + {7'd0, push_candidate[4]};
 
+  // The head sits in a register of its own so that the issue logic starts
+  // from flops rather than from the queue's read multiplexer.
   logic [FIFO_DEPTH-1:0]        fifo_candidate_valid;
   logic [FIFO_DEPTH-1:0][12:0]  fifo_candidate;
   logic [FIFO_DEPTH-1:0][7:0]   fifo_row0;
   logic [FIFO_BITS-1:0]         write_pointer;
   logic [FIFO_BITS-1:0]         read_pointer;
   logic [FIFO_BITS:0]           fifo_count;
+  logic                         head_free;
+  logic                         head_from_queue;
+  logic                         head_from_push;
+  logic                         queue_push;
+
+  assign head_free       = ~head_valid | head_pop;
+  assign head_from_queue = head_free & (fifo_count != '0);
+  assign head_from_push  = head_free & (fifo_count == '0) & push;
+  assign queue_push      = push & ~head_from_push;
 
   always_ff @(posedge clk) begin
     if (reset || block_start) begin
       write_pointer <= '0;
       read_pointer  <= '0;
       fifo_count    <= '0;
+      head_valid    <= 1'b0;
     end else begin
-      if (push)
+      if (queue_push)
         write_pointer <= write_pointer + 1'b1;
-      if (head_pop)
+      if (head_from_queue)
         read_pointer <= read_pointer + 1'b1;
-      fifo_count <= fifo_count + {{FIFO_BITS{1'b0}}, push} - {{FIFO_BITS{1'b0}}, head_pop};
+      fifo_count <= fifo_count + {{FIFO_BITS{1'b0}}, queue_push} - {{FIFO_BITS{1'b0}}, head_from_queue};
+      if (head_free)
+        head_valid <= head_from_queue | head_from_push;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (queue_push) begin
       fifo_candidate_valid[write_pointer] <= push_valid;
       fifo_candidate[write_pointer]       <= push_candidate;
       fifo_row0[write_pointer]            <= push_row0;
     end
+    if (head_from_queue) begin
+      head_candidate_valid <= fifo_candidate_valid[read_pointer];
+      head_candidate       <= fifo_candidate[read_pointer];
+      head_row0            <= fifo_row0[read_pointer];
+    end else if (head_from_push) begin
+      head_candidate_valid <= push_valid;
+      head_candidate       <= push_candidate;
+      head_row0            <= push_row0;
+    end
   end
-
-  assign head_valid           = fifo_count != '0;
-  assign head_candidate_valid = fifo_candidate_valid[read_pointer];
-  assign head_candidate       = fifo_candidate[read_pointer];
-  assign head_row0            = fifo_row0[read_pointer];
 
   // ==========================================================================
   // Checks
@@ -339,8 +357,8 @@ module hyx_lane_hash #(
 
   always_ff @(posedge clk) begin
     if (!reset) begin
-      assert (!(push && fifo_count == FIFO_DEPTH[FIFO_BITS:0]));
-      assert (!(head_pop && fifo_count == '0));
+      assert (!(queue_push && fifo_count == FIFO_DEPTH[FIFO_BITS:0]));
+      assert (!(head_pop && !head_valid));
     end
   end
 

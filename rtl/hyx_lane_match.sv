@@ -88,7 +88,6 @@ module hyx_lane_match #(
   assign remaining = 13'd4096 - issue_position;
   assign limit     = (remaining < {7'd0, step} + 13'd1) ? remaining[5:0] : step + 6'd1;
 
-  assign last_word     = (issue_position > 13'(4096 - WIDTH)) ? 10'd511 : 10'((issue_address + 14'(WIDTH - 1)) >> 4);
   assign current_ready = last_word < landed;
 
   assign read_request = issue_active & head_valid & need_read & current_ready;
@@ -96,13 +95,24 @@ module hyx_lane_match #(
   assign head_pop     = issue;
   assign need_word    = issue_active ? last_word : 10'd0;
 
+  // The last buffer word of the next position is formed ahead of the issue
+  logic [12:0] following_position;
+  logic [9:0]  following_last_word;
+
+  assign following_position  = issue_position + 13'd1;
+  assign following_last_word = (following_position > 13'(4096 - WIDTH)) ? 10'd511 : 10'(({1'b1, following_position[11:0]} + 13'(WIDTH - 1)) >> 4);
+
   always_ff @(posedge clk) begin
-    if (reset)
+    if (reset) begin
       issue_position <= 13'd4096;
-    else if (block_start)
+      last_word      <= 10'd511;
+    end else if (block_start) begin
       issue_position <= '0;
-    else if (issue)
-      issue_position <= issue_position + 13'd1;
+      last_word      <= 10'(13'(4096 + WIDTH - 1) >> 4);
+    end else if (issue) begin
+      issue_position <= following_position;
+      last_word      <= following_last_word;
+    end
   end
 
   // ==========================================================================
