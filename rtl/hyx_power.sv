@@ -10,6 +10,7 @@ module hyx_power (
 
   // Stream wake and ready
   input  logic             s_axis_tvalid,
+  input  logic             s_axis_tlast,
   output logic             s_axis_tready,
   output logic             beat_accepted,
   input  logic             stream_open,
@@ -49,6 +50,10 @@ module hyx_power (
 
   // tready needs the gate open in this cycle and the next, so the beat is
   // captured and then taken by the distributor.
+  //
+  // tvalid and tlast from the pins drop tready after a last beat. This is the
+  // one input port used ahead of a register, because the next block's first
+  // beat must not be accepted before the current block is done.
   always_ff @(posedge clk) begin
     if (core_rst) begin
       tvalid_q      <= 1'b0;
@@ -56,7 +61,8 @@ module hyx_power (
       tready_q      <= 1'b0;
     end else begin
       tvalid_q      <= s_axis_tvalid;
-      s_axis_tready <= core_en && core_en_next && stream_open;
+      s_axis_tready <= core_en && core_en_next && stream_open
+                    && !(s_axis_tvalid && s_axis_tlast);
       tready_q      <= s_axis_tready;
     end
   end

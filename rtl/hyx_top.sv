@@ -82,6 +82,7 @@ module hyx_top (
     .core_rst      (core_rst),
     .gate_enable   (gate_enable),
     .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tlast  (s_axis_tlast),
     .s_axis_tready (s_axis_tready),
     .beat_accepted (beat_accepted),
     .stream_open   (stream_open),
