@@ -77,9 +77,9 @@ module hyx_power (
   logic [3:0] lane_wake_next;
   logic       header_soon;
 
-  // A lane opens a cycle ahead of its header and stays open until its busy
-  // flag has been seen high and has fallen again.
-  assign header_soon    = core_en && (block_start || (s_axis_tready && dist_idle));
+  // A waiting beat opens every lane ahead of its header, and a lane stays
+  // open until its busy flag has been seen high and has fallen again.
+  assign header_soon    = core_en && (block_start || (tvalid_q && dist_idle));
   assign lane_wake_next = {4{header_soon}} | (lane_wake & ~lane_busy);
 
   always_ff @(posedge clk) begin

@@ -115,6 +115,7 @@ module hyx_regs (
   logic [31:0] cycles;
   logic        snap_load;
   logic        cmd_write;
+  logic        cmd_raise;
 
   assign cmd_pending = (cmd_req != cmd_ack_h) && !core_rst_h;
   assign cmd_write   = write_pending && (write_index == REG_CMD) && hwdata[0];
@@ -128,10 +129,12 @@ module hyx_regs (
   end
 
   // A command is raised only while the core is out of reset and idle
+  assign cmd_raise = cmd_write && !cmd_pending && !core_rst_h;
+
   always_ff @(posedge hclk) begin
     if (!hresetn || core_rst_h)
       cmd_req <= 1'b0;
-    else if (cmd_write && !cmd_pending)
+    else if (cmd_raise)
       cmd_req <= !cmd_req;
   end
 
@@ -171,13 +174,14 @@ module hyx_regs (
 
   logic [31:0] read_value;
 
-  // A write in its data phase is forwarded to a read of the same register
+  // A write in its data phase is forwarded to a read that follows it, and a
+  // command being raised shows as pending at once
   always_comb begin
     case (index)
       REG_ID:        read_value = ID_VALUE;
       REG_CTRL:      read_value = (write_pending && write_index == REG_CTRL)
                                   ? {30'd0, hwdata[1:0]} : {30'd0, ctrl};
-      REG_STATUS:    read_value = {16'd0, snap_count, 6'd0, snap_valid, cmd_pending};
+      REG_STATUS:    read_value = {16'd0, snap_count, 6'd0, snap_valid, cmd_pending || cmd_raise};
       REG_BLOCKS:    read_value = blocks;
       REG_FRAMES:    read_value = frame_errors;
       REG_SEQUENCES: read_value = {19'd0, sequences};
