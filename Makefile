@@ -1,0 +1,88 @@
+# ============================================================================
+# Makefile
+# Hyrax-ZSP synthesis, floorplan, placement and checks
+# ============================================================================
+
+SHELL     := /bin/bash
+THREADS   ?= 8
+BUILD     := build
+LANE      := $(BUILD)/hyx_lane
+TOP       := $(BUILD)/hyx_top
+export FLOW_HOME
+
+# Stage recipes run only when the checksum of their inputs changes, not
+# when a file is merely touched.
+define checksum
+	@mkdir -p $(@D)/reports $(@D)/logs
+	@{ md5sum $(1); echo '$(2)'; } > $@.new
+	@cmp -s $@.new $@ || mv $@.new $@
+	@rm -f $@.new
+endef
+
+define timed
+	@start=$$(date +%s); \
+	$(2) > $(@D)/logs/$(1).log 2>&1 || { tail -30 $(@D)/logs/$(1).log; exit 1; }; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(@D)/reports/runtime.txt
+endef
+
+FLOW_LIB    := flow/lib/platform.tcl flow/lib/checks.tcl flow/lib/scan.tcl flow/lib/pins.tcl flow/lib/report.tcl
+SYNTH_VT    := L SL
+SYNTH_AVOID := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
+
+# ----------------------------------------------------------------------------
+# Lane partition
+# ----------------------------------------------------------------------------
+
+LANE_RTL := $(sort $(wildcard rtl/hyx_lane*.sv)) rtl/hyx_sram_256x128.sv \
+            rtl/hyx_sram_128x64_1r1w.sv rtl/hyx_clock_gate.sv rtl/hyx_sync.sv
+LANE_SDC := constraints/hyx_lane_func.sdc
+LANE_ENV := LEVEL=hyx_lane BUILD_DIR=$(LANE) SDC=$(LANE_SDC) THREADS=$(THREADS)
+
+$(LANE)/1_synth.sum: FORCE
+	$(call checksum,$(LANE_RTL) flow/synth.tcl,$(SYNTH_VT) $(SYNTH_AVOID))
+
+$(LANE)/1_synth.v: $(LANE)/1_synth.sum
+	$(call timed,1_synth,DESIGN=hyx_lane OUT_DIR=$(LANE) CLOCK_PERIOD_PS=1000 \
+	  SYNTH_VT="$(SYNTH_VT)" DONT_USE="$(SYNTH_AVOID)" ICG_MIN_FLOPS=4 \
+	  MACROS="fakeram_256x128 fakeregfile_128x64" RTL_FILES="$(LANE_RTL)" \
+	  yosys -c flow/synth.tcl)
+
+$(LANE)/2_floorplan.sum: $(LANE)/1_synth.v FORCE
+	$(call checksum,$< $(LANE_SDC) flow/lib/floorplan.tcl $(FLOW_LIB) $(wildcard flow/hyx_lane/*.tcl),)
+
+$(LANE)/2_floorplan.odb: $(LANE)/2_floorplan.sum
+	$(call timed,2_floorplan,$(LANE_ENV) openroad -no_init -exit flow/lib/floorplan.tcl)
+
+$(LANE)/3_place.sum: $(LANE)/2_floorplan.odb FORCE
+	$(call checksum,$< $(LANE_SDC) flow/lib/place.tcl $(FLOW_LIB) flow/hyx_lane/setup.tcl,)
+
+$(LANE)/3_1_gplace.odb: $(LANE)/3_place.sum
+	$(call timed,3_1_gplace,$(LANE_ENV) STOP_AFTER=global openroad -no_init -exit flow/lib/place.tcl)
+
+$(LANE)/3_place.odb: $(LANE)/3_place.sum
+	$(call timed,3_place,$(LANE_ENV) openroad -no_init -exit flow/lib/place.tcl)
+
+# Lane netlist, floorplan, global placement and placement
+lane-synth:     $(LANE)/1_synth.v
+lane-floorplan: $(LANE)/2_floorplan.odb
+lane-gplace:    $(LANE)/3_1_gplace.odb
+lane-place:     $(LANE)/3_place.odb
+
+# Floorplan and scan targets held against the lane at global placement,
+# before repair, so the expected routed area adds the 10% growth.
+lane-check: $(LANE)/3_1_gplace.odb
+	CHECK_LEVEL=hyx_lane CHECK_DESIGN=$< CHECK_SDC=$(LANE_SDC) CHECK_GROWTH=1.10 \
+	  openroad -no_init -exit scripts/check_floorplan.tcl
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# Lane through global placement with its checks, and the sign-off groups
+# that need no layout
+ci: lane-gplace lane-check
+	signoff run signoff/hyx_lane.toml --only lock,design,bench
+	signoff run signoff/hyx_lane.toml --early $(LANE)/3_1_gplace.odb
+
+.PHONY: FORCE ci lane-synth lane-floorplan lane-gplace lane-place lane-check
+FORCE:
