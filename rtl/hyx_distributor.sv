@@ -79,8 +79,8 @@ module hyx_distributor (
   logic        start_ok;
   logic        take;
   logic        send;
-  logic [127:0] send_data;
   logic        last_index;
+  logic [127:0] send_data;
 
   assign beat_avail = held | beat_accepted;
   assign start_ok   = (state == IDLE) && !discard && ctrl_enable && (lane_busy == 4'b0000);
@@ -120,7 +120,7 @@ module hyx_distributor (
 
       RECEIVE: begin
         if (beat_avail) begin
-          take    = 1'b1;
+          take = 1'b1;
           send = 1'b1;
           if (last_index) begin
             state_next = WAIT;
@@ -152,7 +152,6 @@ module hyx_distributor (
   assign held_next = beat_avail && !take;
 
   // The beat count wraps to 0 after the 1,024th beat, so it is 0 in IDLE
-
   always_ff @(posedge clk) begin
     if (rst) begin
       state       <= IDLE;
@@ -183,8 +182,8 @@ module hyx_distributor (
       history_valid <= block_start;
   end
 
-  // Beats are taken in every cycle of a block. From idle, tready is raised
-  // for one cycle at a time, so at most one beat waits in the port registers.
+  // From IDLE, tready is raised for one cycle at a time. A beat that arrives
+  // after ENABLE has been cleared then waits in the port registers.
   always_comb begin
     stream_open = 1'b0;
     if (!held_next) begin
@@ -204,7 +203,7 @@ module hyx_distributor (
 
   logic [8:0] send_word;
 
-  assign send_word   = beat_count[9:1];
+  assign send_word      = beat_count[9:1];
   assign buf_write      = send && beat_count[0];
   assign buf_write_word = send_word;
 
@@ -231,6 +230,7 @@ module hyx_distributor (
   logic         delay_valid;
   logic [1:0]   delay_lane;
   logic [127:0] delay_data;
+
   always_ff @(posedge clk) begin
     if (rst)
       delay_valid <= 1'b0;

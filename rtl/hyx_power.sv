@@ -51,9 +51,10 @@ module hyx_power (
   // tready needs the gate open in this cycle and the next, so the beat is
   // captured and then taken by the distributor.
   //
-  // tvalid and tlast from the pins drop tready after a last beat. This is the
-  // one input port used ahead of a register, because the next block's first
-  // beat must not be accepted before the current block is done.
+  // s_axis_tvalid and s_axis_tlast are used from the pins to drop tready
+  // after a last beat, so that the next block's first beat is not accepted
+  // before the current block ends. This is the only input port path that
+  // meets logic ahead of its first register.
   always_ff @(posedge clk) begin
     if (core_rst) begin
       tvalid_q      <= 1'b0;

@@ -128,7 +128,7 @@ module hyx_regs (
       ctrl <= hwdata[1:0];
   end
 
-  // A command is raised only while the core is out of reset and idle
+  // A command is raised only while the core is out of reset and none is pending
   assign cmd_raise = cmd_write && !cmd_pending && !core_rst_h;
 
   always_ff @(posedge hclk) begin

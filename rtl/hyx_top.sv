@@ -247,7 +247,7 @@ module hyx_top (
     .scan_out       (scan_out[63:48])
   );
 
-  // Lane 3 forwards its segment to no one
+  // Lane 3 link output is left open
   logic         unused_link_valid;
   logic [127:0] unused_link_data;
 
@@ -434,9 +434,9 @@ module hyx_top (
   // Latency check
   // ==========================================================================
 
-  // These registers feed only the assertion, so synthesis removes them.
-  // A sequence record is followed when it is presented with the stitch on
-  // its lane and nothing ahead of it anywhere down to the port.
+  // The registers below feed only the assertion and are removed in
+  // synthesis. A sequence record is followed when it is presented with the
+  // stitch on its lane and nothing ahead of it down to the output port.
   logic [3:0] check_valid_prev;
   logic [3:0] check_fire_prev;
   logic [3:0] check_present;
