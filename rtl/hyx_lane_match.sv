@@ -67,11 +67,14 @@ module hyx_lane_match #(
   logic [9:0]  last_word;
   logic        current_ready;
   logic        issue;
+  logic [12:0] following_position;
+  logic [9:0]  following_last_word;
+  logic [12:0] next_position_next;
+  logic        at_next_position;
 
   assign issue_active    = ~issue_position[12];
   assign issue_address   = {2'b01, issue_position[11:0]};
-  assign in_match        = issue_position < next_position;
-  assign is_continuation = (issue_position == next_position) & in_continuation;
+  assign is_continuation = at_next_position & in_continuation;
   assign need_read       = ~in_match & (is_continuation | head_candidate_valid);
   assign start           = is_continuation ? continuation_start : head_candidate;
 
@@ -88,17 +91,15 @@ module hyx_lane_match #(
   assign remaining = 13'd4096 - issue_position;
   assign limit     = (remaining < {7'd0, step} + 13'd1) ? remaining[5:0] : step + 6'd1;
 
-  assign current_ready = last_word < landed;
 
   assign read_request = issue_active & head_valid & need_read & current_ready;
   assign issue        = issue_active & head_valid & (~need_read | (current_ready & read_grant));
   assign head_pop     = issue;
   assign need_word    = issue_active ? last_word : 10'd0;
 
-  // The last buffer word of the next position is formed ahead of the issue
-  logic [12:0] following_position;
-  logic [9:0]  following_last_word;
 
+  // The last buffer word of the next position, and where the next position
+  // stands against the parse, are formed ahead of the issue
   assign following_position  = issue_position + 13'd1;
   assign following_last_word = (following_position > 13'(4096 - WIDTH)) ? 10'd511 : 10'(({1'b1, following_position[11:0]} + 13'(WIDTH - 1)) >> 4);
 
@@ -112,6 +113,29 @@ module hyx_lane_match #(
     end else if (issue) begin
       issue_position <= following_position;
       last_word      <= following_last_word;
+    end
+  end
+
+  // A buffer word that lands now is seen one cycle later, which only delays
+  always_ff @(posedge clk) begin
+    if (reset || block_start)
+      current_ready <= 1'b0;
+    else if (issue)
+      current_ready <= following_last_word < landed;
+    else
+      current_ready <= last_word < landed;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || block_start) begin
+      in_match         <= 1'b0;
+      at_next_position <= 1'b1;
+    end else if (issue) begin
+      in_match         <= following_position < next_position_next;
+      at_next_position <= following_position == next_position_next;
+    end else begin
+      in_match         <= issue_position < next_position_next;
+      at_next_position <= issue_position == next_position_next;
     end
   end
 
@@ -275,6 +299,8 @@ module hyx_lane_match #(
   assign finish  = decide & found & ~full;
   assign advance = ~found ? 6'd1 : full ? compare_step : compare_count;
 
+  assign next_position_next = decide ? {1'b0, compare_position} + {7'd0, advance} : next_position;
+
   always_comb begin
     if (finish)
       literal_count_next = '0;
@@ -296,9 +322,9 @@ module hyx_lane_match #(
       literal_count <= literal_count_next;
       emit_valid    <= finish;
       end_valid     <= compare_valid & (compare_position == 12'd4095);
+      next_position <= next_position_next;
       if (decide) begin
         skip            <= advance[4:0] - 5'd1;
-        next_position   <= {1'b0, compare_position} + {7'd0, advance};
         in_continuation <= extend;
       end else if (compare_valid) begin
         skip <= skip - 5'd1;

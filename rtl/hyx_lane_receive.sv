@@ -98,19 +98,19 @@ module hyx_lane_receive (
   // Own segment writes
   // ==========================================================================
 
+  logic [8:0] own_done;
   logic [7:0] own_count;
   logic       own_macro;
 
-  assign own_macro = own_count[0];
-
   always_ff @(posedge clk) begin
     if (reset || header_beat)
-      own_written <= '0;
+      own_done <= '0;
     else if (own_beat)
-      own_written <= own_written + 9'd1;
+      own_done <= own_done + 9'd1;
   end
 
-  assign own_count = own_written[7:0];
+  assign own_count = own_done[7:0];
+  assign own_macro = own_count[0];
 
   // ==========================================================================
   // Link skid buffer
@@ -138,6 +138,7 @@ module hyx_lane_receive (
   logic [1:0][127:0]  skid_data_next;
   logic               skid_overflow;
   logic [8:0]         link_count_next;
+  logic [8:0]         link_done;
 
   always_comb begin
     entry_valid = {link_valid_q, skid_valid};
@@ -189,20 +190,20 @@ module hyx_lane_receive (
   always_ff @(posedge clk) begin
     if (reset) begin
       skid_valid   <= '0;
-      link_count   <= '0;
-      link_written <= '0;
+      link_count <= '0;
+      link_done  <= '0;
     end else if (header_beat) begin
-      link_count   <= '0;
-      link_written <= '0;
+      link_count <= '0;
+      link_done  <= '0;
     end else begin
       skid_valid <= skid_valid_next;
       link_count <= link_count_next;
 
       // Every link word below the oldest one still waiting has been written
       if (skid_valid_next[0])
-        link_written <= {1'b0, skid_word_next[0]};
+        link_done <= {1'b0, skid_word_next[0]};
       else
-        link_written <= link_count_next;
+        link_done <= link_count_next;
     end
   end
 
@@ -215,16 +216,29 @@ module hyx_lane_receive (
   // Window write requests
   // ==========================================================================
 
-  always_comb begin
+  // The requests are registered so that the window's read arbitration
+  // starts from flops. The written counts follow one cycle later with them.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_enable <= '0;
+      own_written  <= '0;
+      link_written <= '0;
+    end else begin
+      for (int m = 0; m < 2; m++)
+        write_enable[m] <= (own_beat & (own_macro == m[0])) | (link_write & (link_word[0] == m[0]));
+      own_written  <= own_done;
+      link_written <= link_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     for (int m = 0; m < 2; m++) begin
       if (own_beat && own_macro == m[0]) begin
-        write_enable[m] = 1'b1;
-        write_row[m]    = {1'b1, own_count[7:1]};
-        write_data[m]   = seg_data_q;
-      end else begin
-        write_enable[m] = link_write && link_word[0] == m[0];
-        write_row[m]    = {1'b0, link_word[7:1]};
-        write_data[m]   = link_data;
+        write_row[m]  <= {1'b1, own_count[7:1]};
+        write_data[m] <= seg_data_q;
+      end else if (link_write && link_word[0] == m[0]) begin
+        write_row[m]  <= {1'b0, link_word[7:1]};
+        write_data[m] <= link_data;
       end
     end
   end
