@@ -46,9 +46,11 @@ module hyx_outq (
 
   // Words skip the macro while it is empty. Once it holds words, a read is
   // issued whenever the staging registers can take it, ahead of any write.
+  // Pushes also wait while the last reads are in flight, so that the queue
+  // returns to the bypass instead of writing the macro again.
   assign bypass     = macro_idle && (stage_count < 3'(STAGE_DEPTH));
   assign pop        = (count != 9'd0) && ({1'b0, in_flight} + {1'b0, stage_count} < 4'(STAGE_DEPTH));
-  assign push_ready = bypass || (!pop && !count[8]);
+  assign push_ready = bypass || (!pop && !count[8] && (count != 9'd0 || macro_idle));
   assign push_fire  = push_valid && push_ready;
   assign push_macro = push_fire && !bypass;
 
