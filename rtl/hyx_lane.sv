@@ -112,10 +112,9 @@ module hyx_lane #(
   logic [13:0]              hash_address;
   logic [9:0]               hash_need;
 
-  // The hash reads ahead of the match, and both keep their words in the
-  // buffer. Both bounds are registered to keep them off the issue path. One
-  // cycle late, the keep bound only holds a refill back, and the need bound
-  // only makes it urgent a cycle later.
+  // Refill bounds of the hash and the match, registered to keep them off the
+  // issue path. Being a cycle late can only hold a refill back or make it
+  // urgent a cycle later.
   always_ff @(posedge gclk) begin
     if (reset || block_start) begin
       keep_word <= '0;

@@ -98,8 +98,7 @@ module hyx_lane_match #(
   assign need_word    = issue_active ? last_word : 10'd0;
 
 
-  // The last buffer word of the next position, and where the next position
-  // stands against the parse, are formed ahead of the issue
+  // Next position, formed ahead of the issue
   assign following_position  = issue_position + 13'd1;
   assign following_last_word = (following_position > 13'(4096 - WIDTH)) ? 10'd511 : 10'(({1'b1, following_position[11:0]} + 13'(WIDTH - 1)) >> 4);
 
@@ -116,7 +115,9 @@ module hyx_lane_match #(
     end
   end
 
-  // A buffer word that lands now is seen one cycle later, which only delays
+  // The candidate's compared bytes lie below the current ones, so only the
+  // current words are checked. The landed count is seen a cycle late, which
+  // can only delay an issue.
   always_ff @(posedge clk) begin
     if (reset || block_start)
       current_ready <= 1'b0;
