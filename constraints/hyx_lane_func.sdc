@@ -55,33 +55,35 @@ set_load 10 [get_ports {seq_valid seq_data[*] lane_busy scan_out[*]}]
 
 set clk_mean [at_mean_arrival clk]
 
+# Ports facing another branch of the clock tree get negative minimum delays,
+# so that the lane pads its own port paths for the hold margin between
+# partitions and the top's channels need no hold buffers.
+
 # Segment input from the distributor
 set segment [get_ports {seg_valid seg_header seg_data[*]}]
-set_input_delay {*}$clk_mean -max 450 $segment
-set_input_delay {*}$clk_mean -min -50 $segment
+set_input_delay  {*}$clk_mean -max 450 $segment
+set_input_delay  {*}$clk_mean -min -60 $segment
 
 # Link input from the preceding lane
 set link_in [get_ports {link_in_valid link_in_data[*]}]
-set_input_delay {*}$clk_mean -max 450 $link_in
-set_input_delay {*}$clk_mean -min   0 $link_in
+set_input_delay  {*}$clk_mean -max 450 $link_in
+set_input_delay  {*}$clk_mean -min   0 $link_in
 
 # Link output to the next lane
 set link_out [get_ports {link_out_valid link_out_data[*]}]
-set_output_delay {*}$clk_mean -max 650 $link_out
+set_output_delay {*}$clk_mean -max 700 $link_out
 set_output_delay {*}$clk_mean -min -50 $link_out
 
-# Sequence output to the stitch channel
+# Sequence port to the stitch channel
 set sequence_out [get_ports {seq_valid seq_data[*]}]
-set_output_delay {*}$clk_mean -max 650 $sequence_out
+set_output_delay {*}$clk_mean -max 700 $sequence_out
 set_output_delay {*}$clk_mean -min -50 $sequence_out
-
 set_input_delay  {*}$clk_mean -max 450 [get_ports seq_ready]
-set_input_delay  {*}$clk_mean -min -50 [get_ports seq_ready]
+set_input_delay  {*}$clk_mean -min -60 [get_ports seq_ready]
 
-# Status and clock enable to and from power control
-set_output_delay {*}$clk_mean -max 650 [get_ports lane_busy]
+# Power control
+set_output_delay {*}$clk_mean -max 700 [get_ports lane_busy]
 set_output_delay {*}$clk_mean -min -50 [get_ports lane_busy]
-
 set_input_delay  {*}$clk_mean -max 450 [get_ports clk_en]
 set_input_delay  {*}$clk_mean -min   0 [get_ports clk_en]
 
@@ -96,8 +98,8 @@ set_output_delay {*}$clk_mean -min   0 [get_ports {scan_out[*]}]
 # ----------------------------------------------------------------------------
 
 # The pin delay is zero so that the bound below counts from the pin.
-set_input_delay {*}$clk_mean -max 0 [get_ports rst_n]
-set_input_delay {*}$clk_mean -min 0 [get_ports rst_n]
+set_input_delay  {*}$clk_mean -max   0 [get_ports rst_n]
+set_input_delay  {*}$clk_mean -min   0 [get_ports rst_n]
 
 # rst_n is asynchronous and enters only a two-flop synchronizer. Bound it to
 # one core period so that assertion reaches the synchronizer in one cycle.

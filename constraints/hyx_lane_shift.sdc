@@ -61,10 +61,11 @@ set_input_delay  {*}$clk_mean -min    0 [get_ports {scan_in[*]}]
 set_output_delay {*}$clk_mean -max 4500 [get_ports {scan_out[*]}]
 set_output_delay {*}$clk_mean -min    0 [get_ports {scan_out[*]}]
 
-# Functional ports keep their hold budgets, which do not depend on the period.
+# Functional ports keep their hold budgets, since hold does not depend on
+# the period.
 set top_inputs [get_ports {seg_valid seg_header seg_data[*] seq_ready}]
 set_input_delay  {*}$clk_mean -max 4500 $top_inputs
-set_input_delay  {*}$clk_mean -min  -50 $top_inputs
+set_input_delay  {*}$clk_mean -min  -60 $top_inputs
 
 set other_inputs [get_ports {link_in_valid link_in_data[*] clk_en}]
 set_input_delay  {*}$clk_mean -max 4500 $other_inputs
@@ -79,8 +80,8 @@ set_output_delay {*}$clk_mean -min  -50 $registered_outputs
 # ----------------------------------------------------------------------------
 
 # The pin delay is zero so that the bound below counts from the pin.
-set_input_delay {*}$clk_mean -max 0 [get_ports rst_n]
-set_input_delay {*}$clk_mean -min 0 [get_ports rst_n]
+set_input_delay  {*}$clk_mean -max    0 [get_ports rst_n]
+set_input_delay  {*}$clk_mean -min    0 [get_ports rst_n]
 
 # rst_n is asynchronous and enters only a two-flop synchronizer. Bound it to
 # one core period so that assertion reaches the synchronizer in one cycle.

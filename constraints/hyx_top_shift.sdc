@@ -34,6 +34,14 @@ set typical_macros [get_lib_cells {*/fakeram7_256x256 */fakeram_256x64}]
 set_timing_derate -early 0.90 -cell_delay $typical_macros
 set_timing_derate -late  1.10 -cell_delay $typical_macros
 
+# Flat timing reads the lanes as netlists, and their SRAM macros then take
+# the same 10% as in the lane's own files. Without them the list is empty.
+set lane_macros [get_lib_cells -quiet {*/fakeram_256x128 */fakeregfile_128x64}]
+if {[llength $lane_macros]} {
+    set_timing_derate -early 0.90 -cell_delay $lane_macros
+    set_timing_derate -late  1.10 -cell_delay $lane_macros
+}
+
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------
@@ -47,10 +55,8 @@ set_case_analysis 1 [get_ports scan_en]
 
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 
-set_load 10 [get_ports s_axis_tready]
-set_load  4 [get_ports {m_seq_valid m_seq_data[*]}]
-set_load 10 [get_ports {hreadyout hresp hrdata[*]}]
-set_load 10 [get_ports {scan_out[*]}]
+# The tester loads every output alike.
+set_load 10 [all_outputs]
 
 # ----------------------------------------------------------------------------
 # Port budgets on clk
@@ -105,8 +111,8 @@ set_output_delay {*}$hclk_mean -min    0 $hclk_scan_out
 # ----------------------------------------------------------------------------
 
 # The pin delay is zero so that the bound below counts from the pin.
-set_input_delay {*}$clk_mean -max 0 [get_ports rst_n]
-set_input_delay {*}$clk_mean -min 0 [get_ports rst_n]
+set_input_delay  {*}$clk_mean -max    0 [get_ports rst_n]
+set_input_delay  {*}$clk_mean -min    0 [get_ports rst_n]
 
 # rst_n is asynchronous and enters only two-flop synchronizers, the top's and
 # one in each lane. Bound it to one core period so that no synchronizer lags.
