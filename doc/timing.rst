@@ -1,0 +1,349 @@
+.. ============================================================================
+.. timing.rst
+.. Timing budgets, clock insertion and hold margins
+.. ============================================================================
+
+========================
+Hyrax-ZSP Timing Budgets
+========================
+
+1. Clocks and modes
+===================
+
+Both levels are timed in picoseconds and femtofarads, with one constraint file
+for each level and mode. The files are listed below.
+
+=================================== ======= ======= =========== ==================
+File                                Level   Mode    ``scan_en`` Clocks
+=================================== ======= ======= =========== ==================
+``constraints/hyx_lane_func.sdc``   lane    func    0           ``clk``
+``constraints/hyx_lane_shift.sdc``  lane    shift   1           ``clk``
+``constraints/hyx_top_func.sdc``    top     func    0           ``clk``, ``hclk``
+``constraints/hyx_top_shift.sdc``   top     shift   1           ``clk``, ``hclk``
+=================================== ======= ======= =========== ==================
+
+The clocks and the common settings are given below.
+
+=============================== ============= ============== ====================
+Setting                         func          shift          Applies to
+=============================== ============= ============== ====================
+``clk`` period                  1,000 ps      10,000 ps      both levels
+``hclk`` period                 4,000 ps      10,000 ps      top
+Setup uncertainty               30 ps         30 ps          every clock
+Hold uncertainty                10 ps         10 ps          every clock
+Cell and net derate             0.95 / 1.05   0.95 / 1.05    early / late
+Typical-only macro derate       0.90 / 1.10   0.90 / 1.10    SRAM cell delays
+Input driver                    BUFx4         BUFx4          every input
+=============================== ============= ============== ====================
+
+The SRAM macros (``fakeram_256x128`` and ``fakeregfile_128x64`` in the lane,
+``fakeram7_256x256`` and ``fakeram_256x64`` at the top) have a typical view
+only and take the 10% derate. The hardened lane is timed at the top from its
+own slow and fast views and takes the 5% derate. Both top files also derate
+the lane's SRAMs by 10% when a flat run reads the lanes as netlists.
+
+Every port delay counts from the mean clock arrival at the registers of its
+level (``at_mean_arrival``), so insertion delay does not reduce a budget.
+Before the clock tree is built the delays count from the ideal clock edge.
+
+2. Cell and macro figures
+=========================
+
+The budgets use the figures below. They were read in OpenSTA from the ASAP7
+LVT views, with a 20 ps input slew, one flop input as the load and no
+derate. The SRAM rows come from typical-only views and are estimates.
+
+==================================================== ========= =========
+Figure                                               SS (ps)   FF (ps)
+==================================================== ========= =========
+SDFHx1 clock to QN                                   50        27
+SDFHx1 setup at D                                    29        15
+SDFHx1 hold at D                                     1         2
+HB1xp67 delay                                        24        12
+HB2xp67 delay                                        39        19
+HB3xp67 delay                                        56        27
+HB4xp67 delay                                        74        37
+BUFx4 delay into 17 fF                               53        27
+ICGx2 setup at ENA                                   47        24
+``fakeram_256x128`` clock to read data (estimate)    218       218
+SRAM setup and hold at every input (estimate)        50        50
+==================================================== ========= =========
+
+Cell delays at FF are about 0.53 of those at SS (SDFHx1 and BUFx4). The
+clock figures at FF below are scaled by that ratio and are estimates until a
+tree is built.
+
+3. Clock insertion and skew
+===========================
+
+The H-tree runs from ``clk`` at mid-south to the root buffer at the die
+center, then through a branch buffer under each column to a tap at the center
+of each partition. The top's own registers hang on a separate branch of the
+root, padded to the lane's internal insertion. The insertion budget is given
+below.
+
+===================================== =========== ===============
+Segment                               SS (ps)     FF (ps, est.)
+===================================== =========== ===============
+Port to root, two buffers             110         58
+Root to tap, one branch buffer        110         58
+Lane root gate and tree to flop       250         133
+Insertion                             470         249
+Limit                                 595         595
+Margin                                125         346
+===================================== =========== ===============
+
+Skew is held to 100 ps over every flop of both levels. It is shared as 15 ps
+of spread between the partition taps and 85 ps of leaf spread within a level,
+so a register can arrive up to 43 ps from the mean of its level.
+
+Two partitions, or a partition and the top's padded branch, share the tree up
+to the root buffer. The uncommon part of their clock paths is therefore the
+root-to-tap segment and the lane's internal tree, 360 ps at SS and about
+190 ps at FF. Lanes 0 and 1, and lanes 2 and 3, also share their column's
+branch buffer, but one lane budget serves every copy and uses the longer
+path. The 5% derate applied early on one side and late on the other puts
+2 x 5% of the uncommon path on every check between partitions: 36 ps at SS
+and 19 ps at FF. Neither level sees this term, or the tap spread, in its own
+timing.
+
+4. Hold between partitions
+==========================
+
+4.1 Lane outputs
+----------------
+
+Every lane output (``link_out_*``, ``seq_valid``, ``seq_data``, ``lane_busy``)
+comes from a port
+register and goes to a register in another partition or in the top's channel,
+with only wire in between. The lane's minimum output delay of -50 ps, with
+its own 10 ps hold uncertainty, makes the lane deliver its data at least
+60 ps after its mean clock arrival. The receiving level takes its input with
+a minimum delay of 0, and its own check covers the 10 ps hold uncertainty of
+the flat path. The margin of the flat hold check is derived below.
+
+===================================================== ========= =========
+Term                                                  SS (ps)   FF (ps)
+===================================================== ========= =========
+OCV on the uncommon path                              36        19
+Tap spread                                            15        15
+Not seen by either level alone                        51        34
+Delivered by the lane after its mean arrival          60        60
+Margin, channel wire not counted                      9         26
+===================================================== ========= =========
+
+The 9 ps at SS is kept as margin for the difference between flat timing and
+the lane timed alone. The channel wire only adds to the margin. The padding
+sits in the lane next to its port registers, so the top's channels need no
+hold buffers on these paths.
+
+4.2 Lane inputs from top registers
+----------------------------------
+
+``seg_*`` and ``seq_ready`` come from top registers, which are held to no
+minimum output delay. The lane takes them with a minimum input delay of
+-60 ps and pads its own input paths. The derivation below credits the top
+register's clock to QN and allows it to arrive early by half the leaf spread.
+
+===================================================== ========= =========
+Term                                                  SS (ps)   FF (ps)
+===================================================== ========= =========
+Not seen by either level alone                        51        34
+Top register early within the leaf spread             43        43
+Top register clock to QN                              -50       -27
+Earliest arrival ahead of the lane mean               44        50
+Tolerated by the lane                                 60        60
+Margin                                                16        10
+===================================================== ========= =========
+
+``link_in_*`` comes from the preceding lane's ``link_out_*`` and is covered by
+that lane's output minimum (4.1), so its minimum input delay is 0.
+
+4.3 Clock enable
+----------------
+
+``clk_en`` drives the enable of the lane's root clock gate, which sits at the
+tap. Its clock arrives about 250 ps (the lane's internal insertion) ahead of
+the lane's registers, which covers hold with a wide margin, so the minimum
+input delay is 0. For setup the same offset is lost. Once the tree is built,
+the path from the ``clk_en`` pin to the gate has 1,000 - 450 - 250 - 47 - 30
+= 223 ps at SS.
+
+5. Lane port budgets
+====================
+
+5.1 Budgets
+-----------
+
+The lane's port budgets are listed below, in ps from the mean clock arrival at
+the lane's registers. Outputs are loaded as shown and every input is driven
+by a BUFx4.
+
+=============================== ===================== ======== ======== ======== ======== =====
+Port                            Far end               In max   In min   Out max  Out min  fF
+=============================== ===================== ======== ======== ======== ======== =====
+``seg_*``                       distributor register  450      -60
+``seq_ready``                   stitch channel        450      -60
+``link_in_*``                   preceding lane        450      0
+``clk_en``                      power control         450      0
+``link_out_*``                  next lane                               700      -50      20
+``seq_valid``, ``seq_data``     stitch channel                          700      -50      10
+``lane_busy``                   power control                           700      -50      10
+``scan_in``, ``scan_out``       top scan ports        500      0        500      0        10
+``rst_n``                       top pin               0        0
+=============================== ===================== ======== ======== ======== ======== =====
+
+In mode ``shift`` every maximum is 4,500 ps, which leaves 500 ps for the top's
+wiring between its scan ports and the lane pins within the tester's 4,000 ps.
+The minimum delays stay as in mode ``func``, since hold does not depend on
+the period.
+
+The ``link_out_*`` load is about 110 um of M5 or M6 (0.17 fF/um in the
+platform's RC) across the vertical arm with the pin offset between mirrored
+copies, and the receiving input. The other outputs reach the top's logic in
+the arms within about 50 um.
+
+5.2 Setup
+---------
+
+A lane output may use 1,000 - 700 - 30 = 270 ps from the mean arrival to its
+pin, and a lane input 1,000 - 450 - 30 = 520 ps from its pin to the capture
+register, setup included. The setup budget of a link between two lanes is
+derived below. The flat check has one setup uncertainty where the two lanes'
+own checks have one each.
+
+===================================================== =========
+Term                                                  SS (ps)
+===================================================== =========
+Output and input maximum delays, summed               1,150
+Less the period                                       -1,000
+Less OCV on the uncommon path and the tap spread      -51
+Plus the setup uncertainty counted twice              30
+Allowed for the channel between the lanes             129
+Channel estimate, BUFx4 and 110 um of M5              77
+Margin (estimate)                                     52
+===================================================== =========
+
+The channel estimate is the BUFx4 delay into 17 fF and 20 ps of wire delay
+(19 ohm/um and 0.17 fF/um), with the 5% late derate. By the same sum, the
+top has 429 ps from its own mean arrival to a lane input pin, and 649 ps from
+a lane output pin to its channel register, setup included.
+
+5.3 Placed lane
+---------------
+
+The placed lane was timed with ideal clocks, no parasitics and the functional
+file. The worst slack of each port group is given below in ps. Negative hold
+slack is the padding that hold repair must add.
+
+=================================== ============ ============ ============
+Port group                          Setup SS     Hold SS      Hold FF
+=================================== ============ ============ ============
+``seg_*``                           435          -71          -72
+``seq_ready``                       306          -30          -50
+``link_in_*``                       469          -11          -12
+``clk_en``                          457          15           7
+``link_out_*``                      121          43           -5
+``seq_valid``, ``seq_data``         142          38           -8
+``lane_busy``                       147          36           -9
+=================================== ============ ============ ============
+
+At FF the ports take about 480 delay cells (two on each of the 131
+top-driven inputs, one on each link input, on each sequence output and on 26
+of the link outputs). The 840 SRAM inputs take about one each, which rests on
+the typical-only 50 ps hold and is an estimate. The 1,320 cells, at about
+0.09 um2 each, are about 3.5% of the 3,424 um2 of standard cells in the
+placed lane, against the 10% limit on hold buffers. These figures are
+estimates until hold repair has run on a built tree.
+
+6. Top port budgets
+===================
+
+The top's port budgets are the locked limits, applied against the mean clock
+arrival. They are listed below in ps.
+
+======================================= ======== ========== ========== =====
+Ports                                   Clock    Max func   Max shift  fF
+======================================= ======== ========== ========== =====
+``s_axis_*``                            clk      500        4,000      10
+``m_seq_*``                             clk      400        4,000      4
+AHB-Lite, ``hresetn`` included          hclk     1,600      4,000      10
+``scan_in``, ``scan_out`` 0 to 69       clk      500        4,000      10
+``scan_in``, ``scan_out`` 70 and 71     hclk     2,000      4,000      10
+``rst_n``                               clk      0          0
+======================================= ======== ========== ========== =====
+
+Every minimum delay is 0. In mode ``shift`` every output is loaded with
+10 fF, as the locked shift limit gives.
+
+7. Asynchronous paths and crossings
+===================================
+
+The exceptions are listed below. Each carries its reason in the constraint
+file, directly above it. No clock groups are used, since they would remove the
+bound on the crossings.
+
+=================================================== ======= =======================================
+Exception                                           Level   Reason
+=================================================== ======= =======================================
+``scan_en`` held at 0 (func) or 1 (shift)           both    mode definition
+``set_max_delay 1000`` from ``rst_n``               both    asynchronous into two-flop synchronizers
+``set_false_path -hold`` from ``rst_n``             both    no hold relation to an asynchronous edge
+``set_max_delay 1000``, ``hclk`` to ``clk``         top     synchronizers and toggle handshakes
+``set_false_path -hold``, ``hclk`` to ``clk``       top     unrelated clocks
+``set_max_delay 1000``, ``clk`` to ``hclk``         top     synchronizers and toggle handshakes
+``set_false_path -hold``, ``clk`` to ``hclk``       top     unrelated clocks
+=================================================== ======= =======================================
+
+Every ``set_max_delay`` uses ``-ignore_clock_latency``, and the bound is one
+core period in both modes. ``rst_n`` has an input delay of 0, so the bound
+counts from the pin. At the top it covers the route to each lane's
+synchronizer as well. ``hresetn`` is released synchronously to ``hclk`` and
+takes the AHB-Lite budget.
+
+Note that OpenSTA passes no clock edge through an ICG cell whose SE pin is
+held at 1. In the shift files every register behind a clock gate is then
+untimed in OpenROAD (8,978 endpoints in the placed lane), while the
+sign-off times them. Flow runs that fail on unconstrained endpoints must use
+the functional files.
+
+8. Checks run
+=============
+
+The constraint files were loaded in OpenROAD with the ASAP7 LVT and SLVT
+views and the SRAM views, and in ``signoff run --early``. The results are
+given below.
+
+=============================================== ========== ===============================================
+Netlist                                         Check      Result
+=============================================== ========== ===============================================
+Register on every port, each level              OpenROAD   all four files, SS and FF: no warning,
+                                                           ``check_setup`` clean
+Synthesized lane, func                          OpenROAD   SS and FF: ``check_setup`` clean
+Synthesized lane, shift                         OpenROAD   4,181 unconstrained endpoints (section 7)
+Synthesized lane, 5.1 as sign-off port entries  early      sdc, constrained and exceptions pass
+Placed lane, func                               OpenROAD   SS and FF: ``check_setup`` clean (5.3)
+Placed lane, shift                              OpenROAD   8,978 unconstrained endpoints (section 7)
+Placed lane, 5.1 as sign-off port entries       early      placement, sdc, constrained and exceptions
+                                                           pass
+Synthesized top, lanes as black boxes           early      sdc, constrained and exceptions pass
+Synthesized top, lanes as netlists              early      sdc and exceptions pass, 128 register inputs
+                                                           of lane 0's link buffer are unconstrained
+Synthesized top, func                           OpenROAD   ``hclk`` to ``clk`` bound missed by 637 ps at
+                                                           the core's ``hresetn`` synchronizer
+=============================================== ========== ===============================================
+
+The following points are open.
+
+* The core's ``hresetn`` synchronizer samples the pin directly. The pin's
+  1,600 ps AHB-Lite input delay counts toward the 1,000 ps crossing bound,
+  so the bound can't be met. A registered copy of ``hresetn`` from the
+  ``hclk`` domain would make it an ordinary crossing.
+* In the flat top, lane 0's tied-off link input holds part of its link skid
+  buffer constant, and those register inputs have no timed path. The top's
+  own sign-off reads the lane as a hardened block and does not see them.
+* A register-level clock gate in the block buffer has an enable that
+  synthesis reduced to 1, and OpenROAD leaves the 16 SRAM address inputs
+  behind it untimed.
+* No check has run on a placed design or a built clock tree, so slack, port
+  skew and the FF clock figures are not yet measured.
