@@ -114,9 +114,8 @@ timing.
 ----------------
 
 Every lane output (``link_out_*``, ``seq_valid``, ``seq_data``, ``lane_busy``)
-comes from a port
-register and goes to a register in another partition or in the top's channel,
-with only wire in between. The lane's minimum output delay of -50 ps, with
+comes from a port register and goes to a register in another partition or in
+the top's channel, with only wire in between. The lane's minimum output delay of -50 ps, with
 its own 10 ps hold uncertainty, makes the lane deliver its data at least
 60 ps after its mean clock arrival. The receiving level takes its input with
 a minimum delay of 0, and its own check covers the 10 ps hold uncertainty of
