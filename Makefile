@@ -33,8 +33,9 @@ SYNTH_AVOID := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
 # Lane partition
 # ----------------------------------------------------------------------------
 
-LANE_RTL := $(sort $(wildcard rtl/hyx_lane*.sv)) rtl/hyx_sram_256x128.sv \
-            rtl/hyx_sram_128x64_1r1w.sv rtl/hyx_clock_gate.sv rtl/hyx_sync.sv
+design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')
+
+LANE_RTL := $(call design_files,hyx_lane)
 LANE_SDC := constraints/hyx_lane_func.sdc
 LANE_ENV := LEVEL=hyx_lane BUILD_DIR=$(LANE) SDC=$(LANE_SDC) THREADS=$(THREADS)
 
@@ -62,16 +63,65 @@ $(LANE)/3_1_gplace.odb: $(LANE)/3_place.sum
 $(LANE)/3_place.odb: $(LANE)/3_place.sum
 	$(call timed,3_place,$(LANE_ENV) openroad -no_init -exit flow/lib/place.tcl)
 
-# Lane netlist, floorplan, global placement and placement
+$(LANE)/abstract.sum: $(LANE)/3_place.odb FORCE
+	$(call checksum,$< $(LANE_SDC) flow/lib/abstract.tcl $(FLOW_LIB) flow/hyx_lane/setup.tcl,)
+
+$(LANE)/hyx_lane.lef $(LANE)/hyx_lane_ss.lib &: $(LANE)/abstract.sum
+	$(call timed,4_abstract,$(LANE_ENV) openroad -no_init -exit flow/lib/abstract.tcl)
+
+# Lane netlist, floorplan, global placement, placement and abstract views
 lane-synth:     $(LANE)/1_synth.v
 lane-floorplan: $(LANE)/2_floorplan.odb
 lane-gplace:    $(LANE)/3_1_gplace.odb
 lane-place:     $(LANE)/3_place.odb
+lane-abstract:  $(LANE)/hyx_lane.lef $(LANE)/hyx_lane_ss.lib
 
 # Floorplan and scan targets held against the lane at global placement,
 # before repair, so the expected routed area adds the 10% growth.
 lane-check: $(LANE)/3_1_gplace.odb
 	CHECK_LEVEL=hyx_lane CHECK_DESIGN=$< CHECK_SDC=$(LANE_SDC) CHECK_GROWTH=1.10 \
+	  openroad -no_init -exit scripts/check_floorplan.tcl
+
+# ----------------------------------------------------------------------------
+# Top level
+# ----------------------------------------------------------------------------
+
+TOP_RTL   := $(call design_files,hyx_top)
+TOP_SDC   := constraints/hyx_top_func.sdc
+TOP_VIEWS := $(LANE)/hyx_lane.lef $(LANE)/hyx_lane_ss.lib
+TOP_ENV   := LEVEL=hyx_top BUILD_DIR=$(TOP) SDC=$(TOP_SDC) THREADS=$(THREADS)
+
+$(TOP)/1_synth.sum: FORCE
+	$(call checksum,$(TOP_RTL) flow/synth.tcl,$(SYNTH_VT) $(SYNTH_AVOID))
+
+# The lane's RTL is read for its ports only, but its wrappers still name the
+# lane's macros, whose views are therefore loaded too.
+$(TOP)/1_synth.v: $(TOP)/1_synth.sum
+	$(call timed,1_synth,DESIGN=hyx_top OUT_DIR=$(TOP) CLOCK_PERIOD_PS=1000 \
+	  SYNTH_VT="$(SYNTH_VT)" DONT_USE="$(SYNTH_AVOID)" ICG_MIN_FLOPS=4 BLACKBOXES=hyx_lane \
+	  MACROS="fakeram7_256x256 fakeram_256x64 fakeram_256x128 fakeregfile_128x64" RTL_FILES="$(TOP_RTL)" \
+	  yosys -c flow/synth.tcl)
+
+$(TOP)/2_floorplan.sum: $(TOP)/1_synth.v $(TOP_VIEWS) FORCE
+	$(call checksum,$< $(TOP_VIEWS) $(TOP_SDC) flow/lib/floorplan.tcl $(FLOW_LIB) $(wildcard flow/hyx_top/*.tcl),)
+
+$(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.sum
+	$(call timed,2_floorplan,$(TOP_ENV) openroad -no_init -exit flow/lib/floorplan.tcl)
+
+$(TOP)/3_place.sum: $(TOP)/2_floorplan.odb FORCE
+	$(call checksum,$< $(TOP_VIEWS) $(TOP_SDC) flow/lib/place.tcl $(FLOW_LIB) flow/hyx_top/setup.tcl,)
+
+$(TOP)/3_place.odb: $(TOP)/3_place.sum
+	$(call timed,3_place,$(TOP_ENV) openroad -no_init -exit flow/lib/place.tcl)
+
+# Top netlist, floorplan and placement on the lane's abstract views
+top-synth:     $(TOP)/1_synth.v
+top-floorplan: $(TOP)/2_floorplan.odb
+top-place:     $(TOP)/3_place.odb
+
+# Floorplan and scan targets held against the placed top
+top-check: $(TOP)/3_place.odb
+	CHECK_LEVEL=hyx_top CHECK_DESIGN=$< CHECK_SDC=$(TOP_SDC) CHECK_GROWTH=1.0 \
 	  openroad -no_init -exit scripts/check_floorplan.tcl
 
 # ----------------------------------------------------------------------------
@@ -84,5 +134,6 @@ ci: lane-gplace lane-check
 	signoff run signoff/hyx_lane.toml --only lock,design,bench
 	signoff run signoff/hyx_lane.toml --early $(LANE)/3_1_gplace.odb
 
-.PHONY: FORCE ci lane-synth lane-floorplan lane-gplace lane-place lane-check
+.PHONY: FORCE ci lane-synth lane-floorplan lane-gplace lane-place lane-abstract lane-check \
+        top-synth top-floorplan top-place top-check
 FORCE:

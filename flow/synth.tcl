@@ -62,7 +62,13 @@ foreach lib [concat $cell_libs $macro_libs] {
 # Read and elaborate
 # ----------------------------------------------------------------------------
 
-read_slang -D SYNTHESIS --keep-hierarchy --top $top {*}$::env(RTL_FILES)
+# Hardened partitions are read as black boxes and linked later to their own
+# LEF and Liberty views.
+set blackboxes {}
+foreach module [expr {[info exists ::env(BLACKBOXES)] ? $::env(BLACKBOXES) : ""}] {
+  lappend blackboxes --blackboxed-module $module
+}
+read_slang -D SYNTHESIS --keep-hierarchy --top $top {*}$blackboxes {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $top
 
@@ -113,6 +119,20 @@ check -assert -mapped
 # ----------------------------------------------------------------------------
 
 write_verilog -noexpr -noattr -nohex -nodec $out_dir/1_synth.v
+
+# The black box instances carry their default parameters, which OpenSTA's
+# netlist reader does not accept, so they are removed.
+if {[llength $blackboxes] > 0} {
+  set channel [open $out_dir/1_synth.v r]
+  set netlist [read $channel]
+  close $channel
+  foreach {option module} $blackboxes {
+    regsub -all "(\n  $module) #\\(\n.*?\n  \\) " $netlist {\1 } netlist
+  }
+  set channel [open $out_dir/1_synth.v w]
+  puts -nonewline $channel $netlist
+  close $channel
+}
 tee -q -o $out_dir/reports/synth_stat.txt stat {*}$lib_args
 
 # Cells by module

@@ -6,13 +6,17 @@
 # Writes WNS, TNS and the worst paths with their logic depth.
 proc report_stage_timing {stage report path_count} {
   set channel [open $report w]
-  set wns [sta::worst_slack_cmd max]
+  set failing [llength [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
   set tns [sta::total_negative_slack_cmd max]
-  puts $channel [format "%s setup WNS %.1f ps TNS %.1f ps" $stage $wns $tns]
-  puts [format "%s: setup WNS %.1f ps, TNS %.1f ps" $stage $wns $tns]
+
+  # Path objects last only until the next search, so this one comes last.
+  set paths [find_timing_paths -path_delay max -group_path_count $path_count -sort_by_slack]
+  set wns [get_property [lindex $paths 0] slack]
+  puts $channel [format "%s setup WNS %.1f ps TNS %.1f ps, %d failing endpoints" $stage $wns $tns $failing]
+  puts [format "%s: setup WNS %.1f ps, TNS %.1f ps, %d failing endpoints" $stage $wns $tns $failing]
 
   puts $channel [format "\n%-8s %-6s %-60s %s" slack levels startpoint endpoint]
-  foreach path [find_timing_paths -path_delay max -group_path_count $path_count -sort_by_slack] {
+  foreach path $paths {
     set instances {}
     foreach point [get_property $path points] {
       set pin [get_property $point pin]

@@ -130,8 +130,10 @@ proc stitch_scan_chains {domains limit report} {
       lassign [$inst getLocation] x y
       lappend flops [list $inst [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     }
+    # Over-long chains are still stitched, so that shift can be simulated,
+    # and check_floorplan fails them.
     if {[llength $flops] > $count * $limit} {
-      error "scan: [llength $flops] $clock flops need more than $count chains of $limit"
+      puts "scan: [llength $flops] $clock flops need more than $count chains of $limit"
     }
 
     set index $first

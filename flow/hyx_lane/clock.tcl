@@ -1,0 +1,27 @@
+# ============================================================================
+# clock.tcl
+# Lane clock tree and post-tree repair settings
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Tree
+# ----------------------------------------------------------------------------
+
+set root_gate      u_root_gate/u_icg
+set root_buffer    BUFx12_ASAP7_75t_L
+set clock_buffers  {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set sink_cluster   20
+set sink_diameter  40
+
+# ----------------------------------------------------------------------------
+# Repair after the tree
+# ----------------------------------------------------------------------------
+
+set setup_margin   0
+set hold_margin    15
+
+# The SRAM views keep a 50 ps hold at every corner, which a buffer chain pays
+# for at a poor area rate. The half-drive delay cells are freed for hold
+# repair alone.
+set hold_cells     {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set hold_share_max 5.0

@@ -1,0 +1,38 @@
+# ============================================================================
+# setup.tcl
+# Top-level settings by flow stage
+# ============================================================================
+
+set design        hyx_top
+set cell_vts      {L SL}
+set macro_masters {fakeram7_256x256 fakeram_256x64}
+set block_lefs    [list $::env(BUILD_DIR)/../hyx_lane/hyx_lane.lef]
+set block_libs    [list $::env(BUILD_DIR)/../hyx_lane/hyx_lane_ss.lib]
+
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* SDFL* DFFASRHQNx1*}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set vertical_arm   48.0
+set horizontal_arm 12.0
+set die_margin     10.0
+set min_layer      M2
+set max_layer      M7
+set tap_distance   25
+set macro_halo     2.0
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan_domains     {clk {64 69} hclk {70 71}}
+set scan_chain_limit 500
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density 0.60
+set setup_margin  0.0

@@ -1,0 +1,70 @@
+# ============================================================================
+# repair.tcl
+# Setup and hold repair on the built tree at SS and FF
+# ============================================================================
+
+set flow_dir  [file dirname [file dirname [file normalize [info script]]]]
+set build_dir $::env(BUILD_DIR)
+set level     $::env(LEVEL)
+set corners   {SS FF}
+
+source $flow_dir/$level/setup.tcl
+source $flow_dir/$level/clock.tcl
+source $flow_dir/lib/corners.tcl
+source $flow_dir/lib/checks.tcl
+source $flow_dir/lib/figures.tcl
+
+read_db $build_dir/4_1_tree.odb
+read_corner_views $corners
+set_estimate_rc
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
+
+set figures $build_dir/reports/4_cts_figures.txt
+
+# ----------------------------------------------------------------------------
+# Port budgets from the built tree
+# ----------------------------------------------------------------------------
+
+# The SDC takes each port delay from the mean register arrival once the tree
+# exists, so it is read after parasitics are in place.
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_constraints $::env(SDC)
+estimate_parasitics -placement
+report_corner_slack budgets $corners $figures
+
+# ----------------------------------------------------------------------------
+# Setup, then hold
+# ----------------------------------------------------------------------------
+
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 50
+estimate_parasitics -placement
+
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+set_dont_use $hold_cells
+
+# ----------------------------------------------------------------------------
+# Legalization
+# ----------------------------------------------------------------------------
+
+detailed_placement
+check_placement -verbose
+global_connect
+check_supplies {VDD VSS}
+
+# ----------------------------------------------------------------------------
+# Figures and database
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_corner_slack cts $corners $figures
+report_clock_spread cts $corners $figures
+set hold_share [report_hold_share cts hold $figures]
+report_design_area
+write_db $build_dir/4_cts.odb
+
+if {$hold_share > $hold_share_max} {
+  error [format "hold buffers take %.2f%% of cell area, over %.1f%%" $hold_share $hold_share_max]
+}
