@@ -68,6 +68,14 @@ module hyx_regs (
   logic        core_rst_h;
   logic        cmd_req;
   logic        cmd_ack_h;
+  logic        hreset_q;
+
+  // The core samples a registered copy of hresetn, so the crossing starts at
+  // an hclk register rather than at the pin, whose AHB budget would use up
+  // the crossing's bound.
+  always_ff @(posedge hclk) begin
+    hreset_q <= !hresetn;
+  end
   logic        cmd_pending;
   logic        snap_req_h;
   logic        snap_ack;
@@ -214,7 +222,7 @@ module hyx_regs (
 
   hyx_sync u_enable   (.clk(clk), .d(ctrl[0]),  .q(ctrl_enable));
   hyx_sync u_gate     (.clk(clk), .d(ctrl[1]),  .q(gate_enable));
-  hyx_sync u_hrst_c   (.clk(clk), .d(!hresetn), .q(hrst_c));
+  hyx_sync u_hrst_c   (.clk(clk), .d(hreset_q), .q(hrst_c));
   hyx_sync u_cmd_req  (.clk(clk), .d(cmd_req),  .q(cmd_req_c));
   hyx_sync u_snap_ack (.clk(clk), .d(snap_ack), .q(snap_ack_c));
 

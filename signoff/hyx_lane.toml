@@ -19,6 +19,80 @@ sdc  = ["constraints/hyx_lane_func.sdc"]
 name = "shift"
 sdc  = ["constraints/hyx_lane_shift.sdc"]
 
+# Port budgets of the partition, derived in doc/timing.rst
+# Segment input and ready from top registers
+[[timing.port]]
+name      = ["seg_*", "seq_ready"]
+modes     = ["func"]
+input_ns  = [-0.06, 0.45]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10.0
+
+# Link input and clock enable
+[[timing.port]]
+name      = ["link_in_*", "clk_en"]
+modes     = ["func"]
+input_ns  = [0.0, 0.45]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10.0
+
+# Link output across the channel
+[[timing.port]]
+name      = ["link_out_*"]
+modes     = ["func"]
+output_ns = [-0.05, 0.70]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 20.0
+
+# Sequence output and status
+[[timing.port]]
+name      = ["seq_valid", "seq_data*", "lane_busy"]
+modes     = ["func"]
+output_ns = [-0.05, 0.70]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10.0
+
+# Any other port in functional mode
+[[timing.port]]
+name       = ["*"]
+modes      = ["func"]
+input_pct  = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver     = "BUFx4_ASAP7_75t_L"
+load_ff    = 10.0
+
+# Scan shift, inputs from top registers
+[[timing.port]]
+name      = ["seg_*", "seq_ready"]
+modes     = ["shift"]
+input_ns  = [-0.06, 4.5]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10.0
+
+# Scan shift, outputs that face another branch
+[[timing.port]]
+name      = ["link_out_*"]
+modes     = ["shift"]
+output_ns = [-0.05, 4.5]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 20.0
+
+[[timing.port]]
+name      = ["seq_valid", "seq_data*", "lane_busy"]
+modes     = ["shift"]
+output_ns = [-0.05, 4.5]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10.0
+
+# Any other port in scan shift
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10.0
+
 # Macros
 [[macro]]
 name  = "fakeram_256x128"
