@@ -137,3 +137,5 @@ ci: lane-gplace lane-check
 .PHONY: FORCE ci lane-synth lane-floorplan lane-gplace lane-place lane-abstract lane-check \
         top-synth top-floorplan top-place top-check
 FORCE:
+
+include flow/backend.mk

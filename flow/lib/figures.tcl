@@ -31,8 +31,7 @@ proc report_clock_spread {stage corners report} {
       set options [list -scenes $corner]
     }
     set text [sta::capture_report_clock_latency {*}$options]
-    set early [lindex [regexp -inline {latency\s+([-0-9.]+)\s+([-0-9.]+)\s+latency} $text] 1]
-    set late  [lindex [regexp -inline {latency\s+([-0-9.]+)\s+([-0-9.]+)\s+latency} $text] 2]
+    regexp -line {^\s*([-0-9.]+)\s+([-0-9.]+)\s+latency$} $text -> early late
     set line [format "%-8s %-3s clock insertion %6.1f to %6.1f ps, leaf spread %5.1f ps" \
       $stage $corner $early $late [expr {$late - $early}]]
     puts $line

@@ -1,0 +1,67 @@
+# ============================================================================
+# backend.mk
+# Lane clock tree, routing, GDS and hand-off views
+# ============================================================================
+
+BACKEND_LIB := flow/lib/corners.tcl flow/lib/checks.tcl flow/lib/figures.tcl \
+               flow/hyx_lane/setup.tcl flow/hyx_lane/clock.tcl
+LANE_VIEWS  := $(LANE)/hyx_lane_SS.lib $(LANE)/hyx_lane_TT.lib $(LANE)/hyx_lane_FF.lib
+
+# ----------------------------------------------------------------------------
+# Lane clock tree
+# ----------------------------------------------------------------------------
+
+$(LANE)/4_cts.sum: $(LANE)/3_place.odb FORCE
+	$(call checksum,$< $(LANE_SDC) flow/lib/cts.tcl flow/lib/repair.tcl $(BACKEND_LIB),)
+
+$(LANE)/4_cts.odb: $(LANE)/4_cts.sum
+	$(call timed,4_1_tree,$(LANE_ENV) openroad -no_init -exit flow/lib/cts.tcl)
+	$(call timed,4_2_repair,$(LANE_ENV) openroad -no_init -exit flow/lib/repair.tcl)
+
+# ----------------------------------------------------------------------------
+# Lane routing
+# ----------------------------------------------------------------------------
+
+$(LANE)/5_route.sum: $(LANE)/4_cts.odb FORCE
+	$(call checksum,$< $(LANE_SDC) flow/lib/route.tcl $(BACKEND_LIB),)
+
+$(LANE)/5_1_grt.odb: $(LANE)/5_route.sum
+	$(call timed,5_1_grt,$(LANE_ENV) STOP_AFTER=global openroad -no_init -exit flow/lib/route.tcl)
+
+$(LANE)/5_route.odb: $(LANE)/5_route.sum
+	$(call timed,5_route,$(LANE_ENV) openroad -no_init -exit flow/lib/route.tcl)
+
+# ----------------------------------------------------------------------------
+# Lane finish and GDS
+# ----------------------------------------------------------------------------
+
+$(LANE)/6_final.sum: $(LANE)/5_route.odb FORCE
+	$(call checksum,$< flow/lib/finish.tcl flow/lib/stream.py $(BACKEND_LIB),)
+
+$(LANE)/6_final.odb $(LANE)/6_final.def $(LANE)/6_final.v &: $(LANE)/6_final.sum
+	$(call timed,6_final,$(LANE_ENV) openroad -no_init -exit flow/lib/finish.tcl)
+
+$(LANE)/6_final.gds: $(LANE)/6_final.def
+	$(call timed,6_gds,klayout -zz -rd design=hyx_lane -rd in_def=$< -rd out_gds=$@ \
+	  -rd vts="L SL" -rd macros="fakeram_256x128 fakeregfile_128x64" -r flow/lib/stream.py)
+
+# ----------------------------------------------------------------------------
+# Lane hand-off views
+# ----------------------------------------------------------------------------
+
+# Each corner's view comes from a session with that corner alone loaded. The
+# SS session also writes the routed LEF, hyx_lane.lef.
+$(LANE)/hyx_lane_SS.lib $(LANE)/hyx_lane_TT.lib $(LANE)/hyx_lane_FF.lib: $(LANE)/hyx_lane_%.lib: \
+    $(LANE)/6_final.odb flow/lib/views.tcl
+	$(call timed,6_views_$*,$(LANE_ENV) CORNER=$* openroad -no_init -exit flow/lib/views.tcl)
+
+# Lane stages after placement and its sign-off run
+lane-cts:     $(LANE)/4_cts.odb
+lane-grt:     $(LANE)/5_1_grt.odb
+lane-route:   $(LANE)/5_route.odb
+lane-final:   $(LANE)/6_final.odb $(LANE)/6_final.gds
+lane-views:   $(LANE_VIEWS)
+lane-signoff: lane-final lane-views
+	signoff run signoff/hyx_lane.toml -j $(THREADS)
+
+.PHONY: lane-cts lane-grt lane-route lane-final lane-views lane-signoff

@@ -1,0 +1,33 @@
+# ============================================================================
+# finish.tcl
+# Finish stage: fill, supplies, database, DEF and netlist
+# ============================================================================
+
+set flow_dir  [file dirname [file dirname [file normalize [info script]]]]
+set build_dir $::env(BUILD_DIR)
+set level     $::env(LEVEL)
+
+source $flow_dir/$level/setup.tcl
+source $flow_dir/lib/checks.tcl
+set_thread_count $::env(THREADS)
+
+read_db $build_dir/5_route.odb
+
+# ----------------------------------------------------------------------------
+# Fill and supplies
+# ----------------------------------------------------------------------------
+
+# Plain fillers only. Decap cells placed after routing can break spacing to
+# the signal wires above them.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+check_placement -verbose
+check_supplies {VDD VSS}
+
+# ----------------------------------------------------------------------------
+# Database, DEF and netlist
+# ----------------------------------------------------------------------------
+
+write_db $build_dir/6_final.odb
+write_def $build_dir/6_final.def
+write_verilog $build_dir/6_final.v
