@@ -13,6 +13,9 @@ set clock_buffers  {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set sink_cluster   20
 set sink_diameter  40
 
+# Delay of one BUFx12 stage at SS, for trimming the ungated branch
+set chain_step     25
+
 # Leaf buffer of each SRAM clock pin
 set macro_leaf_buffer BUFx8_ASAP7_75t_L
 

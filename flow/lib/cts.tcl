@@ -187,7 +187,102 @@ detailed_placement
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 estimate_parasitics -placement
+report_register_arrivals built $corners $figures
+
+# ----------------------------------------------------------------------------
+# Tap net straight to the root gate
+# ----------------------------------------------------------------------------
+
+# Moves the loads of a buffer onto its input net and removes it.
+proc bypass_buffer {buffer} {
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      set input_net [$iterm getNet]
+    } elseif {[$iterm isOutputSignal]} {
+      set output_net [$iterm getNet]
+    }
+  }
+  foreach load [$output_net getITerms] {
+    if {[$load getInst] ne $buffer} {
+      $load connect $input_net
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output_net
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# The tree builder puts a root buffer and one more level between the tap pin
+# and the root gate, which stands 18 um from the pin, and so adds 50 ps of
+# insertion to every register. Both are removed.
+set tap_net [[$block findBTerm clk] getNet]
+while {[[$gate findITerm CLK] getNet] ne $tap_net} {
+  bypass_buffer [net_driver [[$gate findITerm CLK] getNet]]
+}
+
+# The reset synchronizer is ungated and reached through a chain of delay
+# buffers from the tap net, which now arrives late by the same amount.
+# Chain buffers are removed from the tap end while the synchronizer stays
+# more than half a buffer behind the mean register arrival.
+proc mean_register_arrival {} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne ""} {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$total / $count}]
+}
+
+set ungated_registers {}
+foreach pin [all_registers -clock_pins] {
+  set frontier [[sta::sta_to_db_pin $pin] getNet]
+  while {$frontier ne $tap_net && $frontier ne "NULL"} {
+    set driver [net_driver $frontier]
+    if {$driver eq "NULL" || [[$driver getMaster] getName] ni $tree_masters} {
+      break
+    }
+    set frontier [[$driver findITerm A] getNet]
+  }
+  if {$frontier eq $tap_net} {
+    lappend ungated_registers $pin
+  }
+}
+
+while {1} {
+  estimate_parasitics -placement
+  set mean [mean_register_arrival]
+  set latest 0.0
+  foreach pin $ungated_registers {
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+  }
+  set chain ""
+  foreach load [$tap_net getITerms] {
+    set inst [$load getInst]
+    if {[$load isInputSignal] && $inst ne $gate && [[$inst getMaster] getName] in $tree_masters} {
+      set chain $inst
+    }
+  }
+  puts [format "ungated registers %.1f ps against a mean of %.1f ps" $latest $mean]
+  if {$chain eq "" || $latest - $mean < $chain_step / 2.0} {
+    break
+  }
+  bypass_buffer $chain
+}
+
+estimate_parasitics -placement
 write_db $build_dir/4_1_tree.odb
 report_cts -out_file $build_dir/reports/4_cts_tree.txt
-report_clock_spread tree $corners $figures
+report_register_arrivals tree $corners $figures
 report_corner_slack tree $corners $figures

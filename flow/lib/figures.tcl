@@ -21,33 +21,33 @@ proc report_corner_slack {stage corners report} {
   close $channel
 }
 
-# Writes the earliest and latest clock arrival over all register clock
-# pins, macros included, for each corner.
-proc report_clock_spread {stage corners report} {
-  set channel [open $report a]
-  foreach corner $corners {
-    set options {}
-    if {[llength $corners] > 1} {
-      set options [list -scenes $corner]
+# Writes the mean, earliest and latest late clock arrival over all register
+# clock pins, macros included. The session must hold one corner alone.
+proc report_register_arrivals {stage corner report} {
+  set total 0.0
+  set count 0
+  set earliest ""
+  set latest ""
+  foreach pin [all_registers -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq ""} {
+      continue
     }
-    set text [sta::capture_report_clock_latency {*}$options]
-    regexp -line {^\s*([-0-9.]+)\s+([-0-9.]+)\s+latency$} $text -> early late
-    set line [format "%-8s %-3s clock insertion %6.1f to %6.1f ps, leaf spread %5.1f ps" \
-      $stage $corner $early $late [expr {$late - $early}]]
-    puts $line
-    puts $channel $line
+    set total [expr {$total + $arrival}]
+    incr count
+    if {$earliest eq "" || $arrival < $earliest} {
+      set earliest $arrival
+    }
+    if {$latest eq "" || $arrival > $latest} {
+      set latest $arrival
+    }
   }
+  set line [format "%-8s %-3s clock arrival mean %6.1f, %6.1f to %6.1f ps, leaf spread %5.1f ps over %d pins" \
+    $stage $corner [expr {$total / $count}] $earliest $latest [expr {$latest - $earliest}] $count]
+  puts $line
+  set channel [open $report a]
+  puts $channel $line
   close $channel
-}
-
-proc sta::capture_report_clock_latency {args} {
-  set file [file join [pwd] [format ".latency_%d.txt" [pid]]]
-  report_clock_latency {*}$args -digits 1 > $file
-  set channel [open $file]
-  set text [read $channel]
-  close $channel
-  file delete $file
-  return $text
 }
 
 # Writes the cell count and area of hold buffers, found by the resizer's

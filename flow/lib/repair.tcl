@@ -60,7 +60,6 @@ check_supplies {VDD VSS}
 
 estimate_parasitics -placement
 report_corner_slack cts $corners $figures
-report_clock_spread cts $corners $figures
 set hold_share [report_hold_share cts hold $figures]
 report_design_area
 write_db $build_dir/4_cts.odb

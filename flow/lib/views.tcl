@@ -52,7 +52,7 @@ rename sdc_set_driving_cell set_driving_cell
 # ----------------------------------------------------------------------------
 
 report_corner_slack final $corner $build_dir/reports/6_final_figures.txt
-report_clock_spread final $corner $build_dir/reports/6_final_figures.txt
+report_register_arrivals final $corner $build_dir/reports/6_final_figures.txt
 write_timing_model -library_name ${design}_$corner -cell_name $design $build_dir/${design}_$corner.lib
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
