@@ -40,12 +40,14 @@ Port                Dir   Width  Clock   Function
 ``hresp``           out   1      hclk    always 0 (OKAY)
 ``hrdata``          out   32     hclk    read data
 ``scan_en``         in    1      \-      scan shift enable
-``scan_in``         in    72     \-      scan chain inputs
-``scan_out``        out   72     \-      scan chain outputs
+``scan_in``         in    78     \-      scan chain inputs
+``scan_out``        out   78     \-      scan chain outputs
 =================== ===== ====== ======= ========================================
 
-Scan chains 16k to 16k + 15 are lane k's, chains 64 to 69 are the top's
-``clk`` chains and chains 70 and 71 its ``hclk`` chains. In the RTL the scan
+Scan chains 16k to 16k + 15 are lane k's, chains 64 to 75 are the top's
+``clk`` chains and chains 76 and 77 its ``hclk`` chains. Twelve ``clk``
+chains keep each under 500 flops, since the top holds about 5,200 ``clk``
+flops of its own. In the RTL the scan
 outputs are tied low, and the chains are stitched in the flow.
 
 The stream and sequence ports follow AXI4-Stream handshake rules. A beat or

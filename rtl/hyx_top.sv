@@ -35,8 +35,8 @@ module hyx_top (
 
   // Scan
   input  logic             scan_en,
-  input  logic [71:0]      scan_in,
-  output logic [71:0]      scan_out
+  input  logic [77:0]      scan_in,
+  output logic [77:0]      scan_out
 );
 
   // ==========================================================================
@@ -425,10 +425,10 @@ module hyx_top (
   // ==========================================================================
 
   // The top's own chains are stitched in the flow
-  logic [7:0] unused_scan_in;
+  logic [13:0] unused_scan_in;
 
-  assign unused_scan_in  = scan_in[71:64];
-  assign scan_out[71:64] = '0;
+  assign unused_scan_in  = scan_in[77:64];
+  assign scan_out[77:64] = '0;
 
   // ==========================================================================
   // Latency check
