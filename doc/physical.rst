@@ -1,0 +1,145 @@
+.. ============================================================================
+.. physical.rst
+.. Floorplan, clock tree, power grid and scan
+.. ============================================================================
+
+===============================
+Hyrax-ZSP Physical Design Plan
+===============================
+
+1. Floorplan
+============
+
+1.1 Lane partition
+------------------
+
+The lane is hardened once and placed four times, so its outline is set from
+the expected routed area of one copy. The derivation is given below, from the
+first full-size synthesis (``COMPARE_BYTES`` = 16).
+
+============================================= ============== =================
+Item                                          Value          Source
+============================================= ============== =================
+Standard cells after synthesis                24,757         Yosys, LVT/SLVT
+Standard-cell area after synthesis            3,137 um2      Yosys
+Flops swapped to SDFHx1                       4,502          flow scan step
+Scan swap area (0.073 um2 a flop)             329 um2        derived
+Growth from tree, repair and hold buffers     10%            planned
+Expected routed standard-cell area            3,813 um2      derived
+Macro area (4 x 256x128, 2 x 128x64)          6,180 um2      kit LEFs
+Utilization target                            54%            specification
+Core area                                     18,505 um2     derived
+Outline                                       137.16 um sq.  rounded to rows
+============================================= ============== =================
+
+The growth figure is a plan and is replaced by the growth measured from
+synthesis to the routed database once the lane is routed. Utilization is
+counted on the routed database as standard cells (without fill, tap and
+decap) and macros over the core area, within 52% to 56%.
+
+The lane's signal pins sit on its north and east edges near the north-east
+corner, so that all four copies face the centre of the die. The pins are
+assigned as follows.
+
+=============================================== ======== ==================
+Pins                                            Edge     Layer
+=============================================== ======== ==================
+``seg_*``, ``seq_*``, ``clk_en``, ``rst_n``,    east     M4
+``lane_busy``
+``link_in_*``, ``link_out_*``, ``scan_*``       north    M5
+``clk``                                         centre   M5
+=============================================== ======== ==================
+
+The window and sequence-buffer macros stand along the west and south edges
+with their pins turned toward the logic. The sequence buffer is at the east
+end of the south edge, nearest the sequence pins, and the hash-table register
+files stand beside the match logic. Every macro is flush with the core edge,
+because rows narrower than 14 um beside a macro get no tap cell. The lane
+routes on M1 to M5.
+
+1.2 Top level
+-------------
+
+The die holds the four lanes in a 2 x 2 array around a central cross. The
+sizes are derived below.
+
+============================================= ============== =================
+Item                                          Value          Source
+============================================= ============== =================
+Lane outline                                  137.16 um      1.1
+Vertical arm (top logic, 3 SRAMs, tree root)  48.17 um       placement
+Horizontal arm (plain channel)                11.88 um       limit 12 um
+Die margin (plain channel)                    10 um          limit 12 um
+Die width (10 + 137.16 + 48.17 + 137.16 + 10) 342.36 um      row grid
+Die height (10 + 137.16 + 11.88 + 137.16 + 10) 307.80 um     row grid
+============================================= ============== =================
+
+The lanes are placed as R0 at the south-west (``u_lane0``), MX at the
+north-west (``u_lane1``), R180 at the north-east (``u_lane2``) and MY at the
+south-east (``u_lane3``). The link chain runs from lane 0 to lane 1 across the
+horizontal arm, from lane 1 to lane 2 across the vertical arm and from lane 2
+to lane 3 across the horizontal arm. The vertical arm holds the distributor
+and stitch at the centre, one block-buffer macro above and one below, the
+output FIFO on the east side of the centre, and the register file and
+synchronizers at its south end next to the AHB pins. Stream pins are on the
+west edge at the horizontal arm, sequence pins on the east edge, and the AHB,
+scan, reset and clock pins on the south edge with ``clk`` at its midpoint. The
+top routes on M1 to M7.
+
+2. Clock tree
+=============
+
+The clock tree is built in two levels. Inside the lane, the root clock gate
+(``u_root_gate``, enabled by ``clk_en``) sits under the M5 ``clk`` pin at the
+centre and drives a buffered tree to every flop. The SRAM clock pins are
+taken off the tree before it is built and hung on the register tree after,
+so that they arrive with the registers.
+
+At the top, the H-tree is a script. Its trunk runs on M7 from ``clk`` at the
+south midpoint up the vertical arm to the root buffer at the die centre. M6
+runs east and west from the root to a branch buffer in the horizontal arm
+under each column of lanes, and M7 runs north and south from each branch
+buffer to the ``clk`` pin at each lane's centre. The top's own registers hang
+on a separate branch of the root, padded to the lanes' internal insertion,
+with the ungated group on an ungated leaf of that branch. Trunk and branch
+wires use double width and spacing. The insertion and skew budget is derived
+in the timing budgets (``timing.rst``, section 3).
+
+3. Power grid and IR drop
+=========================
+
+The static IR-drop limit of 3% of the supply per rail is shared as 1% inside
+the lane and 2% at the top, since the drops of the two levels add. The lane's
+grid uses M1 and M2 rails and M4 and M5 straps, and its power pins are the M5
+straps. The top joins them from M6 and M7 and feeds everything from an M8 and
+M9 mesh, with source points at the pitch of the controller's bump grid. The
+macro powers used for the drop are listed below.
+
+=================================== ======== ========= =================
+Macro                               Count    Power     Level
+=================================== ======== ========= =================
+``fakeram_256x128``                 4        7 mW      lane
+``fakeregfile_128x64``              2        3 mW      lane
+``fakeram7_256x256``                2        12 mW     top
+``fakeram_256x64``                  1        4 mW      top
+=================================== ======== ========= =================
+
+4. Scan
+=======
+
+Every flop is swapped to SDFHx1 after synthesis and stitched by location
+after global placement. A chain stays inside one level and one clock domain
+and holds at most 500 flops. SDFHx1 has only an inverted output, so each
+chain inverts at every stage and the shift test accounts for it. The chains
+are listed below.
+
+========= ========== ============= ================ =====================
+Level     Chains     Domain        Ports            Flops a chain (placed)
+========= ========== ============= ================ =====================
+lane      16         ``clk``       ``scan_*[15:0]`` 281 to 282
+top       12         ``clk``       chains 64 to 75  about 433
+top       2          ``hclk``      chains 76, 77    91
+========= ========== ============= ================ =====================
+
+Every clock gate is an ``ICGx*`` cell with its SE pin on ``scan_en``, so the
+gates are open during shift.
