@@ -139,3 +139,4 @@ ci: lane-gplace lane-check
 FORCE:
 
 include flow/backend.mk
+include flow/checks.mk
