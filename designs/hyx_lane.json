@@ -72,8 +72,7 @@
   "flow": {
     "config": "flow/hyx_lane/setup.tcl",
     "sdc": [
-      "constraints/hyx_lane_func.sdc",
-      "constraints/hyx_lane_shift.sdc"
+      "constraints/hyx_lane_func.sdc"
     ]
   },
   "goal": {

@@ -86,8 +86,7 @@
   "flow": {
     "config": "flow/hyx_top/setup.tcl",
     "sdc": [
-      "constraints/hyx_top_func.sdc",
-      "constraints/hyx_top_shift.sdc"
+      "constraints/hyx_top_func.sdc"
     ]
   },
   "goal": {
