@@ -18,13 +18,16 @@ four-state:
 
 # The top's netlist holds the lanes as black boxes, so only its own chains
 # are shifted there.
+LANE_SCAN_DB ?= $(LANE)/3_place.odb
+TOP_SCAN_DB  ?= $(TOP)/3_place.odb
+
 scan-shift: scan-shift-lane scan-shift-top
 
-scan-shift-lane: $(LANE)/3_place.odb
-	python3 scripts/scan_shift.py hyx_lane --build $(CHECKS)/scan_hyx_lane
+scan-shift-lane: $(LANE_SCAN_DB)
+	python3 scripts/scan_shift.py hyx_lane --db $(LANE_SCAN_DB) --build $(CHECKS)/scan_hyx_lane
 
-scan-shift-top: $(TOP)/3_place.odb $(LANE)/hyx_lane.lef
-	python3 scripts/scan_shift.py hyx_top --build $(CHECKS)/scan_hyx_top
+scan-shift-top: $(TOP_SCAN_DB) $(LANE)/hyx_lane.lef
+	python3 scripts/scan_shift.py hyx_top --db $(TOP_SCAN_DB) --build $(CHECKS)/scan_hyx_top
 
 # Regenerates the committed LVT and SLVT cell wrappers
 scan-models:

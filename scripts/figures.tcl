@@ -8,17 +8,21 @@ set database $::env(FIGURES_DB)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir  $platform/lib/NLDM
 
-set slvt_share_max      32.0
-set hold_share_max      10.0
-set hold_share_plan      5.0
-set utilization_min     52.0
-set utilization_max     56.0
-set channel_max         12.0
-set insertion_max      595.0
-set leaf_spread_max     85.0
-set tap_spread_max      15.0
-set skew_max           100.0
-set tree_fanout_max    200
+# The specification's limits (percent, um, ps)
+set slvt_share_max     32.0
+set hold_share_max     10.0
+set utilization_min    52.0
+set utilization_max    56.0
+set channel_max        12.0
+set insertion_max     595.0
+set leaf_spread_max    85.0
+set tap_spread_max     15.0
+set skew_max          100.0
+
+# Planned, not a limit
+set hold_share_plan     5.0
+
+set tree_fanout_max   200
 
 set failures {}
 
@@ -248,6 +252,10 @@ if {$widest > $tree_fanout_max} {
   if {[info exists ::env(FIGURES_SPEF)] && $::env(FIGURES_SPEF) ne ""} {
     read_spef $::env(FIGURES_SPEF)
     note "parasitics from $::env(FIGURES_SPEF)"
+  } elseif {$routed} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    note "parasitics extracted from the routed database"
   } else {
     source $platform/setRC.tcl
     set_wire_rc -clock -layer M5

@@ -106,13 +106,9 @@ def master_pins(master, directions):
     fail(f"no model for cell {master}")
 
 
-def output_net(cells, drivers_of_inst, inst):
-    return drivers_of_inst.get(inst)
-
-
+# Follows scan_in[index] through buffers, inverters and scan flops to a
+# scan_out port. Functional loads of each flop output are passed over.
 def trace_chain(index, cells, loads, outputs):
-    """Follows scan_in[index] through scan flops and buffers to a scan_out
-    port, and returns the flop names, the inversion count and the port."""
     net = f"scan_in[{index}]"
     flops = []
     inversions = 0
@@ -237,6 +233,10 @@ def main():
     top, cells, loads, drivers = read_netlist(netlist, directions)
     if top != level:
         fail(f"netlist holds {top}, not {level}")
+    width = re.search(r"\binput\s+\[(\d+):0\]\s+scan_in;", netlist.read_text())
+    if not width:
+        fail(f"no scan_in bus in {netlist}")
+    ports = int(width.group(1)) + 1
     outputs = {}
     for net, sources in drivers.items():
         for inst, pin in sources:
@@ -251,14 +251,16 @@ def main():
         fields = re.match(r"(\d+)\s+(\w+)\s+(\d+)\s+(.*)$", line)
         if not fields:
             fail(f"{chain_report}:{number}: unparsed line")
-        names = [plain(name) for name in re.findall(r"\{([^}]*)\}|(\S+)", fields.group(4)) for name in name if name]
+        names = [plain(braced or bare) for braced, bare in re.findall(r"\{([^}]*)\}|(\S+)", fields.group(4))]
         if len(names) != int(fields.group(3)):
             fail(f"{chain_report}:{number}: {len(names)} flops listed against a count of {fields.group(3)}")
         reported[int(fields.group(1))] = (fields.group(2), names)
     if not reported:
         fail(f"no chain in {chain_report}")
+    extra = sorted(set(reported) - set(range(ports)))
+    if extra:
+        fail(f"report lists chains {ranges(extra)} beyond the {ports} scan ports")
 
-    ports = PORT_COUNTS[level]
     table = []
     for index in range(ports):
         if index not in reported:
@@ -274,15 +276,14 @@ def main():
                  f"({len(flops)} traced, {len(names)} reported)")
         table.append((1 << 31) | ((inversions & 1) << 30) | len(flops))
         print(f"scan-shift: chain {index:2d} {clock:4s} {len(flops):4d} flops, {inversions:4d} inversions")
-    extra = sorted(set(reported) - set(range(ports)))
-    if extra:
-        fail(f"report lists chains {ranges(extra)} beyond the {ports} scan ports")
     if level == "hyx_top":
         print(f"scan-shift: note: ports {ranges(set(range(64)))} pass the lanes' chains through "
               "black-box lane instances and are not checked here")
 
     # Differences from the interface reference fail once the shift has run
     problems = []
+    if ports != PORT_COUNTS[level]:
+        problems.append(f"the netlist has {ports} scan ports, the interface reference {PORT_COUNTS[level]}")
     own = OWN_CHAINS[level]
     missing = sorted(set(own) - set(reported))
     if missing:
@@ -301,12 +302,12 @@ def main():
     kit_files = [str(path) for path in scan_models.kit_model_files()]
     sources = ["tests/scan_shift_tb.sv", str(netlist)] + sorted(str(path) for path in Path("tests/models").glob("*.v"))
     sources += kit_files + sorted(str(path) for path in Path("rtl/models").glob("fake*.v"))
-    defines = []
+    defines = [f"-DSCAN_PORTS={ports}"]
     if level == "hyx_top":
         stub = build / "hyx_lane_stub.v"
         lane_stub(Path("build/hyx_lane/hyx_lane.lef"), stub)
         sources.append(str(stub))
-        defines = ["-DSCAN_TOP"]
+        defines.append("-DSCAN_TOP")
     image = build / "scan_shift.vvp"
     image.unlink(missing_ok=True)
     command = ["iverilog", "-g2012", *defines, "-s", "scan_shift_tb", "-o", str(image)] + sources
@@ -315,6 +316,9 @@ def main():
     except subprocess.TimeoutExpired:
         fail(f"iverilog ran past {COMPILE_SECONDS} s")
     (build / "compile.log").write_text(result.stdout + result.stderr)
+    mismatches = [line for line in result.stderr.splitlines() if "warning: Port" in line]
+    if mismatches:
+        fail(f"port width mismatch: {mismatches[0]}")
     if result.returncode != 0 or not image.is_file():
         print(result.stderr[-3000:])
         fail(f"iverilog exited with {result.returncode}, see {build / 'compile.log'}")
