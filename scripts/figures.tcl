@@ -142,6 +142,8 @@ if {$level eq "hyx_lane" && $routed} {
   figure utilization $utilization %
   if {$level eq "hyx_lane"} {
     note "database not routed, so the $utilization_min to $utilization_max% target is not applied"
+  } else {
+    note "the lane instances count as macros in the top's utilization"
   }
 }
 
