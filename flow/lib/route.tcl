@@ -55,6 +55,79 @@ if {[llength [lsearch -all -inline -not [dict keys $congested] [$tap_net getName
   error "global route overflows on signal nets"
 }
 
+# ----------------------------------------------------------------------------
+# Tap net guide over the RAM band
+# ----------------------------------------------------------------------------
+
+# The detailed router keeps to the tap net's M4 jog over the macro and ends
+# with a short to its obstruction that no iteration clears. The tap net's
+# guides over the macros are replaced by one M5 column from the pin up to its
+# first guide clear of the band, where an M4 guide joins the rest.
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+proc over_macro {box} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    set macro [$inst getBBox]
+    if {[[$inst getMaster] isBlock] && [$box xMin] < [$macro xMax] && [$macro xMin] < [$box xMax] &&
+        [$box yMin] < [$macro yMax] && [$macro yMin] < [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+proc gcell_span {lines value} {
+  set low [lindex $lines 0]
+  foreach line $lines {
+    if {$line > $value} {
+      return [list $low $line]
+    }
+    set low $line
+  }
+  return [list $low $value]
+}
+
+set kept {}
+foreach guide [$tap_net getGuides] {
+  set box [$guide getBox]
+  if {![over_macro $box]} {
+    lappend kept [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set landing_y ""
+foreach entry $kept {
+  set y [lindex $entry 3]
+  if {$landing_y eq "" || $y < $landing_y} {
+    set landing_y $y
+  }
+}
+
+set pin_box [[lindex [[$block findBTerm [$tap_net getName]] getBPins] 0] getBBox]
+set grid [$block getGCellGrid]
+lassign [gcell_span [$grid getGridX] [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]] column_low column_high
+lassign [gcell_span [$grid getGridY] [$pin_box yMin]] column_bottom unused
+lassign [gcell_span [$grid getGridY] $landing_y] landing_low landing_high
+set landing_left  $column_low
+set landing_right $column_high
+foreach entry $kept {
+  lassign $entry layer via x_low y_low x_high y_high
+  if {$y_low == $landing_low} {
+    set landing_left  [expr {min($landing_left, $x_low)}]
+    set landing_right [expr {max($landing_right, $x_high)}]
+  }
+}
+
+$tap_net clearGuides
+foreach entry $kept {
+  lassign $entry layer via x_low y_low x_high y_high
+  odb::dbGuide_create $tap_net $layer $via [odb::new_Rect $x_low $y_low $x_high $y_high] 0
+}
+set m4 [$tech findLayer M4]
+set m5 [$tech findLayer M5]
+odb::dbGuide_create $tap_net $m5 $m4 [odb::new_Rect $column_low $column_bottom $column_high $landing_high] 0
+odb::dbGuide_create $tap_net $m4 $m4 [odb::new_Rect $landing_left $landing_low $landing_right $landing_high] 0
+puts [format "tap net guide: M5 from %.2f to %.2f um at x %.2f" [expr {$column_bottom / double([$block getDbUnitsPerMicron])}] \
+  [expr {$landing_high / double([$block getDbUnitsPerMicron])}] [expr {$column_low / double([$block getDbUnitsPerMicron])}]]
+
 estimate_parasitics -global_routing
 report_corner_slack groute $corners $figures
 write_db $build_dir/5_1_grt.odb
