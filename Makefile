@@ -66,7 +66,9 @@ $(LANE)/3_place.odb: $(LANE)/3_place.sum
 $(LANE)/abstract.sum: $(LANE)/3_place.odb FORCE
 	$(call checksum,$< $(LANE_SDC) flow/lib/abstract.tcl $(FLOW_LIB) flow/hyx_lane/setup.tcl,)
 
-$(LANE)/hyx_lane.lef $(LANE)/hyx_lane_ss.lib &: $(LANE)/abstract.sum
+# Views of the placed lane, which let the top start before the lane is
+# routed. The routed hand-off views are built in backend.mk.
+$(LANE)/hyx_lane_place.lef $(LANE)/hyx_lane_place_SS.lib &: $(LANE)/abstract.sum
 	$(call timed,4_abstract,$(LANE_ENV) openroad -no_init -exit flow/lib/abstract.tcl)
 
 # Lane netlist, floorplan, global placement, placement and abstract views
@@ -74,7 +76,7 @@ lane-synth:     $(LANE)/1_synth.v
 lane-floorplan: $(LANE)/2_floorplan.odb
 lane-gplace:    $(LANE)/3_1_gplace.odb
 lane-place:     $(LANE)/3_place.odb
-lane-abstract:  $(LANE)/hyx_lane.lef $(LANE)/hyx_lane_ss.lib
+lane-abstract:  $(LANE)/hyx_lane_place.lef $(LANE)/hyx_lane_place_SS.lib
 
 # Floorplan and scan targets held against the lane at global placement,
 # before repair, so the expected routed area adds the 10% growth.
@@ -88,7 +90,7 @@ lane-check: $(LANE)/3_1_gplace.odb
 
 TOP_RTL   := $(call design_files,hyx_top)
 TOP_SDC   := constraints/hyx_top_func.sdc
-TOP_VIEWS := $(LANE)/hyx_lane.lef $(LANE)/hyx_lane_ss.lib
+TOP_VIEWS := $(LANE)/hyx_lane_place.lef $(LANE)/hyx_lane_place_SS.lib
 TOP_ENV   := LEVEL=hyx_top BUILD_DIR=$(TOP) SDC=$(TOP_SDC) THREADS=$(THREADS)
 
 $(TOP)/1_synth.sum: FORCE
@@ -121,7 +123,7 @@ top-place:     $(TOP)/3_place.odb
 
 # Floorplan and scan targets held against the placed top
 top-check: $(TOP)/3_place.odb
-	CHECK_LEVEL=hyx_top CHECK_DESIGN=$< CHECK_SDC=$(TOP_SDC) CHECK_GROWTH=1.0 \
+	CHECK_LEVEL=hyx_top CHECK_DESIGN=$< CHECK_SDC=$(TOP_SDC) CHECK_GROWTH=1.0 BUILD_DIR=$(TOP) \
 	  openroad -no_init -exit scripts/check_floorplan.tcl
 
 # ----------------------------------------------------------------------------

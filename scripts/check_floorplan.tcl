@@ -51,7 +51,7 @@ set orientations [dict get {
   }
 } $level]
 
-set chain_counts [dict get {hyx_lane {clk 16} hyx_top {clk 6 hclk 2}} $level]
+set chain_counts [dict get {hyx_lane {clk 16} hyx_top {clk 12 hclk 2}} $level]
 
 # ----------------------------------------------------------------------------
 # Design
@@ -85,6 +85,8 @@ proc um {value} {
 # Utilization
 # ----------------------------------------------------------------------------
 
+# The 52 to 56% band is the partitions' own. The top's core is mostly lanes,
+# so its figure is printed only.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -98,12 +100,17 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {($cell_area * $growth + $macro_area) / $core_area}]
-lassign $utilization_range low high
-verdict [expr {$utilization >= $low && $utilization <= $high}] utilization \
-  [format "%.1f%% expected routed (cells %.0f um2 x %.2f, macros %.0f um2, core %.0f um2), target %.0f to %.0f%%" \
-    [expr {100 * $utilization}] $cell_area $growth $macro_area $core_area [expr {100 * $low}] [expr {100 * $high}]]
-verdict [expr {$target_utilization >= $low && $target_utilization <= $high}] utilization_setting \
-  "flow sizes the core for [expr {100 * $target_utilization}]%"
+set summary [format "%.1f%% expected routed (cells %.0f um2 x %.2f, macros %.0f um2, core %.0f um2)" \
+  [expr {100 * $utilization}] $cell_area $growth $macro_area $core_area]
+if {$level eq "hyx_lane"} {
+  lassign $utilization_range low high
+  verdict [expr {$utilization >= $low && $utilization <= $high}] utilization \
+    "$summary, target [expr {round(100 * $low)}] to [expr {round(100 * $high)}]%"
+  verdict [expr {$target_utilization >= $low && $target_utilization <= $high}] utilization_setting \
+    "flow sizes the core for [expr {round(100 * $target_utilization)}]%"
+} else {
+  puts "INFO utilization: $summary"
+}
 
 # ----------------------------------------------------------------------------
 # Macro keep-outs and orientations
@@ -236,49 +243,98 @@ dict for {clock count} $chain_counts {
   }
 }
 
-set chains_by_domain [dict create]
-set scan_ins {}
-foreach bterm [$block getBTerms] {
-  if {[regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} {
-    lappend scan_ins $index
-  }
-}
-foreach index [lsort -integer $scan_ins] {
-  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
-  set length 0
-  set domains {}
-  set last ""
-  set ended 0
-  set seen [dict create]
-  while {$net ne "NULL"} {
-    set next "NULL"
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set pin [[$iterm getMTerm] getName]
-      if {$pin eq "SI" && ![dict exists $seen [$inst getName]]} {
-        dict set seen [$inst getName] 1
-        incr length
-        set last [$inst getName]
-        if {[dict exists $domain_of $last]} {
-          dict set domains [dict get $domain_of $last] 1
-        } else {
-          dict set domains unclocked 1
-        }
-        set next [[$inst findITerm QN] getNet]
-        break
+# Follows a chain from one net to the next scan input or to its scan_out
+# port, through the buffers and inverters that repair may have added.
+proc next_link {net index seen} {
+  set frontier [list $net]
+  set visited [dict create]
+  set reached_port 0
+  while {[llength $frontier] > 0} {
+    set next_frontier {}
+    foreach current $frontier {
+      if {[dict exists $visited [$current getName]]} {
+        continue
       }
-      if {$pin eq "A" && [string match BUF* [[$inst getMaster] getName]]} {
-        foreach bterm [[[$inst findITerm Y] getNet] getBTerms] {
-          if {[$bterm getName] eq "scan_out\[$index\]"} {
-            set ended 1
+      dict set visited [$current getName] 1
+      foreach bterm [$current getBTerms] {
+        if {[$bterm getName] eq "scan_out\[$index\]"} {
+          set reached_port 1
+        }
+      }
+      foreach iterm [$current getITerms] {
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "SI" && ![dict exists $seen [$inst getName]]} {
+          return [list flop $inst]
+        }
+        if {$pin eq "A" && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+          set output [[$inst findITerm Y] getNet]
+          if {$output ne "NULL"} {
+            lappend next_frontier $output
           }
         }
       }
     }
-    if {$ended && $next eq "NULL"} {
+    set frontier $next_frontier
+  }
+  return [expr {$reached_port ? {port {}} : {none {}}}]
+}
+
+set own_chains {}
+foreach {clock range} $scan_domains {
+  lassign $range first last
+  for {set index $first} {$index <= $last} {incr index} {
+    lappend own_chains $index
+  }
+}
+
+# At the top, the other chains pass straight to a lane's scan ports.
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index] || $index in $own_chains} {
+    continue
+  }
+  set to_lane 0
+  set frontier [list [$bterm getNet]]
+  while {[llength $frontier] > 0 && !$to_lane} {
+    set next_frontier {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$master getName] eq "hyx_lane" && [string match scan_in* [[$iterm getMTerm] getName]]} {
+          set to_lane 1
+        } elseif {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [$master getName]]} {
+          lappend next_frontier [[[$iterm getInst] findITerm Y] getNet]
+        }
+      }
+    }
+    set frontier $next_frontier
+  }
+  verdict $to_lane scan "scan_in\[$index\] reaches a lane"
+}
+
+set chains_by_domain [dict create]
+foreach index $own_chains {
+  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set length 0
+  set domains [dict create]
+  set last ""
+  set ended 0
+  set seen [dict create]
+  while {1} {
+    lassign [next_link $net $index $seen] kind inst
+    if {$kind ne "flop"} {
+      set ended [expr {$kind eq "port"}]
       break
     }
-    set net $next
+    dict set seen [$inst getName] 1
+    incr length
+    set last [$inst getName]
+    if {[dict exists $domain_of $last]} {
+      dict set domains [dict get $domain_of $last] 1
+    } else {
+      dict set domains unclocked 1
+    }
+    set net [[$inst findITerm QN] getNet]
   }
   if {$length == 0} {
     verdict 0 scan "chain $index is not stitched"
@@ -286,7 +342,7 @@ foreach index [lsort -integer $scan_ins] {
   }
   set domain_list [dict keys $domains]
   verdict [expr {$ended && $length <= $chain_limit && [llength $domain_list] == 1 && ![string match *stage1* $last]}] scan \
-    "chain $index: $length flops, domains $domain_list, ends at scan_out $ended, last $last"
+    "chain $index: $length flops, domains $domain_list, reaches scan_out $ended, last $last"
   dict lappend chains_by_domain [lindex $domain_list 0] $index
 }
 dict for {clock count} $chain_counts {

@@ -150,9 +150,9 @@ place_pin_row $sequence_pins east M4 $row_start 0.144 -1
 # chains to the west, AHB outputs and the upper chains to the east.
 set clock_x [expr {0.012 + 0.048 * round(($centre_x - 0.012) / 0.048)}]
 place_pin_row clk south M5 $clock_x 0.048 1
-set scan_pairs [interleave [bus_bits scan_in 72] [bus_bits scan_out 72]]
+set scan_pairs [interleave [bus_bits scan_in 78] [bus_bits scan_out 78]]
 set west_pins [concat rst_n hclk hresetn hsel [bus_bits haddr 12] [bus_bits htrans 2] hwrite \
-  [bus_bits hsize 3] hready [bus_bits hwdata 32] scan_en [lrange $scan_pairs 0 71]]
-set east_pins [concat hreadyout hresp [bus_bits hrdata 32] [lrange $scan_pairs 72 end]]
+  [bus_bits hsize 3] hready [bus_bits hwdata 32] scan_en [lrange $scan_pairs 0 77]]
+set east_pins [concat hreadyout hresp [bus_bits hrdata 32] [lrange $scan_pairs 78 end]]
 place_pin_row $west_pins south M5 [expr {$clock_x - 0.144}] 0.144 -1
 place_pin_row $east_pins south M5 [expr {$clock_x + 0.144}] 0.144 1

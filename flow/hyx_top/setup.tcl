@@ -6,8 +6,8 @@
 set design        hyx_top
 set cell_vts      {L SL}
 set macro_masters {fakeram7_256x256 fakeram_256x64}
-set block_lefs    [list $::env(BUILD_DIR)/../hyx_lane/hyx_lane.lef]
-set block_libs    [list $::env(BUILD_DIR)/../hyx_lane/hyx_lane_ss.lib]
+set block_lefs    [list $::env(BUILD_DIR)/../hyx_lane/hyx_lane_place.lef]
+set block_libs    [list $::env(BUILD_DIR)/../hyx_lane/hyx_lane_place_SS.lib]
 
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* SDFL* DFFASRHQNx1*}
 
@@ -27,7 +27,7 @@ set macro_halo     2.0
 # Scan
 # ----------------------------------------------------------------------------
 
-set scan_domains     {clk {64 69} hclk {70 71}}
+set scan_domains     {clk {64 75} hclk {76 77}}
 set scan_chain_limit 500
 
 # ----------------------------------------------------------------------------

@@ -1,6 +1,6 @@
 # ============================================================================
 # abstract.tcl
-# Partition LEF and SS timing model from the placed lane
+# Partition LEF and timing model from the placed lane
 # ============================================================================
 
 set flow_dir  [file dirname [file dirname [file normalize [info script]]]]
@@ -32,5 +32,5 @@ rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
 
 estimate_parasitics -placement
-write_timing_model -library_name ${design}_ss -cell_name $design $build_dir/${design}_ss.lib
-write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
+write_timing_model -library_name ${design}_place_SS -cell_name $design $build_dir/${design}_place_SS.lib
+write_abstract_lef -bloat_occupied_layers $build_dir/${design}_place.lef

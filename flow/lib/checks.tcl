@@ -17,7 +17,10 @@ proc read_constraints {sdc} {
 # Stops on unconstrained endpoints, unclocked registers, loops and the other
 # items of check_setup.
 proc check_constraints {report} {
-  tee -file $report -variable messages -quiet {check_setup -verbose}
+  tee -variable messages -quiet {check_setup -verbose}
+  set channel [open $report w]
+  puts $channel $messages
+  close $channel
   set findings [string trim $messages]
   if {$findings ne ""} {
     puts $findings

@@ -33,6 +33,7 @@ global_connect
 # Scan
 # ----------------------------------------------------------------------------
 
+remove_constant_gates
 swap_scan_flops
 connect_gate_enables
 global_connect

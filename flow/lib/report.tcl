@@ -7,7 +7,7 @@
 proc report_stage_timing {stage report path_count} {
   set channel [open $report w]
   set failing [llength [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
-  set tns [sta::total_negative_slack_cmd max]
+  set tns [expr {[sta::total_negative_slack_cmd max] * 1e12}]
 
   # Path objects last only until the next search, so this one comes last.
   set paths [find_timing_paths -path_delay max -group_path_count $path_count -sort_by_slack]

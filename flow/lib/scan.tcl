@@ -71,6 +71,43 @@ proc connect_gate_enables {} {
   puts "scan: $moved clock gate test enables moved to scan_en"
 }
 
+# Removes clock gates whose enable synthesis reduced to a tie-high and moves
+# their registers onto the ungated clock. OpenSTA passes no edge through an
+# ICG with ENA held at 1, so those registers would otherwise go untimed.
+proc remove_constant_gates {} {
+  set block [ord::get_db_block]
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set enable [[$inst findITerm ENA] getNet]
+    set tied 0
+    foreach iterm [$enable getITerms] {
+      if {[$iterm isOutputSignal] && [string match TIEHI* [[[$iterm getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+    if {!$tied} {
+      continue
+    }
+    set clock [[$inst findITerm CLK] getNet]
+    set gated [[$inst findITerm GCLK] getNet]
+    odb::dbInst_destroy $inst
+    foreach iterm [$gated getITerms] {
+      $iterm disconnect
+      $iterm connect $clock
+    }
+    odb::dbNet_destroy $gated
+    if {[llength [$enable getITerms]] == 1} {
+      odb::dbInst_destroy [[lindex [$enable getITerms] 0] getInst]
+      odb::dbNet_destroy $enable
+    }
+    incr removed
+  }
+  puts "scan: $removed clock gates with a constant enable removed"
+}
+
 # Splits a list of {inst x y} into count groups of about equal size by
 # cutting the longer side of their bounding box at the matching quantile.
 proc split_by_location {flops count} {
@@ -138,7 +175,21 @@ proc stitch_scan_chains {domains limit report} {
 
     set index $first
     foreach group [split_by_location $flops $count] {
-      set chain [lmap flop [serpentine $group 2.16] {lindex $flop 0}]
+      set ordered [serpentine $group 2.16]
+
+      # Each chain starts at whichever end lies nearer its scan_in pin.
+      set pins [[$block findBTerm "scan_in\[$index\]"] getBPins]
+      if {[llength $pins] > 0} {
+        set box [lindex [[lindex $pins 0] getBoxes] 0]
+        set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        lassign [lindex $ordered 0] inst head_x head_y
+        lassign [lindex $ordered end] inst tail_x tail_y
+        if {hypot($tail_x - $pin_x, $tail_y - $pin_y) < hypot($head_x - $pin_x, $head_y - $pin_y)} {
+          set ordered [lreverse $ordered]
+        }
+      }
+      set chain [lmap flop $ordered {lindex $flop 0}]
 
       # A synchronizer's first stage must not end a chain, since its output
       # would then reach a port while it may be metastable.
