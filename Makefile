@@ -130,11 +130,10 @@ top-check: $(TOP)/3_place.odb
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# Lane through global placement with its checks, and the sign-off groups
-# that need no layout
-ci: lane-gplace lane-check
-	signoff run signoff/hyx_lane.toml --only lock,design,bench
-	signoff run signoff/hyx_lane.toml --early $(LANE)/3_1_gplace.odb
+# Lane through global placement with its checks, the top's synthesis and
+# the sign-off groups that need no layout, tallied by scripts/ci.sh
+ci:
+	bash scripts/ci.sh
 
 .PHONY: FORCE ci lane-synth lane-floorplan lane-gplace lane-place lane-abstract lane-check \
         top-synth top-floorplan top-place top-check
