@@ -141,3 +141,4 @@ FORCE:
 
 include flow/backend.mk
 include flow/checks.mk
+include flow/pictures.mk
