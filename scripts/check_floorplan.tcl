@@ -341,7 +341,7 @@ foreach index $own_chains {
     continue
   }
   set domain_list [dict keys $domains]
-  verdict [expr {$ended && $length <= $chain_limit && [llength $domain_list] == 1 && ![string match *stage1* $last]}] scan \
+  verdict [expr {$ended && $length <= $chain_limit && [llength $domain_list] == 1 && ![regexp {/stage1\$} $last]}] scan \
     "chain $index: $length flops, domains $domain_list, reaches scan_out $ended, last $last"
   dict lappend chains_by_domain [lindex $domain_list 0] $index
 }

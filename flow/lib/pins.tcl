@@ -16,7 +16,9 @@ proc place_pin_row {names edge layer start step direction} {
   set die_height [expr {[$die yMax] / double($dbu)}]
   set depth 0.48
   set width [expr {[$tech_layer getWidth] / double($dbu)}]
-  set clearance [expr {[$tech_layer getSpacing] / double($dbu) + $width / 2.0}]
+  # A pin keeps one full track from a strap edge. The layers' spacing comes
+  # from tables that getSpacing does not read, so it cannot serve here.
+  set clearance [expr {[$tech_layer getPitch] / double($dbu) + $width / 2.0}]
 
   set blocked {}
   foreach net [$block getNets] {

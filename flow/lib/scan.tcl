@@ -192,8 +192,9 @@ proc stitch_scan_chains {domains limit report} {
       set chain [lmap flop $ordered {lindex $flop 0}]
 
       # A synchronizer's first stage must not end a chain, since its output
-      # would then reach a port while it may be metastable.
-      if {[string match *stage1* [[lindex $chain end] getName]]} {
+      # would then reach a port while it may be metastable. hyx_sync names
+      # that register stage1.
+      if {[regexp {/stage1\$} [[lindex $chain end] getName]]} {
         set chain [linsert [lrange $chain 0 end-1] 0 [lindex $chain end]]
       }
 
