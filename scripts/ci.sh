@@ -34,6 +34,9 @@ step top_synth      make top-synth
 step lane_function  signoff run signoff/hyx_lane.toml --only lock,design,bench,mutants --out build/signoff/ci_lane
 step top_function   signoff run signoff/hyx_top.toml  --only lock,design,bench,mutants --out build/signoff/ci_top
 
+# Four-state reset simulation of the RTL
+step four_state     make four-state
+
 # Constraints on the placed lane and the synthesized top
 step lane_early     signoff run signoff/hyx_lane.toml --early build/hyx_lane/3_1_gplace.odb --out build/signoff/ci_lane_early
 step top_early      signoff run signoff/hyx_top.toml  --early build/hyx_top/1_synth.v       --out build/signoff/ci_top_early
