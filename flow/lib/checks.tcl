@@ -8,9 +8,9 @@
 proc read_constraints {sdc} {
   tee -variable messages -quiet [list read_sdc $sdc]
   puts -nonewline $messages
-  set misses [regexp -all -inline -line {^.*(not found|no valid objects).*$} $messages]
-  if {[llength $misses] > 0} {
-    error "constraints: [llength $misses] SDC references in $sdc match nothing"
+  set misses [regexp -all -line {(not found|no valid objects)} $messages]
+  if {$misses > 0} {
+    error "constraints: $misses SDC references in $sdc match nothing"
   }
 }
 
