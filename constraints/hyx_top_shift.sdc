@@ -74,7 +74,7 @@ set_output_delay {*}$clk_mean -min    0 $core_out
 
 # Scan chains of the lanes and of the top's core logic
 set core_chains {}
-for {set chain 0} {$chain < 70} {incr chain} {
+for {set chain 0} {$chain < 76} {incr chain} {
     lappend core_chains $chain
 }
 set core_scan_in  [get_ports [lmap chain $core_chains {format {scan_in[%d]} $chain}]]
@@ -99,8 +99,8 @@ set_output_delay {*}$hclk_mean -max 4000 $ahb_out
 set_output_delay {*}$hclk_mean -min    0 $ahb_out
 
 # Scan chains of the register file
-set hclk_scan_in  [get_ports {scan_in[70] scan_in[71]}]
-set hclk_scan_out [get_ports {scan_out[70] scan_out[71]}]
+set hclk_scan_in  [get_ports {scan_in[76] scan_in[77]}]
+set hclk_scan_out [get_ports {scan_out[76] scan_out[77]}]
 set_input_delay  {*}$hclk_mean -max 4000 $hclk_scan_in
 set_input_delay  {*}$hclk_mean -min    0 $hclk_scan_in
 set_output_delay {*}$hclk_mean -max 4000 $hclk_scan_out

@@ -267,8 +267,8 @@ Ports                                   Clock    Max func   Max shift  fF
 ``s_axis_*``                            clk      500        4,000      10
 ``m_seq_*``                             clk      400        4,000      4
 AHB-Lite, ``hresetn`` included          hclk     1,600      4,000      10
-``scan_in``, ``scan_out`` 0 to 69       clk      500        4,000      10
-``scan_in``, ``scan_out`` 70 and 71     hclk     2,000      4,000      10
+``scan_in``, ``scan_out`` 0 to 75       clk      500        4,000      10
+``scan_in``, ``scan_out`` 76 and 77     hclk     2,000      4,000      10
 ``rst_n``                               clk      0          0
 ======================================= ======== ========== ========== =====
 
