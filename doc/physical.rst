@@ -50,12 +50,15 @@ Pins                                            Edge     Layer
 ``clk``                                         centre   M5
 =============================================== ======== ==================
 
-The window and sequence-buffer macros stand along the west and south edges
-with their pins turned toward the logic. The sequence buffer is at the east
-end of the south edge, nearest the sequence pins, and the hash-table register
-files stand beside the match logic. Every macro is flush with the core edge,
-because rows narrower than 14 um beside a macro get no tap cell. The lane
-routes on M1 to M5.
+The four 256x128 macros stand on the south edge in two pairs, each pair with
+its pins facing the channel between them. Two 84 um macros cannot stack on a
+137 um edge, and a macro turned by 90 degrees would lay its M4 supply bars
+along the M5 straps, where they could not reach the grid. The window pair
+encloses the match logic at the south-west, and the sequence-buffer pair
+stands at the south-east corner under the sequence pins. The two hash-table
+register files face each other in the north-west corner. Every macro is
+flush with the core edge, because rows narrower than 14 um beside a macro get
+no tap cell. The lane routes on M1 to M5.
 
 1.2 Top level
 -------------
