@@ -29,7 +29,7 @@ margin. SLVT was 9.9% of cells.
 
 The synthesized lane has 24,757 cells against the planned 22,000. A synthesis
 of the lane at the other compare widths gave 20,132 cells at 8 and 29,370 at
-32, with the worst block within 5 cycles of the 16-byte figure at either.
+32, with the worst lane within 5 cycles of the 16-byte figure at either in the lane unit bench.
 ``COMPARE_BYTES`` stays at 16, the planned width on which the cycle budget
 rests.
 
