@@ -1,0 +1,80 @@
+# Hyrax-ZSP
+
+Hyrax-ZSP is a four-lane, segment-parallel Zstandard sequence producer in
+ASAP7 at 1.0 GHz. It takes a 16 KiB block on a 128-bit AXI4-Stream input with
+the block's repeat-offset history as sideband, parses four 4 KiB segments side
+by side in four copies of a hardened lane partition (`hyx_lane`), replays the
+true history across the lanes in the top (`hyx_top`), and sends Zstandard
+sequences to the entropy coder on a 64-bit valid/ready link. Registers are
+reached over AHB-Lite on a 250 MHz fabric clock.
+
+![Placed top level: four lane abstracts around the central arm](runs/hyx_top_place.png)
+
+The design is **not signed off**. The figures below come from commit
+`FIGURES_COMMIT` unless a row names another run.
+
+## Targets and results
+
+The targets are the specification's. Each result names the run that made it.
+
+| Target | Limit | Result | Run |
+|---|---|---|---|
+| Core clock, SS 0.63 V 100 C | 1.0 GHz | placed, ideal clock: lane WNS +79.1 ps, top WNS +38.9 ps | lane-place-1, top-place-2 |
+| Worst block | 9,000 cycles | 7,689 cycles | bench `workload` |
+| Sequence latency, lane port to `m_seq_data` | 12 cycles | assertion holds in every bench run | bench, all runs |
+| Lane size | about 22,000 cells | 24,757 cells, COMPARE_BYTES 16 | lane-synth-1 |
+| Top size, own logic | about 14,000 cells | 21,330 cells | top-synth-1 |
+| SLVT share | at most 32% of cells | lane 9.9%, top 9.7% (placed) | lane-place-1, top-place-2 |
+| Scan chains | at most 500 flops | lane 282, top 433 | lane-place-1, top-place-2 |
+| Lane utilization | 52% to 56% (routed) | 52% placed, routed figure open | lane-place-1 |
+| Plain channels | at most 12 um | arm 11.88 um, margins 9.94 to 10.80 um | top-place-2 |
+| Insertion delay | at most 595 ps | open | no H-tree yet |
+| Tap arrival spread | within 15 ps | open | no H-tree yet |
+| Skew across both levels | within 100 ps | open | no H-tree yet |
+| Hold buffers | under 10% of cell area | open | no routed database yet |
+| Idle standard-cell power | at most 15% of full load | open | no routed database yet |
+| Static IR drop | 3% per rail (1% lane, 2% top) | open | no routed database yet |
+| `signoff` lock, design, bench | pass | pass at both levels | CI |
+| `signoff` mutants, coverage | bars | mutants pass (3 survivors), coverage 99.3% lines, 98.5% branches | top |
+| SIGNOFF PASS, both levels | pass | open | not run in full |
+
+## What is closed and what is open
+
+Closed: the specification and interface reference, the reference model and
+its cases, the full-size RTL of both levels, the testbench (ten runs, all
+passing), constraints for both levels and modes, and the flow through
+placement of both levels on the designed floorplan.
+
+Open: the top's H-tree, routing and GDS of the top, the full `signoff` runs,
+flat timing across both levels, the idle power ratio and IR drop, and RTL
+freeze. The lane's clock tree and routing are in progress. Each open item of
+a `signoff` run is listed in `signoff/pending`.
+
+## Layout
+
+| Path | Content |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file; `rtl/models/` holds simulation models of the kit macros and the clock gate |
+| `tb/` | self-checking testbench (`tb/README.rst` lists the runs) |
+| `model/` | bit-exact reference model and the case generator |
+| `tests/cases/` | generated test inputs and expected outputs |
+| `constraints/` | SDC for each level and mode |
+| `flow/` | Yosys and OpenROAD flow scripts, by stage and level |
+| `signoff/` | sign-off configurations and the locked limits |
+| `designs/` | design descriptions for the sign-off command |
+| `doc/` | specification, interface reference, timing budgets, physical plan, design review |
+| `runs/` | run table, run records and layout pictures |
+
+## Building and testing
+
+The project needs the installed ASAP7 platform and OpenROAD flow scripts
+(`FLOW_HOME`), Yosys, OpenROAD, Verilator, Icarus Verilog, KLayout and the
+`signoff` command. `build/` may be a link to a cache folder.
+
+    make ci          # the test command: lock, design, bench and mutants at both levels,
+                     # the lane through global placement, early checks, floorplan check
+    make lane-place  # synthesis, floorplan and placement of the lane
+    make top-place   # the same for the top, on the lane's abstract
+    make signoff     # every level to GDS, then the sign-off runs
+
+The test command for CI is `make ci`.
