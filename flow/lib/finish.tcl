@@ -17,9 +17,14 @@ read_db $build_dir/5_route.odb
 # Fill and supplies
 # ----------------------------------------------------------------------------
 
-# Plain fillers only. Decap cells placed after routing can break spacing to
-# the signal wires above them.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Plain fillers only, in every flavour used, since a gap next to an SLVT cell
+# takes an SLVT filler. Decap cells placed after routing can break spacing
+# to the signal wires above them.
+set fillers {}
+foreach vt $cell_vts {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 check_supplies {VDD VSS}

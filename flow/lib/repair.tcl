@@ -35,6 +35,20 @@ estimate_parasitics -placement
 report_corner_slack budgets $corners $figures
 
 # ----------------------------------------------------------------------------
+# Scan enable tree and input buffers
+# ----------------------------------------------------------------------------
+
+# The functional SDC holds scan_en at 0, so placement repair left its 4,500
+# loads on one net (154 ns of slew at sign-off). The case is lifted while
+# the net is buffered, and every input gets a buffer at its pin.
+unset_case_analysis [get_ports scan_en]
+buffer_ports -inputs
+repair_design
+read_constraints $::env(SDC)
+estimate_parasitics -placement
+report_corner_slack design $corners $figures
+
+# ----------------------------------------------------------------------------
 # Setup, then hold
 # ----------------------------------------------------------------------------
 

@@ -18,6 +18,9 @@ technology = pya.Technology()
 technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
 options = technology.load_layout_options
 lef_dir = os.path.join(platform, "lef")
+# The DEF's own folder also holds the partition's abstract LEFs, which the
+# reader would otherwise take in as well.
+options.lefdef_config.read_lef_with_def = False
 options.lefdef_config.lef_files = (
     [os.path.join(lef_dir, "asap7_tech_1x_201209.lef")]
     + [os.path.join(lef_dir, f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in vts.split()]
