@@ -65,6 +65,7 @@
       "+test=backpressure +seed=1",
       "+test=rescan",
       "+test=framing",
+      "+test=lanes",
       "+test=random +seed=1",
       "+test=registers",
       "+test=idle",

@@ -48,7 +48,7 @@ class Builder:
         for i in range(len(values)):
             self.fixed[target + i] = 1
 
-    def protect(self, source, start, end):
+    def protect(self, source, start, end, strict=True):
         # Rewrite free bytes so that no prefix in [start, end) shares the hash
         # of the prefix at source, and the lane's table keeps the source.
         value = model.hash_at(self.data, source)
@@ -58,6 +58,8 @@ class Builder:
                 if model.hash_at(self.data, address) != value:
                     continue
                 free = [i for i in range(address, address + 4) if not self.fixed[i]]
+                if not free and not strict:
+                    continue
                 require(free, "no free byte to break a hash at %d" % address)
                 self.data[self.random.choice(free)] = self.random.getrandbits(8)
                 clean = False
@@ -341,6 +343,145 @@ def rescan_blocks():
     return blocks
 
 
+# =============================================================================
+# Lane blocks
+# =============================================================================
+
+def place_steps(builder, start, steps, history):
+    # Each step is (literals, offset, length), where the offset is a number
+    # or names the repeat that the lane's guess must hit
+    planned = []
+    sources = []
+    position = start
+    for literals, kind, length in steps:
+        position += literals
+        if kind == "rep1":
+            offset = history[0]
+        elif kind == "rep2":
+            offset = history[1]
+        elif kind == "rep3":
+            offset = history[2]
+        elif kind == "rep1-1":
+            offset = (history[0] - 1) & model.MASK32
+        else:
+            offset = kind
+        builder.copy(position, offset, length)
+        code = model.offset_code(offset, literals, history)
+        history = model.update_history(code, literals, offset, history)
+        planned.append((literals, length, offset))
+        sources.append((position - offset, position))
+        position += length
+
+    # A prefix that lies wholly inside copies cannot be rewritten, so a
+    # source can still be lost. The callers check the parse with the model.
+    for source, target in sources:
+        builder.protect(source, source + 1, target, strict=False)
+    return planned
+
+
+def check_lane_sequences(name, block, history, lane, planned):
+    result = model.process_block(block, history)
+    got = [sequence for sequence in result.lanes[lane].sequences if sequence[0] < SEGMENT_BYTES]
+    found = any(got[index + 1:index + len(planned)] == planned[1:] and got[index][1:] == planned[0][1:]
+                for index in range(len(got) - len(planned) + 1))
+    require(found, "%s: lane %d does not hold the planned sequences %s" % (name, lane, planned))
+
+
+def repeat_history_block(seed):
+    # Repeat hits of codes 2 and 3 at LL above 0, followed by LL 0 hits whose
+    # code 3 is rep1 - 1, so that every history register is read back
+    history = (300, 700, 1100)
+    builder = Builder(seed)
+    plans = []
+    for lane in range(LANES):
+        base = lane * SEGMENT_BYTES
+        steps = [
+            (1200, "rep3", 8), (10, "rep3", 8), (0, "rep1-1", 8),
+            (9, 450, 8), (11, 550, 8), (7, 650, 8),
+            (12, "rep2", 8), (0, "rep3", 8), (0, "rep1-1", 8),
+            (6, "rep1", 8), (5, "rep2", 8), (0, "rep2", 8), (4, "rep3", 8),
+        ]
+        planned = place_steps(builder, base, steps, history)
+        plans.append((lane, planned))
+    block = builder.block()
+    for lane, planned in plans:
+        check_lane_sequences("repeat history", block, history, lane, planned)
+    return block, history
+
+
+def boundary_block():
+    # Each lane from 1 to 3 copies the last two words of the preceding
+    # segment, so its first match reads link words 254 and 255 and a later
+    # one reads the end of word 255
+    history = (5, 9, 13)
+    builder = Builder(402)
+    for lane in range(1, LANES):
+        base = lane * SEGMENT_BYTES
+        builder.copy(base, 32, 20)
+        builder.copy(base + 200, 212, 12)
+    block = builder.block()
+    result = model.process_block(block, history)
+    for lane in range(1, LANES):
+        offsets = [offset for _, _, offset in result.lanes[lane].sequences]
+        require(offsets[:2] == [32, 212], "boundary block: lane %d offsets %s" % (lane, offsets[:2]))
+    return block, history
+
+
+def long_literal_block(seed, counts):
+    # A literal run of 2,100 bytes sets bit 11 of one record's LL. The count
+    # of short sequences ahead of it moves that record through the slots of
+    # the lane's head queue.
+    history = (40, 80, 120)
+    builder = Builder(seed)
+    for lane, count in enumerate(counts):
+        steps = [(6, 50 + 8 * index, 8) for index in range(count)]
+        steps.append((2100, 90, 8))
+        steps += [(5, 60 + 8 * index, 8) for index in range(14)]
+        place_steps(builder, lane * SEGMENT_BYTES + 200, steps, history)
+    block = builder.block()
+    result = model.process_block(block, history)
+    for lane, count in enumerate(counts):
+        lengths = [literals for literals, _, _ in result.lanes[lane].sequences]
+        require(lengths[count] == 2100,
+                "long literal block: lane %d LLs %s" % (lane, lengths))
+    return block, history
+
+
+def long_match_block(seed):
+    # Segment 0 holds one 2,000-byte match from byte 1,504, so its compares
+    # fall at 16n bytes and the one at 2,560 waits while the bench stops the
+    # input after beat 160. The prefix of byte 2,560 is repeated at byte
+    # 2,000, so a lookup there gives another candidate than the match.
+    history = (3, 6, 9)
+    builder = Builder(seed)
+    builder.set(1000, builder.data[560:564])
+    builder.copy(1504, 1000, 2000)
+
+    # Long matches in the other lanes too
+    for lane in range(1, LANES):
+        base = lane * SEGMENT_BYTES
+        builder.copy(base + 1800, 700, 1500)
+    block = builder.block()
+    result = model.process_block(block, history)
+    require(result.lanes[0].sequences[-1][1:] == (2000, 1000), "long match block: lane 0 %s" % result.lanes[0].sequences)
+    return block, history
+
+
+def lane_blocks():
+    blocks = []
+    block, history = repeat_history_block(442)
+    blocks.append(("repeat hits and rep1 - 1 at LL 0", block, history))
+    block, history = boundary_block()
+    blocks.append(("copies of link words 254 and 255", block, history))
+    for seed, counts in ((404, (4, 5, 6, 7)), (405, (8, 9, 10, 11)), (406, (12, 13, 14, 15))):
+        block, history = long_literal_block(seed, counts)
+        blocks.append(("LL 2,100 after %s" % ",".join(map(str, counts)), block, history))
+    block, history = long_match_block(404)
+    blocks.append(("2,000-byte match across byte 2,560", block, history))
+    blocks.append(("mixed", mixed_block(407), (1, 4, 8)))
+    return blocks
+
+
 def check_rescan(name, block, history, expected):
     result = model.process_block(block, history)
     got = [tuple(detail) for detail in result.rescan_detail]
@@ -408,6 +549,17 @@ CASE_TEXT = {
               "that must be skipped. A copy at block byte 15,480 makes a wrapped "
               "test of offset 5,000 in segment 1 hit. Block 2 carries 8,192 "
               "literals into segment 2 and hits there against three equal offsets.",
+    "lanes": "Seven blocks aimed at the lane. Block 0 gives every lane repeat "
+             "hits of codes 2 and 3 at LL above 0, each followed by LL 0 hits of "
+             "code 3 (rep1 minus 1), so a wrong update of the lane's guessed "
+             "history changes the recoded count. Block 1 opens segments 1 to 3 "
+             "with copies of the preceding segment's last two words, which reach "
+             "the window through the link skid buffer. Blocks 2 to 4 place one "
+             "LL of 2,100 after 4 to 15 short sequences, so a record with bit 11 "
+             "of its LL set passes through every slot of the lanes' head queues. "
+             "Block 5 holds a 2,000-byte match from byte 1,504 of segment 0, "
+             "across beat 160, where the testbench stops the input. Block 6 is "
+             "a mixed block.",
     "framing": "Good, short, good, long and good blocks. The short block ends with "
                "s_axis_tlast on beat 100 and is completed with zero bytes. The long "
                "block has no s_axis_tlast on beat 1,023 and is followed by five beats "
@@ -453,7 +605,7 @@ def write_readme(summary):
         "========",
         "",
     ]
-    for name in ("workload", "rescan", "framing"):
+    for name in ("workload", "rescan", "lanes", "framing"):
         lines += textwrap.wrap("``%s``. %s" % (name, CASE_TEXT[name]), 78)
         lines.append("")
     lines += [
@@ -489,6 +641,11 @@ def main():
     blocks = rescan_blocks()
     results = write_case("rescan", block_case(blocks))
     summary.append(("rescan", results, [label for label, _, _ in blocks]))
+
+    # Lane
+    blocks = lane_blocks()
+    results = write_case("lanes", block_case(blocks))
+    summary.append(("lanes", results, [label for label, _, _ in blocks]))
 
     # Framing
     results = write_case("framing", framing_case())
