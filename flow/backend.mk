@@ -65,3 +65,9 @@ lane-signoff: lane-final lane-views
 	signoff run signoff/hyx_lane.toml -j $(THREADS)
 
 .PHONY: lane-cts lane-grt lane-route lane-final lane-views lane-signoff
+
+# Picture of the routed lane for the run record
+lane-image: $(LANE)/6_final.gds
+	klayout -zz -rd in_gds=$< -rd out_png=runs/hyx_lane_layout.png -rd size=800 -r flow/lib/layout_image.py
+
+.PHONY: lane-image

@@ -4,3 +4,8 @@ lane-place-1,2026-12-22,11e87aa,hyx_lane,placement,79.1,0.0,,,,9682,"SS with OCV
 top-synth-1,2026-12-22,389bebf,hyx_top,synthesis,,,,,,9160,"21,330 own cells, 5,367 flops, lanes as black boxes"
 top-place-1,2026-12-22,cc15c98,hyx_top,placement,,,,,,,"six clk scan chains of 864 flops, over the 500-flop limit"
 top-place-2,2026-12-22,83c4fc1,hyx_top,placement,38.9,0.0,,,,85118,"14 own scan chains of at most 433 flops, on the placed lane's SS view"
+lane-cts-1,2026-12-22,f3a3549,hyx_lane,clock tree,0.6,0.0,4.9,,,10098,"own SRAM leaf buffers; SS mean clock arrival 356 ps; hold margin 5 ps; hold buffers 5.25%"
+lane-route-1,2026-12-22,f3a3549,hyx_lane,detailed route,,,,39,4,,"tap net jogs on M4 over the RAM band; 4 shorts on the tap net left after 64 iterations (42 min)"
+lane-cts-2,2026-12-22,1d8f51a,hyx_lane,clock tree,35.8,0.0,4.2,,,10097,"tap net drives the root gate directly; SS mean clock arrival 310 ps; hold buffers 4.93%"
+lane-route-2,2026-12-22,159d248,hyx_lane,global route,23.6,0.0,-6.4,39,,,"hold repaired again on global-route parasitics; hold buffers 5.15%; tap net guided up M5"
+lane-route-2,2026-12-22,159d248,hyx_lane,detailed route,,,,,0,,"tap net guided up M5; 0 markers after 7 iterations; 34 min for both global routes and the detailed route"

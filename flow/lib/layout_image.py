@@ -18,11 +18,16 @@ view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.zoom_fit()
 
-# Cell interiors below M2 only darken a picture of this size.
+# Only M3 to M5 are drawn, solid, since the cells, their outlines and the M1
+# and M2 rails fill the whole picture at this size.
+colours = {30: 0x3060c0, 40: 0x20a040, 50: 0xd04040}
 for layer in view.each_layer():
-    source = layer.source
-    if not any(source.startswith(f"{number}/") for number in (20, 30, 40, 50, 100, 235)):
-        layer.visible = False
+    number = int(layer.source.split("/")[0])
+    layer.visible = number in colours
+    if number in colours:
+        layer.fill_color = colours[number]
+        layer.frame_color = colours[number]
+        layer.dither_pattern = 0
 
 view.save_image(out_png, int(size), int(size))
 print(f"image: {out_png}")

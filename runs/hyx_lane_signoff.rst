@@ -1,0 +1,42 @@
+.. ============================================================================
+.. hyx_lane_signoff.rst
+.. Sign-off runs of the routed lane
+.. ============================================================================
+
+=======================
+Lane Sign-off Runs
+=======================
+
+1. First routed lane
+====================
+
+The first sign-off run read the database of ``lane-route-2`` (commit
+``159d248``). Placement, routing, DRC, LVS, grid, IR drop, power, equivalence,
+crossings, the bench and the gate-level runs passed. It failed on the items
+below, quoted from the run.
+
+.. code-block:: text
+
+   fail slew/func/SS: 4552 pins over; worst u_window/read_data[17]$_DFFE_PP_/SE 153.8 ns (at most 0.32)
+   fail port_buffers: 5 ports meet logic with no buffer or pad between: clk_en, link_in_valid, rst_n, scan_in[0], seq_ready
+   fail hold/func/FF: -0.010521 ns (at least 0), scan_in[1] to u_window/buffer_data[488]$_DFFE_PP_/SI; 144 of 9792 endpoints miss
+   fail slew/func/TT: 69.24 ps (at most 60), u_hash/table_wen[1]$_SDFF_PP0_/CLK; 1 of 4502 pins over
+   fail registers: 1 of 4696 registers' next states differ from the RTL: u_seqbuf.end_data[61]
+   fail all: 83.333 % (at least 85), 25 of 30 caught
+
+2. Causes and fixes
+===================
+
+The functional SDC holds ``scan_en`` at 0 by case analysis, and the resizer
+leaves a constant net alone, so the 4,547 scan enable pins stayed on one
+unbuffered net. The repair step after the tree now lifts that case, buffers
+every input at its pin with ``buffer_ports`` and runs ``repair_design`` before
+the SDC is read again. The input buffers also add delay ahead of the port
+registers and the first scan flop of each chain, which is where the hold
+misses were, and the hold-buffer share at the tree fell from 4.93% to 4.68%.
+
+The clock slew miss is one register leaf in the hash unit, 9 ps over the
+60 ps limit at TT, and was not addressed in these runs. The register
+mismatch comes from synthesis, which merged ``end_record_data[61]`` into
+``u_seqbuf.end_data[61]`` and dropped ``u_hash.sum1[2:0]``. The mutant score
+belongs to the bench. Neither is changed by the physical flow.
