@@ -10,8 +10,9 @@ reached over AHB-Lite on a 250 MHz fabric clock.
 
 ![Placed top level: four lane abstracts around the central arm](runs/hyx_top_place.png)
 
-The design is **not signed off**. The figures below come from commit
-`FIGURES_COMMIT` unless a row names another run.
+The design is **not signed off**. Every figure below names the run that made
+it, and `runs/runs.csv` gives the commit of each run. The bench, mutant and
+CI figures come from commit `b2ae195`.
 
 ## Targets and results
 
@@ -19,36 +20,46 @@ The targets are the specification's. Each result names the run that made it.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.0 GHz | placed, ideal clock: lane WNS +79.1 ps, top WNS +38.9 ps | lane-place-1, top-place-2 |
+| Core clock, SS 0.63 V 100 C | 1.0 GHz | routed lane with extracted parasitics: setup slack +24.8 ps at SS; top placed with ideal clock: WNS +38.9 ps | lane-signoff-1, top-place-2 |
+| Hold, SS and FF with OCV | no negative slack | lane -10.6 ps at SS and FF, on scan input ports (144 endpoints at FF) | lane-signoff-1 |
 | Worst block | 9,000 cycles | 7,689 cycles | bench `workload` |
 | Sequence latency, lane port to `m_seq_data` | 12 cycles | assertion holds in every bench run | bench, all runs |
 | Lane size | about 22,000 cells | 24,757 cells, COMPARE_BYTES 16 | lane-synth-1 |
 | Top size, own logic | about 14,000 cells | 21,330 cells | top-synth-1 |
 | SLVT share | at most 32% of cells | lane 9.9%, top 9.7% (placed) | lane-place-1, top-place-2 |
 | Scan chains | at most 500 flops | lane 282, top 433 | lane-place-1, top-place-2 |
-| Lane utilization | 52% to 56% (routed) | 52% placed, routed figure open | lane-place-1 |
+| Lane utilization | 52% to 56% (routed) | 54.5% | lane-signoff-1 |
 | Plain channels | at most 12 um | arm 11.88 um, margins 9.94 to 10.80 um | top-place-2 |
-| Insertion delay | at most 595 ps | open | no H-tree yet |
+| Insertion delay | at most 595 ps | lane alone 282 ps at SS; top open | lane-signoff-1 |
 | Tap arrival spread | within 15 ps | open | no H-tree yet |
-| Skew across both levels | within 100 ps | open | no H-tree yet |
-| Hold buffers | under 10% of cell area | open | no routed database yet |
+| Skew across both levels | within 100 ps | lane alone 74 ps; across both levels open | lane-signoff-1 |
+| Hold buffers | under 10% of cell area | lane 5.15%; top open | lane-route-2 |
 | Idle standard-cell power | at most 15% of full load | open | no routed database yet |
-| Static IR drop | 3% per rail (1% lane, 2% top) | open | no routed database yet |
+| Static IR drop | 3% per rail (1% lane, 2% top) | lane 0.40%; top open | lane-signoff-1 |
+| DRC and LVS | no error beyond a stock block's | lane: 0 DRC errors, LVS passes; top open | lane-signoff-1 |
 | `signoff` lock, design, bench | pass | pass at both levels | CI |
-| `signoff` mutants, coverage | bars | mutants pass (3 survivors), coverage 99.3% lines, 98.5% branches | top |
-| SIGNOFF PASS, both levels | pass | open | not run in full |
+| `signoff` mutants | 85% of 30, 70% of 20 | lane 26/30 and 17/20, top 29/30 and 18/20 | CI at b2ae195 |
+| `signoff` coverage | 90% lines and branches | lane 99.0% lines, 99.2% branches | lane-signoff-1 |
+| SIGNOFF PASS, both levels | pass | lane: FAIL on hold, slew, one clock pin's slew and one register's RTL match; top not run | lane-signoff-1 |
 
 ## What is closed and what is open
 
-Closed: the specification and interface reference, the reference model and
-its cases, the full-size RTL of both levels, the testbench (ten runs, all
-passing), constraints for both levels and modes, and the flow through
-placement of both levels on the designed floorplan.
+Closed: the specification, interface reference, physical plan, timing budgets
+and review table (`doc/`), the reference model and its cases, the full-size
+RTL of both levels, the testbench (eleven runs, all passing), constraints for
+both levels and modes, the flow through placement of both levels on the
+designed floorplan, and CI. The lane is routed to GDS with its LEF and its SS,
+TT and FF views, and its first whole `signoff` run passed placement, routing,
+DRC, LVS, grid, IR drop, power, equivalence, crossings, coverage and the
+gate-level runs.
 
-Open: the top's H-tree, routing and GDS of the top, the full `signoff` runs,
-flat timing across both levels, the idle power ratio and IR drop, and RTL
-freeze. The lane's clock tree and routing are in progress. Each open item of
-a `signoff` run is listed in `signoff/pending`.
+Open: the lane's remaining sign-off misses (hold on the scan input ports,
+slew on the scan enable net, one clock pin's slew at TT, one register that
+the RTL check finds merged by synthesis), the top's H-tree, clock tree,
+routing, GDS and sign-off run, flat timing across both levels, the idle power
+ratio, the tap spread and the skew across both levels, and RTL freeze. The
+lane's synthesized size (24,757 cells) and the top's (21,330 cells of its
+own) are above the planned 22,000 and 14,000.
 
 ## Layout
 
