@@ -10,7 +10,7 @@ Lane Sign-off Runs
 1. First routed lane
 ====================
 
-The first sign-off run read the database of ``lane-route-2`` (commit
+The first sign-off run (``lane-signoff-1``) read the database of ``lane-route-2`` (commit
 ``159d248``). Placement, routing, DRC, LVS, grid, IR drop, power, equivalence,
 crossings, the bench and the gate-level runs passed. It failed on the items
 below, quoted from the run.

@@ -9,3 +9,4 @@ lane-route-1,2026-12-22,f3a3549,hyx_lane,detailed route,,,,39,4,,"tap net jogs o
 lane-cts-2,2026-12-22,1d8f51a,hyx_lane,clock tree,35.8,0.0,4.2,,,10097,"tap net drives the root gate directly; SS mean clock arrival 310 ps; hold buffers 4.93%"
 lane-route-2,2026-12-22,159d248,hyx_lane,global route,23.6,0.0,-6.4,39,,,"hold repaired again on global-route parasitics; hold buffers 5.15%; tap net guided up M5"
 lane-route-2,2026-12-22,159d248,hyx_lane,detailed route,,,,,0,,"tap net guided up M5; 0 markers after 7 iterations; 34 min for both global routes and the detailed route"
+lane-signoff-1,2026-12-22,159d248,hyx_lane,signoff,24.8,0.0,-10.6,,0,10030,"whole signoff run on lane-route-2: FAIL on hold at scan inputs, scan_en slew, one clock pin slew, one register in the RTL check, mutants 25/30 (bench since improved); IR drop 0.40%; utilization 54.5%; insertion 282 ps; skew 74 ps"
