@@ -40,3 +40,48 @@ The clock slew miss is one register leaf in the hash unit, 9 ps over the
 mismatch comes from synthesis, which merged ``end_record_data[61]`` into
 ``u_seqbuf.end_data[61]`` and dropped ``u_hash.sum1[2:0]``. The mutant score
 belongs to the bench. Neither is changed by the physical flow.
+
+3. Second routed lane
+=====================
+
+The second run read the database of ``lane-route-3`` (commit ``ceab37c``) and
+ran the timing and layout groups only, since the function checks do not
+depend on the layout. The scan enable, the input buffers and the clock slew
+are clean, and DRC, LVS and routing still pass. Two checks still fail:
+
+.. code-block:: text
+
+   fail slew/func/SS: 5 pins over; worst u_window/_2731_/Y 0.4305 ns (at most 0.32)
+   fail hold/func/SS: -0.005257 ns (at least 0), scan_in[2] to u_hash/sum1[13]$_DFF_P_/SI; 1 of 9792 endpoints miss
+   fail hold/func/FF: -0.004715 ns (at least 0), u_seqbuf/sram_wdata[21]$_DFFE_PP_/QN to
+        u_seqbuf/g_macro[0].u_sram/u_macro/wd_in[21]; 77 of 9792 endpoints miss, by 0.1265 ns in all
+
+Both are left after routing. The flow repairs hold last on global-route
+parasitics, where FF hold read +3.1 ps, and no repair runs on the routed
+database yet. The five slew misses are on gates in the window unit whose
+routed loads exceed the placement estimate.
+
+4. Results
+==========
+
+The sign-off figures of the two runs are listed below.
+
+============================== ================= =================
+Figure                         First routed      Second routed
+============================== ================= =================
+Setup slack, SS                24.8 ps           19.3 ps
+Hold slack, worst corner       -10.6 ps          -5.3 ps
+Hold endpoints missed at FF    144               77
+Pins over the slew limit       4,552             5
+Clock latency at SS            282 ps            279 ps
+Clock skew                     74 ps             68 ps
+Port register skew             29 ps             31 ps
+Clock slew, worst pin          69.2 ps           51.0 ps
+Router and DRC markers         0 and 0           0 and 0
+Cell area                      3,850 um2         3,906 um2
+Utilization                    54.5%             54.8%
+============================== ================= =================
+
+The second run did not repeat the function, logic, grid and power groups.
+The register mismatch and the mutant score of the first run still stand, and
+``runs/signoff.csv`` has no row, since no whole run has been recorded.
