@@ -44,7 +44,7 @@ belongs to the bench. Neither is changed by the physical flow.
 3. Second routed lane
 =====================
 
-The second run read the database of ``lane-route-3`` (commit ``ceab37c``) and
+The second run (``lane-signoff-2``) read the database of ``lane-route-3`` (commit ``ceab37c``) and
 ran the timing and layout groups only, since the function checks do not
 depend on the layout. The scan enable, the input buffers and the clock slew
 are clean, and DRC, LVS and routing still pass. Two checks still fail:

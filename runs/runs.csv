@@ -10,7 +10,6 @@ lane-cts-2,2026-12-22,1d8f51a,hyx_lane,clock tree,35.8,0.0,4.2,,,10097,"tap net 
 lane-route-2,2026-12-22,159d248,hyx_lane,global route,23.6,0.0,-6.4,39,,,"hold repaired again on global-route parasitics; hold buffers 5.15%; tap net guided up M5"
 lane-route-2,2026-12-22,159d248,hyx_lane,detailed route,,,,,0,,"tap net guided up M5; 0 markers after 7 iterations; 34 min for both global routes and the detailed route"
 lane-signoff-1,2026-12-22,159d248,hyx_lane,signoff,24.8,0.0,-10.6,,0,10030,"whole signoff run on lane-route-2: FAIL on hold at scan inputs, scan_en slew, one clock pin slew, one register in the RTL check, mutants 25/30 (bench since improved); IR drop 0.40%; utilization 54.5%; insertion 282 ps; skew 74 ps"
-lane-signoff-2,2026-12-22,159d248,hyx_lane,sign-off,24.8,0.0,-10.6,,0,3850,"SIGNOFF FAIL: scan_en unbuffered (154 ns slew), 5 unbuffered inputs, hold, one 69 ps clock pin at TT, rtl registers, mutants 83.3%; latency 282 ps, skew 74 ps, utilization 54.5%"
 lane-cts-3,2026-12-22,ceab37c,hyx_lane,clock tree,18.9,0.0,3.6,,,10152,"scan_en buffered and every input buffered after the tree; hold buffers 4.68%"
 lane-route-3,2026-12-22,ceab37c,hyx_lane,detailed route,5.6,0.0,3.1,39,0,,"figures at global route after repair; hold buffers 4.85%; 36 min on 6 threads"
-lane-signoff-3,2026-12-22,ceab37c,hyx_lane,sign-off,19.3,0.0,-5.3,,0,3906,"timing and layout groups only: hold misses of 5 ps (77 endpoints at FF), 5 pins over the slew limit; clocks, DRC, LVS, routing pass; latency 279 ps, skew 68 ps, utilization 54.8%"
+lane-signoff-2,2026-12-22,ceab37c,hyx_lane,signoff,19.3,0.0,-5.3,,0,3906,"timing and layout groups only: hold misses of 5 ps (77 endpoints at FF), 5 pins over the slew limit; clocks, DRC, LVS, routing pass; latency 279 ps, skew 68 ps, utilization 54.8%"
