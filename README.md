@@ -20,27 +20,27 @@ The targets are the specification's. Each result names the run that made it.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.0 GHz | routed lane with extracted parasitics: setup slack +24.8 ps at SS; top placed with ideal clock: WNS +38.9 ps | lane-signoff-1, top-place-2 |
-| Hold, SS and FF with OCV | no negative slack | lane -10.6 ps at SS and FF, on scan input ports (144 endpoints at FF) | lane-signoff-1 |
+| Core clock, SS 0.63 V 100 C | 1.0 GHz | routed lane with extracted parasitics: setup slack +19.3 ps at SS; top placed with ideal clock: WNS +38.9 ps | lane-signoff-2, top-place-2 |
+| Hold, SS and FF with OCV | no negative slack | lane -5.3 ps at SS (one scan input path), -4.7 ps at FF (77 endpoints, mostly SRAM data inputs) | lane-signoff-2 |
 | Worst block | 9,000 cycles | 7,689 cycles | bench `workload` |
 | Sequence latency, lane port to `m_seq_data` | 12 cycles | assertion holds in every bench run | bench, all runs |
 | Lane size | about 22,000 cells | 24,757 cells, COMPARE_BYTES 16 | lane-synth-1 |
 | Top size, own logic | about 14,000 cells | 21,330 cells | top-synth-1 |
 | SLVT share | at most 32% of cells | lane 9.9%, top 9.7% (placed) | lane-place-1, top-place-2 |
 | Scan chains | at most 500 flops | lane 282, top 433 | lane-place-1, top-place-2 |
-| Lane utilization | 52% to 56% (routed) | 54.5% | lane-signoff-1 |
+| Lane utilization | 52% to 56% (routed) | 54.8% | lane-signoff-2 |
 | Plain channels | at most 12 um | arm 11.88 um, margins 9.94 to 10.80 um | top-place-2 |
-| Insertion delay | at most 595 ps | lane alone 282 ps at SS; top open | lane-signoff-1 |
+| Insertion delay | at most 595 ps | lane alone 279 ps at SS (lane budget 250 ps); top open | lane-signoff-2 |
 | Tap arrival spread | within 15 ps | open | no H-tree yet |
-| Skew across both levels | within 100 ps | lane alone 74 ps; across both levels open | lane-signoff-1 |
-| Hold buffers | under 10% of cell area | lane 5.15%; top open | lane-route-2 |
+| Skew across both levels | within 100 ps | lane alone 68 ps; across both levels open | lane-signoff-2 |
+| Hold buffers | under 10% of cell area | lane 4.85%; top open | lane-signoff-2 |
 | Idle standard-cell power | at most 15% of full load | open | no routed database yet |
 | Static IR drop | 3% per rail (1% lane, 2% top) | lane 0.40%; top open | lane-signoff-1 |
-| DRC and LVS | no error beyond a stock block's | lane: 0 DRC errors, LVS passes; top open | lane-signoff-1 |
+| DRC and LVS | no error beyond a stock block's | lane: 0 DRC errors, LVS passes; top open | lane-signoff-2 |
 | `signoff` lock, design, bench | pass | pass at both levels | CI |
 | `signoff` mutants | 85% of 30, 70% of 20 | lane 26/30 and 17/20, top 29/30 and 18/20 | CI at b2ae195 |
 | `signoff` coverage | 90% lines and branches | lane 99.0% lines, 99.2% branches | lane-signoff-1 |
-| SIGNOFF PASS, both levels | pass | lane: FAIL on hold, slew, one clock pin's slew and one register's RTL match; top not run | lane-signoff-1 |
+| SIGNOFF PASS, both levels | pass | lane: FAIL on hold (5.3 ps), slew on five pins and one register's RTL match, listed in `signoff/pending`; top not run | lane-signoff-1, lane-signoff-2 |
 
 ## What is closed and what is open
 
@@ -53,9 +53,9 @@ TT and FF views, and its first whole `signoff` run passed placement, routing,
 DRC, LVS, grid, IR drop, power, equivalence, crossings, coverage and the
 gate-level runs.
 
-Open: the lane's remaining sign-off misses (hold on the scan input ports,
-slew on the scan enable net, one clock pin's slew at TT, one register that
-the RTL check finds merged by synthesis), the top's H-tree, clock tree,
+Open: the lane's remaining sign-off misses (hold by up to 5.3 ps, slew on
+five pins after routing, and one register that the RTL check finds merged by
+synthesis), the ECO stage that repairs them on the routed database, the top's H-tree, clock tree,
 routing, GDS and sign-off run, flat timing across both levels, the idle power
 ratio, the tap spread and the skew across both levels, and RTL freeze. The
 lane's synthesized size (24,757 cells) and the top's (21,330 cells of its
