@@ -8,6 +8,7 @@ THREADS   ?= 8
 BUILD     := build
 LANE      := $(BUILD)/hyx_lane
 TOP       := $(BUILD)/hyx_top
+FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 # Stage recipes run only when the checksum of their inputs changes, not
