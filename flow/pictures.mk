@@ -1,6 +1,6 @@
 # ============================================================================
 # pictures.mk
-# Layout pictures for the run record
+# Layout pictures and the whole build
 # ============================================================================
 
 $(TOP)/3_place.def: $(TOP)/3_place.odb
@@ -13,3 +13,15 @@ runs/hyx_top_place.png: $(TOP)/3_place.def $(LANE)/hyx_lane.lef flow/lib/placeme
 top-picture: runs/hyx_top_place.png
 
 .PHONY: top-picture
+
+# ----------------------------------------------------------------------------
+# Whole build
+# ----------------------------------------------------------------------------
+
+# The lane goes to GDS and its sign-off run, then the project's own checks.
+# The top is built through placement, since its clock tree and routing
+# stages are not written yet.
+signoff: lane-signoff four-state scan-shift-lane figures-lane top-place top-check
+	signoff run signoff/hyx_top.toml --early $(TOP)/3_place.odb -j $(THREADS)
+
+.PHONY: signoff

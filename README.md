@@ -86,6 +86,7 @@ The project needs the installed ASAP7 platform and OpenROAD flow scripts
                      # the lane through global placement, early checks, floorplan check
     make lane-place  # synthesis, floorplan and placement of the lane
     make top-place   # the same for the top, on the lane's abstract
-    make signoff     # every level to GDS, then the sign-off runs
+    make signoff     # the lane to GDS and its sign-off run, the own checks,
+                     # the top through placement and its early checks
 
 The test command for CI is `make ci`.
