@@ -29,6 +29,7 @@ $(TOP)/5_1_grt.sum: $(TOP)/4_cts.odb FORCE
 	$(call checksum,$< $(TOP_TIMING) $(TOP_SDC) flow/hyx_top/route.tcl $(TOP_BACKEND),)
 
 $(TOP)/5_1_grt.odb: $(TOP)/5_1_grt.sum
+	$(call timed,5_0_tree_route,$(TOP_ENV) ROUTE_STEP=tree openroad -no_init -exit flow/hyx_top/route.tcl)
 	$(call timed,5_1_grt,$(TOP_ENV) ROUTE_STEP=global openroad -no_init -exit flow/hyx_top/route.tcl)
 
 $(TOP)/5_route.sum: $(TOP)/5_1_grt.odb FORCE

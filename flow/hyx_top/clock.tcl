@@ -46,6 +46,11 @@ set pad_limit      12
 set setup_margin   0
 set hold_margin    5
 
+# Buffer at the arm's edge for each lane output with a load in the top
+# that lies more than edge_reach um from the rows
+set lane_output_buffer BUFx6f_ASAP7_75t_L
+set edge_reach         10.0
+
 set hold_cells     {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_share_max 10.0
 

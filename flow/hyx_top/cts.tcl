@@ -95,11 +95,14 @@ puts "macro clock pins off the tree: [llength $macro_clocks]"
 # leaves the H-tree above it as it stands. Given the branch and its gated
 # nets by -clk_nets instead, it balanced no gated branch against another
 # and the registers spread over 400 ps. Clocks on ports (hclk) get
-# ordinary trees. The SDC is read again once the trees stand.
+# ordinary trees. The SDC is read again once the trees stand. The register
+# tree gets no non-default rule: with the builder's rule on its root net,
+# that net was the only overflow left outside the H-tree, with a usage of
+# 200 against 21 in each of 9 gcells at the centre (top-grt-1).
 set period [get_property [get_clocks $tree_clock] period]
 create_clock -name $tree_clock -period $period [get_pins [$core getName]/Y]
 
-clock_tree_synthesis -root_buf $tree_root -buf_list $clock_buffers \
+clock_tree_synthesis -root_buf $tree_root -buf_list $clock_buffers -apply_ndr none \
   -sink_clustering_enable -sink_clustering_size $sink_cluster \
   -sink_clustering_max_diameter $sink_diameter
 

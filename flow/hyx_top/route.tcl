@@ -40,7 +40,10 @@ set_dont_use $dont_use_cells
 
 set block [ord::get_db_block]
 set figures $build_dir/reports/5_route_figures.txt
-file delete $figures
+set congestion $build_dir/reports/5_1_congestion.rpt
+if {$step eq "global"} {
+  file delete $figures
+}
 
 # Overflow is read net by net. The H-tree nets get their own guides below,
 # so only overflow on other nets counts, and more of it than the limit
@@ -73,10 +76,7 @@ proc check_overflow {report} {
 # ----------------------------------------------------------------------------
 
 # The H-tree nets carry the tree's rule, and their loads are H-tree buffers
-# or lane taps. With the clock layers set to M6 and M7 alone, the global
-# router takes the trunk and taps up M7 and the branches along M6, and
-# those guides are kept for the detailed router. The register tree is then
-# routed with the rest on its own layers.
+# or lane taps.
 set tree_rule [$block findNonDefaultRule $tree_ndr]
 set htree_nets {}
 foreach net [$block getNets] {
@@ -84,33 +84,77 @@ foreach net [$block getNets] {
     lappend htree_nets $net
   }
 }
+if {[llength $htree_nets] == 0} {
+  error "route: no net carries the H-tree rule $tree_ndr"
+}
 puts "H-tree nets: [join [lmap net $htree_nets {$net getName}] {, }]"
+set guide_file $build_dir/5_0_htree_guides.txt
 
-set congestion $build_dir/reports/5_1_congestion.rpt
-# Only the H-tree's guides are kept from this pass, so congestion elsewhere
-# is left to the second.
-set_routing_layers -signal $min_layer-$max_layer -clock $horizontal_layer-$vertical_layer
-set_global_routing_layer_adjustment $min_layer-$max_layer $route_adjustment
-global_route -congestion_iterations 5 -allow_congestion -verbose
-
-set htree_guides {}
-foreach net $htree_nets {
-  set guides {}
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+# The tree step routes the H-tree nets alone, with the clock layers set to
+# M6 and M7, so that the global router takes the trunk and taps up M7 and
+# the branches along M6. Every other net is made special for the pass, which
+# the global router skips. The guides are written out and the session ends:
+# a second full global route in one session left about 1,000 pins without
+# a route in the parasitic estimate (EST-0026, top-grt-1).
+if {$step eq "tree"} {
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getNonDefaultRule] eq $tree_rule} {
+      continue
+    }
+    $net setSpecial
+    lappend held $net
   }
-  dict set htree_guides $net $guides
-  set layers [lsort -unique [lmap guide $guides {[lindex $guide 0] getName}]]
-  puts "H-tree net [$net getName]: [llength $guides] guides on [join $layers {, }]"
+  puts "nets held out of the tree pass: [llength $held]"
+  set_routing_layers -signal $min_layer-$max_layer -clock $horizontal_layer-$vertical_layer
+  set_global_routing_layer_adjustment $min_layer-$max_layer $route_adjustment
+  global_route -congestion_iterations 5 -allow_congestion -verbose
+  set channel [open $guide_file w]
+  foreach net $htree_nets {
+    set guides [$net getGuides]
+    if {[llength $guides] == 0} {
+      error "route: the tree pass gave [$net getName] no guide"
+    }
+    foreach guide $guides {
+      set box [$guide getBox]
+      set via_layer [$guide getViaLayer]
+      puts $channel [list [$net getName] [[$guide getLayer] getName] \
+        [expr {$via_layer eq "NULL" ? "-" : [$via_layer getName]}] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set layers [lsort -unique [lmap guide $guides {[$guide getLayer] getName}]]
+    puts "H-tree net [$net getName]: [llength $guides] guides on [join $layers {, }]"
+  }
+  close $channel
+  exit
+}
+
+# The global step reads the tree pass's guides back, and every H-tree net
+# must have some.
+set htree_guides {}
+set channel [open $guide_file]
+foreach line [split [string trim [read $channel]] "\n"] {
+  if {[llength $line] != 7} {
+    error "route: unparsed guide line: $line"
+  }
+  lassign $line name layer via_layer x_low y_low x_high y_high
+  dict lappend htree_guides $name [list $layer $via_layer $x_low $y_low $x_high $y_high]
+}
+close $channel
+foreach net $htree_nets {
+  if {![dict exists $htree_guides [$net getName]]} {
+    error "route: no saved guide for H-tree net [$net getName]"
+  }
 }
 
 proc restore_htree_guides {} {
-  dict for {net guides} $::htree_guides {
+  set tech [ord::get_db_tech]
+  foreach net $::htree_nets {
     $net clearGuides
-    foreach guide $guides {
+    foreach guide [dict get $::htree_guides [$net getName]] {
       lassign $guide layer via_layer x_low y_low x_high y_high
-      odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x_low $y_low $x_high $y_high] 0
+      set via [expr {$via_layer eq "-" ? "NULL" : [$tech findLayer $via_layer]}]
+      odb::dbGuide_create $net [$tech findLayer $layer] $via [odb::new_Rect $x_low $y_low $x_high $y_high] 0
     }
   }
 }
@@ -126,6 +170,7 @@ foreach net $htree_nets {
   $net setNonDefaultRule NULL
 }
 set_routing_layers -signal $min_layer-$max_layer -clock [join $clock_layers -]
+set_global_routing_layer_adjustment $min_layer-$max_layer $route_adjustment
 file delete $congestion
 global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $congestion
 check_overflow $congestion
@@ -138,8 +183,8 @@ report_link_hold groute $corners $figures
 # Repair on global route parasitics
 # ----------------------------------------------------------------------------
 
-# Repair runs only where a corner misses, and the design is then routed
-# again in full, since incremental routing stops on the H-tree's overflow.
+# Repair runs only where a corner misses, inside an incremental global
+# route, so that the estimate follows every net that it changes.
 set missed 0
 foreach corner $corners {
   if {[sta::worst_slack -scene $corner -max] < 0 || [sta::worst_slack -scene $corner -min] < 0} {
@@ -147,6 +192,7 @@ foreach corner $corners {
   }
 }
 if {$missed} {
+  global_route -start_incremental
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 20
   unset_dont_use $hold_cells
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
@@ -154,7 +200,8 @@ if {$missed} {
   detailed_placement -max_displacement {200 50}
   check_placement -verbose
   global_connect
-  global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $congestion
+  file delete $congestion
+  global_route -end_incremental -congestion_report_file $congestion
   check_overflow $congestion
 }
 

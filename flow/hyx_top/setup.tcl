@@ -19,7 +19,12 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* SDFL* DFF
 # Floorplan
 # ----------------------------------------------------------------------------
 
-set vertical_arm   48.0
+# The vertical arm was first sized at 48 um for the planned 14,000 cells.
+# The top synthesized at 21,330, and at 48 um the rows left beside the SRAMs
+# were about 67% full after the tree: global route overflowed at the centre
+# and detailed route stalled near 2,900 markers (top-grt-1). The arm holds
+# cells and is no plain channel, so it is widened to 140 lane-grid steps.
+set vertical_arm   60.48
 set horizontal_arm 12.0
 set die_margin     10.0
 set min_layer      M2
