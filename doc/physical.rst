@@ -29,7 +29,7 @@ Expected routed standard-cell area            3,813 um2      derived
 Macro area (4 x 256x128, 2 x 128x64)          6,180 um2      kit LEFs
 Utilization target                            54%            specification
 Core area                                     18,505 um2     derived
-Outline                                       137.16 um sq.  rounded to rows
+Outline                                       136.73x137.16  rounded to grids
 ============================================= ============== =================
 
 The growth figure is a plan and is replaced by the growth measured from
@@ -69,13 +69,25 @@ sizes are derived below.
 ============================================= ============== =================
 Item                                          Value          Source
 ============================================= ============== =================
-Lane outline                                  137.16 um      1.1
-Vertical arm (top logic, 3 SRAMs, tree root)  48.17 um       placement
-Horizontal arm (plain channel)                11.88 um       limit 12 um
-Die margin (plain channel)                    10 um          limit 12 um
-Die width (10 + 137.16 + 48.17 + 137.16 + 10) 342.36 um      row grid
-Die height (10 + 137.16 + 11.88 + 137.16 + 10) 307.80 um     row grid
+Lane outline                                  136.73x137.16  1.1
+Vertical arm (top logic, 3 SRAMs, tree root)  60.70 um       placement
+Horizontal arm (repeaters, branch buffers)    11.88 um       placement
+Die margin west and east (plain channel)      9.94 um        limit 12 um
+Die margin south and north (plain channel)    10.80 um       limit 12 um
+Die width (2 x 9.94 + 2 x 136.73 + 60.70)     354.02 um      lane grid
+Die height (2 x 10.80 + 2 x 137.16 + 11.88)   307.80 um      row grid
 ============================================= ============== =================
+
+The vertical arm was first sized at 48 um for the planned 14,000 cells of
+the top. The top synthesized at 21,330 cells, and at 48 um its rows beside
+the SRAMs were about 67% full after the clock tree: the first global route
+overflowed at the centre and its detailed route stalled near 2,900 markers
+(``top-grt-1``). The arm is therefore 60.70 um wide. The horizontal arm holds
+rows too, from the west lanes' outer edge to the east lanes' outer edge,
+clear of the lanes' halo. Without them the stream and sequence pins lay
+147 um from the nearest row, and their wires broke the 320 ps slew limit at
+the input buffers; the H-tree's branch buffers stand on those rows, between
+tap cells. Only the die margins are plain channels.
 
 The lanes are placed as R0 at the south-west (``u_lane0``), MX at the
 north-west (``u_lane1``), R180 at the north-east (``u_lane2``) and MY at the

@@ -23,7 +23,7 @@ top-picture: runs/hyx_top_place.png
 # ones after it, and the target fails if any of them failed.
 SIGNOFF_CHECKS := four-state scan-shift figures flat-timing idle-ratio
 
-signoff: lane-final lane-views top-final
+signoff: lane-final lane-views top-final top-sources
 	@status=0; \
 	$(MAKE) --no-print-directory lane-signoff || status=1; \
 	signoff run signoff/hyx_top.toml -j $(THREADS) || status=1; \

@@ -152,10 +152,12 @@ if {$level eq "hyx_lane" && $routed} {
 }
 
 # ----------------------------------------------------------------------------
-# Plain channels at the top
+# Channels at the top
 # ----------------------------------------------------------------------------
 
-# Lanes 0 to 3 stand at south-west, north-west, north-east and south-east
+# Lanes 0 to 3 stand at south-west, north-west, north-east and south-east.
+# The die margins are plain channels. The horizontal arm holds repeater and
+# branch buffer rows, and is held to the plain channels' 12 um all the same.
 if {$level eq "hyx_top"} {
   if {[dict size $lane_boxes] != 4} {
     puts "figures: FAIL: [dict size $lane_boxes] lane instances found, not 4"

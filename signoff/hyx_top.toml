@@ -2,7 +2,9 @@
 # hyx_top.toml
 # Sign-off configuration of the top level
 # ============================================================================
-include  = "signoff/hyx_top.limits.toml"
+# The feed points are generated from the floorplan by scripts/power_sources.tcl
+# (make top-sources).
+include  = ["signoff/hyx_top.limits.toml", "signoff/hyx_top_sources.toml"]
 design   = "designs/hyx_top.json"
 patience = 4
 

@@ -46,8 +46,8 @@ set pad_limit      12
 set setup_margin   0
 set hold_margin    5
 
-# Buffer at the arm's edge for each lane output with a load in the top
-# that lies more than edge_reach um from the rows
+# Buffer beside each lane output pin whose nearest load in the top lies
+# more than edge_reach um away
 set lane_output_buffer BUFx6f_ASAP7_75t_L
 set edge_reach         10.0
 

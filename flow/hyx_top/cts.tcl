@@ -319,7 +319,7 @@ proc pad_loads {loads count near} {
   for {set step 0} {$step < $count} {incr step} {
     set input_net [[lindex $loads 0] getNet]
     set pad [odb::dbInst_create $::block $master htree_pad_$::pad_count]
-    set pad_net [odb::dbNet_create $::block htree_pad_$::pad_count]
+    set pad_net [odb::dbNet_create $::block htree_pad_${::pad_count}_net]
     $pad_net setSigType CLOCK
     set held [$input_net isDoNotTouch]
     $input_net setDoNotTouch 0

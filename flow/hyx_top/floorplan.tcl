@@ -107,11 +107,20 @@ place_block $fifo $fifo_x $fifo_y R0
 # Rows, plain channels and taps
 # ----------------------------------------------------------------------------
 
-# Only the vertical arm holds cells, so every row is trimmed to the arm, less
-# the halo beside the lanes. The margins and the horizontal arm stay plain.
+# The arms of the cross hold cells and the die margins stay plain. Rows in
+# the vertical arm stop at the halo beside the lanes. Rows in the horizontal
+# arm, clear of the halo above and below it, run from the west lanes' outer
+# edge to the east lanes' outer edge. Without them the stream and sequence
+# pins lay 147 um from the nearest row, and their wires broke the 320 ps slew
+# limit at the input buffers (top-route-1), and the H-tree's branch buffers
+# stood on rows of their own with no tap (placement check).
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set keep_left  [dbu [expr {$arm_left + $macro_halo}]]
 set keep_right [dbu [expr {$arm_right - $macro_halo}]]
+set band_left  [dbu $left_x]
+set band_right [dbu [expr {$right_x + $lane_width}]]
+set band_low   [dbu [expr {$arm_bottom + $macro_halo}]]
+set band_high  [dbu [expr {$arm_top - $macro_halo}]]
 foreach row [$block getRows] {
   set box    [$row getBBox]
   set name   [$row getName]
@@ -119,8 +128,15 @@ foreach row [$block getRows] {
   set orient [$row getOrient]
   set y      [$box yMin]
   set x_low  [$box xMin]
-  set first  [expr {$x_low + $site_width * int(ceil(double($keep_left - $x_low) / $site_width))}]
-  set count  [expr {($keep_right - $first) / $site_width}]
+  if {$y >= $band_low && [$box yMax] <= $band_high} {
+    set row_left  $band_left
+    set row_right $band_right
+  } else {
+    set row_left  $keep_left
+    set row_right $keep_right
+  }
+  set first  [expr {$x_low + $site_width * int(ceil(double($row_left - $x_low) / $site_width))}]
+  set count  [expr {($row_right - $first) / $site_width}]
   odb::dbRow_destroy $row
   odb::dbRow_create $block $name $site $first $y $orient HORIZONTAL $count $site_width
 }

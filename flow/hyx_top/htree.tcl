@@ -32,7 +32,7 @@ proc place_fixed {inst x y} {
 
 proc make_buffer {master_name name} {
   set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master_name] $name]
-  set net [odb::dbNet_create $::block $name]
+  set net [odb::dbNet_create $::block ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm Y] connect $net
   return $inst
@@ -107,35 +107,13 @@ foreach inst [$block getInsts] {
 }
 place_fixed $root $root_x [expr {$centre_y - 1}]
 
-# Each branch buffer stands on the rails that the floorplan left in the
-# horizontal arm under its column of taps, one row below the die centre,
-# on a row of its own width made for it here.
-proc make_branch_row {name inst x} {
-  set template [lindex [$::block getRows] 0]
-  set site     [$template getSite]
-  set height   [$site getHeight]
-  set base     [[$template getBBox] yMin]
-  set y [expr {$base + $height * int(floor(($::centre_y - $height / 2.0 - $base) / $height))}]
-  set orient [$template getOrient]
-  foreach row [$::block getRows] {
-    if {([[$row getBBox] yMin] - $y) % (2 * $height) == 0} {
-      set orient [$row getOrient]
-      break
-    }
-  }
-  set width [[$inst getMaster] getWidth]
-  set left [expr {[$site getWidth] * round(($x - $width / 2.0) / [$site getWidth])}]
-  odb::dbRow_create $::block $name $site $left $y $orient HORIZONTAL \
-    [expr {$width / [$site getWidth]}] [$site getWidth]
-  return $y
-}
-
+# Each branch buffer stands in the horizontal arm's rows under its column
+# of taps, one row below the die centre.
 set branches {}
 set index 0
 foreach column [lsort -integer [dict keys $columns]] {
   set branch [make_buffer $branch_buffer htree_branch_$index]
-  set row_y [make_branch_row BRANCH_ROW_$index $branch $column]
-  place_fixed $branch $column $row_y
+  place_fixed $branch $column [expr {$centre_y - 1}]
   dict set branches $branch [dict get $columns $column]
   incr index
 }

@@ -14,51 +14,10 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
 # ----------------------------------------------------------------------------
-# Branch buffer sites
-# ----------------------------------------------------------------------------
-
-# The H-tree's branch buffers stand in the horizontal arm under each column
-# of lanes, where the floorplan has no rows. Each site gets one short row
-# while the grid is built, as wide as the M5 strap pitch so that a strap
-# pair crosses it and the grid reaches its rails. The rows are removed once
-# the grid stands, so that no other cell is placed there, and the clock
-# tree stage makes a row of the branch buffer's own width on the same rails.
-set branch_columns {}
-foreach inst [$block getInsts] {
-  if {[$inst getMaster] eq $lane_master} {
-    lassign [[$inst findITerm clk] getAvgXY] found pin_x pin_y
-    dict set branch_columns [expr {round($pin_x)}] 1
-  }
-}
-set template_row [lindex [$block getRows] 0]
-set site         [$template_row getSite]
-set site_width   [$site getWidth]
-set row_height   [$site getHeight]
-set row_base     [[$template_row getBBox] yMin]
-set row_index    [expr {int(floor(([dbu $centre_y] - $row_height / 2.0 - $row_base) / $row_height))}]
-set branch_y     [expr {$row_base + $row_index * $row_height}]
-foreach row [$block getRows] {
-  if {([[$row getBBox] yMin] - $branch_y) % (2 * $row_height) == 0} {
-    set branch_orient [$row getOrient]
-    break
-  }
-}
-set branch_sites [expr {int(ceil(($branch_row_width * $dbu) / $site_width))}]
-set branch_rows {}
-set index 0
-foreach column [dict keys $branch_columns] {
-  set x_low [expr {$site_width * round(($column - $branch_sites * $site_width / 2.0) / $site_width)}]
-  lappend branch_rows [odb::dbRow_create $block BRANCH_ROW_$index $site $x_low $branch_y $branch_orient \
-    HORIZONTAL $branch_sites $site_width]
-  puts [format "branch site %d at %.3f %.3f um" $index [expr {$x_low / double($dbu)}] [expr {$branch_y / double($dbu)}]]
-  incr index
-}
-
-# ----------------------------------------------------------------------------
 # Core grid
 # ----------------------------------------------------------------------------
 
-# Rails and M5 straps serve the cells of the vertical arm. M6 crosses the
+# Rails and M5 straps serve the cells of both arms. M6 crosses the
 # whole die to pick up the lanes' M5 straps, and M7, M8 and M9 carry the
 # supply down from the mesh.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
@@ -92,7 +51,3 @@ define_pdn_grid -name sram -macro -cells $macro_masters -voltage_domains CORE \
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
-
-foreach row $branch_rows {
-  odb::dbRow_destroy $row
-}

@@ -45,26 +45,29 @@ unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs
 
 # ----------------------------------------------------------------------------
-# Lane output buffers at the arm's edge
+# Lane output buffers beside the pins
 # ----------------------------------------------------------------------------
 
-# A lane output on an edge that faces the horizontal arm lies up to 45 um
-# from the nearest row. The placer put its first buffer anywhere in the box
-# of the net, 150 um from the pin, and the lane's output then drove 27.5 fF
-# (scan_out of lane 3 missed setup by 29 ps, top-cts-2). Each lane output
-# with a load in the top therefore gets a buffer in the row at the arm's
-# edge level with its pin. Links from lane to lane keep their direct wire.
+# The placer puts a lane output's first buffer anywhere in the box of its
+# net: one stood 150 um from its pin, and the lane's output then drove
+# 27.5 fF (scan_out of lane 3 missed setup by 29 ps, top-cts-2). Each lane
+# output whose nearest load in the top is more than edge_reach um away
+# therefore gets a buffer on the row point nearest to its pin. Links from
+# lane to lane keep their direct wire.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set arm_low ""
-set arm_high ""
-foreach row [$block getRows] {
-  if {[string match BRANCH_ROW* [$row getName]]} {
-    continue
+set row_boxes [lmap row [$block getRows] {$row getBBox}]
+proc nearest_row_point {x y} {
+  set best ""
+  foreach box $::row_boxes {
+    set px [expr {max([$box xMin], min($x, [$box xMax]))}]
+    set py [expr {([$box yMin] + [$box yMax]) / 2}]
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $px $py]
+    }
   }
-  set box [$row getBBox]
-  set arm_low  [expr {$arm_low eq "" ? [$box xMin] : min($arm_low, [$box xMin])}]
-  set arm_high [expr {$arm_high eq "" ? [$box xMax] : max($arm_high, [$box xMax])}]
+  return [lrange $best 1 2]
 }
 set edge_buffer [lindex [get_lib_cells */$lane_output_buffer] 0]
 set edge_count 0
@@ -77,28 +80,33 @@ foreach inst [$block getInsts] {
     if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
       continue
     }
-    set top_loads 0
-    foreach load [$net getITerms] {
-      if {![[[$load getInst] getMaster] isBlock]} {
-        incr top_loads
-      }
-    }
-    incr top_loads [llength [$net getBTerms]]
     lassign [$iterm getAvgXY] found pin_x pin_y
-    set reach [expr {max($arm_low - $pin_x, $pin_x - $arm_high)}]
-    if {$top_loads == 0 || $reach < $edge_reach * $dbu} {
+    set nearest ""
+    foreach load [$net getITerms] {
+      if {[[[$load getInst] getMaster] isBlock]} {
+        continue
+      }
+      lassign [$load getAvgXY] found x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      set nearest [expr {$nearest eq "" ? $distance : min($nearest, $distance)}]
+    }
+    foreach bterm [$net getBTerms] {
+      lassign [$bterm getFirstPinLocation] found x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      set nearest [expr {$nearest eq "" ? $distance : min($nearest, $distance)}]
+    }
+    if {$nearest eq "" || $nearest < $edge_reach * $dbu} {
       continue
     }
-    set margin [expr {round(1.0 * $dbu)}]
-    set x [expr {$pin_x < $arm_low ? $arm_low + $margin : $arm_high - $margin}]
+    lassign [nearest_row_point $pin_x $pin_y] x y
     set name [format "lane_out_%d" $edge_count]
     insert_buffer -buffer_cell $edge_buffer -net [get_nets [$net getName]] \
-      -location [list [expr {$x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
       -buffer_name $name -net_name ${name}_net
     incr edge_count
   }
 }
-puts "lane output buffers at the arm's edge: $edge_count"
+puts "lane output buffers beside the pins: $edge_count"
 
 repair_design
 read_constraints $::env(SDC)

@@ -24,6 +24,7 @@ read_constraints $::env(SDC)
 # The platform gives M8 and M9 no resistance.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 
 set figures $build_dir/reports/6_final_figures.txt

@@ -32,9 +32,6 @@ set max_layer      M7
 set tap_distance   25
 set macro_halo     2.0
 
-# Rows for the H-tree's branch buffers in the horizontal arm, at least one
-# M5 strap pitch wide
-set branch_row_width 11.88
 
 # ----------------------------------------------------------------------------
 # Scan
