@@ -42,25 +42,30 @@ $(TOP)/5_route.odb: $(TOP)/5_route.sum
 # Top ECO on the routed database
 # ----------------------------------------------------------------------------
 
-# The routed database is extracted before the repair and the repaired one
-# after it, each in a session of its own.
+# Two rounds, each on the extracted wires of the database before it, since
+# the first round's reroute moves wires that its estimates did not see. Each
+# database is extracted in a session of its own.
+TOP_ECO := $(TOP_ENV) openroad -no_init -exit flow/hyx_top/eco.tcl
+
 $(TOP)/5_2_eco.sum: $(TOP)/5_route.odb $(TOP_TIMING) FORCE
 	$(call checksum,$< $(TOP_TIMING) $(TOP_SDC) flow/hyx_top/eco.tcl $(TOP_BACKEND),)
 
-$(TOP)/5_2_eco.odb: $(TOP)/5_2_eco.sum
-	$(call timed,5_2_before,$(TOP_ENV) ECO_STEP=before openroad -no_init -exit flow/hyx_top/eco.tcl)
-	$(call timed,5_2_eco,$(TOP_ENV) openroad -no_init -exit flow/hyx_top/eco.tcl)
-	$(call timed,5_2_after,$(TOP_ENV) ECO_STEP=after openroad -no_init -exit flow/hyx_top/eco.tcl)
+$(TOP)/5_3_eco.odb: $(TOP)/5_2_eco.sum
+	$(call timed,5_2_extract,ECO_STEP=extract ECO_IN=5_route $(TOP_ECO))
+	$(call timed,5_2_eco,ECO_IN=5_route ECO_OUT=5_2_eco $(TOP_ECO))
+	$(call timed,5_3_extract,ECO_STEP=extract ECO_IN=5_2_eco $(TOP_ECO))
+	$(call timed,5_3_eco,ECO_IN=5_2_eco ECO_OUT=5_3_eco $(TOP_ECO))
+	$(call timed,5_4_extract,ECO_STEP=extract ECO_IN=5_3_eco $(TOP_ECO))
 
 # ----------------------------------------------------------------------------
 # Top finish and GDS
 # ----------------------------------------------------------------------------
 
-$(TOP)/6_final.sum: $(TOP)/5_2_eco.odb FORCE
+$(TOP)/6_final.sum: $(TOP)/5_3_eco.odb FORCE
 	$(call checksum,$< flow/lib/finish.tcl flow/hyx_top/setup.tcl,)
 
 $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v &: $(TOP)/6_final.sum
-	$(call timed,6_final,$(TOP_ENV) ROUTED_DB=5_2_eco.odb openroad -no_init -exit flow/lib/finish.tcl)
+	$(call timed,6_final,$(TOP_ENV) ROUTED_DB=5_3_eco.odb openroad -no_init -exit flow/lib/finish.tcl)
 
 # The lane's LEF and GDS are merged into the stream in place of its abstract.
 $(TOP)/6_final.gds: $(TOP)/6_final.def $(LANE)/hyx_lane.lef $(LANE)/6_final.gds flow/hyx_top/stream.py
@@ -78,7 +83,7 @@ $(TOP)/reports/6_final_figures.txt: $(TOP)/6_final.odb $(TOP_TIMING) flow/hyx_to
 top-cts:     $(TOP)/4_cts.odb
 top-grt:     $(TOP)/5_1_grt.odb
 top-route:   $(TOP)/5_route.odb
-top-eco:     $(TOP)/5_2_eco.odb
+top-eco:     $(TOP)/5_3_eco.odb
 top-final:   $(TOP)/6_final.odb $(TOP)/6_final.gds
 top-figures: $(TOP)/reports/6_final_figures.txt
 
@@ -94,14 +99,11 @@ top-image: $(TOP)/6_final.gds
 # Feed points for the IR-drop check
 # ----------------------------------------------------------------------------
 
-# The chip grid above the top is taken as straps every SOURCES_PITCH um up
-# the die, alternately VDD and VSS, each feeding the top's M9 straps of its
-# net where it crosses them. The file is generated from the floorplan and
-# committed, since the sign-off configuration includes it.
-SOURCES_PITCH := 20
-
+# The chip grid above the top lands a via stack on each crossing of the
+# top's M8 and M9 straps of one net. The file is generated from the
+# floorplan and committed, since the sign-off configuration includes it.
 top-sources: $(TOP)/2_floorplan.odb scripts/power_sources.tcl
-	SOURCES_DB=$< SOURCES_OUT=signoff/hyx_top_sources.toml SOURCES_PITCH=$(SOURCES_PITCH) \
+	SOURCES_DB=$< SOURCES_OUT=signoff/hyx_top_sources.toml \
 	  openroad -no_init -exit scripts/power_sources.tcl > $(TOP)/logs/power_sources.log 2>&1 || \
 	  { tail -5 $(TOP)/logs/power_sources.log; exit 1; }
 	@grep power_sources: $(TOP)/logs/power_sources.log

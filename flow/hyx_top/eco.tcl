@@ -7,6 +7,8 @@ set flow_dir  [file dirname [file dirname [file normalize [info script]]]]
 set build_dir $::env(BUILD_DIR)
 set level     $::env(LEVEL)
 set step      [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "repair"}]
+set eco_in    [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "5_route"}]
+set eco_out   [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "5_2_eco"}]
 set corners   {SS FF}
 
 source $flow_dir/$level/setup.tcl
@@ -21,11 +23,15 @@ set figures $build_dir/reports/5_2_eco_figures.txt
 # The tree's padding and the repairs before routing work on estimates, which
 # read the H-tree 138 ps slower at SS than extraction and the register tree
 # slower still (top-route-1). Hold is therefore repaired here on the
-# extracted wires. The margin covers the few ps between this session's
-# extraction and sign-off's; at 10 ps, as in the lane, the top's hold
-# buffers took 10.18% of its cell area, over the 10% limit (top-eco-1).
-set hold_margin_eco  3
+# extracted wires. The margin covers the reroute that follows each repair,
+# which moved hold by up to 5.6 ps (a second round repaired to +3 ps at FF
+# and read -2.6 ps after its reroute, top-eco-3). At 10 ps, as in the lane,
+# the top's hold buffers took 10.18% of its cell area, over the 10% limit
+# (top-eco-1).
+set hold_margin_eco  5
 set setup_margin_eco 5
+set clock_slew_eco   60
+set clock_split_buffer BUFx8_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
 # Parasitics and figures
@@ -104,25 +110,24 @@ proc report_hold_buffers {stage report} {
 
 # The extractor rewrites every wire that it reads and drops the router's
 # patches, so each database is extracted in a session of its own that writes
-# nothing but the SPEF and its figures.
-if {$step in {before after}} {
-  set stage [dict get {before 5_route after 5_2_eco} $step]
-  if {$step eq "before"} {
+# nothing but the SPEF and its figures. ECO_IN names the database.
+if {$step eq "extract"} {
+  if {$eco_in eq "5_route"} {
     file delete $figures
   }
-  read_db $build_dir/$stage.odb
+  read_db $build_dir/$eco_in.odb
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $build_dir/$stage.spef
+  write_spef $build_dir/$eco_in.spef
 
   read_top_views $corners
-  read_constraints_routed $build_dir/$stage.spef
-  report_corner_slack $stage $corners $figures
-  report_link_hold $stage $corners $figures
-  report_violations $stage $hold_margin_eco $figures
-  report_hold_buffers $stage $figures
+  read_constraints_routed $build_dir/$eco_in.spef
+  report_corner_slack $eco_in $corners $figures
+  report_link_hold $eco_in $corners $figures
+  report_violations $eco_in $hold_margin_eco $figures
+  report_hold_buffers $eco_in $figures
   exit
 }
 
@@ -130,14 +135,15 @@ if {$step in {before after}} {
 # Routed database
 # ----------------------------------------------------------------------------
 
-read_db $build_dir/5_route.odb
+read_db $build_dir/$eco_in.odb
 read_top_views $corners
 set_estimate_rc
-read_constraints_routed $build_dir/5_route.spef
+read_constraints_routed $build_dir/$eco_in.spef
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_layer-$max_layer -clock [join $clock_layers -]
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 proc cell_place {inst} {
   return [list [[$inst getMaster] getName] {*}[$inst getOrigin]]
@@ -152,10 +158,82 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # ----------------------------------------------------------------------------
+# Clock leaves over the clock slew limit
+# ----------------------------------------------------------------------------
+
+# The tree builder gave the ungated registers of the core branch leaf nets
+# 55 um long, whose far sinks (the register file's synchronizers) read up to
+# 76 ps of slew at TT against the 60 ps limit (top-signoff-2). Each clock net
+# with a register sink over the limit at SS, which is slower than TT, has
+# its sinks beyond half its reach from the driver moved behind a new buffer
+# at their centre. The repairs below then see the new arrivals.
+set split_count 0
+set split_nets {}
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max_rise]
+  if {$slew ne "" && $slew > $clock_slew_eco} {
+    set sta_net [get_nets -of_objects $pin]
+    dict set split_nets [get_full_name $sta_net] $sta_net
+  }
+}
+dict for {name sta_net} $split_nets {
+  set net [sta::sta_to_db_net $sta_net]
+  if {$net eq "NULL" || [$net isDoNotTouch]} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  lassign [$driver getAvgXY] found dx dy
+  set reach 0
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    set reach [expr {max($reach, abs($x - $dx) + abs($y - $dy))}]
+  }
+  set far {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach pin [get_pins -of_objects $sta_net -filter "direction == input"] {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    if {abs($x - $dx) + abs($y - $dy) > $reach / 2.0} {
+      lappend far $pin
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+  }
+  if {[llength $far] == 0} {
+    continue
+  }
+  set location [list [expr {$sum_x / [llength $far] / $dbu}] [expr {$sum_y / [llength $far] / $dbu}]]
+  set buffer_name [format "clkbuf_split_%d" $split_count]
+  insert_buffer -buffer_cell [lindex [get_lib_cells */$clock_split_buffer] 0] -load_pins $far \
+    -location $location -buffer_name $buffer_name -net_name ${buffer_name}_net
+  incr split_count
+  puts [format "clock net %s: %d sinks beyond %.1f um moved behind %s" $name [llength $far] \
+    [expr {$reach / 2.0 / $dbu}] $buffer_name]
+}
+foreach net [$block getNets] {
+  if {[string match clkbuf_split_*_net* [$net getName]]} {
+    $net setSigType CLOCK
+  }
+}
+puts "clock leaves split: $split_count"
+
+# ----------------------------------------------------------------------------
 # Slew and capacitance
 # ----------------------------------------------------------------------------
 
-repair_design
+# The wires of the reroute below differ from the estimates of the cells that
+# the repair adds or moves, and a first round left 6 pins up to 11% over
+# the slew limit (top-eco-2). Slew and capacitance are therefore repaired
+# with a 20% margin.
+repair_design -slew_margin 20 -cap_margin 20
 
 # ----------------------------------------------------------------------------
 # Setup at SS
@@ -178,7 +256,7 @@ unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin_eco -max_buffer_percent 20
 set_dont_use $hold_cells
 
-set hold_share [report_hold_buffers eco $figures]
+set hold_share [report_hold_buffers ${eco_out}_repair $figures]
 if {$hold_share > $hold_share_max} {
   error [format "hold buffers take %.2f%% of cell area, over %.1f%%" $hold_share $hold_share_max]
 }
@@ -217,6 +295,6 @@ foreach net [$block getNets] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-detailed_route -output_drc $build_dir/reports/5_2_eco_drc.rpt -verbose 1
+detailed_route -output_drc $build_dir/reports/${eco_out}_drc.rpt -verbose 1
 
-write_db $build_dir/5_2_eco.odb
+write_db $build_dir/$eco_out.odb

@@ -14,6 +14,17 @@ platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 # Every LEF is given by its full path, since the platform's .lyt names its
 # technology LEF relative to the flow folder. The lane's routed LEF gives
 # the DEF reader the lane's outline and pins.
+# The DEF reader takes a relative LEF path from the DEF's folder. Given as
+# build/hyx_lane/hyx_lane.lef, the lane's LEF was not found, and the reader
+# placed the turned and mirrored lanes as if their outline were empty, away
+# from their places (sign-off LVS, top-signoff-2). Block LEFs are therefore
+# made absolute, and a missing one stops the stream.
+block_paths = [os.path.abspath(lef) for lef in block_lefs.split()]
+for lef in block_paths:
+    if not os.path.isfile(lef):
+        print(f"[ERROR] no block LEF {lef}")
+        sys.exit(1)
+
 technology = pya.Technology()
 technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
 options = technology.load_layout_options
@@ -23,7 +34,7 @@ options.lefdef_config.lef_files = (
     [os.path.join(lef_dir, "asap7_tech_1x_201209.lef")]
     + [os.path.join(lef_dir, f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in vts.split()]
     + [os.path.join(lef_dir, f"{macro}.lef") for macro in macros.split()]
-    + block_lefs.split()
+    + block_paths
 )
 
 layout = pya.Layout()
