@@ -127,8 +127,29 @@ The static IR-drop limit of 3% of the supply per rail is shared as 1% inside
 the lane and 2% at the top, since the drops of the two levels add. The lane's
 grid uses M1 and M2 rails and M4 and M5 straps, and its power pins are the M5
 straps. The top joins them from M6 and M7 and feeds everything from an M8 and
-M9 mesh, with source points at the pitch of the controller's bump grid. The
-macro powers used for the drop are listed below.
+M9 mesh. The lanes draw about 3 W/mm2, so the top's straps are as wide as
+the deck allows and dense, as below (``flow/hyx_top/pdn.tcl``).
+
+=========== ============ ========== ========= ==================================
+Layer       Width        Pitch      Direction Note
+=========== ============ ========== ========= ==================================
+M1, M2      0.018 um     0.54 um    rails     the rows of both arms
+M5          0.12 um      5.4 um     upright   the arms only, as in the lane
+M6          0.608 um     5.4 um     across    whole die; pairs 1.5 um clear of
+                                              the lanes' north and south edges
+M7          0.608 um     10.8 um    upright   whole die
+M8, M9      2.0 um       20 um      mesh      1 um between a VDD and a VSS strap
+=========== ============ ========== ========= ==================================
+
+A grid of half that density (M6 0.288 um at 10.8 um, M7 0.544 um at 21.6 um,
+M8 and M9 1.6 um at 40 um) dropped 18% at the lanes' centres in the
+sign-off run ``top-signoff-2``. The top is fed from the chip's grid above
+it, which lands a via stack on every crossing of the top's M8 and M9 straps
+of one net. ``scripts/power_sources.tcl`` writes those crossings as the
+feed points of the sign-off configuration (``signoff/hyx_top_sources.toml``,
+270 a rail, ``make top-sources``); it stops on a database without M8 or M9
+straps (run once on the lane's database, which has none). The macro powers
+used for the drop are listed below.
 
 =================================== ======== ========= =================
 Macro                               Count    Power     Level

@@ -256,9 +256,19 @@ unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin_eco -max_buffer_percent 20
 set_dont_use $hold_cells
 
+# A share over the specification's limit is written to the figures and
+# judged by scripts/figures.tcl (hold_buffer_share), which fails on it. The
+# stage goes on, so that the routed top reaches sign-off with the miss on
+# record: on the denser grid the tree and route stages had already placed
+# 10.4% before this repair (top-eco-5).
 set hold_share [report_hold_buffers ${eco_out}_repair $figures]
 if {$hold_share > $hold_share_max} {
-  error [format "hold buffers take %.2f%% of cell area, over %.1f%%" $hold_share $hold_share_max]
+  set line [format "%-8s hold buffers take %.2f%% of cell area, over the %.1f%% limit" \
+    ${eco_out}_repair $hold_share $hold_share_max]
+  puts "WARNING: $line"
+  set channel [open $figures a]
+  puts $channel $line
+  close $channel
 }
 
 # ----------------------------------------------------------------------------
