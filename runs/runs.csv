@@ -20,3 +20,16 @@ lane-eco-1,2026-12-23,43d06e2,hyx_lane,ECO,4.9,0.0,1.6,,0,3972,"repair_design an
 lane-signoff-5,2026-12-23,43d06e2,hyx_lane,signoff,3.8,0.0,2.6,,0,3972,"whole run on lane-eco-1: SIGNOFF PASS, 27 checks; utilization 55.3%; latency 272 ps; skew 69 ps; IR 0.40%; power 55.8 mW"
 top-cts-1,2026-12-23,6acff47,hyx_top,clock tree,52.8,0.0,4.4,,,4055,"scripted H-tree on the previous lane's views: taps 305.0 to 307.7 ps at SS (spread 2.7 ps); top registers 4.8 ps before the lanes' mean; hold buffers 6.42%"
 top-grt-1,2026-12-23,6acff47,hyx_top,global route,-87.6,-599.0,-50.1,7,,,"global-route parasitics broken (EST-0026 missing routes), so these slacks are not trusted; hold -24.4 ps SS, -50.1 ps FF; 7 gcells of overflow at the central arm; lane sequence hold -12.7 ps at FF; 36 min on 4 threads"
+top-cts-2,2026-12-23,9f3635c,hyx_top,clock tree,-18.1,-28.6,4.3,,,4028,"routed lane views, vertical arm 60.48 um: taps 219.0 to 219.9 ps at SS (spread 0.9 ps); top registers 4.1 ps after the lanes' mean; 64 lane output buffers at the arm's edge; setup misses on lane scan_out to the south edge; hold buffers 6.39%"
+top-grt-2,2026-12-23,9f3635c,hyx_top,global route,-7.1,-10.0,-4.0,0,,4084,"H-tree pass 14 s, global route and repair 90 s on 8 threads, no overflow, no EST-0026; before repair setup -22.7 ps SS and hold -34.2 ps FF; hold buffers 7.01%"
+top-route-1,2026-12-23,9f3635c,hyx_top,detailed route,,,,0,0,4084,"detailed route of top-grt-2 in 8.5 min on 8 threads, 0 markers"
+top-signoff-1,2026-12-23,9f3635c,hyx_top,signoff,16.2,,-25.4,,,4084,"top-route-1 without ECO: FAIL; H-tree nets named like their buffers stopped every netlist check; 79 slew misses at SS (input wires 147 um from a row); hold -25.4 ps at FF on 68 endpoints; lanes 1 to 3 off their places in the GDS"
+top-route-2,2026-12-23,4734d55,hyx_top,detailed route,-28.6,-148.8,-39.3,0,0,4170,"rows in the horizontal arm, 613 lane output buffers, unique H-tree net names; 0 markers in 10 min; extracted before ECO, hold -39.3 ps SS and -28.1 ps FF"
+top-eco-1,2026-12-23,4734d55,hyx_top,ECO,,,,,,,"hold margin 10 ps: stopped on the limit, hold buffers 10.18% of cell area"
+top-eco-2,2026-12-23,4734d55,hyx_top,ECO,-16.8,-16.8,-1.3,,0,4184,"one round, hold margin 3 ps: hold buffers 8.57%; 6 slew misses left by the reroute"
+top-signoff-2,2026-12-23,4734d55,hyx_top,signoff,-16.4,-16.4,-1.2,,540563,4184,"top-eco-2: FAIL, 21 passed (gatesim, rtl, equiv, power 266.6 mW, bench, coverage, mutants); IR 18.1% VDD and 12.8% VSS; clock slew 76 ps at TT; GDS lanes off their places (the DRC count rests on that); crossings and structure entries missing"
+top-eco-3,2026-12-23,4734d55+,hyx_top,ECO,19.9,0.0,-2.6,,0,4189,"two rounds at 3 ps (working tree between 4734d55 and b3aee4f): slew clean; 4 hold misses at FF after the second reroute; hold buffers 8.59%"
+top-route-4,2026-12-23,b3aee4f-,hyx_top,detailed route,,,,0,29,,"denser grid with the M6 pairs at offset 2.0 um (b3aee4f has 4.1): 29 markers after 37 min at the south edge of lanes 1 and 2; stopped"
+top-route-5,2026-12-23,b3aee4f,hyx_top,detailed route,,,,0,0,,"denser grid, M6 pairs 1.5 um clear of the lanes' edges: 0 markers in 14 min on 8 threads"
+top-eco-5,2026-12-23,9dc34b3,hyx_top,ECO,8.4,0.0,-0.8,,0,4294,"two rounds on top-route-5 at 5 ps: 4 clock leaves split; 1 hold miss at FF (-0.8 ps); no slew miss; hold buffers 10.71% (10.48% before the ECO), over the 10% limit; 0 markers after each reroute"
+top-signoff-3,2026-12-23,9dc34b3,hyx_top,signoff,8.8,0.0,-0.8,,,4294,"top-eco-5, without the function checks and drc: 19 passed (lvs, routing, gatesim, rtl, equiv, structure, crossings, electrical, placement, grid, power 266.6 mW); failed: hold -0.82 ps at FF on 1 endpoint, port skew 65.3 ps at SS (limit 50), IR 4.71% VDD and 5.27% VSS; idle run 252.2 mW; idle ratio 4.34%; flat timing func SS setup +8.8 ps, hold -18.2 ps"

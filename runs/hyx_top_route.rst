@@ -1,0 +1,172 @@
+.. ============================================================================
+.. hyx_top_route.rst
+.. Routing, ECO and sign-off runs of the top
+.. ============================================================================
+
+=================================
+Top Routing and Sign-off Runs
+=================================
+
+All runs here place the top on the routed lane's views of ``lane-signoff-5``.
+Figures at SS and FF come from the flow's own extraction unless a line says
+``signoff``.
+
+1. Wider arm, H-tree pass and first routed top
+==============================================
+
+``top-grt-1`` (``runs/hyx_top_clock_tree.rst``) had overflow at the centre, a
+stalled detailed route and about 1,000 ``EST-0026 Missing route to pin``
+warnings. Three causes were read from its logs and fixed in ``9f3635c``:
+
+* The vertical arm was 48 um wide for the planned 14,000 cells; at 21,330
+  cells its rows beside the SRAMs were about 67% full. It is now 60.70 um.
+* The H-tree pass routed every net with the clock layers on M6 and M7 only,
+  which took 10 minutes and overflowed M6 (3,801). Every other net is now made
+  special for that pass, which then routes the 4 H-tree nets in 14 s.
+* A second full global route in the same session left the parasitic
+  estimate without routes. The main route now runs once a session, and the
+  repair runs inside ``global_route -start_incremental`` and
+  ``-end_incremental``.
+
+The register tree's root net, the only overflow left outside the H-tree
+(usage 200 against 21 in 9 gcells), lost its non-default rule
+(``-apply_ndr none``). ``top-grt-2`` then routed in 90 s with no overflow,
+and the detailed route of ``top-route-1`` ended with 0 markers in 8.5
+minutes on 8 threads.
+
+2. First sign-off run of the top
+================================
+
+``top-signoff-1`` read ``top-route-1`` without an ECO stage. Its lines:
+
+.. code-block:: text
+
+   error run: yosys exited with 1: final.v:34307: ERROR: Cannot add cell `\htree_branch_0' because a
+        signal with the same name was already created
+   fail SS: 153 of 27517 loaded nets have no or partial parasitics (unrouted or open?): htree_core, ...
+   fail slew/func/TT: 35 pins over; worst input4882/A 0.414 ns (at most 0.32)
+   fail taps: 2 cells lie on a well with no tap cell: htree_branch_0 at (77.706, 153.63), ...
+   fail hold/func/FF: -0.025366 ns, u_regs/hold_blocks[24]$_DFFE_PP_/QN to
+        u_blockbuf/data_even[22]$_DFF_P_/SI; 68 of 12345 endpoints miss
+   fail gds/cells: 6 cells differ between the GDS and the database: u_lane1 (hyx_lane) is not at its
+        place in the GDS, ...
+
+Diagnosis and fixes (``4734d55``):
+
+* The H-tree and pad buffers shared their names with their nets. Nets are
+  now ``<buffer>_net``.
+* The stream inputs lay 147 um from the nearest row, so the external driver
+  drove the whole wire to the input buffer. The horizontal arm now holds
+  rows between the lanes' outer edges, and the branch buffers stand on them
+  between tap cells.
+* Lane outputs whose nearest load in the top was over 10 um away drove long
+  wires (lane 3's ``scan_out[3]`` drove 27.5 fF to a buffer 150 um away).
+  They now get a buffer on the row point nearest the pin.
+* Hold on the routed top was left from placement estimates. An ECO stage
+  (``flow/hyx_top/eco.tcl``) now repairs on the extracted wires.
+
+3. ECO stage
+============
+
+``top-route-2`` (rows in both arms) routed with 0 markers in 10 minutes.
+Before the ECO its extracted slack was -28.6 ps at SS (the block buffer's
+swap select into the rescan compare) and hold -39.3 ps at SS and -28.1 ps at
+FF.
+
+* ``top-eco-1``, hold margin 10 ps as in the lane, stopped on its own
+  limit: ``hold buffers take 10.18% of cell area, over 10.0%``. The count
+  now leaves out the register file's own ``hold_*`` registers, which a
+  plain name prefix had counted.
+* ``top-eco-2``, one round at 3 ps: setup -16.8 ps at SS, hold -1.3 ps at
+  FF, 6 pins over the slew limit, hold buffers 8.57%. The full reroute after
+  the repair moved what the repair had seen.
+* ``top-eco-3``, two rounds at 3 ps: setup +19.9 ps at SS, no slew miss,
+  hold -2.6 ps at FF on 4 of the register file's snapshot registers, which
+  the second reroute moved by up to 5.6 ps. The margin is now 5 ps.
+
+4. Second sign-off run of the top
+=================================
+
+``top-signoff-2`` read ``top-eco-2``. It passed 21 checks, among them
+gatesim (22 of 22), rtl, equiv, bench, coverage, mutants, power
+(266.6 mW, of which the four lanes count 55.81 mW each), grid, routing and
+levels. It failed these:
+
+.. code-block:: text
+
+   fail output_setup/func/SS: -0.016401 ns, u_lane3/scan_out[3] to scan_out[51]
+   fail hold/func/FF: -0.00121 ns, s_axis_tuser[77] to u_distributor/in_user[77]$_DFFE_PN_/D
+   fail slew/func/SS: 6 pins over; worst wire1135/A 0.3551 ns (at most 0.32)
+   fail slew/func/TT: 76.326 ps (at most 60), u_regs/u_snap_ack/stage1$_DFF_P_/CLK; 10 of 5368 pins over
+   fail drop/VDD: 18.143 % (at most 2), 127 mV at u_lane3 (277.164, 79.38)
+   fail drop/VSS: 12.772 % (at most 2), 89.4 mV at u_lane2 (277.356, 228.417)
+   fail unlisted/func: 132 crossings with no [[crossing]] entry
+   fail constant_output: 16 constant outputs not listed: hreadyout, hresp, m_seq_data[50], ...
+   fail unread_input: 36 unread inputs not listed: haddr[0], haddr[1], hsize[0], ...
+   fail gds/cells: 6 cells differ between the GDS and the database (drc and lvs)
+
+Diagnosis and fixes (``b3aee4f``):
+
+* GDS: the stream passed the lane LEF by a relative path, which the DEF
+  reader takes from the DEF's folder. It found no LEF and placed the turned
+  and mirrored lanes as if their outline were empty, on top of the arm; the
+  540,563 DRC markers of that run lie where the misplaced lanes overlap
+  cells. The LEF path is now absolute, and a missing one stops the stream.
+* IR drop: the grid (M6 0.288 um at 10.8 um, M7 0.544 um at 21.6 um, M8 and
+  M9 1.6 um at 40 um, feed points every 40 um along M9 between the M8 straps)
+  carried each feed point's current 20 um along M9 and dropped 53 mV on
+  average. The straps are now as wide as the deck allows and twice as
+  dense, and the feed points stand at every crossing of a net's M8 and M9
+  straps. The pairs on M8 and M9 had 0.4 um spacing, under the 1 um that the
+  deck asks of wide M8 and M9 (``M8.S.8``, a stock rule).
+* Clock slew: two leaf nets of the ungated core branch reached the register
+  file's synchronizers 55 um away. The ECO stage now moves the far sinks of
+  any clock net over 60 ps at SS behind a buffer of their own.
+* Slew and setup after the reroute: the ECO runs two rounds, with a 20%
+  slew margin.
+* Crossings and structure: entries with their reasons in
+  ``signoff/hyx_top.toml``; ``signoff run --only crossings`` then passes.
+
+5. Denser grid
+==============
+
+``top-route-4`` built the denser grid with M6 pairs at a 2.0 um offset. Its
+detailed route ended after 37 minutes with 29 markers (20 shorts, 9
+spacing), all on M5 and M6 at y = 159.7 to 160.2 um, between VDD and the link
+pins on the south edge of lanes 1 and 2, where an M6 pair lay over the edge.
+The offset is now 4.1 um, which keeps every pair 1.5 um clear of the lanes'
+north and south edges. ``top-route-5`` is built with it.
+``top-route-5`` routed with 0 markers in 14 minutes on 8 threads.
+
+6. Final top and third sign-off run
+===================================
+
+On the denser grid the tree and route stages placed 10.48% of the top's cell
+area as hold buffers, and the ECO stage stopped on its own 10% guard
+(``top-eco-4``). The guard now writes the miss to the stage's figures, where
+``scripts/figures.tcl`` judges it. ``top-eco-5`` (two rounds, margin 5 ps,
+four clock leaves split) ends with setup +8.4 ps at SS, hold -0.8 ps at FF on
+one endpoint, no slew miss and 10.71% hold buffers.
+
+``top-signoff-3`` read ``top-eco-5`` and ran every group but the function
+checks (which passed in ``top-signoff-2`` on the same RTL and bench) and DRC
+(about 50 minutes at the top). 19 checks pass, among them lvs, routing,
+gatesim, rtl, equiv, structure, crossings, electrical and power
+(266.6 mW). It fails on:
+
+.. code-block:: text
+
+   fail hold/func/FF: -0.00082 ns, u_distributor/in_user[14]$_DFFE_PN_/QN to u_distributor/in_user[81]$_DFFE_PN_/SI
+   fail port_skew/func/SS/clk: 0.065318 ns (at most 0.05), u_distributor/in_last$_DFFE_PN_/CLK at 0.5362, mean 0.4709
+   fail drop/VDD: 4.7126 % (at most 2), 33 mV at u_lane3 (277.164, 79.38)
+   fail drop/VSS: 5.2731 % (at most 2), 36.9 mV at u_lane3 (277.356, 79.382)
+   error bench_block_cycles: this run measured no figure bench_block_cycles (the bench was not in --only)
+
+The denser grid took the drop from 18.1% to 4.7%; it still sits at the
+lanes' centres. The project's own checks on this database: idle ratio 4.34%
+(``make idle-ratio``, idle run 252.2 mW); flat timing in func mode at SS
+setup +8.8 ps and hold -18.2 ps (TNS -229.4 ps), after which the target
+stopped, so FF and shift mode were not run; ``make figures`` gives tap
+spread 0.0 ps, SLVT 8.2%, top registers from 281.9 to 404.2 ps (122.2 ps,
+over the 100 ps budget) and hold buffers 10.71%. These stand in
+``signoff/pending``.
