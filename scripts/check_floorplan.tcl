@@ -106,8 +106,10 @@ if {$level eq "hyx_lane"} {
   lassign $utilization_range low high
   verdict [expr {$utilization >= $low && $utilization <= $high}] utilization \
     "$summary, target [expr {round(100 * $low)}] to [expr {round(100 * $high)}]%"
-  verdict [expr {$target_utilization >= $low && $target_utilization <= $high}] utilization_setting \
-    "flow sizes the core for [expr {round(100 * $target_utilization)}]%"
+  set die [$block getDieArea]
+  lassign $lane_outline outline_width outline_height
+  verdict [expr {abs([um [$die dx]] - $outline_width) < 0.001 && abs([um [$die dy]] - $outline_height) < 0.001}] outline \
+    [format "die %.3f x %.3f um, set at %.3f x %.3f um" [um [$die dx]] [um [$die dy]] $outline_width $outline_height]
 } else {
   puts "INFO utilization: $summary"
 }

@@ -26,26 +26,27 @@ foreach inst [$block getInsts] {
   }
 }
 set routed_area [expr {($cell_area + $scan_swap_area * $flop_count) * $placed_growth + $macro_area}]
-set core_side [expr {sqrt($routed_area / $target_utilization)}]
 
 # The core is inset by two rows and eight sites, so that the outer rails and
 # their vias lie inside the partition.
 set inset_x 0.432
 set inset_y 0.54
 
-# Width is 0.216 past a multiple of 0.432 and height 1.08 past a multiple of
-# 2.16, so that pins on M4 and M5 tracks stay on the top's tracks in the
-# mirrored copies and every copy keeps whole rows.
-set lane_width  [expr {0.432 * ceil(($core_side + 2 * $inset_x - 0.216) / 0.432) + 0.216}]
-set lane_height [expr {2.16 * ceil(($core_side + 2 * $inset_y - 1.08) / 2.16) + 1.08}]
+# The outline was set at RTL freeze and stays fixed, since the top's
+# floorplan, grid and feed points rest on it. Its width is 0.216 past a
+# multiple of 0.432 and its height 1.08 past a multiple of 2.16, so that pins
+# on M4 and M5 tracks stay on the top's tracks in the mirrored copies and
+# every copy keeps whole rows.
+lassign $lane_outline lane_width lane_height
+set expected_utilization [expr {$routed_area / (($lane_width - 2 * $inset_x) * ($lane_height - 2 * $inset_y))}]
 
 initialize_floorplan -die_area [list 0 0 $lane_width $lane_height] \
   -core_area [list $inset_x $inset_y [expr {$lane_width - $inset_x}] [expr {$lane_height - $inset_y}]] \
   -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 
-puts [format "lane outline %.3f x %.3f um, cell area %.1f um2, %d flops, macro area %.1f um2" \
-  $lane_width $lane_height $cell_area $flop_count $macro_area]
+puts [format "lane outline %.3f x %.3f um, cell area %.1f um2, %d flops, macro area %.1f um2, expected utilization %.1f%%" \
+  $lane_width $lane_height $cell_area $flop_count $macro_area [expr {100.0 * $expected_utilization}]]
 
 # ----------------------------------------------------------------------------
 # Macros

@@ -17,7 +17,7 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* SDFL* DFF
 # Floorplan
 # ----------------------------------------------------------------------------
 
-set target_utilization 0.54
+set lane_outline       {136.728 137.160}
 set scan_swap_area     0.073
 set placed_growth      1.10
 set min_layer          M2
