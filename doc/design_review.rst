@@ -98,3 +98,66 @@ S2    hresetn alone while the core       high     The core ends of the crossings
       and a command written while idle
       waited for stream data.
 ===== ================================== ======== ================================== ============================== ============
+
+4. Revision at RTL freeze
+=========================
+
+After the first full pass the compare width was changed from 16 to 8 bytes
+and the plan was revised. The change is listed below.
+
+===== ================================== ======== ================================== ============================== ============
+ID    Failing case                       Severity Fix                                Covered by                     Status
+===== ================================== ======== ================================== ============================== ============
+C1    The first full pass synthesized    medium   ``COMPARE_BYTES`` is 8, the        lane synthesis at              passes,
+      the lane at 24,625 standard cells           accepted width nearest the plan:   ``COMPARE_BYTES`` 8; bench     22,675 cells
+      at 16 bytes a compare, against the          22,675 standard cells, with the    workload (block_cycles, and    and 7,681
+      planned 22,000.                             outline and the cycle budget kept  blocks 6 to 9 of 8-, 15-,      cycles
+                                                  (specification 4.3 and 6.1).       16-byte and long matches);
+                                                                                     signoff function checks at
+                                                                                     both levels
+===== ================================== ======== ================================== ============================== ============
+
+5. Review of the revision
+=========================
+
+The revised plan was reviewed in the same way as the first. The findings are
+listed below. The closure runs of the clock tree at both levels have not been
+made yet, so the findings that rest on them are open.
+
+===== ================================== ======== ================================== ============================== ============
+ID    Failing case                       Severity Fix                                Covered by                     Status
+===== ================================== ======== ================================== ============================== ============
+R15   Setting the top's register mean on high     The offset between the two means   top sign-off slack and clocks  open, no
+      the lanes' moves the lanes about            follows from the slack of the      in func mode, and the          closure run
+      40 ps later against the top's               paths between the lanes and the    project's skew across both     yet
+      registers, and the lanes'                   top's ports, once the              levels, on the top's closure
+      ``scan_out`` paths to the top's             ``scan_out`` path is fixed at its  run
+      ports have about 6 ps of setup              cause. Until then each level's
+      slack in func mode, so they miss            spread is closed around its own
+      by about 34 ps.                             mean (22.5 + 40 + 25 = 87.5 ps).
+R16   Hold buffers are 8.58% of the      medium   The plan gives the measured shares project's hold-buffer share at open, no
+      lane's cell area (lane-eco-1)               against the specification's 10%,   both levels, and lane and flat closure run
+      against a plan of 5%, and about             and the lane's port hold at FF is  hold at FF, on the closure     yet
+      9.1% at 8 bytes with the same               checked against the top's final    runs of both levels
+      buffers. About 30 um2 is left               clock arrival before the lane's
+      under the 10% limit for the hold            views are taken.
+      that a new clock offset adds at
+      the lane's input ports.
+R17   A directed test of 9- to 16-byte   low      Each compare looks one byte past   bench workload, blocks 6 to 9  passes
+      matches leaves out 8-byte                   its step, so a match of 4 to 8     (exact words, block_cycles)
+      matches, which at 8 bytes a                 bytes takes one compare, 9 to 16
+      compare end exactly on the first            bytes two, and each further 8
+      step.                                       bytes one more (specification
+                                                  4.1). The workload holds blocks
+                                                  of 8-, 15- and 16-byte matches
+                                                  and one of long matches.
+R18   The insertion budget (250 ps in    low      The budget is replaced by the      the project's insertion and    open, no
+      the lane, 125 ps of margin) no              measured insertion, and the top's  skew figures on the top's      closure run
+      longer matches the build: the               target is set as an offset from    closure run                    yet
+      lane's registers sit 260 to 333 ps          the lanes' mean.
+      after its pin, about 23 ps are
+      left at the top's latest
+      register, and a top target taken
+      from the budget falls before the
+      lanes' mean.
+===== ================================== ======== ================================== ============================== ============

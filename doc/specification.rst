@@ -262,9 +262,9 @@ receive      writes the own segment (``seg_*``) to window words 256 to 511 and
              forwards the own segment on ``link_out_*``
 hash         computes the hash of each position, looks it up and inserts it,
              with a bypass for table writes still in flight
-match        reads candidate bytes from the window and compares
-             ``COMPARE_BYTES`` bytes a cycle, extending a match to the
-             segment's end
+match        reads candidate bytes from the window and compares them with
+             the current bytes in steps of ``COMPARE_BYTES`` (8), extending
+             a match to the segment's end
 encode       forms LL, ML, offset and the guessed code from the lane's history
 seqbuf       a 1,024-record FIFO, two records a word, whose head is presented
              on ``seq_*`` from a port register, followed by the
@@ -280,6 +280,18 @@ bit in bit 15) of row ``e[8:2]`` of macro ``e[9]``, so one read and one masked
 write can be made each cycle. The sequence buffer is two ``fakeram_256x128``
 macros holding 512 words of two records each, the older record in the low
 half.
+
+A compare reads the two window words from the candidate's address, so at
+least 17 candidate bytes are at hand from any start, and takes the current
+bytes from the lane's buffer of refilled window words. It looks at 9 bytes,
+the 8 of its step and the one after. If all 9 are equal, the match goes on 8
+bytes further with a new compare from both addresses plus 8, whose read is
+issued when the parse reaches that position. Otherwise the number of leading
+equal bytes ends the match. A match of ``L`` bytes therefore takes
+``ceil(L / 8)`` compares: one for 4 to 8 bytes, two for 9 to 16 bytes and
+three for 17 to 24 bytes. A compare is decided five cycles after its read is
+issued, before the parse reaches the next step, so the parse goes on through a
+long match at one position a cycle, inserting each position without a lookup.
 
 Window writes have priority over reads, and a read of a window word that has
 not been written for the current block waits. The own segment's beats have
@@ -335,6 +347,36 @@ the macro is empty again.
 The next block's first beat is accepted once the previous block's block-end
 word has entered the output queue, every lane's ``lane_busy`` is low, and
 ``CTRL.ENABLE`` is set.
+
+4.3 Size
+--------
+
+The lane was planned at about 22,000 cells with ``COMPARE_BYTES`` = 16, and
+the top's own logic at about 14,000 cells. The first full pass synthesized
+the lane at 24,625 standard cells, so ``COMPARE_BYTES`` is 8, the accepted
+width nearest the planned lane. The narrower compare takes 1,937 cells out of
+the match unit, in its byte alignment, compare and pipeline registers, and
+13 from the rest of the lane. The synthesized sizes are listed below
+(Yosys with LVT and SLVT cells, macros not counted as standard cells).
+
+==================== ======== ========= ======= ========== ====== ==========================================
+Level                Planned  Standard  Flops   Cell area  Macros Run
+                     cells    cells
+==================== ======== ========= ======= ========== ====== ==========================================
+lane, 16 bytes       22,000   24,625    4,451   3,116 um2  6      frozen RTL, as synthesized for
+                                                                  ``lane-signoff-5``
+lane, 8 bytes        22,000   22,675    4,302   2,904 um2  6      lane synthesis at ``COMPARE_BYTES`` 8
+top, own logic       14,000   21,329    5,368   2,964 um2  3      top synthesis at ``COMPARE_BYTES`` 8
+design, 8 bytes      102,000  112,029   22,576  14,581 um2 27     four lanes and the top
+==================== ======== ========= ======= ========== ====== ==========================================
+
+No size was planned for each unit of the top, so its excess of 7,329 cells
+over the plan cannot be assigned exactly. The largest unit is the stitch,
+with 7,347 cells and 2,392 flops. Its four six-entry skid buffers hold 1,488
+flops (62 bits an entry), and the two register stages each way on the four
+lane channels hold 512. They keep one record a cycle across the registered
+channel (6.2). The rescan is next with 6,008 cells, then the distributor with
+2,407 and the block buffer's own logic with 2,264.
 
 5. Clocks, resets and power
 ===========================
@@ -441,7 +483,7 @@ standard-cell power is at most 15% of the power of the sustained workload.
 6.1 Cycle budget
 ----------------
 
-The worst block at ``COMPARE_BYTES`` = 16, with full-rate input and a ready
+The worst block at ``COMPARE_BYTES`` = 8, with full-rate input and a ready
 output, has 1,024 sequences in every lane and the largest number of window
 refill stalls. Its budget is listed below.
 
@@ -456,9 +498,35 @@ Rescan of segment 3 and lane 3's 1,024 records          1,088    7,820
 Output queue and port                                   12       7,830
 ======================================================= ======== ============
 
+The budget is the same at 16 bytes a compare. A stall comes from a candidate
+read that meets a window refill, and a block of minimum matches asks for a
+read at almost every position. A long match asks for one read every 8
+positions and none between them, since its positions are not looked up.
+
 The limit is 9,000 cycles from the first beat accepted to the block-end word
 accepted at ``m_seq_*``, which leaves about 13%. The testbench reports the
-worst block of its workload run as ``FIGURE block_cycles``.
+worst block of its workload run as ``FIGURE block_cycles``. The workload
+blocks measure as below at ``COMPARE_BYTES`` = 8 (bench run ``workload`` of
+the function checks at ``COMPARE_BYTES`` 8).
+
+===== ======================== ===========
+Block Content                  Cycles
+===== ======================== ===========
+0     text-like                6,429
+1     incompressible           6,013
+2     all-minimum-match        7,681
+3     all-zero                 5,860
+4     period 2,000             5,866
+5     mixed                    5,868
+6     8-byte matches           6,227
+7     15-byte matches          5,860
+8     16-byte matches          5,860
+9     long matches             5,860
+===== ======================== ===========
+
+The all-minimum-match block is the worst, at 7,681 cycles, 15% under the
+limit. A block with few lane sequences ends near 5,860 cycles, when lane 3's
+priming and parse are done.
 
 6.2 Latency
 -----------
@@ -481,3 +549,14 @@ test that calls for it. At the freeze every bench run passes, the bench covers
 99.0% of the lane's lines and 99.2% of its branches, and 99.3% of the lines
 and 98.7% of the branches of the whole design. CI runs coverage at both levels
 from the freeze on.
+
+After the freeze ``COMPARE_BYTES`` was set to 8 in ``hyx_lane`` and
+``hyx_lane_match``, since the first full pass synthesized the lane at 24,625
+standard cells against the planned 22,000 (4.3, and change C1 of the design
+review). With the change every bench run passes at both levels. The bench
+covers 98.9% of the lane's lines and 98.8% of its branches, and 99.3% of the
+lines and 98.4% of the branches of the whole design, and the mutant runs
+catch 26 of 30 and 17 of 20 in the lane and 29 of 30 and 18 of 20 at the
+top (function checks at ``COMPARE_BYTES`` 8). The branch of the match unit
+that shortens a step when a read holds too few bytes past its start is not
+reached at 8, since the 9 bytes of a compare always fit in a read.

@@ -262,6 +262,13 @@ def workload_blocks():
     blocks.append(("period 2000", period_block(105, 2000), (2001, 4000, 3)))
     blocks.append(("mixed", mixed_block(106), (300, 17, 4097)))
 
+    # Match lengths at the compare step
+    for seed, length, history in ((107, 8, (11, 6, 9000)), (108, 15, (2, 40, 700)), (109, 16, (5000, 3, 13))):
+        block, _ = match_block(seed, fixed_length(length), (0, 0, 1, 2, 3))
+        blocks.append(("%d-byte matches" % length, block, history))
+    block, _ = match_block(110, long_length, (0, 1, 2, 5), 300)
+    blocks.append(("long matches", block, (7, 1, 100)))
+
     # Checks of the intended structure
     result = model.process_block(text, (1, 4, 8))
     require(result.lanes[0].sequences[0][0] == 20, "text block: segment 0 does not open with 20 literals")
@@ -276,7 +283,116 @@ def workload_blocks():
     result = model.process_block(blocks[4][1], blocks[4][2])
     require(result.lanes[0].trailing == 0, "period block: segment 0 does not end at a match end")
     require(result.rescan_detail and result.rescan_detail[0][:2] == (1, 0), "period block: no LL 0 repeat in segment 1")
+
+    for index, length in ((6, 8), (7, 15), (8, 16)):
+        result = model.process_block(blocks[index][1], blocks[index][2])
+        lengths = set(match_len for lane in result.lanes for _, match_len, _ in lane.sequences)
+        require(lengths == {length}, "%d-byte block: match lengths %s" % (length, sorted(lengths)))
+    result = model.process_block(blocks[9][1], blocks[9][2])
+    for lane in result.lanes:
+        require(lane.trailing == 0, "long match block: a lane does not end in a match")
     return blocks
+
+
+# =============================================================================
+# Match-length blocks
+# =============================================================================
+
+def try_match(window, has_preceding, generator, planned, position, literals, length, to_end=False):
+    # Places literals and then a copy of length bytes at own position
+    # position + literals, and keeps it if the model's parse gives exactly the
+    # planned sequences so far
+    address = SEGMENT_BYTES + position + literals
+    lowest = PRIME_FIRST if has_preceding else SEGMENT_BYTES
+    highest = address - length
+    if to_end:
+        length = 2 * SEGMENT_BYTES - address
+        highest = address - length
+    if highest < lowest:
+        return None
+    saved = bytes(window[SEGMENT_BYTES + position:])
+    for _ in range(100):
+        source = generator.randrange(max(lowest, highest - 700), highest + 1)
+        for index in range(literals):
+            window[SEGMENT_BYTES + position + index] = generator.getrandbits(8)
+        window[address:address + length] = window[source:source + length]
+
+        # The byte after a match must differ from the byte after its source
+        if address + length < 2 * SEGMENT_BYTES:
+            value = generator.getrandbits(8)
+            while value == window[source + length]:
+                value = generator.getrandbits(8)
+            window[address + length] = value
+
+        sequence = (literals, length, address - source)
+        got, _ = model.parse_lane(window, has_preceding)
+        if got[:len(planned) + 1] == planned + [sequence]:
+            return sequence
+        window[SEGMENT_BYTES + position:] = saved
+    return None
+
+
+def fill_match_lane(window, has_preceding, generator, choose_length, gaps, end_length=0):
+    for address in range(SEGMENT_BYTES, 2 * SEGMENT_BYTES):
+        window[address] = generator.getrandbits(8)
+
+    # Lane 0 opens with literals, since it has no preceding segment
+    planned = []
+    position = 0
+    literals = 0 if has_preceding else 32
+    stop = SEGMENT_BYTES - 16 - end_length if end_length else SEGMENT_BYTES - 96
+    while position + literals < stop:
+        for _ in range(8):
+            length = choose_length(generator)
+            if not has_preceding:
+                length = min(length, max(8, (position + literals) // 2))
+            sequence = try_match(window, has_preceding, generator, planned, position, literals, length)
+            if sequence is not None:
+                break
+        require(sequence is not None, "match block: no source at position %d" % (position + literals))
+        planned.append(sequence)
+        position += literals + length
+        literals = generator.choice(gaps)
+
+    # A last match that runs to the segment's end
+    if end_length:
+        sequence = try_match(window, has_preceding, generator, planned, position, 16, 0, to_end=True)
+        require(sequence is not None, "match block: no source for the match to the segment's end")
+        planned.append(sequence)
+        position = SEGMENT_BYTES
+
+    # Trailing literals must give no further match
+    for _ in range(64):
+        got, _ = model.parse_lane(window, has_preceding)
+        if got == planned:
+            return planned
+        for address in range(SEGMENT_BYTES + position + 1, 2 * SEGMENT_BYTES):
+            window[address] = generator.getrandbits(8)
+    raise GeneratorError("match block: trailing literals give a match")
+
+
+def match_block(seed, choose_length, gaps, end_length=0):
+    generator = random.Random(seed)
+    block = bytearray(BLOCK_BYTES)
+    plans = []
+    for lane in range(LANES):
+        window = bytearray(2 * SEGMENT_BYTES)
+        if lane > 0:
+            window[:SEGMENT_BYTES] = block[(lane - 1) * SEGMENT_BYTES:lane * SEGMENT_BYTES]
+        plans.append(fill_match_lane(window, lane > 0, generator, choose_length, gaps, end_length))
+        block[lane * SEGMENT_BYTES:(lane + 1) * SEGMENT_BYTES] = window[SEGMENT_BYTES:]
+    return bytes(block), plans
+
+
+def fixed_length(length):
+    return lambda generator: length
+
+
+def long_length(generator):
+    # Half the lengths are multiples of 8 or one byte past one
+    if generator.random() < 0.5:
+        return generator.choice((9, 17, 24, 25, 32, 33))
+    return generator.randint(34, 1000)
 
 
 # =============================================================================
@@ -449,8 +565,8 @@ def long_literal_block(seed, counts):
 
 def long_match_block(seed):
     # Segment 0 holds one 2,000-byte match from byte 1,504, so its compares
-    # fall at 16n bytes and the one at 2,560 waits while the bench stops the
-    # input after beat 160. The prefix of byte 2,560 is repeated at byte
+    # fall at multiples of 8, and those that reach bytes 1,600 and 2,560 wait
+    # while the bench stops the input after beats 100 and 160. The prefix of byte 2,560 is repeated at byte
     # 2,000, so a lookup there gives another candidate than the match.
     history = (3, 6, 9)
     builder = Builder(seed)
@@ -534,14 +650,19 @@ def framing_case():
 
 
 CASE_TEXT = {
-    "workload": "Six blocks back to back, each with its own data and history. The "
+    "workload": "Ten blocks back to back, each with its own data and history. The "
                 "text-like block opens segment 0 with 20 literals under the history "
                 "1, 4, 8, so the rescan has nothing to test at position 0. The "
                 "all-minimum-match block gives 1,023 sequences in lane 0 and 1,024 in "
                 "lanes 1 to 3, all of ML 4 and LL 0 after lane 0's four opening "
                 "literals. The 2,000-byte period block ends every segment at a match "
                 "end, so each rescan starts at LL 0 with rep1 = 2,000 untested and "
-                "hits rep3 or rep2 = 4,000 instead.",
+                "hits rep3 or rep2 = 4,000 instead. Blocks 6 to 8 hold only matches "
+                "of 8, 15 and 16 bytes, with 0 to 3 literals between them, from "
+                "sources at every byte alignment in the own and preceding segments. "
+                "In the long-match block half the matches are of 9, 17, 24, 25, 32 "
+                "or 33 bytes and the rest of 34 to 1,000, and every lane ends with a "
+                "match that runs to the segment's last byte.",
     "rescan": "Three blocks aimed at the rescan. Block 0 has hits at LL above 0 "
               "with codes 1, 2 and 3 after segments without a lane match, the last "
               "capped at 6 bytes by the lane's first match. Block 1 has hits at LL 0 "
@@ -558,8 +679,8 @@ CASE_TEXT = {
              "LL of 2,100 after 4 to 15 short sequences, so a record with bit 11 "
              "of its LL set passes through every slot of the lanes' head queues. "
              "Block 5 holds a 2,000-byte match from byte 1,504 of segment 0, "
-             "across beat 160, where the testbench stops the input. Block 6 is "
-             "a mixed block.",
+             "across beats 100 and 160, where the testbench stops the input. "
+             "Block 6 is a mixed block.",
     "framing": "Good, short, good, long and good blocks. The short block ends with "
                "s_axis_tlast on beat 100 and is completed with zero bytes. The long "
                "block has no s_axis_tlast on beat 1,023 and is followed by five beats "

@@ -4,7 +4,7 @@
 // ============================================================================
 
 module hyx_lane #(
-  parameter int COMPARE_BYTES = 16
+  parameter int COMPARE_BYTES = 8
 ) (
   input  logic          clk,
   input  logic          clk_en,

@@ -4,7 +4,7 @@
 // ============================================================================
 
 module hyx_lane_match #(
-  parameter int COMPARE_BYTES = 16,
+  parameter int COMPARE_BYTES = 8,
   parameter int SLOTS         = 4
 ) (
   input  logic                      clk,
