@@ -14,28 +14,37 @@ Hyrax-ZSP Physical Design Plan
 ------------------
 
 The lane is hardened once and placed four times, so its outline is set from
-the expected routed area of one copy. The derivation is given below, from the
-first full-size synthesis (``COMPARE_BYTES`` = 16).
+the expected routed area of one copy. The outline was set at RTL freeze from
+the first full-size synthesis at ``COMPARE_BYTES`` = 16 and is kept at 8,
+since the top's floorplan, grid and feed points rest on it. The expected
+utilization at 8 is derived below from the lane synthesis at
+``COMPARE_BYTES`` 8 and the growth measured in the first full pass.
 
 ============================================= ============== =================
 Item                                          Value          Source
 ============================================= ============== =================
-Standard cells after synthesis                24,757         Yosys, LVT/SLVT
-Standard-cell area after synthesis            3,137 um2      Yosys
-Flops swapped to SDFHx1                       4,502          flow scan step
-Scan swap area (0.073 um2 a flop)             329 um2        derived
-Growth from tree, repair and hold buffers     10%            planned
-Expected routed standard-cell area            3,813 um2      derived
+Standard cells after synthesis                22,675         Yosys, LVT/SLVT
+Standard-cell area after synthesis            2,904 um2      Yosys
+Flops swapped to SDFHx1                       4,302          flow scan step
+Scan swap area (0.073 um2 a flop)             314 um2        derived
+Growth from tree, repair and hold buffers     15.4%          lane-signoff-5
+Expected routed standard-cell area            3,715 um2      derived
 Macro area (4 x 256x128, 2 x 128x64)          6,180 um2      kit LEFs
-Utilization target                            54%            specification
-Core area                                     18,505 um2     derived
-Outline                                       136.73x137.16  rounded to grids
+Outline                                       136.73x137.16  set at RTL freeze
+Core area (inset by two rows, eight sites)    18,488 um2     outline
+Expected utilization                          53.5%          derived
 ============================================= ============== =================
 
-The growth figure is a plan and is replaced by the growth measured from
-synthesis to the routed database once the lane is routed. Utilization is
+The growth is measured from synthesis to the routed database of the first
+full pass at 16 bytes: 3,972 um2 of cells in ``lane-signoff-5`` against
+3,116 um2 synthesized and 325 um2 of scan swap (4,451 flops). Utilization is
 counted on the routed database as standard cells (without fill, tap and
-decap) and macros over the core area, within 52% to 56%.
+decap) and macros over the core area, within 52% to 56%. On
+``lane-signoff-5`` that count read 55.3%, 0.4 points above the ratio from
+the sign-off's cell area, so about 53.9% is expected on it at 8. The
+floorplan check that ``make lane-check`` runs reads 52.3% on the globally
+placed lane at ``COMPARE_BYTES`` 8 with the flow's planned growth of 10%, and
+53.3% with the measured 15.4%.
 
 The lane's signal pins sit on its north and east edges near the north-east
 corner, so that all four copies face the centre of the die. The pins are
@@ -108,22 +117,37 @@ The clock tree is built in two levels. Inside the lane, the root clock gate
 (``u_root_gate``, enabled by ``clk_en``) sits under the M5 ``clk`` pin at the
 centre and drives a buffered tree to every flop. The SRAM clock pins are
 taken off the tree before it is built and hung on the register tree after,
-so that they arrive with the registers.
+each with a leaf buffer of its own, so that they arrive with the registers.
+
+The tree builder clocks each clock gate at an estimate of the delay of the
+subtree below it, and that estimate is coarse. On the first full pass the
+gated groups' mean arrivals spread over 31 ps, the root gate's own 1,310
+registers over 35 ps, and the SRAM pins arrived up to 20 ps after their
+registers. After the tree is built, the registers are therefore balanced by
+group. A group is the registers that one clock gate or one SRAM leaf buffer
+reaches, and a group of more than 512 registers is split at the branch
+buffers above its leaves. Each group is brought to the mean of the latest
+group that cannot move earlier, by delay buffers in front of its loads (or
+in front of the branch or SRAM leaf buffer) chosen from four cells of 13 to
+22.5 ps. A group that is late loses or swaps one of its own delay buffers,
+and a late SRAM leaf is hung one level higher. The same step runs at both
+levels, from ``flow/lib/tree.tcl``.
 
 At the top, the H-tree is a script. Its trunk runs on M7 from ``clk`` at the
 south midpoint up the vertical arm to the root buffer at the die centre. M6
 runs east and west from the root to a branch buffer in the horizontal arm
 under each column of lanes, and M7 runs north and south from each branch
 buffer to the ``clk`` pin at each lane's centre. The top's own registers hang
-on a separate branch of the root, padded to the lanes' internal insertion,
-with the ungated group on an ungated leaf of that branch. The tree stage
-pads the register groups on placement estimates, and the first ECO round
-pads them again by whole delay buffers on the extracted wires, within the
-setup slack of the paths between the lanes and the ports. Trunk and branch
-wires use twice the default spacing and three times the minimum width,
-since the deck bars even multiples of the minimum width on M6 and M7
-(``M6.W.3``). The insertion and skew budget is derived in the timing
-budgets (``timing.rst``, section 3).
+on a separate branch of the root. After its groups are balanced, that
+branch is padded against the lanes' mean register arrival, as far as the
+setup slack of the paths between the lanes and the ports allows (their
+budgets count from the top's register mean). The first ECO round corrects
+the offset again on the extracted wires by whole delay buffers, and a last
+scripted stage puts delay cells on the few hold misses that the ECO rounds
+leave. Trunk and branch wires use twice the default spacing and three
+times the minimum width, since the deck bars even multiples of the minimum
+width on M6 and M7 (``M6.W.3``). The insertion and skew budget is derived
+in the timing budgets (``timing.rst``, section 3).
 
 3. Power grid and IR drop
 =========================

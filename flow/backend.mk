@@ -12,7 +12,7 @@ LANE_VIEWS  := $(LANE)/hyx_lane_SS.lib $(LANE)/hyx_lane_TT.lib $(LANE)/hyx_lane_
 # ----------------------------------------------------------------------------
 
 $(LANE)/4_cts.sum: $(LANE)/3_place.odb FORCE
-	$(call checksum,$< $(LANE_SDC) flow/lib/cts.tcl flow/lib/repair.tcl $(BACKEND_LIB),)
+	$(call checksum,$< $(LANE_SDC) flow/lib/cts.tcl flow/lib/tree.tcl flow/lib/repair.tcl $(BACKEND_LIB),)
 
 $(LANE)/4_cts.odb: $(LANE)/4_cts.sum
 	$(call timed,4_1_tree,$(LANE_ENV) openroad -no_init -exit flow/lib/cts.tcl)
@@ -23,7 +23,7 @@ $(LANE)/4_cts.odb: $(LANE)/4_cts.sum
 # ----------------------------------------------------------------------------
 
 $(LANE)/5_route.sum: $(LANE)/4_cts.odb FORCE
-	$(call checksum,$< $(LANE_SDC) flow/lib/route.tcl $(BACKEND_LIB),)
+	$(call checksum,$< $(LANE_SDC) flow/lib/route.tcl flow/hyx_lane/route_steps.tcl $(BACKEND_LIB),)
 
 $(LANE)/5_1_grt.odb: $(LANE)/5_route.sum
 	$(call timed,5_1_grt,$(LANE_ENV) STOP_AFTER=global openroad -no_init -exit flow/lib/route.tcl)
@@ -81,8 +81,3 @@ lane-signoff: lane-final lane-views
 
 .PHONY: lane-cts lane-grt lane-route lane-eco lane-final lane-views lane-signoff
 
-# Picture of the routed lane for the run record
-lane-image: $(LANE)/6_final.gds
-	klayout -zz -rd in_gds=$< -rd out_png=runs/hyx_lane_layout.png -rd size=800 -r flow/lib/layout_image.py
-
-.PHONY: lane-image

@@ -15,28 +15,28 @@ TOP_MACROS  := fakeram7_256x256 fakeram_256x64
 
 $(TOP)/4_cts.sum: $(TOP)/3_place.odb $(TOP_TIMING) FORCE
 	$(call checksum,$< $(TOP_TIMING) $(TOP_SDC) flow/hyx_top/htree.tcl flow/hyx_top/cts.tcl \
-	  flow/hyx_top/tree.tcl flow/hyx_top/repair.tcl $(TOP_BACKEND),)
+	  flow/lib/tree.tcl flow/hyx_top/tree.tcl flow/lib/repair.tcl flow/hyx_top/repair_steps.tcl $(TOP_BACKEND),)
 
 $(TOP)/4_cts.odb: $(TOP)/4_cts.sum
 	$(call timed,4_1_tree,$(TOP_ENV) openroad -no_init -exit flow/hyx_top/cts.tcl)
-	$(call timed,4_2_repair,$(TOP_ENV) openroad -no_init -exit flow/hyx_top/repair.tcl)
+	$(call timed,4_2_repair,$(TOP_ENV) openroad -no_init -exit flow/lib/repair.tcl)
 
 # ----------------------------------------------------------------------------
 # Top routing
 # ----------------------------------------------------------------------------
 
 $(TOP)/5_1_grt.sum: $(TOP)/4_cts.odb FORCE
-	$(call checksum,$< $(TOP_TIMING) $(TOP_SDC) flow/hyx_top/route.tcl $(TOP_BACKEND),)
+	$(call checksum,$< $(TOP_TIMING) $(TOP_SDC) flow/lib/route.tcl flow/hyx_top/route_steps.tcl $(TOP_BACKEND),)
 
 $(TOP)/5_1_grt.odb: $(TOP)/5_1_grt.sum
-	$(call timed,5_0_tree_route,$(TOP_ENV) ROUTE_STEP=tree openroad -no_init -exit flow/hyx_top/route.tcl)
-	$(call timed,5_1_grt,$(TOP_ENV) ROUTE_STEP=global openroad -no_init -exit flow/hyx_top/route.tcl)
+	$(call timed,5_0_tree_route,$(TOP_ENV) ROUTE_STEP=tree openroad -no_init -exit flow/lib/route.tcl)
+	$(call timed,5_1_grt,$(TOP_ENV) ROUTE_STEP=global openroad -no_init -exit flow/lib/route.tcl)
 
 $(TOP)/5_route.sum: $(TOP)/5_1_grt.odb FORCE
-	$(call checksum,$< flow/hyx_top/route.tcl flow/hyx_top/setup.tcl flow/hyx_top/clock.tcl,)
+	$(call checksum,$< flow/lib/route.tcl flow/hyx_top/setup.tcl flow/hyx_top/clock.tcl,)
 
 $(TOP)/5_route.odb: $(TOP)/5_route.sum
-	$(call timed,5_2_route,$(TOP_ENV) ROUTE_STEP=detail openroad -no_init -exit flow/hyx_top/route.tcl)
+	$(call timed,5_2_route,$(TOP_ENV) ROUTE_STEP=detail openroad -no_init -exit flow/lib/route.tcl)
 
 # ----------------------------------------------------------------------------
 # Top ECO on the routed database
@@ -48,7 +48,7 @@ $(TOP)/5_route.odb: $(TOP)/5_route.sum
 TOP_ECO := $(TOP_ENV) openroad -no_init -exit flow/hyx_top/eco.tcl
 
 $(TOP)/5_2_eco.sum: $(TOP)/5_route.odb $(TOP_TIMING) FORCE
-	$(call checksum,$< $(TOP_TIMING) $(TOP_SDC) flow/hyx_top/eco.tcl flow/hyx_top/tree.tcl $(TOP_BACKEND),)
+	$(call checksum,$< $(TOP_TIMING) $(TOP_SDC) flow/hyx_top/eco.tcl flow/lib/tree.tcl flow/hyx_top/tree.tcl $(TOP_BACKEND),)
 
 $(TOP)/5_3_eco.odb: $(TOP)/5_2_eco.sum
 	$(call timed,5_2_extract,ECO_STEP=extract ECO_IN=5_route $(TOP_ECO))
@@ -57,21 +57,29 @@ $(TOP)/5_3_eco.odb: $(TOP)/5_2_eco.sum
 	$(call timed,5_3_eco,ECO_IN=5_2_eco ECO_OUT=5_3_eco $(TOP_ECO))
 	$(call timed,5_4_extract,ECO_STEP=extract ECO_IN=5_3_eco $(TOP_ECO))
 
+# Delay cells on the hold misses that the rounds leave, routed alone
+$(TOP)/5_5_hold.sum: $(TOP)/5_3_eco.odb FORCE
+	$(call checksum,$< $(TOP_TIMING) $(TOP_SDC) flow/hyx_top/hold.tcl $(TOP_BACKEND),)
+
+$(TOP)/5_5_hold.odb: $(TOP)/5_5_hold.sum
+	$(call timed,5_5_hold,ECO_IN=5_3_eco ECO_OUT=5_5_hold $(TOP_ENV) openroad -no_init -exit flow/hyx_top/hold.tcl)
+	$(call timed,5_6_extract,ECO_STEP=extract ECO_IN=5_5_hold $(TOP_ECO))
+
 # ----------------------------------------------------------------------------
 # Top finish and GDS
 # ----------------------------------------------------------------------------
 
-$(TOP)/6_final.sum: $(TOP)/5_3_eco.odb FORCE
+$(TOP)/6_final.sum: $(TOP)/5_5_hold.odb FORCE
 	$(call checksum,$< flow/lib/finish.tcl flow/hyx_top/setup.tcl,)
 
 $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v &: $(TOP)/6_final.sum
-	$(call timed,6_final,$(TOP_ENV) ROUTED_DB=5_3_eco.odb openroad -no_init -exit flow/lib/finish.tcl)
+	$(call timed,6_final,$(TOP_ENV) ROUTED_DB=5_5_hold.odb openroad -no_init -exit flow/lib/finish.tcl)
 
 # The lane's LEF and GDS are merged into the stream in place of its abstract.
-$(TOP)/6_final.gds: $(TOP)/6_final.def $(LANE)/hyx_lane.lef $(LANE)/6_final.gds flow/hyx_top/stream.py
+$(TOP)/6_final.gds: $(TOP)/6_final.def $(LANE)/hyx_lane.lef $(LANE)/6_final.gds flow/lib/stream.py
 	$(call timed,6_gds,klayout -zz -rd design=hyx_top -rd in_def=$< -rd out_gds=$@ \
 	  -rd vts="L SL" -rd macros="$(TOP_MACROS)" -rd block_lefs=$(LANE)/hyx_lane.lef \
-	  -rd block_gds=$(LANE)/6_final.gds -r flow/hyx_top/stream.py)
+	  -rd block_gds=$(LANE)/6_final.gds -r flow/lib/stream.py)
 
 # Clock arrivals and slack of the routed top, extracted, one corner a session
 $(TOP)/reports/6_final_figures.txt: $(TOP)/6_final.odb $(TOP_TIMING) flow/hyx_top/report.tcl
@@ -84,16 +92,12 @@ top-cts:     $(TOP)/4_cts.odb
 top-grt:     $(TOP)/5_1_grt.odb
 top-route:   $(TOP)/5_route.odb
 top-eco:     $(TOP)/5_3_eco.odb
+top-hold:    $(TOP)/5_5_hold.odb
 top-final:   $(TOP)/6_final.odb $(TOP)/6_final.gds
 top-figures: $(TOP)/reports/6_final_figures.txt
 
-.PHONY: top-cts top-grt top-route top-eco top-final top-figures
+.PHONY: top-cts top-grt top-route top-eco top-hold top-final top-figures
 
-# Picture of the routed top for the run record
-top-image: $(TOP)/6_final.gds
-	klayout -zz -rd in_gds=$< -rd out_png=runs/hyx_top_layout.png -rd size=800 -r flow/lib/layout_image.py
-
-.PHONY: top-image
 
 # ----------------------------------------------------------------------------
 # Feed points for the IR-drop check

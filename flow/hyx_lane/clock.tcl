@@ -19,9 +19,25 @@ set chain_step     25
 # Leaf buffer of each SRAM clock pin
 set macro_leaf_buffer BUFx8_ASAP7_75t_L
 
+# Delay pads for balancing the register groups, with the delay that each
+# added in front of a BUFx12 at SS on placement estimates (lane-cts-4)
+set pad_cells {
+  BUFx3_ASAP7_75t_L   13.0
+  BUFx6f_ASAP7_75t_L  15.5
+  BUFx4_ASAP7_75t_L   20.0
+  BUFx12_ASAP7_75t_L  22.5
+}
+
+# Groups above this many registers are balanced branch by branch.
+set split_limit 512
+set tree_clock clk
+
 # ----------------------------------------------------------------------------
 # Repair after the tree
 # ----------------------------------------------------------------------------
+
+set view_reader    read_corner_views
+set slack_reports  {report_corner_slack}
 
 set setup_margin   0
 set hold_margin    5
@@ -32,6 +48,10 @@ set hold_margin    5
 set hold_cells     {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_share_max 10.0
 
+# Clock nets take every signal layer in the repair's estimates.
+set repair_clock_layers {M2 M5}
+set legalize_options    {}
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
@@ -39,3 +59,9 @@ set hold_share_max 10.0
 # Clock nets route on M4 and M5, where their estimate was made.
 set clock_layers     {M4 M5}
 set route_adjustment 0.25
+
+# Incremental global routing stops on the tap net's overflow (GRT-0232), so
+# the design is routed again in full after the repair on global route.
+# Overflow on any net but the tap net stops the run.
+set route_repair     full
+set overflow_limit   0

@@ -57,10 +57,9 @@ proc report_violations {stage margin report} {
   close $channel
 }
 
-# Hold buffers at the top and inside modules, where the resizer prefixes
-# the module path to the name, against the plan and the specification.
+# Hold buffers against the plan and the specification
 proc report_hold_buffers {stage report} {
-  set share [expr {[report_hold_share $stage hold $report] + [report_hold_share $stage */hold $report]}]
+  set share [report_hold_share $stage hold $report]
   set line [format "%-8s hold buffers %.2f%% of cell area in all (plan %.1f%%, limit %.1f%%)" \
     $stage $share $::hold_share_plan $::hold_share_max]
   puts $line

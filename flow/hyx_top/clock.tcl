@@ -35,19 +35,39 @@ set sink_diameter  40
 # Leaf buffer of each SRAM clock pin
 set macro_leaf_buffer BUFx8_ASAP7_75t_L
 
-# The register branch is padded at the root with delay buffers until its
-# mean arrival is within half a buffer of the lanes' registers, which sit
-# the lane's own insertion behind their taps.
-set pad_buffer     BUFx12_ASAP7_75t_L
-set pad_step       24
-set pad_limit      12
+# Delay pads for balancing the register groups, with the delay that each
+# adds in front of a BUFx12 at SS on placement estimates (lane-cts-4)
+set pad_cells {
+  BUFx3_ASAP7_75t_L   13.0
+  BUFx6f_ASAP7_75t_L  15.5
+  BUFx4_ASAP7_75t_L   20.0
+  BUFx12_ASAP7_75t_L  22.5
+}
+
+# Groups above this many registers are balanced branch by branch.
+set split_limit 512
+
+# Most that the ECO's balance may delay the lanes, in front of the root
+set lane_shift_max 288
+
+# Setup slack kept on the paths between the lanes and the ports when the
+# registers move against the lanes
+set port_margin    5
 
 # ----------------------------------------------------------------------------
 # Repair after the tree
 # ----------------------------------------------------------------------------
 
+# Sessions from here on read the lane's view of each corner too, and report
+# hold on the links between tree branches beside each stage's slack.
+set view_reader    read_top_views
+set slack_reports  {report_corner_slack report_link_hold}
+
+# The ECO's first round takes out every hold buffer of the tree and route
+# stages and repairs again on the extracted wires, so these stages repair
+# hold to no margin.
 set setup_margin   0
-set hold_margin    5
+set hold_margin    0
 
 # Buffer beside each lane output pin whose nearest load in the top lies
 # more than edge_reach um away
@@ -56,6 +76,12 @@ set edge_reach         10.0
 
 set hold_cells     {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_share_max 10.0
+
+set repair_clock_layers {M2 M5}
+
+# The stream and sequence pins sit on the west and east edges, 147 um from
+# the nearest row, and their input buffers start at the pins.
+set legalize_options    {-max_displacement {200 50}}
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -68,3 +94,5 @@ set route_adjustment 0.25
 # Single gcells of overflow at the arm's edges, by the lanes' link pins,
 # are left to the detailed router.
 set overflow_limit   10
+
+set route_repair     incremental

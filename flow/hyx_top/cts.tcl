@@ -14,6 +14,7 @@ source $flow_dir/$level/corners.tcl
 source $flow_dir/$level/figures.tcl
 source $flow_dir/lib/checks.tcl
 source $flow_dir/lib/figures.tcl
+source $flow_dir/lib/tree.tcl
 source $flow_dir/$level/tree.tcl
 
 read_db $build_dir/3_place.odb
@@ -212,126 +213,95 @@ estimate_parasitics -placement
 report_tree_arrivals unpadded $corners $figures
 
 # ----------------------------------------------------------------------------
-# Register groups padded to the slowest
+# Register groups balanced to the latest gated group
 # ----------------------------------------------------------------------------
 
-set pad_masters [concat $tree_root $clock_buffers $macro_leaf_buffer $pad_buffer]
-set groups [register_groups]
+# Each gate's group, the branch buffer's own and each SRAM leaf are
+# brought to the latest gated group by pads from pad_cells, and legalized
+# and balanced once more on their legal places. Groups of more than
+# split_limit registers are balanced branch by branch.
+set tree_masters [concat $tree_root $clock_buffers $macro_leaf_buffer [dict keys $pad_cells]]
+lassign [split_groups [list $core] $split_limit] groups split
+report_groups built $groups $figures
+set target [balance_target $groups $split]
+balance_groups tree $groups $target $figures $split
+detailed_placement
+estimate_parasitics -placement
+balance_groups legal $groups $target $figures $split
+report_groups balanced $groups $figures
 
-# Groups are padded up to a common target, and any group later than the
-# target stays as it is. The target is the one that leaves the narrowest
-# spread over all registers, found on the first pass, since one gate's
-# late tail can outweigh the slowest group's mean.
-set figures_now [group_figures $groups]
-set means [lmap figure $figures_now {lindex $figure 0}]
-set target ""
-for {set candidate [expr {int([tcl::mathfunc::min {*}$means])}]} {$candidate <= [tcl::mathfunc::max {*}$means]} {incr candidate} {
-  set low ""
-  set high ""
-  foreach figure $figures_now {
-    lassign $figure mean earliest latest
-    set shift [expr {$pad_step * max(0, round(($candidate - $mean) / $pad_step))}]
-    set low  [expr {$low eq "" ? $earliest + $shift : min($low, $earliest + $shift)}]
-    set high [expr {$high eq "" ? $latest + $shift : max($high, $latest + $shift)}]
-  }
-  if {$target eq "" || $high - $low < $best_spread} {
-    set target $candidate
-    set best_spread [expr {$high - $low}]
-  }
-}
-puts [format "register group target %d ps, expected spread %.1f ps" $target $best_spread]
+# ----------------------------------------------------------------------------
+# Registers against the lanes
+# ----------------------------------------------------------------------------
 
-# Pads that every group below a gate needs are hoisted in front of the
-# gate's clock pin, outermost gates first, so that the gate is clocked as
-# late as its registers allow. An enable launched from late registers
-# otherwise loses the whole padding at the gate.
-proc group_parent {driver} {
-  if {![is_gate $driver]} {
-    return ""
-  }
-  set net [[$driver findITerm CLK] getNet]
-  while {1} {
-    set upstream [net_driver $net]
-    if {$upstream eq "NULL" || $upstream eq $::core || [is_gate $upstream] ||
-        [[$upstream getMaster] getName] ni $::pad_masters} {
-      return $upstream
+# The registers' mean should meet the lanes' mean. The port budgets count
+# from the registers' mean, so the registers can move against the lanes
+# only within the setup slack of the paths between the lanes and the ports,
+# less port_margin: later by the slack into the lanes, earlier by the slack
+# out of them. Pads go in front of the branch buffer to move the registers
+# later, and in front of the H-tree root to move the lanes later.
+proc pad_delay {load near delay} {
+  set smallest [tcl::mathfunc::min {*}[lmap {master nominal} $::pad_cells {set nominal}]]
+  set remaining $delay
+  while {$remaining > $smallest / 2.0} {
+    set choice ""
+    foreach {master nominal} $::pad_cells {
+      if {$nominal <= $remaining + $smallest / 2.0 && ($choice eq "" || $nominal > $choice_delay)} {
+        set choice $master
+        set choice_delay $nominal
+      }
     }
-    set net [[$upstream findITerm A] getNet]
+    pad_loads [list $load] 1 $near $choice
+    set load [[$::block findInst [format "%s_%d" $::pad_prefix [expr {$::pad_count - 1}]]] findITerm A]
+    set remaining [expr {$remaining - $choice_delay}]
   }
 }
 
-set counts {}
-set parents {}
-foreach group $groups figure $figures_now {
-  set driver [lindex $group 0]
-  dict set counts $driver [expr {max(0, int(round(($target - [lindex $figure 0]) / $pad_step)))}]
-  dict set parents $driver [group_parent $driver]
-}
-proc below {driver} {
-  set drivers [list $driver]
-  dict for {child parent} $::parents {
-    if {$parent eq $driver} {
-      lappend drivers {*}[below $child]
+# The pads in front of the branch buffer come out later than their nominal
+# delay, so the offset is measured again after each step.
+set smallest [tcl::mathfunc::min {*}[lmap {master nominal} $pad_cells {set nominal}]]
+for {set pass 0} {$pass < 4} {incr pass} {
+  set behind [report_tree_arrivals [expr {$pass ? "offset$pass" : "balance"}] $corners $figures]
+  lassign [lane_port_slack] output_slack input_slack
+  set shift [expr {max($port_margin - $output_slack, min($behind, $input_slack - $port_margin))}]
+  puts [format "registers %+.1f ps from the lanes; port slack out %.1f, in %.1f ps; registers move %+.1f ps" \
+    [expr {-$behind}] $output_slack $input_slack $shift]
+  if {abs($shift) <= $smallest / 2.0} {
+    break
+  }
+  set core_pads [input_pads $core]
+  if {$shift > 0} {
+    pad_delay [$core findITerm A] $core $shift
+  } elseif {[llength $core_pads] > 0} {
+    set pad [lindex $core_pads 0]
+    set now [dict get $pad_cells [[$pad getMaster] getName]]
+    set choice ""
+    foreach {master nominal} [concat $pad_cells [list - 0.0]] {
+      set gain [expr {$now - $nominal}]
+      if {$gain > 0 && $gain <= -$shift + $smallest / 2.0 && ($choice eq "" || $gain > $choice_gain)} {
+        set choice $master
+        set choice_gain $gain
+      }
     }
-  }
-  return $drivers
-}
-proc depth {driver} {
-  set parent [dict get $::parents $driver]
-  return [expr {[dict exists $::parents $parent] ? 1 + [depth $parent] : 0}]
-}
-set hoisted 0
-foreach driver [lsort -command {apply {{a b} {expr {[depth $a] - [depth $b]}}}} [dict keys $counts]] {
-  if {![is_gate $driver]} {
-    continue
-  }
-  set subtree [below $driver]
-  set common [tcl::mathfunc::min {*}[lmap member $subtree {dict get $counts $member}]]
-  if {$common > 0} {
-    pad_loads [list [$driver findITerm CLK]] $common $driver
-    foreach member $subtree {
-      dict incr counts $member [expr {-$common}]
-    }
-    incr hoisted $common
-  }
-}
-puts "pads hoisted in front of gates: $hoisted"
-
-for {set pass 0} {$pass < 2} {incr pass} {
-  foreach group $groups figure $figures_now {
-    lassign $group driver loads
-    if {$pass == 0} {
-      set count [dict get $counts $driver]
+    if {$choice eq ""} {
+      break
+    } elseif {$choice eq "-"} {
+      # The branch buffer and the trunk net are held against the repairs.
+      set trunk [[$pad findITerm A] getNet]
+      set held [$trunk isDoNotTouch]
+      $core setDoNotTouch 0
+      $trunk setDoNotTouch 0
+      bypass_buffer $pad
+      $core setDoNotTouch 1
+      $trunk setDoNotTouch $held
     } else {
-      set count [expr {int(round(($target - [lindex $figure 0]) / $pad_step))}]
+      $pad swapMaster [[ord::get_db] findMaster $choice]
     }
-    if {$count > 0} {
-      pad_loads $loads $count $driver
-    }
-  }
-  estimate_parasitics -placement
-  report_tree_arrivals [format "groups%d" $pass] $corners $figures
-  set figures_now [group_figures $groups]
-}
-
-# ----------------------------------------------------------------------------
-# Lanes and registers padded to each other
-# ----------------------------------------------------------------------------
-
-# Whichever side is early gets delay buffers at the die centre, in front of
-# the root for the lanes or of the branch buffer for the registers.
-set behind [report_tree_arrivals balance $corners $figures]
-set count [expr {int(round(abs($behind) / $pad_step))}]
-if {$count > 0} {
-  if {$behind > 0} {
-    pad_loads [list [$core findITerm A]] $count $core
   } else {
-    pad_loads [list [$root findITerm A]] $count $root
+    pad_delay [$root findITerm A] $root [expr {-$shift}]
   }
   estimate_parasitics -placement
-  report_tree_arrivals balance $corners $figures
 }
-puts "clock pads: $pad_count"
 
 # ----------------------------------------------------------------------------
 # Legalization, figures and database

@@ -17,6 +17,7 @@ source $flow_dir/$level/corners.tcl
 source $flow_dir/$level/figures.tcl
 source $flow_dir/lib/checks.tcl
 source $flow_dir/lib/figures.tcl
+source $flow_dir/lib/tree.tcl
 source $flow_dir/$level/tree.tcl
 
 set figures $build_dir/reports/5_2_eco_figures.txt
@@ -37,20 +38,6 @@ set clock_split_buffer BUFx8_ASAP7_75t_L
 # ----------------------------------------------------------------------------
 # Parasitics and figures
 # ----------------------------------------------------------------------------
-
-# ASAP7 has one extraction rule set, so both corners read the same SPEF. The
-# SDC picks its reference registers from the arrivals, which need the wires,
-# so the SPEF is read before the SDC and again after it.
-proc read_constraints_routed {spef} {
-  foreach corner $::corners {
-    read_spef -corner $corner $spef
-  }
-  set ::clock_tree_built 1
-  read_constraints $::env(SDC)
-  foreach corner $::corners {
-    read_spef -corner $corner $spef
-  }
-}
 
 # Writes, for each corner, the endpoints that miss hold, those inside the
 # ECO's margin, and the pins over their slew or capacitance limit.
@@ -164,23 +151,20 @@ global_route -start_incremental
 
 # The tree stage pads the groups on placement estimates, which read the
 # H-tree 47 ps slower than extraction at SS while the register tree came out
-# as estimated. The registers then arrived 47 ps after the lanes, and their
-# groups spread over 128 ps with the lanes (top-route-5). Flat timing missed
-# hold by 19 ps from lane outputs into the top. The first round shifts the
-# groups and the lanes by whole pads to the target with the narrowest
-# spread. The moved clock nets carry no parasitics until the reroute, so a
-# second balance left hold misses of up to 25 ps behind its repair
-# (top-eco-6), and the second round only repairs. The session's late
-# arrivals are those of SS, the slower corner. The lanes' scan outputs had
-# 6 ps of setup slack to their ports (top-route-5), which a later lane
-# against the register mean takes away.
-set port_margin 5
+# as estimated (top-route-5). The first round therefore shifts the groups
+# and the lanes again on the extracted wires, by pads of the tree stage's
+# cells, to the target with the narrowest spread. The moved clock nets
+# carry no parasitics until the reroute, so a second balance left hold
+# misses of up to 25 ps behind its repair (top-eco-6), and the second round
+# only repairs. The session's late arrivals are those of SS, the slower
+# corner.
 set core [$block findInst htree_core]
 set root [$block findInst htree_root]
-set pad_masters [concat $tree_root $clock_buffers $macro_leaf_buffer $pad_buffer]
+set tree_masters [lsort -unique [concat $tree_root $clock_buffers $macro_leaf_buffer [dict keys $pad_cells]]]
 set pad_prefix  htree_pad_$eco_out
 if {$eco_in eq "5_route"} {
-  balance_tree [register_groups] $figures 1
+  lassign [split_groups [list $core] $split_limit] groups split
+  balance_tree $groups $split $figures
 }
 
 # ----------------------------------------------------------------------------

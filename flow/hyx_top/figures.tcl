@@ -21,18 +21,25 @@ proc lane_insertion {corner} {
   return $insertion
 }
 
+# Late rising arrivals at the lane taps, and the lane's own insertion from
+# its view: earliest tap, latest tap, mean tap, earliest and latest
+# insertion.
+proc lane_arrivals {corner} {
+  set taps {}
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == hyx_lane" *] -filter "name == clk"] {
+    lappend taps [get_property $pin arrival_max_rise]
+  }
+  return [list [tcl::mathfunc::min {*}$taps] [tcl::mathfunc::max {*}$taps] \
+    [expr {[tcl::mathop::+ {*}$taps] / double([llength $taps])}] {*}[lane_insertion $corner]]
+}
+
 # Late rising arrivals at the lane taps and at the top's own register and
 # SRAM clock pins of the tree clock. The lanes' registers are taken to sit
 # midway between the lane's earliest and latest insertion behind their
 # taps. Returns the lanes' mean less the registers' mean. The session must
 # hold one corner alone.
 proc report_tree_arrivals {stage corner report} {
-  set lane_pins {}
-  set taps {}
-  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == hyx_lane" *] -filter "name == clk"] {
-    lappend taps [get_property $pin arrival_max_rise]
-  }
-  lassign [lane_insertion $corner] insertion_low insertion_high
+  lassign [lane_arrivals $corner] tap_low tap_high tap_mean insertion_low insertion_high
   set insertion [expr {($insertion_low + $insertion_high) / 2.0}]
   set registers {}
   foreach pin [all_registers -clock $::tree_clock -clock_pins] {
@@ -44,9 +51,6 @@ proc report_tree_arrivals {stage corner report} {
       lappend registers $arrival
     }
   }
-  set tap_low  [tcl::mathfunc::min {*}$taps]
-  set tap_high [tcl::mathfunc::max {*}$taps]
-  set tap_mean [expr {[tcl::mathop::+ {*}$taps] / double([llength $taps])}]
   set lane_mean [expr {$tap_mean + $insertion}]
   set low  [tcl::mathfunc::min {*}$registers]
   set high [tcl::mathfunc::max {*}$registers]
@@ -106,4 +110,18 @@ proc report_link_hold {stage corners report} {
     }
   }
   close $channel
+}
+
+# ASAP7 has one extraction rule set, so both corners read the same SPEF. The
+# SDC picks its reference registers from the arrivals, which need the wires,
+# so the SPEF is read before the SDC and again after it.
+proc read_constraints_routed {spef} {
+  foreach corner $::corners {
+    read_spef -corner $corner $spef
+  }
+  set ::clock_tree_built 1
+  read_constraints $::env(SDC)
+  foreach corner $::corners {
+    read_spef -corner $corner $spef
+  }
 }

@@ -13,6 +13,7 @@ source $flow_dir/$level/clock.tcl
 source $flow_dir/lib/corners.tcl
 source $flow_dir/lib/checks.tcl
 source $flow_dir/lib/figures.tcl
+source $flow_dir/lib/tree.tcl
 
 read_db $build_dir/3_place.odb
 read_corner_views $corners
@@ -105,7 +106,7 @@ clock_tree_synthesis -root_buf $root_buffer -buf_list $clock_buffers \
 # as the register leaf buffer nearest to the pin, so that it arrives with the
 # registers. A pin hung straight on a register leaf net loads it with 25 fF
 # and arrived about 100 ps after the registers on that leaf.
-set tree_masters [concat $root_buffer $clock_buffers]
+set tree_masters [lsort -unique [concat $root_buffer $clock_buffers $macro_leaf_buffer [dict keys $pad_cells]]]
 set macro_leaf   [[ord::get_db] findMaster $macro_leaf_buffer]
 set index 0
 foreach entry $macro_clocks {
@@ -193,33 +194,6 @@ report_register_arrivals built $corners $figures
 # Tap net straight to the root gate
 # ----------------------------------------------------------------------------
 
-# Moves the loads of a buffer onto its input net and removes it.
-proc bypass_buffer {buffer} {
-  foreach iterm [$buffer getITerms] {
-    if {[$iterm isInputSignal]} {
-      set input_net [$iterm getNet]
-    } elseif {[$iterm isOutputSignal]} {
-      set output_net [$iterm getNet]
-    }
-  }
-  foreach load [$output_net getITerms] {
-    if {[$load getInst] ne $buffer} {
-      $load connect $input_net
-    }
-  }
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $output_net
-}
-
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return NULL
-}
-
 # The tree builder puts a root buffer and one more level between the tap pin
 # and the root gate, which stands 18 um from the pin, and so adds 50 ps of
 # insertion to every register. Both are removed.
@@ -228,10 +202,7 @@ while {[[$gate findITerm CLK] getNet] ne $tap_net} {
   bypass_buffer [net_driver [[$gate findITerm CLK] getNet]]
 }
 
-# The reset synchronizer is ungated and reached through a chain of delay
-# buffers from the tap net, which now arrives late by the same amount.
-# Chain buffers are removed from the tap end while the synchronizer stays
-# more than half a buffer behind the mean register arrival.
+# Mean late arrival over every register and SRAM clock pin
 proc mean_register_arrival {} {
   set total 0.0
   set count 0
@@ -245,6 +216,37 @@ proc mean_register_arrival {} {
   return [expr {$total / $count}]
 }
 
+# ----------------------------------------------------------------------------
+# Register groups balanced to the mean
+# ----------------------------------------------------------------------------
+
+# The tree builder clocks each gate at an estimate of its subtree's delay,
+# and pads the root gate's own registers and the ungated branch with delay
+# buffers to its deepest branch. On the first full pass the gated groups'
+# means spread over 31 ps and the SRAM pins arrived up to 20 ps after their
+# registers. The root gate's own 1,310 registers spread over 35 ps by
+# themselves, so groups of more than split_limit registers are split at
+# the branch buffers above their leaves. Every group (each gate's or
+# branch's, and each SRAM leaf's) is brought to the latest of them that has
+# no pads.
+estimate_parasitics -placement
+lassign [split_groups [list $gate] $split_limit] groups split
+report_groups built $groups $figures
+set target [balance_target $groups $split]
+balance_groups tree $groups $target $figures $split
+
+
+# Legalization moves the pads, so the groups are balanced once more on the
+# legal places.
+detailed_placement
+estimate_parasitics -placement
+balance_groups legal $groups $target $figures $split
+report_groups balanced $groups $figures
+
+# The reset synchronizer is ungated and reached through a chain of delay
+# buffers from the tap net, which now arrives late by the same amount.
+# Chain buffers are removed from the tap end while the synchronizer stays
+# more than half a buffer behind the mean register arrival.
 set ungated_registers {}
 foreach pin [all_registers -clock_pins] {
   set frontier [[sta::sta_to_db_pin $pin] getNet]
@@ -280,6 +282,9 @@ while {1} {
   }
   bypass_buffer $chain
 }
+
+detailed_placement
+check_placement -verbose
 
 estimate_parasitics -placement
 write_db $build_dir/4_1_tree.odb

@@ -50,8 +50,9 @@ proc report_register_arrivals {stage corner report} {
   close $channel
 }
 
-# Writes the cell count and area of hold buffers, found by the resizer's
-# instance prefix, against all standard cell area.
+# Writes the cell count and area of hold buffers against all standard cell
+# area. A hold buffer is a buffer or delay cell named by the resizer's
+# prefix and a number, at the top or under a module path.
 proc report_hold_share {stage prefix report} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -65,7 +66,7 @@ proc report_hold_share {stage prefix report} {
     }
     set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
     set cell_area [expr {$cell_area + $area}]
-    if {[string match $prefix* [$inst getName]]} {
+    if {[regexp "(^|/)${prefix}\\d+\$" [$inst getName]] && [regexp {^(BUF|HB)} [$master getName]]} {
       set hold_area [expr {$hold_area + $area}]
       incr hold_count
     }

@@ -10,15 +10,24 @@ set corners   {SS FF}
 
 source $flow_dir/$level/setup.tcl
 source $flow_dir/$level/clock.tcl
-source $flow_dir/lib/corners.tcl
+
+# A level's own corners.tcl sources the library's and adds its block views.
+if {[file exists $flow_dir/$level/corners.tcl]} {
+  source $flow_dir/$level/corners.tcl
+} else {
+  source $flow_dir/lib/corners.tcl
+}
+if {[file exists $flow_dir/$level/figures.tcl]} {
+  source $flow_dir/$level/figures.tcl
+}
 source $flow_dir/lib/checks.tcl
 source $flow_dir/lib/figures.tcl
 
 read_db $build_dir/4_1_tree.odb
-read_corner_views $corners
+$view_reader $corners
 set_estimate_rc
 set_dont_use $dont_use_cells
-set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
+set_routing_layers -signal $min_layer-$max_layer -clock [join $repair_clock_layers -]
 
 set figures $build_dir/reports/4_cts_figures.txt
 
@@ -32,17 +41,26 @@ set ::clock_tree_built 1
 estimate_parasitics -placement
 read_constraints $::env(SDC)
 estimate_parasitics -placement
-report_corner_slack budgets $corners $figures
+foreach report $slack_reports {
+  $report budgets $corners $figures
+}
 
 # ----------------------------------------------------------------------------
 # Scan enable tree and input buffers
 # ----------------------------------------------------------------------------
 
-# The functional SDC holds scan_en at 0, so placement repair left its 4,500
-# loads on one net (154 ns of slew at sign-off). The case is lifted while
-# the net is buffered, and every input gets a buffer at its pin.
+# The functional SDC holds scan_en at 0, so placement repair left its loads
+# on one net (4,500 in the lane, 154 ns of slew at sign-off). The case is
+# lifted while the net is buffered, and every input gets a buffer at its pin.
 unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs
+
+# Level steps before the design repair
+set level_steps $flow_dir/$level/repair_steps.tcl
+if {[file exists $level_steps]} {
+  source $level_steps
+}
+
 repair_design
 read_constraints $::env(SDC)
 estimate_parasitics -placement
@@ -63,7 +81,7 @@ set_dont_use $hold_cells
 # Legalization
 # ----------------------------------------------------------------------------
 
-detailed_placement
+detailed_placement {*}$legalize_options
 check_placement -verbose
 global_connect
 check_supplies {VDD VSS}
@@ -73,7 +91,9 @@ check_supplies {VDD VSS}
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -placement
-report_corner_slack cts $corners $figures
+foreach report $slack_reports {
+  $report cts $corners $figures
+}
 set hold_share [report_hold_share cts hold $figures]
 report_design_area
 write_db $build_dir/4_cts.odb

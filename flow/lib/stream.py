@@ -11,6 +11,21 @@ import pya
 
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 
+# A level with hardened blocks names their routed LEFs and streams in
+# block_lefs and block_gds, and the other levels leave both out. The DEF
+# reader takes a relative LEF path from the DEF's folder. Given as
+# build/hyx_lane/hyx_lane.lef, the lane's LEF was not found, and the reader
+# placed the turned and mirrored lanes as if their outline were empty, away
+# from their places (sign-off LVS, top-signoff-2). Block LEFs are therefore
+# made absolute, and a missing one stops the stream.
+block_lefs = globals().get("block_lefs", "")
+block_gds = globals().get("block_gds", "")
+block_paths = [os.path.abspath(lef) for lef in block_lefs.split()]
+for lef in block_paths:
+    if not os.path.isfile(lef):
+        print(f"[ERROR] no block LEF {lef}")
+        sys.exit(1)
+
 # The platform's .lyt names its technology LEF relative to the flow folder,
 # which a DEF read from elsewhere would not find, so every LEF is given here
 # by its full path and the layer map is taken from the .lyt as it stands.
@@ -25,19 +40,22 @@ options.lefdef_config.lef_files = (
     [os.path.join(lef_dir, "asap7_tech_1x_201209.lef")]
     + [os.path.join(lef_dir, f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in vts.split()]
     + [os.path.join(lef_dir, f"{macro}.lef") for macro in macros.split()]
+    + block_paths
 )
 
 layout = pya.Layout()
 layout.read(in_def, options)
 top_index = layout.cell(design).cell_index()
 
-# Cell views from the DEF reader are abstracts: clear them and take the
-# drawn cells from the platform's GDS.
+# Cell views from the DEF reader are abstracts: clear them, take the drawn
+# cells from the platform's GDS and the blocks from their own streams.
 for cell in layout.each_cell():
     if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
         cell.clear()
 for vt in vts.split():
     layout.read(os.path.join(platform, "gds", f"asap7sc7p5t_28_{vt}_220121a.gds"))
+for gds in block_gds.split():
+    layout.read(gds)
 
 stream = pya.Layout()
 stream.dbu = layout.dbu
