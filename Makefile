@@ -145,3 +145,4 @@ include flow/backend.mk
 include flow/checks.mk
 include flow/pictures.mk
 include flow/top.mk
+include flow/handoff.mk

@@ -5,6 +5,9 @@
 
 CHECKS := $(BUILD)/checks
 
+# Each report opens with the commit it was made at, + for a changed tree.
+COMMIT := $(shell git rev-parse --short HEAD 2>/dev/null)$(shell git diff --quiet HEAD -- . ':!build' 2>/dev/null || echo +)
+
 # ----------------------------------------------------------------------------
 # Four-state reset simulation
 # ----------------------------------------------------------------------------
@@ -52,12 +55,14 @@ figures:
 
 figures-lane:
 	@mkdir -p $(CHECKS)
-	set -o pipefail; FIGURES_LEVEL=hyx_lane FIGURES_DB=$(LANE_FIGURES_DB) \
-	  openroad -no_init -exit -threads 4 scripts/figures.tcl 2>&1 | tee $(CHECKS)/figures_hyx_lane.txt
+	set -o pipefail; { echo "figures of $(LANE_FIGURES_DB), sign-off run $(BUILD)/signoff/hyx_lane, commit $(COMMIT)"; \
+	  FIGURES_LEVEL=hyx_lane FIGURES_DB=$(LANE_FIGURES_DB) \
+	  openroad -no_init -exit -threads 4 scripts/figures.tcl 2>&1; } | tee $(CHECKS)/figures_hyx_lane.txt
 
 figures-top:
-	set -o pipefail; FIGURES_LEVEL=hyx_top FIGURES_DB=$(TOP_FIGURES_DB) FIGURES_LANE=$(CHECKS)/figures_hyx_lane.txt \
-	  openroad -no_init -exit -threads 4 scripts/figures.tcl 2>&1 | tee $(CHECKS)/figures_hyx_top.txt
+	set -o pipefail; { echo "figures of $(TOP_FIGURES_DB), sign-off run $(BUILD)/signoff/hyx_top, commit $(COMMIT)"; \
+	  FIGURES_LEVEL=hyx_top FIGURES_DB=$(TOP_FIGURES_DB) FIGURES_LANE=$(CHECKS)/figures_hyx_lane.txt \
+	  openroad -no_init -exit -threads 4 scripts/figures.tcl 2>&1; } | tee $(CHECKS)/figures_hyx_top.txt
 
 # ----------------------------------------------------------------------------
 # Flat timing
@@ -79,9 +84,10 @@ flat-timing-lane: $(FLAT_LANE_RUNS)
 
 $(FLAT_TOP_RUNS): flat-timing-%:
 	@mkdir -p $(CHECKS)/flat_timing
-	set -o pipefail; FLAT_LEVEL=hyx_top FLAT_TOP=$(FLAT_TOP) FLAT_LANE=$(FLAT_LANE) \
+	set -o pipefail; { echo "flat timing $* of sign-off runs $(FLAT_TOP) and $(FLAT_LANE), commit $(COMMIT)"; \
+	  FLAT_LEVEL=hyx_top FLAT_TOP=$(FLAT_TOP) FLAT_LANE=$(FLAT_LANE) \
 	  FLAT_MODE=$(word 1,$(subst -, ,$*)) FLAT_CORNER=$(word 2,$(subst -, ,$*)) FLAT_OUT=$(CHECKS)/flat_timing/hyx_top_$* \
-	  sta -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl 2>&1 | tee $(CHECKS)/flat_timing/hyx_top_$*.txt
+	  sta -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl 2>&1; } | tee $(CHECKS)/flat_timing/hyx_top_$*.txt
 
 $(FLAT_LANE_RUNS): flat-timing-lane-%:
 	@mkdir -p $(CHECKS)/flat_timing
@@ -107,6 +113,7 @@ $(IDLE_TOP)/report.json: $(TOP)/6_final.odb signoff/hyx_top-idle.toml
 	signoff run signoff/hyx_top-idle.toml --only power --out $(IDLE_TOP) -j $(THREADS)
 
 idle-ratio: $(IDLE_LANE)/report.json $(IDLE_TOP)/report.json
+	@echo "idle ratio of idle runs $(IDLE_LANE) and $(IDLE_TOP) against $(IDLE_LANE_WORKLOAD) and $(IDLE_TOP_WORKLOAD), commit $(COMMIT)"
 	python3 scripts/idle_ratio.py --lane-workload $(IDLE_LANE_WORKLOAD) --lane-idle $(IDLE_LANE) \
 	  --top-workload $(IDLE_TOP_WORKLOAD) --top-idle $(IDLE_TOP)
 
@@ -125,9 +132,10 @@ IR_SPREAD ?= $(CHECKS)/ir_spread/$(if $(filter 0,$(IR_SPLIT)),whole,split)
 
 ir-top:
 	@mkdir -p $(IR_SPREAD)
-	set -o pipefail; BUILD_DIR=$(TOP) IR_SPLIT=$(IR_SPLIT) IR_OUT=$(IR_SPREAD) IR_DEF=$(IR_DEF) \
+	set -o pipefail; { echo "ir-top of $(IR_DEF) on the power of $(IR_RUN)/hyx_top, commit $(COMMIT)"; \
+	  BUILD_DIR=$(TOP) IR_SPLIT=$(IR_SPLIT) IR_OUT=$(IR_SPREAD) IR_DEF=$(IR_DEF) \
 	  IR_POWER=$(IR_RUN)/hyx_top/power/instances.tsv IR_LANE_REPORT=$(IR_RUN)/hyx_lane/report.json \
-	  openroad -no_init -exit -threads 4 scripts/ir_spread.tcl 2>&1 | tee $(IR_SPREAD)/ir_spread.txt
+	  openroad -no_init -exit -threads 4 scripts/ir_spread.tcl 2>&1; } | tee $(IR_SPREAD)/ir_spread.txt
 	@grep -q '^ir-spread: PASS$$' $(IR_SPREAD)/ir_spread.txt
 
 .PHONY: four-state scan-shift scan-shift-lane scan-shift-top scan-models figures figures-lane figures-top

@@ -1,18 +1,45 @@
 # ============================================================================
 # pictures.mk
-# Layout pictures and the whole build
+# Floorplan pictures and the whole build
 # ============================================================================
 
-$(TOP)/3_place.def: $(TOP)/3_place.odb
-	echo "read_db $<; write_def $@" | openroad -no_init -exit > $(TOP)/logs/3_place_def.log 2>&1
+# ----------------------------------------------------------------------------
+# Floorplan pictures
+# ----------------------------------------------------------------------------
 
-runs/hyx_top_place.png: $(TOP)/3_place.def $(LANE)/hyx_lane.lef flow/lib/placement_image.py
-	klayout -zz -rd in_def=$< -rd extra_lefs=$(abspath $(LANE)/hyx_lane.lef) \
-	  -rd out_png=$@ -rd size=640 -r flow/lib/placement_image.py
+# Each picture is drawn from one database: outline, lanes, SRAMs, standard
+# cells and clock tree, with no supply mesh. The top's H-tree comes from its
+# M6 and M7 wires, or from its buffers where the database is not routed.
+# The title names the design, the level and the run or database drawn.
+TOP_PICTURE_DB     ?= $(TOP)/6_final.odb
+TOP_PICTURE        ?= runs/hyx_top_layout.png
+TOP_PICTURE_TITLE  ?= hyx_top top level $(notdir $(TOP_PICTURE_DB))
+LANE_PICTURE_DB    ?= $(LANE)/6_final.odb
+LANE_PICTURE       ?= runs/hyx_lane_layout.png
+LANE_PICTURE_TITLE ?= hyx_lane lane partition $(notdir $(LANE_PICTURE_DB))
 
-top-picture: runs/hyx_top_place.png
+# Lane clock nets, drawn faint from each driver to its onward buffers
+LANE_PICTURE_TREE  ?= *
 
-.PHONY: top-picture
+top-picture: $(TOP_PICTURE_DB)
+	@mkdir -p $(TOP)/logs $(TOP)/reports
+	PICTURE_DB=$< PICTURE_DUMP=$(TOP)/reports/picture.txt PICTURE_TREE='htree_*' PICTURE_WIRES='M6 M7' \
+	  openroad -no_init -exit flow/lib/floorplan_dump.tcl > $(TOP)/logs/picture.log 2>&1 || \
+	  { tail -5 $(TOP)/logs/picture.log; exit 1; }
+	@grep floorplan_dump: $(TOP)/logs/picture.log
+	klayout -zz -rd in_dump=$(TOP)/reports/picture.txt -rd out_png=$(TOP_PICTURE) \
+	  -rd title="$(TOP_PICTURE_TITLE)" -r flow/lib/floorplan_image.py
+
+lane-picture: $(LANE_PICTURE_DB)
+	@mkdir -p $(LANE)/logs $(LANE)/reports
+	PICTURE_DB=$< PICTURE_DUMP=$(LANE)/reports/picture.txt PICTURE_TREE='$(LANE_PICTURE_TREE)' \
+	  openroad -no_init -exit flow/lib/floorplan_dump.tcl > $(LANE)/logs/picture.log 2>&1 || \
+	  { tail -5 $(LANE)/logs/picture.log; exit 1; }
+	@grep floorplan_dump: $(LANE)/logs/picture.log
+	klayout -zz -rd in_dump=$(LANE)/reports/picture.txt -rd out_png=$(LANE_PICTURE) \
+	  -rd title="$(LANE_PICTURE_TITLE)" -r flow/lib/floorplan_image.py
+
+.PHONY: top-picture lane-picture
 
 # ----------------------------------------------------------------------------
 # Whole build
