@@ -59,11 +59,11 @@ $(TOP)/5_3_eco.odb: $(TOP)/5_2_eco.sum
 
 # Delay cells on the hold misses that the rounds leave, routed alone
 $(TOP)/5_5_hold.sum: $(TOP)/5_3_eco.odb FORCE
-	$(call checksum,$< $(TOP_TIMING) $(TOP_SDC) flow/hyx_top/hold.tcl $(TOP_BACKEND),)
+	$(call checksum,$< $(TOP_TIMING) $(TOP_SDC) flow/lib/hold.tcl $(TOP_BACKEND),)
 
 $(TOP)/5_5_hold.odb: $(TOP)/5_5_hold.sum
-	$(call timed,5_5_hold,ECO_IN=5_3_eco ECO_OUT=5_5_hold $(TOP_ENV) openroad -no_init -exit flow/hyx_top/hold.tcl)
-	$(call timed,5_6_extract,ECO_STEP=extract ECO_IN=5_5_hold $(TOP_ECO))
+	$(call timed,5_5_hold,ECO_IN=5_3_eco ECO_OUT=5_5_hold $(TOP_ENV) openroad -no_init -exit flow/lib/hold.tcl)
+	$(call timed,5_6_extract,HOLD_STEP=extract ECO_IN=5_3_eco ECO_OUT=5_5_hold $(TOP_ENV) openroad -no_init -exit flow/lib/hold.tcl)
 
 # ----------------------------------------------------------------------------
 # Top finish and GDS

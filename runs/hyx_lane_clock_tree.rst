@@ -85,3 +85,86 @@ register-level gate and up to three more levels, and through the latency
 balancer it sets the insertion of the whole tree. The leaf spread of 58 ps is
 within the 85 ps budget. The plan's 5% hold-buffer budget is met at the tree
 and exceeded once hold is repaired again on global-route parasitics.
+
+6. Rebuild at 8 bytes a compare
+===============================
+
+The lane was rebuilt from synthesis at ``COMPARE_BYTES`` = 8 with a fixed
+outline of 136.728 x 137.160 um (runs ``lane-place-2`` to ``lane-hold-1``). The
+first full pass had left the lane's registers 72.7 ps apart at SS on the
+extracted wires, which used most of the 100 ps across both levels.
+
+6.1 Cause
+---------
+
+The arrivals of the first tree of the rebuild were read by group at SS on
+placement estimates, a group being the registers that one clock gate, the
+root gate or one SRAM leaf buffer reaches. The lines below are from that
+reading, earliest and latest groups.
+
+.. code-block:: text
+
+   u_seqbuf/_6545_     n= 128 mean  291.2 min  289.9 max  293.8 depth 3 gateCLK 176.4
+   u_window/_3397_     n= 128 mean  322.4 min  321.1 max  323.7 depth 2 gateCLK 214.4
+   u_root_gate/u_icg   n=1310 mean  321.1 min  312.0 max  333.3 depth 8 gateCLK  17.0
+   tap                 n=   2 mean  323.4 min  323.3 max  323.4 depth 12
+   SRAM                n=   6 mean  332.8 min  322.7 max  342.2
+
+The tree builder clocks each of the 43 register-level gates at an estimate
+of its subtree's delay: gates with 128 registers at 176 ps, gates with 8 to
+13 registers at 240 to 246 ps. The estimate is coarse, so the gated groups'
+means spread over 31 ps. The root gate's own 1,310 registers sit behind
+three of the builder's delay buffers and spread over 21 ps by themselves.
+The SRAM leaf buffers, hung on the parent net of the nearest register leaf,
+arrived up to 20 ps after their registers. The ungated reset synchronizer,
+trimmed in 25 ps steps, was within half a step of the mean.
+
+6.2 Fix
+-------
+
+After the tree is built, ``flow/lib/tree.tcl`` balances the registers by
+group. A group of more than 512 registers (the root gate's own) is split at
+its ten branch buffers above the leaves. Every group is brought to the
+latest gated group less 6.5 ps by delay buffers from four cells (``BUFx3``,
+``BUFx6f``, ``BUFx4`` and ``BUFx12``, measured at 13.0, 15.5, 20.0 and
+22.5 ps in front of a ``BUFx12`` at SS), placed behind a gate or in front of
+a branch or SRAM leaf buffer. A late group loses or swaps its own delay
+buffers, and a late SRAM leaf is hung one level higher. The balance is run
+again after legalization. The top uses the same step.
+
+Three trials of the step were discarded, each on the lane's placed
+database:
+
+* ``lane-tree-t1``: hoisting a late gate's clock pin one level up loaded
+  the upper nets until every group moved later; 96 hoists left the
+  registers at 406 to 597 ps.
+* ``lane-tree-t2``: balancing each leaf buffer after the groups, with late
+  leaves upsized or hoisted, oscillated between passes and ended with
+  leaves at 307 to 487 ps.
+* ``lane-tree-t3``: the target with the narrowest predicted spread gave
+  30.9 ps, against 29.1 ps for the latest gated group.
+
+6.3 Result
+----------
+
+The figures below compare the tree stage and the routed lane of the first
+full pass with the rebuild, late arrivals at SS over the flop clock pins.
+
+============================== ================= =================
+Figure                         First full pass   Rebuild
+============================== ================= =================
+tree, estimated                280.0 to 337.8    314.8 to 343.8
+leaf spread, estimated         57.8 ps           29.1 ps
+routed, extracted              260.1 to 332.8    295.6 to 347.3
+leaf spread, extracted         72.7 ps           51.7 ps
+hold buffers after the tree    4.68% (see note)  6.54%
+============================== ================= =================
+
+Extraction widens the spread by 22.6 ps against the estimate. The groups
+that the tree stage padded by two or three delay buffers (the window
+unit's) came out 10 to 15 ps later than estimated, and the sequence buffer's
+early groups 10 ps earlier. The lane's ECO does not balance again on the
+extracted wires, so 51.7 ps stands against the aim of about 45 ps, and the
+latest flop is 14.5 ps later than before. The mean is 314.7 ps. The first
+pass's hold-buffer share after the tree was counted by a name prefix that
+missed buffers under module paths, so it is not comparable.

@@ -56,3 +56,78 @@ still off the grid (DRT-0419 on their pins). Their origins are now on it
 too, but no route has run with that change. These runs used the lane's views
 from before its ECO stage and before the views were timed with their
 extracted wires, so the top must be built again on the current views.
+
+3. Register tree by groups, trial on the rebuilt lane
+=====================================================
+
+The top's tree stage now balances its register groups with the lane's
+procedure (``flow/lib/tree.tcl``), splits the core gate's 1,828 registers
+at their branch buffers, and then pads the register branch against the
+lanes' mean within the slack of the paths between the lanes and the ports.
+The whole top flow was run once as a trial, ``top-trial-1``, on views of
+the rebuilt lane taken from its routed database before its ECO stage
+(``lane-route-5``), in a build folder of its own. Its figures are not those
+of a hand-off build, since the lane's final views differ.
+
+3.1 Scan outputs against the tree
+---------------------------------
+
+At the tree stage the registers stood 12.1 ps before the lanes' mean with
+the lanes' scan outputs 40.9 ps short of their ports in functional mode, so
+the registers were moved about 45 ps after the lanes. The path is read
+below (tree stage, placement estimates, SS).
+
+.. code-block:: text
+
+   219.4   u_lane2/clk (hyx_lane)
+   566.3   u_lane2/scan_out[1] (hyx_lane)           lane's own part
+    24.3   lane_out_4785132/Y (BUFx6f)
+    34.4   place4322/Y (BUFx6f)
+    75.3   place4321/Y (BUFx6f)
+    83.4   wire1172/Y (BUFx16f)
+  1005.2   scan_out[33] (out), required 1031.4, slack 26.2 ps
+
+Inside the lane the path takes the clock insertion (326 ps), the flop's
+clock-to-output (98 ps) and 140 ps of wire and three buffers, since each
+chain's last flop sits far from its ``scan_out`` pin. The top's
+feed-through to the south edge takes 220 ps in four buffers. The lane's
+budget for ``scan_out`` (500 ps outside the lane, against 700 ps for its
+other outputs) leaves the feed-through no part of the period once the
+top's port takes its 500 ps. The cause is therefore the place of each
+chain's last flop and the budget split, and the fix is a lane change
+(chain ends at their pins and a budget of 700 ps), which needs a lane
+build. Until then the tree stage lets these paths start 20 ps short
+(``feed_repair``) for the setup repair after the tree to regain.
+
+3.2 Result of the trial
+-----------------------
+
+The figures below are from the trial's stage reports and from
+``scripts/figures.tcl`` on its second ECO round, extracted, at SS.
+
+================================= ==================
+Figure                            top-trial-1
+================================= ==================
+top registers, tree stage (est.)  534.4 to 571.8 ps
+setup WNS after the second round  +4.9 ps
+hold WNS at FF                    +3.5 ps
+hold buffers                      8.89%
+top leaf spread, extracted        85.3 ps
+insertion, top registers          540.2 to 625.4 ps
+skew over both levels             85.3 ps
+================================= ==================
+
+The extracted spread has two ends. The earliest registers (540 ps) are the
+core branch's ungated group (reset synchronizers, power control), which
+the tree stage padded by 13 delay buffers in a chain and left 25 ps early.
+The latest (610 to 625 ps) are the distributor's port registers and some of
+the block buffer's, which the first ECO round's clock-leaf split put behind
+a new buffer after the balance had run. The latest register is 30 ps over
+the 595 ps insertion limit. The first ECO round also left setup -87 ps at
+SS from ``s_axis_tlast`` through two ``HB4xp67`` hold buffers, which the
+second round's setup repair took back.
+
+Changes after the trial: the clock-leaf split now runs ahead of the
+balance, and the slack that limits the register offset takes in the paths
+between the lanes and the top's own registers as well as the ports. No top
+build has run with them.

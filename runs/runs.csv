@@ -39,3 +39,15 @@ top-route-6,2026-12-23,c64efde,hyx_top,detailed route,-14.1,-14.1,-10.4,0,0,4276
 top-eco-7,2026-12-23,c64efde,hyx_top,ECO,8.5,0.0,-4.3,,0,4227,"first round: groups padded by 13 pads and unpadded by 8 on the extracted wires, 4,391 earlier hold buffers taken out and 3,788 put back, lanes' arcs 10% earlier for the hold repair; second round repairs only (43 hold buffers); 1 hold miss at FF (-4.3 ps); hold buffers 9.25%"
 top-signoff-5,2026-12-23,c64efde,hyx_top,signoff,9.0,0.0,-4.3,,0,4227,"whole run of top-eco-7 with --record, SIGNOFF FAIL only on the stale pending rows for drc and record (DRC clean, figures recorded); open: hold -4.26 ps at FF on 1 endpoint, port skew 60.8 ps at SS, IR 4.71% and 5.27% (tool); flat timing setup +14.1 ps, hold +4.0 ps SS and -4.26 ps FF; make ir-top 0.75% and 0.73%; idle ratio 4.33%"
 top-signoff-6,2026-12-23,c64efde,hyx_top,signoff,9.0,0.0,-4.3,,0,4227,"whole run of top-eco-7 with --record after the two rows were removed: SIGNOFF OPEN, 26 passed (drc, lvs, routing, gatesim, mutants, coverage, levels); open: ir (tool), slack, clocks"
+lane-synth-2,2026-12-23,a791a90,hyx_lane,synthesis,,,,,,8958,"22,681 cells (22,675 standard cells and 6 macros), 4,302 flops, COMPARE_BYTES 8"
+top-synth-2,2026-12-23,a791a90,hyx_top,synthesis,,,,,,9160,"21,336 cells with the lanes as black boxes (21,329 own standard cells), COMPARE_BYTES 8"
+lane-place-2,2026-12-23,20ff06a,hyx_lane,placement,24.2,0.0,,,,9438,"outline fixed at 136.728 x 137.160 um; expected routed utilization 52.6%"
+lane-tree-t1,2026-12-23,9db0b77-,hyx_lane,clock tree,,,,,,,"trial on the placed lane: late gates hoisted a level each pass; 96 hoists loaded the upper nets and left the registers at 406 to 597 ps; discarded"
+lane-tree-t2,2026-12-23,9db0b77-,hyx_lane,clock tree,,,,,,,"trial: leaf buffers balanced after the groups, late leaves upsized or hoisted; oscillated and ended with leaves at 307 to 487 ps; discarded"
+lane-tree-t3,2026-12-23,9db0b77-,hyx_lane,clock tree,,,,,,,"trial: target with the narrowest predicted spread; 30.9 ps against 29.1 ps for the latest gated group; discarded"
+lane-cts-4,2026-12-23,9db0b77,hyx_lane,clock tree,1.2,0.0,5.9,,,,"groups balanced after the tree builder: estimated leaf spread 59.4 ps as built, 29.1 ps balanced (314.8 to 343.8 ps at SS); hold buffers 6.54% after repair"
+lane-route-5,2026-12-23,9db0b77,hyx_lane,detailed route,23.5,0.0,-4.6,,0,,"61 min on 8 threads beside other runs, 0 markers; extracted leaf spread 51.7 ps (295.6 to 347.3 ps at SS, make figures); hold buffers 6.73%"
+lane-eco-2,2026-12-24,9db0b77,hyx_lane,ECO,20.3,0.0,-4.4,,0,,"repair_design and hold repair to 10 ps at SS and FF, all signal wires routed again in 50 min; 31 hold misses at FF and 5 slew misses at SS left by the reroute; hold buffers 9.01%"
+top-trial-1,2026-12-24,9db0b77+,hyx_top,trial,4.9,0.0,3.5,,,,"whole top flow on the rebuilt lane's pre-ECO views in a build folder of its own: registers balanced by group and moved about 45 ps after the lanes for the scan outputs; after two ECO rounds setup +4.9 ps, hold +3.5 ps at FF, hold buffers 8.89%; extracted top leaf spread 85.3 ps, insertion up to 625.4 ps (limit 595), skew over both levels 85.3 ps"
+lane-hold-1,2026-12-24,9db0b77+,hyx_lane,ECO,,,,,,,"delay cells on 53 endpoints under 3 ps (31 seq_data and link_out ports at FF) and a slew repair (27 buffers in 34 nets), touched nets routed alone: the detailed router stopped twice with DRT-1231 on u_receive/write_data[192] SE; stopped"
+lane-hold-2,2026-12-24,9db0b77+,hyx_lane,ECO,,,,,,,"delay cells alone on the same 53 endpoints: 391 and 356 markers after two iterations, then DRT-1231 on the same SE pin; the retry that reroutes that pin's net was stopped for the session's time, and the lane's flow keeps lane-eco-2"

@@ -51,8 +51,14 @@ set split_limit 512
 set lane_shift_max 288
 
 # Setup slack kept on the paths between the lanes and the ports when the
-# registers move against the lanes
+# registers move against the lanes. The lanes' scan outputs reach the south
+# edge through up to 300 um of feed-through with four buffers (220 ps on
+# the lanes' pre-ECO views), which the setup repair after the tree
+# rebuffers, so the tree stage lets those paths start feed_repair ps short.
+# The lanes' own part of the path is 566 ps from their clk pin, since each
+# chain's last flop sits up to 140 ps of wire from its scan_out pin.
 set port_margin    5
+set feed_repair    20
 
 # ----------------------------------------------------------------------------
 # Repair after the tree

@@ -238,7 +238,8 @@ report_groups balanced $groups $figures
 # from the registers' mean, so the registers can move against the lanes
 # only within the setup slack of the paths between the lanes and the ports,
 # less port_margin: later by the slack into the lanes, earlier by the slack
-# out of them. Pads go in front of the branch buffer to move the registers
+# out of them and the feed_repair that the setup repair after the tree is
+# expected to regain on the scan feed-throughs. Pads go in front of the branch buffer to move the registers
 # later, and in front of the H-tree root to move the lanes later.
 proc pad_delay {load near delay} {
   set smallest [tcl::mathfunc::min {*}[lmap {master nominal} $::pad_cells {set nominal}]]
@@ -260,13 +261,13 @@ proc pad_delay {load near delay} {
 # The pads in front of the branch buffer come out later than their nominal
 # delay, so the offset is measured again after each step.
 set smallest [tcl::mathfunc::min {*}[lmap {master nominal} $pad_cells {set nominal}]]
-for {set pass 0} {$pass < 4} {incr pass} {
+for {set pass 0} {$pass < 6} {incr pass} {
   set behind [report_tree_arrivals [expr {$pass ? "offset$pass" : "balance"}] $corners $figures]
   lassign [lane_port_slack] output_slack input_slack
-  set shift [expr {max($port_margin - $output_slack, min($behind, $input_slack - $port_margin))}]
+  set shift [expr {max($port_margin - $feed_repair - $output_slack, min($behind, $input_slack - $port_margin))}]
   puts [format "registers %+.1f ps from the lanes; port slack out %.1f, in %.1f ps; registers move %+.1f ps" \
     [expr {-$behind}] $output_slack $input_slack $shift]
-  if {abs($shift) <= $smallest / 2.0} {
+  if {abs($shift) <= $smallest / 2.0 || $pass == 5} {
     break
   }
   set core_pads [input_pads $core]

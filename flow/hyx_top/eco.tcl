@@ -146,49 +146,6 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # ----------------------------------------------------------------------------
-# Register groups and lanes balanced on the extracted wires
-# ----------------------------------------------------------------------------
-
-# The tree stage pads the groups on placement estimates, which read the
-# H-tree 47 ps slower than extraction at SS while the register tree came out
-# as estimated (top-route-5). The first round therefore shifts the groups
-# and the lanes again on the extracted wires, by pads of the tree stage's
-# cells, to the target with the narrowest spread. The moved clock nets
-# carry no parasitics until the reroute, so a second balance left hold
-# misses of up to 25 ps behind its repair (top-eco-6), and the second round
-# only repairs. The session's late arrivals are those of SS, the slower
-# corner.
-set core [$block findInst htree_core]
-set root [$block findInst htree_root]
-set tree_masters [lsort -unique [concat $tree_root $clock_buffers $macro_leaf_buffer [dict keys $pad_cells]]]
-set pad_prefix  htree_pad_$eco_out
-if {$eco_in eq "5_route"} {
-  lassign [split_groups [list $core] $split_limit] groups split
-  balance_tree $groups $split $figures
-}
-
-# ----------------------------------------------------------------------------
-# Hold buffers of the earlier stages
-# ----------------------------------------------------------------------------
-
-# The tree and route stages repaired hold against the unbalanced tree, and
-# about 3,500 of the 4,500 hold buffers sat on scan paths between groups
-# (top-eco-5). The first round takes every hold buffer out, so that the
-# repair below adds only those that the balanced tree needs.
-if {$eco_in eq "5_route"} {
-  set hold_buffers {}
-  foreach inst [$block getInsts] {
-    if {[regexp {(^|/)hold\d+$} [$inst getName]] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-      lappend hold_buffers $inst
-    }
-  }
-  foreach buffer $hold_buffers {
-    bypass_buffer $buffer
-  }
-  puts "hold buffers taken out: [llength $hold_buffers]"
-}
-
-# ----------------------------------------------------------------------------
 # Clock leaves over the clock slew limit
 # ----------------------------------------------------------------------------
 
@@ -197,7 +154,9 @@ if {$eco_in eq "5_route"} {
 # 76 ps of slew at TT against the 60 ps limit (top-signoff-2). Each clock net
 # with a register sink over the limit at SS, which is slower than TT, has
 # its sinks beyond half its reach from the driver moved behind a new buffer
-# at their centre. The repairs below then see the new arrivals.
+# at their centre. The split comes ahead of the balance, which then sees
+# the new arrivals: split after it, the far sinks of the port registers'
+# leaves arrived 25 to 30 ps after the rest (top-trial-1).
 set split_count 0
 set split_nets {}
 foreach pin [all_registers -clock_pins] {
@@ -255,6 +214,49 @@ foreach net [$block getNets] {
   }
 }
 puts "clock leaves split: $split_count"
+
+# ----------------------------------------------------------------------------
+# Register groups and lanes balanced on the extracted wires
+# ----------------------------------------------------------------------------
+
+# The tree stage pads the groups on placement estimates, which read the
+# H-tree 47 ps slower than extraction at SS while the register tree came out
+# as estimated (top-route-5). The first round therefore shifts the groups
+# and the lanes again on the extracted wires, by pads of the tree stage's
+# cells, to the target with the narrowest spread. The moved clock nets
+# carry no parasitics until the reroute, so a second balance left hold
+# misses of up to 25 ps behind its repair (top-eco-6), and the second round
+# only repairs. The session's late arrivals are those of SS, the slower
+# corner.
+set core [$block findInst htree_core]
+set root [$block findInst htree_root]
+set tree_masters [lsort -unique [concat $tree_root $clock_buffers $macro_leaf_buffer [dict keys $pad_cells]]]
+set pad_prefix  htree_pad_$eco_out
+if {$eco_in eq "5_route"} {
+  lassign [split_groups [list $core] $split_limit] groups split
+  balance_tree $groups $split $figures
+}
+
+# ----------------------------------------------------------------------------
+# Hold buffers of the earlier stages
+# ----------------------------------------------------------------------------
+
+# The tree and route stages repaired hold against the unbalanced tree, and
+# about 3,500 of the 4,500 hold buffers sat on scan paths between groups
+# (top-eco-5). The first round takes every hold buffer out, so that the
+# repair below adds only those that the balanced tree needs.
+if {$eco_in eq "5_route"} {
+  set hold_buffers {}
+  foreach inst [$block getInsts] {
+    if {[regexp {(^|/)hold\d+$} [$inst getName]] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      lappend hold_buffers $inst
+    }
+  }
+  foreach buffer $hold_buffers {
+    bypass_buffer $buffer
+  }
+  puts "hold buffers taken out: [llength $hold_buffers]"
+}
 
 # ----------------------------------------------------------------------------
 # Slew and capacitance

@@ -3,16 +3,22 @@
 # Top tree balance against the lanes and the ports
 # ============================================================================
 
-# Worst setup slack of the paths between the lanes and the ports
+# Worst setup slack of the paths out of the lanes and into them that end or
+# start outside every lane: the ports and the top's own registers. Links
+# from lane to lane keep their slack when all lanes move together.
 proc lane_port_slack {} {
   set lane_pins [get_pins -of_objects [get_cells -filter "ref_name == hyx_lane" *]]
+  set registers [get_cells [all_registers -edge_triggered -cells] -filter "ref_name != hyx_lane"]
+  set register_pins [get_pins -of_objects $registers -filter "direction == input"]
+  set outside_ends   [concat [all_outputs] $register_pins]
+  set outside_starts [concat [all_inputs] $register_pins]
   set slacks {}
-  foreach {direction ports} [list output [all_outputs] input [all_inputs]] {
+  foreach direction {output input} {
     set through [get_pins $lane_pins -filter "direction == $direction"]
     if {$direction eq "output"} {
-      set paths [find_timing_paths -path_delay max -through $through -to $ports -group_path_count 1]
+      set paths [find_timing_paths -path_delay max -through $through -to $outside_ends -group_path_count 1]
     } else {
-      set paths [find_timing_paths -path_delay max -from $ports -through $through -group_path_count 1]
+      set paths [find_timing_paths -path_delay max -from $outside_starts -through $through -group_path_count 1]
     }
     lappend slacks [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e6}]
   }
