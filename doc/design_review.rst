@@ -121,28 +121,40 @@ C1    The first full pass synthesized    medium   ``COMPARE_BYTES`` is 8, the   
 =========================
 
 The revised plan was reviewed in the same way as the first. The findings are
-listed below. The closure runs of the clock tree at both levels have not been
-made yet, so the findings that rest on them are open.
+listed below. The lane has been rebuilt at 8 bytes a compare with its tree
+balanced by group (``lane-cts-4`` to ``lane-eco-2``). The top has been run
+only as a trial on the rebuilt lane's views from before its ECO stage
+(``top-trial-1``), so the findings that rest on the top's closure run are
+open.
 
 ===== ================================== ======== ================================== ============================== ============
 ID    Failing case                       Severity Fix                                Covered by                     Status
 ===== ================================== ======== ================================== ============================== ============
-R15   Setting the top's register mean on high     The offset between the two means   top sign-off slack and clocks  open, no
-      the lanes' moves the lanes about            follows from the slack of the      in func mode, and the          closure run
-      40 ps later against the top's               paths between the lanes and the    project's skew across both     yet
-      registers, and the lanes'                   top's ports, once the              levels, on the top's closure
-      ``scan_out`` paths to the top's             ``scan_out`` path is fixed at its  run
-      ports have about 6 ps of setup              cause. Until then each level's
+R15   Setting the top's register mean on high     The offset between the two means   ``top-trial-1`` (tree stage    open: cause
+      the lanes' moves the lanes about            follows from the slack of the      and figures); top sign-off     found, fix
+      40 ps later against the top's               paths between the lanes and the    slack and clocks in func mode  needs a lane
+      registers, and the lanes'                   top's ports, once the              and the skew across both       build
+      ``scan_out`` paths to the top's             ``scan_out`` path is fixed at its  levels on the top's closure
+      ports have about 6 ps of setup              cause. Until then each level's     run (not made)
       slack in func mode, so they miss            spread is closed around its own
       by about 34 ps.                             mean (22.5 + 40 + 25 = 87.5 ps).
-R16   Hold buffers are 8.58% of the      medium   The plan gives the measured shares project's hold-buffer share at open, no
-      lane's cell area (lane-eco-1)               against the specification's 10%,   both levels, and lane and flat closure run
-      against a plan of 5%, and about             and the lane's port hold at FF is  hold at FF, on the closure     yet
-      9.1% at 8 bytes with the same               checked against the top's final    runs of both levels
-      buffers. About 30 um2 is left               clock arrival before the lane's
-      under the 10% limit for the hold            views are taken.
-      that a new clock offset adds at
-      the lane's input ports.
+                                                  The trial found the cause: the
+                                                  lane's part is 566 ps from its
+                                                  pin, 140 ps of it wire from each
+                                                  chain's last flop, and the top's
+                                                  feed-through 220 ps, under a
+                                                  ``scan_out`` budget of 500 ps
+                                                  (``runs/hyx_top_clock_tree.rst``,
+                                                  3.1).
+R16   Hold buffers are 8.58% of the      medium   The plan gives the measured shares project's hold-buffer share at open: lane
+      lane's cell area (lane-eco-1)               against the specification's 10%,   both levels, and lane and flat 9.01% after
+      against a plan of 5%, and about             and the lane's port hold at FF is  hold at FF, on the closure     its ECO
+      9.1% at 8 bytes with the same               checked against the top's final    runs of both levels            (lane-eco-2),
+      buffers. About 30 um2 is left               clock arrival before the lane's                                   top 8.89% in
+      under the 10% limit for the hold            views are taken.                                                  the trial;
+      that a new clock offset adds at                                                                               the port
+      the lane's input ports.                                                                                       check needs
+                                                                                                                    the top
 R17   A directed test of 9- to 16-byte   low      Each compare looks one byte past   bench workload, blocks 6 to 9  passes
       matches leaves out 8-byte                   its step, so a match of 4 to 8     (exact words, block_cycles)
       matches, which at 8 bytes a                 bytes takes one compare, 9 to 16
@@ -151,13 +163,13 @@ R17   A directed test of 9- to 16-byte   low      Each compare looks one byte pa
                                                   4.1). The workload holds blocks
                                                   of 8-, 15- and 16-byte matches
                                                   and one of long matches.
-R18   The insertion budget (250 ps in    low      The budget is replaced by the      the project's insertion and    open, no
-      the lane, 125 ps of margin) no              measured insertion, and the top's  skew figures on the top's      closure run
-      longer matches the build: the               target is set as an offset from    closure run                    yet
-      lane's registers sit 260 to 333 ps          the lanes' mean.
-      after its pin, about 23 ps are
-      left at the top's latest
-      register, and a top target taken
-      from the budget falls before the
+R18   The insertion budget (250 ps in    low      The budget is replaced by the      the project's insertion and    open: lane
+      the lane, 125 ps of margin) no              measured insertion, and the top's  skew figures on the top's      measured at
+      longer matches the build: the               target is set as an offset from    closure run (not made)         295.6 to
+      lane's registers sit 260 to 333 ps          the lanes' mean.                                                  347.3 ps
+      after its pin, about 23 ps are                                                                                (lane-route-5);
+      left at the top's latest                                                                                      the trial's
+      register, and a top target taken                                                                              top reached
+      from the budget falls before the                                                                              625.4 ps
       lanes' mean.
 ===== ================================== ======== ================================== ============================== ============

@@ -79,19 +79,26 @@ tree is built.
 The H-tree runs from ``clk`` at mid-south to the root buffer at the die
 center, then through a branch buffer under each column to a tap at the center
 of each partition. The top's own registers hang on a separate branch of the
-root, padded to the lane's internal insertion. The insertion budget is given
-below.
+root, balanced by group and padded against the lanes' mean. The insertion
+first budgeted here (250 ps inside the lane) no longer matches the build, so
+the measured figures are given below, at SS.
 
-===================================== =========== ===============
-Segment                               SS (ps)     FF (ps, est.)
-===================================== =========== ===============
-Port to root, two buffers             110         58
-Root to tap, one branch buffer        110         58
-Lane root gate and tree to flop       250         133
-Insertion                             470         249
-Limit                                 595         595
-Margin                                125         346
-===================================== =========== ===============
+===================================== ================ ==========================
+Segment                               Measured (ps)    Run
+===================================== ================ ==========================
+Port to lane tap                      219 to 220       ``top-trial-1``, tree
+                                                       stage, estimated
+Lane pin to flop                      295.6 to 347.3   ``lane-route-5``,
+                                                       extracted
+Port to latest lane flop              about 567
+Port to the top's own flops           540.2 to 625.4   ``top-trial-1``, extracted
+Limit                                 595
+===================================== ================ ==========================
+
+The lane's flops leave about 28 ps of the 595 ps limit. The top's own
+registers must be placed against the lanes' mean with less than that above
+it, which the trial missed by 30 ps (``runs/hyx_top_clock_tree.rst``,
+section 3).
 
 Skew is held to 100 ps over every flop of both levels. It is shared as 15 ps
 of spread between the partition taps and 85 ps of leaf spread within a level,

@@ -137,3 +137,53 @@ over the lane's flops, but it timed the extracted database without reading
 the SPEF back, so without wire delay. With the SPEF read back (``c64efde``)
 the leaf spread is 72.7 ps, within the 85 ps that the timing budget leaves
 within a level, and the insertion 260.1 to 332.8 ps.
+
+6. Rebuilt lane at 8 bytes a compare
+====================================
+
+``lane-signoff-6`` is the whole sign-off run of the rebuilt lane
+(``lane-eco-2``, flow at ``9db0b77``), with ``--record``. It ends
+``SIGNOFF FAIL hyx_lane (not signed off): 26 passed; failed: slack,
+electrical``. The two items, shown below, now stand in
+``signoff/pending``; the rows were written while the run went on, so the
+run did not read them.
+
+.. code-block:: text
+
+   fail slew/func/SS: 5 pins over; worst u_match/compare_count[3]$_SDFF_PN0_/SI 0.356 ns (at most 0.32)
+   fail output_hold/func/FF: -0.004112 ns (at least 0), u_seqbuf/seq_data[50]$_SDFFE_PP0P_/QN to seq_data[50];
+        28 of 211 endpoints miss, by 0.06303 ns in all
+
+Both were left by the ECO stage's reroute of every signal wire: before it
+the repair had reached hold +12.4 ps at SS and the 10 ps margin at FF on the
+estimates, and after it 31 endpoints at FF read up to -4.4 ps and five pins
+read over the slew limit (``lane-eco-2``). The hold misses are the
+sequence port's outputs, whose minimum output delay is -50 ps, so they are
+the lane's port budget toward the stitch. A stage that puts one delay cell
+in front of each such endpoint and routes only the touched nets
+(``flow/lib/hold.tcl``) brought them to +13.6 to +22 ps on the estimates,
+but the detailed router stopped twice on one flop's SE pin without an
+access point (DRT-1231, ``lane-hold-1`` with a slew repair as well,
+``lane-hold-2`` without). The retry that reroutes that pin's net was not
+finished in the session, so the lane's flow keeps ``lane-eco-2``.
+
+The figures of the rebuilt lane are compared below with ``lane-signoff-5``.
+
+============================== ================= =================
+Figure                         lane-signoff-5    lane-signoff-6
+============================== ================= =================
+Compare width                  16 bytes          8 bytes
+Setup WNS at SS (sign-off)     +3.8 ps           +20.3 ps
+Hold WNS (sign-off)            +2.6 ps           -4.1 ps at FF
+Leaf spread (figures, SS)      72.7 ps           52.8 ps
+Insertion (figures, SS)        260.1 to 332.8    296.9 to 349.7
+Hold buffers                   8.58%             9.01%
+Utilization (figures)          54.9%             53.72%
+SLVT share (figures)           9.1%              9.16%
+IR drop                        0.40%             0.40%
+Power, workload at TT          55.8 mW           56.0 mW
+============================== ================= =================
+
+The rebuilt lane's figures are from ``make figures`` on its final database
+(``runs/reports/figures_hyx_lane.txt``). The ECO's reroute moved the leaf
+spread from 51.7 ps (``lane-route-5``) to 52.8 ps.

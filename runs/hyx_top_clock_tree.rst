@@ -3,9 +3,9 @@
 .. First clock tree and global route of the top
 .. ============================================================================
 
-==============================
+===============================
 Top Clock Tree and Global Route
-==============================
+===============================
 
 1. H-tree and register tree
 ===========================

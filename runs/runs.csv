@@ -51,3 +51,4 @@ lane-eco-2,2026-12-24,9db0b77,hyx_lane,ECO,20.3,0.0,-4.4,,0,,"repair_design and 
 top-trial-1,2026-12-24,9db0b77+,hyx_top,trial,4.9,0.0,3.5,,,,"whole top flow on the rebuilt lane's pre-ECO views in a build folder of its own: registers balanced by group and moved about 45 ps after the lanes for the scan outputs; after two ECO rounds setup +4.9 ps, hold +3.5 ps at FF, hold buffers 8.89%; extracted top leaf spread 85.3 ps, insertion up to 625.4 ps (limit 595), skew over both levels 85.3 ps"
 lane-hold-1,2026-12-24,9db0b77+,hyx_lane,ECO,,,,,,,"delay cells on 53 endpoints under 3 ps (31 seq_data and link_out ports at FF) and a slew repair (27 buffers in 34 nets), touched nets routed alone: the detailed router stopped twice with DRT-1231 on u_receive/write_data[192] SE; stopped"
 lane-hold-2,2026-12-24,9db0b77+,hyx_lane,ECO,,,,,,,"delay cells alone on the same 53 endpoints: 391 and 356 markers after two iterations, then DRT-1231 on the same SE pin; the retry that reroutes that pin's net was stopped for the session's time, and the lane's flow keeps lane-eco-2"
+lane-signoff-6,2026-12-24,9db0b77,hyx_lane,signoff,20.3,0.0,-4.1,,0,3752,"whole run of lane-eco-2 with --record: SIGNOFF FAIL, 26 passed (drc, lvs, routing, ir 0.40%, power 56.0 mW, gatesim, mutants, coverage, bench with block_cycles 7,681); failed: slack (output hold -4.1 ps at FF on 28 of 211 ports) and electrical (slew 0.356 ns on 5 pins), whose pending rows were added during the run; make figures on its database: leaf spread 52.8 ps, insertion 296.9 to 349.7 ps, utilization 53.72%"
