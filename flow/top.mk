@@ -48,7 +48,7 @@ $(TOP)/5_route.odb: $(TOP)/5_route.sum
 TOP_ECO := $(TOP_ENV) openroad -no_init -exit flow/hyx_top/eco.tcl
 
 $(TOP)/5_2_eco.sum: $(TOP)/5_route.odb $(TOP_TIMING) FORCE
-	$(call checksum,$< $(TOP_TIMING) $(TOP_SDC) flow/hyx_top/eco.tcl flow/lib/tree.tcl flow/hyx_top/tree.tcl $(TOP_BACKEND),)
+	$(call checksum,$< $(TOP_TIMING) $(TOP_SDC) flow/hyx_top/eco.tcl flow/lib/routed.tcl flow/lib/tree.tcl flow/hyx_top/tree.tcl $(TOP_BACKEND),)
 
 $(TOP)/5_3_eco.odb: $(TOP)/5_2_eco.sum
 	$(call timed,5_2_extract,ECO_STEP=extract ECO_IN=5_route $(TOP_ECO))
@@ -59,7 +59,7 @@ $(TOP)/5_3_eco.odb: $(TOP)/5_2_eco.sum
 
 # Delay cells on the hold misses that the rounds leave, routed alone
 $(TOP)/5_5_hold.sum: $(TOP)/5_3_eco.odb FORCE
-	$(call checksum,$< $(TOP_TIMING) $(TOP_SDC) flow/lib/hold.tcl $(TOP_BACKEND),)
+	$(call checksum,$< $(TOP_TIMING) $(TOP_SDC) flow/lib/hold.tcl flow/lib/routed.tcl $(TOP_BACKEND),)
 
 $(TOP)/5_5_hold.odb: $(TOP)/5_5_hold.sum
 	$(call timed,5_5_hold,ECO_IN=5_3_eco ECO_OUT=5_5_hold $(TOP_ENV) openroad -no_init -exit flow/lib/hold.tcl)

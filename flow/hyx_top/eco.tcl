@@ -17,6 +17,7 @@ source $flow_dir/$level/corners.tcl
 source $flow_dir/$level/figures.tcl
 source $flow_dir/lib/checks.tcl
 source $flow_dir/lib/figures.tcl
+source $flow_dir/lib/routed.tcl
 source $flow_dir/lib/tree.tcl
 source $flow_dir/$level/tree.tcl
 
@@ -133,15 +134,8 @@ set_routing_layers -signal $min_layer-$max_layer -clock [join $clock_layers -]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-proc cell_place {inst} {
-  return [list [[$inst getMaster] getName] {*}[$inst getOrigin]]
-}
-
 # Masters and places before the repair, to find the cells it added or resized
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [cell_place $inst]
-}
+set cells_before [cell_places]
 
 global_route -start_incremental
 
@@ -316,21 +310,7 @@ if {$hold_share > $hold_share_max} {
 # Legalization of new and resized cells
 # ----------------------------------------------------------------------------
 
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_place $inst] &&
-      [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-global_connect
+legalize_changed $cells_before
 
 # ----------------------------------------------------------------------------
 # Routing

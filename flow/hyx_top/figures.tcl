@@ -111,17 +111,3 @@ proc report_link_hold {stage corners report} {
   }
   close $channel
 }
-
-# ASAP7 has one extraction rule set, so both corners read the same SPEF. The
-# SDC picks its reference registers from the arrivals, which need the wires,
-# so the SPEF is read before the SDC and again after it.
-proc read_constraints_routed {spef} {
-  foreach corner $::corners {
-    read_spef -corner $corner $spef
-  }
-  set ::clock_tree_built 1
-  read_constraints $::env(SDC)
-  foreach corner $::corners {
-    read_spef -corner $corner $spef
-  }
-}

@@ -19,6 +19,7 @@ if {[file exists $flow_dir/$level/corners.tcl]} {
 }
 source $flow_dir/lib/checks.tcl
 source $flow_dir/lib/figures.tcl
+source $flow_dir/lib/routed.tcl
 
 set figures $build_dir/reports/${eco_out}_figures.txt
 
@@ -28,17 +29,6 @@ set figures $build_dir/reports/${eco_out}_figures.txt
 
 # The extractor rewrites every wire that it reads, so the result is
 # extracted in a session of its own that writes the SPEF and its figures.
-proc read_routed {spef} {
-  foreach corner $::corners {
-    read_spef -corner $corner $spef
-  }
-  set ::clock_tree_built 1
-  read_constraints $::env(SDC)
-  foreach corner $::corners {
-    read_spef -corner $corner $spef
-  }
-}
-
 if {[info exists ::env(HOLD_STEP)] && $::env(HOLD_STEP) eq "extract"} {
   read_db $build_dir/$eco_out.odb
   set_layer_rc -layer M8 -resistance 8.4e-3
@@ -47,7 +37,7 @@ if {[info exists ::env(HOLD_STEP)] && $::env(HOLD_STEP) eq "extract"} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $build_dir/$eco_out.spef
   $view_reader $corners
-  read_routed $build_dir/$eco_out.spef
+  read_constraints_routed $build_dir/$eco_out.spef
   report_corner_slack $eco_out $corners $figures
   report_hold_share $eco_out hold $figures
   exit
@@ -67,19 +57,16 @@ set port_fix_cells   {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 # free so that shift paths count too (both modes hold with 10 ps of
 # uncertainty), steps it up through hold_fix_cells while hold is short and
 # setup keeps setup_fix_margin, and routes the nets of the cells it added
-# or moved alone. Slew is left to the ECO rounds. On the lane, with and without a
-# slew repair here, the router stopped on the same flop's SE pin without
-# an access point (DRT-1231, lane-hold-1 and lane-hold-2), so the lane's
-# flow does not run this step.
+# or moved alone. Slew is left to the ECO rounds. On the lane, with and
+# without a slew repair here, the router stopped on the same flop's SE pin
+# without an access point (DRT-1231, lane-hold-1 and lane-hold-2), so the
+# lane's flow does not run this step.
 
 read_db $build_dir/$eco_in.odb
 $view_reader $corners
 set_estimate_rc
 
-# One extraction rule set serves both corners. The SDC picks its reference
-# registers from the arrivals, so the SPEF is read before it and again
-# after it.
-read_routed $build_dir/$eco_in.spef
+read_constraints_routed $build_dir/$eco_in.spef
 unset_case_analysis [get_ports scan_en]
 set_dont_use $dont_use_cells
 unset_dont_use $hold_fix_cells
@@ -107,13 +94,7 @@ foreach corner $corners {
 }
 puts "hold fix: [dict size $endpoints] endpoints under $hold_fix_margin ps"
 
-proc cell_place {inst} {
-  return [list [[$inst getMaster] getName] {*}[$inst getOrigin]]
-}
-set cells_before {}
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [cell_place $inst]
-}
+set cells_before [cell_places]
 global_route -start_incremental
 
 # ----------------------------------------------------------------------------
@@ -201,21 +182,7 @@ foreach name [dict keys $endpoints] {
 # Legalization and routing of the touched nets
 # ----------------------------------------------------------------------------
 
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_place $inst] &&
-      [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-global_connect
+legalize_changed $cells_before
 
 set touched 0
 foreach net [$block getNets] {
