@@ -46,14 +46,34 @@ $(LANE)/5_2_eco.odb: $(LANE)/5_2_eco.sum
 	$(call timed,5_2_after,$(LANE_ENV) ECO_STEP=after openroad -no_init -exit flow/hyx_lane/eco.tcl)
 
 # ----------------------------------------------------------------------------
+# Lane delay cells and drivers on the extracted wires
+# ----------------------------------------------------------------------------
+
+# The ECO's reroute leaves output hold misses on the sequence ports, which
+# its hold repair does not pad since their nets also feed the lane's own
+# logic, and a few slew misses (lane-signoff-6). This stage puts delay cells
+# in front of the ports and stronger drivers on those nets, then routes
+# every signal net again, since routing the touched nets alone stopped on
+# DRT-1231 (lane-hold-1, lane-hold-2). The margin of 6 ps covers the few ps
+# by which a new route moves each endpoint.
+LANE_HOLD := $(LANE_ENV) HOLD_MARGIN=6 HOLD_REROUTE=all ECO_IN=5_2_eco ECO_OUT=5_3_hold
+
+$(LANE)/5_3_hold.sum: $(LANE)/5_2_eco.odb FORCE
+	$(call checksum,$< $(LANE_SDC) flow/lib/hold.tcl flow/lib/routed.tcl $(BACKEND_LIB),$(LANE_HOLD))
+
+$(LANE)/5_3_hold.odb: $(LANE)/5_3_hold.sum
+	$(call timed,5_3_hold,$(LANE_HOLD) openroad -no_init -exit flow/lib/hold.tcl)
+	$(call timed,5_3_extract,$(LANE_HOLD) HOLD_STEP=extract openroad -no_init -exit flow/lib/hold.tcl)
+
+# ----------------------------------------------------------------------------
 # Lane finish and GDS
 # ----------------------------------------------------------------------------
 
-$(LANE)/6_final.sum: $(LANE)/5_2_eco.odb FORCE
+$(LANE)/6_final.sum: $(LANE)/5_3_hold.odb FORCE
 	$(call checksum,$< flow/lib/finish.tcl flow/lib/stream.py $(BACKEND_LIB),)
 
 $(LANE)/6_final.odb $(LANE)/6_final.def $(LANE)/6_final.v &: $(LANE)/6_final.sum
-	$(call timed,6_final,$(LANE_ENV) ROUTED_DB=5_2_eco.odb openroad -no_init -exit flow/lib/finish.tcl)
+	$(call timed,6_final,$(LANE_ENV) ROUTED_DB=5_3_hold.odb openroad -no_init -exit flow/lib/finish.tcl)
 
 $(LANE)/6_final.gds: $(LANE)/6_final.def
 	$(call timed,6_gds,klayout -zz -rd design=hyx_lane -rd in_def=$< -rd out_gds=$@ \
@@ -74,10 +94,11 @@ lane-cts:     $(LANE)/4_cts.odb
 lane-grt:     $(LANE)/5_1_grt.odb
 lane-route:   $(LANE)/5_route.odb
 lane-eco:     $(LANE)/5_2_eco.odb
+lane-hold:    $(LANE)/5_3_hold.odb
 lane-final:   $(LANE)/6_final.odb $(LANE)/6_final.gds
 lane-views:   $(LANE_VIEWS)
 lane-signoff: lane-final lane-views
 	signoff run signoff/hyx_lane.toml -j $(THREADS)
 
-.PHONY: lane-cts lane-grt lane-route lane-eco lane-final lane-views lane-signoff
+.PHONY: lane-cts lane-grt lane-route lane-eco lane-hold lane-final lane-views lane-signoff
 

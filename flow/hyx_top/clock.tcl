@@ -80,6 +80,11 @@ set hold_margin    0
 set lane_output_buffer BUFx6f_ASAP7_75t_L
 set edge_reach         10.0
 
+# Repeaters on the buffer chains in front of the output ports, one each
+# port_repeat_step um along a two-pin net
+set port_repeater      BUFx6f_ASAP7_75t_L
+set port_repeat_step   60.0
+
 set hold_cells     {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_share_max 10.0
 

@@ -36,6 +36,28 @@ set setup_margin_eco 5
 set clock_slew_eco   60
 set clock_split_buffer BUFx8_ASAP7_75t_L
 
+# The pads' delays in pad_cells were taken on placement estimates in front
+# of a BUFx12. On the extracted wires at SS the pads of top-trial-2 read, as
+# the mean of their cells' own delays: BUFx6f 19.0 ps (17 cells), BUFx3
+# 21.0 (30), BUFx12 24.3 (159), BUFx4 27.5 (8). Counted at their nominal
+# delays, the first round moved the lanes 61.1 ps where it asked 35.5 ps,
+# and the scan output of lane 2 read -30.5 ps after the second round. The
+# balance here counts the measured delays. The first pad in front of the
+# H-tree root also takes the trunk's long wire, which read 43.2 ps for a
+# BUFx12, so root_pad_extra ps more are kept against the port slack and
+# the insertion limit.
+set eco_pad_cells {
+  BUFx6f_ASAP7_75t_L  19.0
+  BUFx3_ASAP7_75t_L   21.0
+  BUFx12_ASAP7_75t_L  24.3
+  BUFx4_ASAP7_75t_L   27.5
+}
+set root_pad_extra   19.0
+# Most that the balance may bring the latest flop to, below the insertion
+# limit of 595 ps, for the reroute and the hold stage
+set insertion_limit  595.0
+set insertion_margin 15.0
+
 # ----------------------------------------------------------------------------
 # Parasitics and figures
 # ----------------------------------------------------------------------------
@@ -227,6 +249,13 @@ set root [$block findInst htree_root]
 set tree_masters [lsort -unique [concat $tree_root $clock_buffers $macro_leaf_buffer [dict keys $pad_cells]]]
 set pad_prefix  htree_pad_$eco_out
 if {$eco_in eq "5_route"} {
+  set pad_cells $eco_pad_cells
+  set port_margin [expr {$port_margin + $root_pad_extra}]
+  lassign [lane_arrivals SS] tap_low tap_high tap_mean insertion_low insertion_high
+  set lane_shift_max [expr {max(0.0, min($lane_shift_max,
+    $insertion_limit - $insertion_margin - $root_pad_extra - $tap_high - $insertion_high))}]
+  puts [format "balance: lanes' latest flop %.1f ps, so they may move at most %+.1f ps" \
+    [expr {$tap_high + $insertion_high}] $lane_shift_max]
   lassign [split_groups [list $core] $split_limit] groups split
   balance_tree $groups $split $figures
 }

@@ -62,3 +62,106 @@ foreach inst [$block getInsts] {
   }
 }
 puts "lane output buffers beside the pins: $edge_count"
+
+# ----------------------------------------------------------------------------
+# Repeaters in front of the output ports
+# ----------------------------------------------------------------------------
+
+# The lanes' scan outputs cross 150 um or more of the top to the south
+# edge, and the placement's repair left wires of that length between two
+# buffers: u_lane2/scan_out[10] to scan_out[42] took 156 ps on one 157 um
+# wire from a BUFx5 at SS (top-trial-2, 5_route). Those paths set how late
+# the lanes' clock may arrive against the top's registers. Each two-pin net
+# on the buffer chain in front of an output port whose ends lie more than
+# 1.5 port_repeat_step um apart gets repeaters every port_repeat_step um on
+# the line between its ends, each on the row point nearest to its place.
+proc pin_point {iterm_or_bterm} {
+  if {[string match "*dbBTerm*" $iterm_or_bterm]} {
+    return [lrange [$iterm_or_bterm getFirstPinLocation] 1 2]
+  }
+  return [lrange [$iterm_or_bterm getAvgXY] 1 2]
+}
+
+proc repeat_net {net step_dbu} {
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  set sinks [concat $sinks [$net getBTerms]]
+  if {$driver eq "" || [llength $sinks] != 1} {
+    return 0
+  }
+  lassign [pin_point $driver] ax ay
+  lassign [pin_point [lindex $sinks 0]] bx by
+  set distance [expr {abs($bx - $ax) + abs($by - $ay)}]
+  set count [expr {int(floor(double($distance) / $step_dbu))}]
+  if {$distance < 1.5 * $step_dbu || $count < 1} {
+    return 0
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  # Where the line crosses a part without rows, such as the SRAMs south of
+  # the centre, points that snap to one row point take one repeater.
+  set current $net
+  set placed 0
+  set last ""
+  for {set k 1} {$k <= $count} {incr k} {
+    set fraction [expr {double($k) / ($count + 1)}]
+    set point [nearest_row_point [expr {int($ax + $fraction * ($bx - $ax))}] \
+      [expr {int($ay + $fraction * ($by - $ay))}]]
+    lassign $point x y
+    if {$last ne "" && abs($x - [lindex $last 0]) + abs($y - [lindex $last 1]) < $step_dbu / 2} {
+      continue
+    }
+    set last $point
+    incr placed
+    set name [format "port_repeat_%d" $::port_repeat_count]
+    incr ::port_repeat_count
+    insert_buffer -buffer_cell $::port_repeat_cell -net [get_nets [$current getName]] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name $name -net_name ${name}_net
+    # insert_buffer adds a number to the given names; the sink's net is the
+    # new buffer's output.
+    set current [[lindex $sinks 0] getNet]
+  }
+  return $placed
+}
+
+set port_repeat_cell [lindex [get_lib_cells */$port_repeater] 0]
+set port_repeat_count 0
+set repeated_nets 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  # Back from the port along the chain of buffers of one load each
+  set net [$bterm getNet]
+  set chain {}
+  while {$net ne "NULL" && [llength $chain] < 16} {
+    lappend chain $net
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || ![string match "BUF*" [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set input [[$driver getInst] findITerm A]
+    set net [$input getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] != 2} {
+      break
+    }
+  }
+  foreach net $chain {
+    if {[repeat_net $net [expr {$port_repeat_step * $dbu}]] > 0} {
+      incr repeated_nets
+    }
+  }
+}
+puts "port repeaters: $port_repeat_count on $repeated_nets nets"

@@ -45,7 +45,10 @@ if {[info exists ::env(HOLD_STEP)] && $::env(HOLD_STEP) eq "extract"} {
 
 file delete $figures
 
-set hold_fix_margin  3
+# HOLD_MARGIN raises the margin where every wire is routed again afterwards
+# (HOLD_REROUTE=all), since a new route moves each endpoint by a few ps.
+set hold_fix_margin  [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 3}]
+set reroute          [expr {[info exists ::env(HOLD_REROUTE)] ? $::env(HOLD_REROUTE) : "touched"}]
 set setup_fix_margin 5
 set hold_fix_cells   {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set port_fix_cells   {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L}
@@ -57,10 +60,13 @@ set port_fix_cells   {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 # free so that shift paths count too (both modes hold with 10 ps of
 # uncertainty), steps it up through hold_fix_cells while hold is short and
 # setup keeps setup_fix_margin, and routes the nets of the cells it added
-# or moved alone. Slew is left to the ECO rounds. On the lane, with and
-# without a slew repair here, the router stopped on the same flop's SE pin
-# without an access point (DRT-1231, lane-hold-1 and lane-hold-2), so the
-# lane's flow does not run this step.
+# or moved alone. Pins over the slew limit on the extracted wires get a
+# stronger driver of the same family. On the lane, routing the touched nets
+# alone stopped on a flop's SE pin far from every change, whose pin had no
+# access point (DRT-1231, lane-hold-1 and lane-hold-2; nothing near that
+# flop was moved). The lane's flow therefore routes every signal net again
+# (HOLD_REROUTE=all), as its ECO stage does, and elsewhere a DRT-1231 falls
+# back to that.
 
 read_db $build_dir/$eco_in.odb
 $view_reader $corners
@@ -125,6 +131,13 @@ foreach name [dict keys $endpoints] {
     $inst setPlacementStatus PLACED
   } else {
     insert_buffer -buffer_cell $first_cell -load_pins $pin -buffer_name $cell_name -net_name ${cell_name}_net
+    # insert_buffer adds a number to the given name, so the cell is found as
+    # the driver of the endpoint's new net (top-trial-2 stopped here).
+    foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set cell_name [[$iterm getInst] getName]
+      }
+    }
   }
   set inst [$block findInst $cell_name]
   set kept [lindex $hold_fix_cells 0]
@@ -179,6 +192,95 @@ foreach name [dict keys $endpoints] {
 }
 
 # ----------------------------------------------------------------------------
+# Stronger drivers on the pins over the slew limit
+# ----------------------------------------------------------------------------
+
+# The ECO rounds repair slew on estimated wires, and their reroute leaves a
+# few long scan and fan-out nets over the limit (lane-signoff-6: five pins
+# in u_match at SS, worst 0.356 ns against 0.32). Each such net's driver is
+# swapped for the next stronger cell of its family with the same pins until
+# no pin on the net is within slew_fix_ratio of its limit at SS, so that the
+# new route keeps some room.
+set slew_fix_ratio 0.9
+
+proc slew_violators {} {
+  tee -variable text -quiet [list report_check_types -max_slew -violators -scenes SS]
+  set pins {}
+  foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)$} $text] {
+    dict set pins $pin 1
+  }
+  return [dict keys $pins]
+}
+
+proc stronger_masters {master} {
+  if {![regexp {^(.*x)(\d+)[a-z]*(_ASAP7_75t_[A-Z]+)$} $master -> head size tail]} {
+    return {}
+  }
+  set found {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      set name [$candidate getName]
+      if {[string first $head $name] != 0 || ![regexp "^(\\d+)\[a-z\]*$tail\$" \
+          [string range $name [string length $head] end] -> other] || $other <= $size} {
+        continue
+      }
+      set avoided 0
+      foreach pattern $::dont_use_cells {
+        if {[string match $pattern $name]} {
+          set avoided 1
+        }
+      }
+      if {!$avoided} {
+        lappend found [list $other $name]
+      }
+    }
+  }
+  return [lmap item [lsort -integer -index 0 $found] {lindex $item 1}]
+}
+
+# 320 ps is the max_transition of the ASAP7 cells' pins.
+set design_transition [expr {$slew_fix_ratio * 320}]
+set_max_transition $design_transition [current_design]
+set resized 0
+foreach pin_name [slew_violators] {
+  set pin [get_pins -quiet $pin_name]
+  if {[llength $pin] == 0} {
+    continue
+  }
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+  if {[llength $driver] != 1} {
+    continue
+  }
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+  if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  # A driver already made stronger for another pin of its net is stepped
+  # up only while a pin of the net stays over.
+  set net_pins [lmap load [get_pins -of_objects [get_nets -of_objects $pin]] {get_full_name $load}]
+  set before [[$inst getMaster] getName]
+  set kept $before
+  foreach master [stronger_masters $before] {
+    if {[llength [lmap over [slew_violators] {expr {$over in $net_pins ? $over : [continue]}}]] == 0} {
+      break
+    }
+    if {[catch {$inst swapMaster [[ord::get_db] findMaster $master]}]} {
+      continue
+    }
+    set kept $master
+  }
+  if {$kept ne $before} {
+    incr resized
+  }
+  set line [format "slew fix %-48s driver %s %s -> %s" $pin_name [$inst getName] $before $kept]
+  puts $line
+  lappend lines $line
+}
+# The tighter limit stays in this session only; the figures are taken in
+# the extraction session.
+puts "slew fix: $resized drivers resized"
+
+# ----------------------------------------------------------------------------
 # Legalization and routing of the touched nets
 # ----------------------------------------------------------------------------
 
@@ -200,44 +302,56 @@ foreach net [$block getNets] {
 }
 puts "hold fix: wires of $touched nets removed for routing"
 global_route -end_incremental
-# The router can stop on a pin without an access point (DRT-1231) on a net
-# next to the changes. That net's wire is removed too and the route run
-# again, at most three times.
-# The router's message reaches only the stage's log, which is read back
-# for the pin.
-set stage_log $build_dir/logs/${eco_out}.log
-for {set attempt 0} {1} {incr attempt} {
-  set failed [catch {detailed_route -output_drc $build_dir/reports/${eco_out}_drc.rpt -verbose 1} message]
-  if {!$failed} {
-    break
+
+proc remove_signal_wires {} {
+  set removed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr removed
+    }
   }
-  set route_log ""
-  if {[file exists $stage_log]} {
-    set channel [open $stage_log]
-    set route_log [read $channel]
-    close $channel
-  }
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
-  if {$attempt == 3 || [llength $pins] == 0} {
-    error $message
-  }
-  set pin_name [lindex $pins end]
-  set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    error $message
-  }
-  puts "hold fix: $pin_name has no access point, its net is routed again"
-  global_route -start_incremental
-  if {[[$iterm getNet] getWire] ne "NULL"} {
-    odb::dbWire_destroy [[$iterm getNet] getWire]
-  }
-  global_route -end_incremental
+  return $removed
 }
+
+# With HOLD_REROUTE=all every signal net is routed again on its guides. With
+# the touched nets alone, the router can stop on a pin without an access
+# point (DRT-1231) on a net far from the changes; the stage then routes
+# every signal net again, once.
+if {$reroute eq "all"} {
+  puts "hold fix: wires of [remove_signal_wires] nets removed, every signal net is routed again"
+}
+if {[catch {detailed_route -output_drc $build_dir/reports/${eco_out}_drc.rpt -verbose 1} message]} {
+  if {$reroute eq "all"} {
+    error $message
+  }
+  puts "hold fix: the route of the touched nets stopped ($message; the router's own line is in the log);\
+    wires of [remove_signal_wires] nets removed, every signal net is routed again"
+  detailed_route -output_drc $build_dir/reports/${eco_out}_drc.rpt -verbose 1
+}
+
+# A port's delay cell leaves the port's old net, which carries the port's
+# name, on its input. A netlist writes that net as the port itself, with
+# the cell between the port and itself (72 loops and fighting drivers in
+# lane-signoff-7), so the net takes the cell's name. Renaming after the
+# route leaves the wires as routed.
+set renamed 0
+foreach inst [$block getInsts] {
+  if {![regexp {^hold_fix_\d+$} [$inst getName]]} {
+    continue
+  }
+  set input_net [[$inst findITerm A] getNet]
+  if {[llength [$input_net getBTerms]] == 0 && [$block findBTerm [$input_net getName]] ne "NULL"} {
+    $input_net rename "[$inst getName]_in"
+    incr renamed
+  }
+}
+puts "hold fix: $renamed port nets renamed"
 
 set channel [open $figures a]
 foreach line $lines {
   puts $channel $line
 }
-puts $channel [format "%-8s hold fix: %d delay cells, %d nets routed again" $eco_out $index $touched]
+puts $channel [format "%-8s hold fix: %d delay cells, %d drivers resized, %d nets routed again (%s)" $eco_out $index $resized $touched $reroute]
 close $channel
 write_db $build_dir/$eco_out.odb
