@@ -122,20 +122,20 @@ C1    The first full pass synthesized    medium   ``COMPARE_BYTES`` is 8, the   
 
 The revised plan was reviewed in the same way as the first. The findings are
 listed below. The lane has been rebuilt at 8 bytes a compare with its tree
-balanced by group (``lane-cts-4`` to ``lane-eco-2``). The top has been run
-only as a trial on the rebuilt lane's views from before its ECO stage
-(``top-trial-1``), so the findings that rest on the top's closure run are
-open.
+balanced by group (``lane-cts-4`` to ``lane-hold-3``) and signs off
+(``lane-signoff-7``). The top has been built on that lane's views
+(``top-place-3`` to ``top-hold-1``) and its sign-off run is
+``top-signoff-7``.
 
 ===== ================================== ======== ================================== ============================== ============
 ID    Failing case                       Severity Fix                                Covered by                     Status
 ===== ================================== ======== ================================== ============================== ============
-R15   Setting the top's register mean on high     The offset between the two means   ``top-trial-1`` (tree stage    open: cause
-      the lanes' moves the lanes about            follows from the slack of the      and figures); top sign-off     found, fix
-      40 ps later against the top's               paths between the lanes and the    slack and clocks in func mode  needs a lane
-      registers, and the lanes'                   top's ports, once the              and the skew across both       build
-      ``scan_out`` paths to the top's             ``scan_out`` path is fixed at its  levels on the top's closure
-      ports have about 6 ps of setup              cause. Until then each level's     run (not made)
+R15   Setting the top's register mean on high     The offset between the two means   ``top-trial-1`` (tree stage    open: lanes and top moved
+      the lanes' moves the lanes about            follows from the slack of the      and figures); top sign-off     later together; skew across
+      40 ps later against the top's               paths between the lanes and the    slack and clocks in func mode  both levels 74.9 ps, top
+      registers, and the lanes'                   top's ports, once the              and the skew across both       latest register 594.8 ps
+      ``scan_out`` paths to the top's             ``scan_out`` path is fixed at its  levels on the top's closure    (top-hold-1); the scan_out
+      ports have about 6 ps of setup              cause. Until then each level's     run (not made)                 fix needs a lane build
       slack in func mode, so they miss            spread is closed around its own
       by about 34 ps.                             mean (22.5 + 40 + 25 = 87.5 ps).
                                                   The trial found the cause: the
@@ -146,15 +146,14 @@ R15   Setting the top's register mean on high     The offset between the two mea
                                                   ``scan_out`` budget of 500 ps
                                                   (``runs/hyx_top_clock_tree.rst``,
                                                   3.1).
-R16   Hold buffers are 8.58% of the      medium   The plan gives the measured shares project's hold-buffer share at open: lane
-      lane's cell area (lane-eco-1)               against the specification's 10%,   both levels, and lane and flat 9.01% after
-      against a plan of 5%, and about             and the lane's port hold at FF is  hold at FF, on the closure     its ECO
-      9.1% at 8 bytes with the same               checked against the top's final    runs of both levels            (lane-eco-2),
-      buffers. About 30 um2 is left               clock arrival before the lane's                                   top 8.89% in
-      under the 10% limit for the hold            views are taken.                                                  the trial;
-      that a new clock offset adds at                                                                               the port
-      the lane's input ports.                                                                                       check needs
-                                                                                                                    the top
+R16   Hold buffers are 8.58% of the      medium   The plan gives the measured shares project's hold-buffer share at open: lane 9.13% with its
+      lane's cell area (lane-eco-1)               against the specification's 10%,   both levels, and lane and flat delay-cell stage
+      against a plan of 5%, and about             and the lane's port hold at FF is  hold at FF, on the closure     (lane-hold-3), top 8.99%
+      9.1% at 8 bytes with the same               checked against the top's final    runs of both levels            (top-hold-1), both under
+      buffers. About 30 um2 is left               clock arrival before the lane's                                   10%; the lane signs off
+      under the 10% limit for the hold            views are taken.                                                  with hold +5.95 ps at FF
+      that a new clock offset adds at                                                                               (lane-signoff-7)
+      the lane's input ports.
 R17   A directed test of 9- to 16-byte   low      Each compare looks one byte past   bench workload, blocks 6 to 9  passes
       matches leaves out 8-byte                   its step, so a match of 4 to 8     (exact words, block_cycles)
       matches, which at 8 bytes a                 bytes takes one compare, 9 to 16
@@ -163,13 +162,13 @@ R17   A directed test of 9- to 16-byte   low      Each compare looks one byte pa
                                                   4.1). The workload holds blocks
                                                   of 8-, 15- and 16-byte matches
                                                   and one of long matches.
-R18   The insertion budget (250 ps in    low      The budget is replaced by the      the project's insertion and    open: lane
-      the lane, 125 ps of margin) no              measured insertion, and the top's  skew figures on the top's      measured at
-      longer matches the build: the               target is set as an offset from    closure run (not made)         295.6 to
-      lane's registers sit 260 to 333 ps          the lanes' mean.                                                  347.3 ps
-      after its pin, about 23 ps are                                                                                (lane-route-5);
-      left at the top's latest                                                                                      the trial's
-      register, and a top target taken                                                                              top reached
-      from the budget falls before the                                                                              625.4 ps
+R18   The insertion budget (250 ps in    low      The budget is replaced by the      the project's insertion and    closed by measurement: lane
+      the lane, 125 ps of margin) no              measured insertion, and the top's  skew figures on the top's      297.0 to 350.1 ps
+      longer matches the build: the               target is set as an offset from    closure run (not made)         (lane-hold-3), top
+      lane's registers sit 260 to 333 ps          the lanes' mean.                                                  registers 531.7 to 594.8 ps
+      after its pin, about 23 ps are                                                                                (top-hold-1), inside 595 ps
+      left at the top's latest                                                                                      by 0.2 ps
+      register, and a top target taken
+      from the budget falls before the
       lanes' mean.
 ===== ================================== ======== ================================== ============================== ============

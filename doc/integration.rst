@@ -19,13 +19,14 @@ and conflict outcomes are specified in the interface reference
 (``interface.rst``), the function in the specification
 (``specification.rst``) and the budgets in ``timing.rst``.
 
-The engine is not signed off. The lane has been rebuilt at
-``COMPARE_BYTES`` = 8 with its register tree balanced by group
-(``lane-place-2`` to ``lane-eco-2``), on the same outline and pins. The
-top has not yet been built on that lane: its last routed database and its
-last whole sign-off run (``top-eco-7``, ``top-signoff-6``, SIGNOFF OPEN)
-rest on the lane at 16 bytes a compare, and one trial of its flow on the
-rebuilt lane (``top-trial-1``) gives the clock figures of section 4.2.
+The engine is not signed off. The lane, rebuilt at ``COMPARE_BYTES`` = 8
+with its register tree balanced by group and a delay-cell stage on its
+ports (``lane-place-2`` to ``lane-hold-3``), on the same outline and pins,
+signs off (``lane-signoff-7``). The top was built on that lane's views
+(``top-place-3`` to ``top-hold-1``); its sign-off run is ``top-signoff-7``.
+Figures below that name ``top-eco-7``, ``top-signoff-5`` or
+``top-signoff-6`` are of the previous build, on the lane at 16 bytes a
+compare, and are kept where the new build has not measured them.
 Every measured figure below names the run that made it, and
 ``runs/runs.csv`` gives the commit of each run. Figures of the top, its
 power and its pins' timing must be taken again from the top's build on
@@ -266,45 +267,36 @@ arrive together.
 4.2 Measured insertion and skew
 -------------------------------
 
-The figures below are late arrivals at SS unless a row says otherwise, from
-``make figures`` on the extracted routed databases and from the sign-off
-clock checks. The first rows are of the previous build (16 bytes a
-compare), the last of the rebuilt lane and the top's trial on it. None has
-been measured at FF.
+The figures below are late arrivals at SS, from ``make figures`` on the
+extracted final databases (``runs/reports/figures_hyx_lane.txt`` and
+``figures_hyx_top.txt``) and from the sign-off clock checks. None has been
+measured at FF.
 
 =========================================== ================ ========= =====================
 Figure                                      Value            Limit     Run
 =========================================== ================ ========= =====================
-Tap arrival spread                          0.3 ps           15 ps     top-eco-7
-Tap arrival from ``clk``                    about 190 ps     \-        top-eco-7, derived
-Lane registers from the lane's ``clk`` pin  260.1 to 332.8   \-        lane-signoff-5
+Tap arrival spread                          0.80 ps          15 ps     top-hold-1
+Tap arrival from ``clk``                    224.4 to 224.9   \-        top-eco-8, after the
+                                            ps                         first round
+Lane registers from the lane's ``clk`` pin  297.0 to 350.1   \-        lane-hold-3
                                             ps
-Lane leaf spread                            72.7 ps          85 ps     lane-signoff-5
-Lane mean arrival (sign-off latency)        272 ps           \-        lane-signoff-5
-Top's own registers from ``clk``            480.8 to 572.1   \-        top-eco-7
+Lane leaf spread                            53.1 ps          85 ps     lane-hold-3
+Top's own registers from ``clk``            531.7 to 594.8   595 ps    top-hold-1
                                             ps
-Top leaf spread                             91.3 ps          85 ps     top-eco-7 (open)
-Latest register from ``clk``                572.1 ps         595 ps    top-eco-7
-Skew over both levels                       122.2 ps         100 ps    top-eco-7 (open)
-Port register skew at SS                    60.8 ps          50 ps     top-signoff-5 (open)
-Port register skew at TT                    53.1 ps          50 ps     top-signoff-5 (open)
-Lane registers, rebuilt lane                295.6 to 347.3   \-        lane-route-5
-                                            ps
-Lane leaf spread, rebuilt lane              51.7 ps          85 ps     lane-route-5
-Tap arrival from ``clk``, trial             219 to 220 ps    \-        top-trial-1, tree
-                                                                       stage, estimated
-Top's own registers, trial                  540.2 to 625.4   595 ps    top-trial-1 (over)
-                                            ps
-Top leaf spread, trial                      85.3 ps          85 ps     top-trial-1 (over)
+Top's own registers, mean                   558.2 ps         \-        top-hold-1
+Top leaf spread                             63.1 ps          85 ps     top-hold-1
+Latest register from ``clk``                594.8 ps         595 ps    top-hold-1
+Skew over both levels                       74.9 ps          100 ps    top-hold-1
+Port register skew                          within 50 ps     50 ps     top-signoff-7
 =========================================== ================ ========= =====================
 
-No run prints the tap arrival itself. The value in the table follows from
-the skew over both levels, which runs from the lanes' earliest register
-(tap plus 260.1 ps) to the top's latest (572.1 ps). The lane registers
-therefore arrive from about 450 to 523 ps after ``clk``, ahead of the top's
-own. The lane figures of ``make figures`` are measured from the lane's
-``clk`` pin on the lane alone and added to the tap arrival. Only flat timing
-(``make flat-timing``) sees a lane register at its exact arrival.
+The lane figures of ``make figures`` are measured from the lane's ``clk``
+pin on the lane alone and added to the tap arrival, so the lane registers
+arrive from about 521 to 575 ps after ``clk``. Only flat timing
+(``make flat-timing``) sees a lane register at its exact arrival. The
+latest register stands 0.2 ps inside the insertion limit: the top's ECO
+moved both levels later together, since the lanes' scan outputs allow the
+lanes little offset against the top's registers (section 10).
 
 4.3 Balance point for neighbouring blocks
 -----------------------------------------
@@ -614,34 +606,35 @@ level are expected to be equal, which the manifest's checksums show.
 10.1 Open items
 ---------------
 
-The items below stand in ``signoff/pending`` with their figures.
+The items below are open on the build of the signed-off lane. The first,
+the IR drop and flat timing stand in ``signoff/pending`` with their figures.
 
 ================================ =================== ========== =======================================
 Item                             Figure              Limit      Reason and run
 ================================ =================== ========== =======================================
-Hold at FF, top                  -4.26 ps, one       0 ps       scan path ``u_stitch/stage2_data[12]``
-                                 endpoint, both                 to ``u_distributor/in_data[127]``
-                                 modes                          after the second ECO round's reroute
-                                                                (top-signoff-5)
-Port register skew, top          60.8 ps at SS,      50 ps      ``u_distributor/in_last`` late, 5 of
-                                 53.1 ps at TT                  305 port registers over at SS, 2 at TT
-                                                                (top-signoff-5)
-Leaf spread of the top's own     91.3 ps             85 ps      the lanes cannot move later against
-registers                                                       the top's mean, since the lanes' scan
-                                                                outputs had 6 ps of setup slack to
-                                                                their ports (top-eco-7)
-Skew over both levels            122.2 ps            100 ps     as above (top-eco-7)
-Static IR drop, sign-off check   4.71% VDD,          2%         a tool item, since the check puts each
-                                 5.27% VSS                      lane's load on one row. ``make ir-top``
-                                                                gives 0.75% and 0.73% (top-signoff-5)
-Flat timing                      hold -4.26 ps at    0 ps       the same top endpoint, with setup
-                                 FF, func and shift             +14.1 ps and hold +4.0 ps at SS
-                                                                (top-signoff-5 files)
+Setup at SS, top                 -10.9 ps and        0 ps       ``s_axis_tvalid`` to
+                                 -4.7 ps, two                   ``u_power/s_axis_tready`` and
+                                 endpoints, func                ``u_outq/stage_count[0]`` to a clock
+                                                                gate, moved by the second ECO round's
+                                                                reroute (top-signoff-7)
+Routing, top                     12 M6 spacing       none       the H-tree spine against ``seg_data``
+                                 violations                     nets routed again by the delay-cell
+                                                                stage (top-signoff-7)
+Static IR drop, sign-off check   4.73% VDD,          2%         a tool item, since the check puts each
+                                 5.29% VSS                      lane's load on one row. ``make ir-top``
+                                                                gives 0.75% and 0.70% (top-signoff-7)
+Flat timing                      setup -4.76 ps,     0 ps       ``rst_n`` into lane 3's reset
+                                 hold -2.31 ps, at              synchronizer; ``scan_in[66]`` to
+                                 SS                             ``u_stitch/stage1_data[2]``; FF passes
+                                                                (top-signoff-7 and lane-signoff-7
+                                                                files)
+Leaf spreads                     lane 53.1 ps, top   85 ps      within the limit, over the aims of
+                                 63.1 ps                        about 45 and 50 ps (figures)
 ================================ =================== ========== =======================================
 
-The synthesized sizes are also above the planned ones. The lane has 24,625
-cells against about 22,000 (``lane-signoff-5``) and the top 21,330 of its own
-against about 14,000 (``top-synth-1``).
+The synthesized sizes are also above the planned ones. The lane has 22,675
+standard cells against about 22,000 (``lane-synth-2``) and the top 21,329 of
+its own against about 14,000 (``top-synth-2``).
 
 10.2 Limits of the views and figures
 ------------------------------------

@@ -187,3 +187,85 @@ Power, workload at TT          55.8 mW           56.0 mW
 The rebuilt lane's figures are from ``make figures`` on its final database
 (``runs/reports/figures_hyx_lane.txt``). The ECO's reroute moved the leaf
 spread from 51.7 ps (``lane-route-5``) to 52.8 ps.
+
+7. Delay cells and drivers on the extracted wires
+=================================================
+
+The hold misses of ``lane-signoff-6`` are output ports whose nets also
+feed the lane's own logic (the sequence buffer's output registers), and the
+ECO stage's hold repair does not pad them. The stage
+``flow/lib/hold.tcl`` now runs in the lane's flow as ``5_3_hold``
+(``make lane-hold``) on the extracted ECO database:
+
+* one delay cell in front of each endpoint under 6 ps at SS or FF, in the
+  functional constraints with ``scan_en`` free, stepped up while hold is
+  short and setup keeps 5 ps, or a buffer where a delay cell takes too much
+  setup from a port's load;
+* on each pin within 90% of the 320 ps slew limit at SS, the net's driver
+  swapped for the next stronger cell of its family until no pin of the net
+  is over;
+* then every signal net routed again on its guides (``HOLD_REROUTE=all``),
+  as the ECO stage does, since routing the touched nets alone stopped on
+  DRT-1231 in ``lane-hold-1`` and ``lane-hold-2``. The probe of that stop
+  (the stage run to its legalization) showed that nothing was moved beside
+  the flop whose SE pin lost its access point, nor anywhere else: the
+  legalizer moved no existing cell.
+
+The margin of 6 ps (3 ps at the top) covers the few ps by which a new route
+moves an endpoint. Result, ``lane-hold-3`` (stage figures, extracted):
+
+.. code-block:: text
+
+   5_3_hold hold fix: 76 delay cells, 9 drivers resized, 99 nets routed again (all)
+   5_3_hold SS  setup WNS    20.4 TNS       0.0   hold WNS    11.0 TNS       0.0 ps
+   5_3_hold FF  setup WNS   145.2 TNS       0.0   hold WNS     5.9 TNS       0.0 ps
+
+The 76 endpoints are 49 ``seq_data`` outputs (``HB1xp67``, hold -4.4 to
++6 ps raised to +13.6 ps and more, setup at SS down from about 135 to
+about 90 ps) and 27 ``link_out`` outputs (``BUFx2``). The nine drivers
+are two scan flops made ``SDFHx4`` and seven buffers and inverters on SRAM
+write-data and fan-out nets. The full route took 53 minutes on 8 threads
+and ended with no violation.
+
+The stage's own hold-buffer line counts the resizer's ``hold<N>`` cells
+only (9.00%); ``scripts/figures.tcl`` now counts the stage's
+``hold_fix_<N>`` cells too.
+
+The first whole sign-off run on that database read the 72 port delay cells
+whose ports carry other loads as loops (``structure``: "72 combinational
+loops ... (hold_fix_0) ..."; ``equiv``: "72 of 195 outputs differ"; the
+gate-level bench did not build: "Wire inputs its own output"). The stage
+had moved each port onto a new net and left the port's old net, which
+keeps the port's name, on the cell's input, so the netlist wrote
+``assign seq_data[50] = hold_fix_0_net`` beside a cell from
+``seq_data[50]`` to ``hold_fix_0_net``. The stage now renames that input
+net ``hold_fix_<N>_in`` after its route; the loop was applied to the routed
+database as it stood (72 nets renamed), its SPEF extracted again, and the
+final database, GDS and views made again. The views came out byte-identical,
+so the top's build on them stands. That run was stopped and is not
+recorded.
+
+``lane-signoff-7`` is the whole run of the renamed database with
+``--record`` and the two lane rows taken out of ``signoff/pending``. It ends
+``SIGNOFF PASS hyx_lane: 28 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults, record``.
+
+============================== ================= =================
+Figure                         lane-signoff-6    lane-signoff-7
+============================== ================= =================
+Setup WNS at SS (sign-off)     +20.3 ps          +20.4 ps
+Hold WNS (sign-off)            -4.1 ps at FF     +5.95 ps
+Slew over the limit at SS      5 pins            none
+IR drop, VDD and VSS           0.40%             0.40% and 0.33%
+Power, workload at TT          56.0 mW           56.0 mW
+Leaf spread (figures, SS)      52.8 ps           53.1 ps
+Insertion (figures, SS)        296.9 to 349.7    297.0 to 350.1
+Hold buffers (figures)         9.01%             9.13%
+Utilization (figures)          53.72%            53.75%
+SLVT share (figures)           9.16%             9.14%
+============================== ================= =================
+
+The figures of ``lane-signoff-7``'s column are from the run's own lines and
+from ``make figures-lane`` on its database
+(``runs/reports/figures_hyx_lane.txt``); the hold-buffer share counts the
+76 delay cells of the new stage (3,389 cells, 343.0 of 3,757.4 um2).

@@ -131,3 +131,67 @@ Changes after the trial: the clock-leaf split now runs ahead of the
 balance, and the slack that limits the register offset takes in the paths
 between the lanes and the top's own registers as well as the ports. No top
 build has run with them.
+
+4. Second trial and the changes before the build on the final lane
+==================================================================
+
+``top-trial-2`` ran the whole top flow at ``f41e126`` in a clone of its
+own, on the views of ``lane-eco-2`` (the rebuilt lane before its delay-cell
+stage). Its tree stage left the registers +20.5 ps from the lanes' mean
+with an estimated spread of 37.9 ps. After the second ECO round, extracted
+at SS:
+
+.. code-block:: text
+
+   probe    SS  taps  228.1 to  231.3 ps, spread   3.1 ps; lane insertion  250.4 to  315.7 ps, lane mean  512.7 ps
+   probe    SS  top registers mean  526.3,  507.9 to  574.7 ps over 5189 pins,  +13.6 ps from the lanes
+   5_3_eco  SS  setup WNS   -27.5 TNS     -27.5   hold WNS    -0.4 TNS      -0.4 ps
+   5_3_eco  FF  setup WNS   145.5 TNS       0.0   hold WNS     2.7 TNS       0.0 ps
+
+The top's own spread is 66.8 ps and the spread over both levels 96.2 ps
+(478.5 to 574.7 ps). Three faults were read from it:
+
+* **The balance moved the lanes 61.1 ps where it asked 35.5 ps.** The first
+  ECO round put a ``BUFx12`` and a ``BUFx3`` in front of the H-tree root;
+  on the extracted wires they read 43.2 ps (the first pad takes the
+  trunk's long wire) and 22.9 ps. Measured over all pads of the trial, the
+  cells' own delays at SS are BUFx6f 19.0 ps (17 pads), BUFx3 21.0 (30),
+  BUFx12 24.3 (159) and BUFx4 27.5 (8), against the placement estimates of
+  15.5, 13.0, 22.5 and 20.0 ps that the balance counted. The lanes' scan
+  output ``u_lane2/scan_out[10]`` to ``scan_out[42]`` then read -30.5 ps
+  after the second round, whose path is below.
+* **The feed-throughs of the lanes' scan outputs carry long wires between
+  buffers.** In that path one 157 um wire from a ``BUFx5`` to the port's
+  buffer took 155.6 ps at 5_route; the line from the lane to the south
+  edge passes the SRAMs south of the centre, where there are no rows.
+* **The delay-cell stage stopped on its first pin endpoint** (``invalid
+  command name "NULL"``): ``insert_buffer`` adds a number to the name it is
+  given, so the cell was not found by that name. The lane's endpoints are
+  all ports, which the stage makes by name, so the lane did not meet it.
+
+.. code-block:: text
+
+   228.2   u_lane2/clk             (168.1 at 5_route; 35.5 ps of pads asked)
+   762.3   u_lane2/scan_out[10]    lane's own part, 534.1 ps
+   856.9   place4363/Y             three buffers beside the lane
+   951.1   wire11599/Y             two BUFx2 added by the ECO's repair
+  1026.0   scan_out[42]            wire1186 (BUFx16f) at the port, 71.5 ps
+   995.5   required (register mean 525.5 ps, port budget 500 ps)
+
+Changes for the build on the final lane (``top-route-7``, ``top-eco-8``):
+
+* The tree stage's repair puts repeaters, one each 60 um
+  (``port_repeat_step``, ``BUFx6f``), on every two-pin net of the buffer
+  chain in front of each output port whose ends lie more than 90 um apart;
+  points that snap to one row point across the SRAMs take one repeater
+  (``flow/hyx_top/repair_steps.tcl``). On the final lane's views it placed
+  114 repeaters on 83 nets.
+* The ECO's balance counts the pads at their measured delays
+  (``eco_pad_cells`` in ``flow/hyx_top/eco.tcl``), keeps 19 ps more
+  (``root_pad_extra``) against the port slack for the first pad in front
+  of the root, and limits the lanes' shift so that their latest flop stays
+  15 ps under the 595 ps insertion limit.
+* The delay-cell stage finds its cell as the driver of the endpoint's new
+  net. The lane's delay-cell stage was run again with the changed script in
+  a clone of its own: its database came out byte-identical (the SPEF
+  differs only in its date line).

@@ -306,3 +306,126 @@ The hold miss is one scan path. A third repair round or a scripted delay
 cell on the routed database is the next step, and neither was run. The port
 skew is the stream input register ``u_distributor/in_last``, which
 arrives 60.8 ps after the mean of the port registers at SS.
+
+10. Build on the signed-off lane
+================================
+
+The top was built from its floorplan on the views of ``lane-hold-3``, the
+lane that ``lane-signoff-7`` signs off, with the flow of ``f11e5b4``
+(``top-place-3`` to ``top-hold-1``). The floorplan and placement ran again
+since the top's clock settings file gained the repeater settings. Stage
+runtimes on 8 threads, with other runs beside them:
+
+============================== =========
+Stage                          Runtime
+============================== =========
+2_floorplan, 3_place           84 s, 565 s
+4_1_tree, 4_2_repair           230 s, 223 s
+5_0_tree_route, 5_1_grt        27 s, 763 s
+5_2_route                      1,843 s
+5_2_eco, 5_3_eco (+ extracts)  1,880 s, 2,052 s (+ 365 s)
+5_5_hold (+ extract)           973 s (+ 92 s)
+6_final, 6_gds                 102 s, 22 s
+============================== =========
+
+Stage figures (extracted wires from ``5_route`` on, SS unless named):
+
+.. code-block:: text
+
+   tree     SS  top registers mean  525.8,  514.4 to  546.5 ps over 5189 pins,  +23.8 ps from the lanes
+   cts      SS  setup WNS    -8.5 TNS      -8.5   hold WNS    -0.1 TNS      -0.1 ps
+   5_route  SS  setup WNS  -187.1 TNS   -5080.2   hold WNS     5.2 TNS       0.0 ps
+   5_route  FF  setup WNS    57.1 TNS       0.0   hold WNS   -11.0 TNS    -842.2 ps
+   balance  SS  spread 117.2 ps (top registers 40.0 ps) expected from 156.0 ps, lanes +4.4 ps against the register mean (port slack out 28.4, in 419.7 ps), 54 drivers moved
+   5_2_eco  SS  setup WNS   -28.6 TNS     -38.8   hold WNS     1.6 TNS       0.0 ps
+   5_2_eco  FF  setup WNS   122.5 TNS       0.0   hold WNS   -13.7 TNS     -47.5 ps
+   5_3_eco  SS  setup WNS   -11.5 TNS     -15.8   hold WNS     7.4 TNS       0.0 ps
+   5_3_eco  FF  setup WNS   117.7 TNS       0.0   hold WNS     4.1 TNS       0.0 ps
+   5_5_hold hold fix: 0 delay cells, 81 drivers resized, 162 nets routed again (touched)
+   5_5_hold SS  setup WNS   -10.9 TNS     -15.6   hold WNS     7.3 TNS       0.0 ps
+   5_5_hold FF  setup WNS   152.3 TNS       0.0   hold WNS     4.0 TNS       0.0 ps
+
+What the stages show:
+
+* The tree stage's repair put 639 buffers beside the lane outputs and 114
+  repeaters on 83 nets in front of the output ports. Its setup repair then
+  rebuilt the chain of ``scan_out[33]``: on the tree stage's estimates its
+  lane-side buffer drove 37.6 fF to the next repeater, 152.8 ps, so the
+  repeaters gained less than the wires they were placed on.
+* At ``5_route`` the stream inputs missed setup by up to 187 ps through
+  three ``HB4xp67`` hold buffers each, put in front of the input buffers by
+  the tree stage's hold repair (``s_axis_tuser[69]``: 144.6 ps on the pin's
+  wire, then 208.7, 109.1 and 96.4 ps in the delay cells). The first ECO
+  round takes every hold buffer out and repairs again, which cleared them.
+* The first round's balance moved both levels later together: the lanes'
+  scan outputs allowed the lanes only +4.4 ps against the top's register
+  mean (28.4 ps of slack less the 24 ps kept), and the H-tree's extracted
+  arrival at the taps was 167 ps against 219 ps at the tree stage. On the
+  extracted wires after the round, the taps read 224.4 to 224.9 ps and the
+  top's registers 533.0 to 593.3 ps.
+* The second round left two setup misses, repaired on the first round's
+  wires and moved by its own reroute. The delay-cell stage found no hold
+  endpoint under 3 ps and made 81 drivers stronger on pins within 90% of
+  the slew limit, among them the distributor's ``seg_data`` inverters that
+  drive all four lanes; the tie cell that holds lane 0's ``link_in_data``
+  has no stronger cell and was left. Its route of 162 touched nets ended
+  with no violation.
+
+``make figures`` on the final database (``runs/reports/figures_hyx_top.txt``)
+passes: tap spread 0.80 ps, top registers 531.7 to 594.8 ps (leaf spread
+63.1 ps), skew across both levels 74.9 ps with the lane's figures, hold
+buffers 8.99%, SLVT 8.81%, channels 9.94 to 11.88 um. ``make scan-shift``
+on both final databases passes (lane 16 chains, 1,410 bits; top 14 own
+chains, 2,794 bits; 0 errors), and ``make four-state`` passes.
+
+``top-signoff-7`` is the whole sign-off run of that database with
+``--record``, with the top's rows for the clocks and the project's figures
+taken out of ``signoff/pending`` (a run of the clocks check alone had
+found nothing under its row). It ends ``SIGNOFF FAIL hyx_top (not signed
+off): 26 passed; failed: routing; open: ir, slack``:
+
+.. code-block:: text
+
+   fail rules/Metal_Spacing/M6: 12 in .../routing/violations.txt: htree_root_net and net3714 at 141.444 153.760 um,
+        htree_root_net and net3732 at 147.900 153.600 um, htree_root_net and seg_data[15] at 128.988 153.600 um and 9 more
+   fail setup/func/SS: -0.010784 ns (at least 0), s_axis_tvalid to u_power/s_axis_tready$_SDFF_PP0_/D;
+        2 of 12358 endpoints miss, by 0.01554 ns in all [open: ...]
+   fail drop/VDD: 4.7279 % (at most 2), 33.1 mV at u_lane3 (277.164, 79.38) [open: tool: ...]
+   fail drop/VSS: 5.2903 % (at most 2), 37 mV at u_lane3 (277.356, 79.382) [open: tool: ...]
+
+Hold passes (+4.03 ps), as do DRC (224 sampled windows), LVS, port skew,
+the electrical checks, gate-level simulation, mutants and coverage. The
+workload power is 266.6 mW. The twelve spacing violations all lie on the
+H-tree spine at y = 153.6 um on M6, against nets of the distributor's
+``seg_data`` outputs and two others; the five named ``seg_data`` nets are
+among those whose drivers the delay-cell stage made stronger and whose
+wires it routed again, and the detailed router's own count was zero. The
+IR item is the tool item of section 9, with the same pattern
+(``ir/VDD.current.csv`` puts u_lane3's current on M5 segments at
+y = 79.38 um).
+
+The project's checks on this run's files:
+
+============================ ================================================
+Check                        Result
+============================ ================================================
+``make flat-timing``         func and shift at FF pass (hold +4.03 ps);
+                             func SS: setup -4.76 ps on ``rst_n`` to
+                             ``u_lane3/u_reset_sync/stage1``, hold -2.31 ps
+                             on ``scan_in[66]`` to ``u_stitch/stage1_data[2]``
+                             SI; shift SS: setup +94.0 ps, hold -2.31 ps on
+                             the same path
+``make ir-top``              0.75% on VDD, 0.70% on VSS with the lanes' pins
+                             cut into 1,300 pieces; 4.73% and 5.29% with the
+                             pins whole (fails, as it must)
+``make idle-ratio``          4.28% (standard cells 1.197 mW idle, 27.989 mW
+                             under the workload)
+``make scan-shift``          lane 16 chains, 1,410 bits; top 14 own chains,
+                             2,794 bits; 0 errors
+``make four-state``          passes
+``make figures``             passes (section 10 above)
+============================ ================================================
+
+Not done: a stage that repairs setup after the last reroute, and a
+delay-cell stage whose slew step leaves the nets beside the H-tree alone;
+the release build. ``make handoff`` refuses the top's 12 views, since the run ends SIGNOFF FAIL, and writes nothing.

@@ -52,3 +52,12 @@ top-trial-1,2026-12-24,9db0b77+,hyx_top,trial,4.9,0.0,3.5,,,,"whole top flow on 
 lane-hold-1,2026-12-24,9db0b77+,hyx_lane,ECO,,,,,,,"delay cells on 53 endpoints under 3 ps (31 seq_data and link_out ports at FF) and a slew repair (27 buffers in 34 nets), touched nets routed alone: the detailed router stopped twice with DRT-1231 on u_receive/write_data[192] SE; stopped"
 lane-hold-2,2026-12-24,9db0b77+,hyx_lane,ECO,,,,,,,"delay cells alone on the same 53 endpoints: 391 and 356 markers after two iterations, then DRT-1231 on the same SE pin; the retry that reroutes that pin's net was stopped for the session's time, and the lane's flow keeps lane-eco-2"
 lane-signoff-6,2026-12-24,9db0b77,hyx_lane,signoff,20.3,0.0,-4.1,,0,3752,"whole run of lane-eco-2 with --record: SIGNOFF FAIL, 26 passed (drc, lvs, routing, ir 0.40%, power 56.0 mW, gatesim, mutants, coverage, bench with block_cycles 7,681); failed: slack (output hold -4.1 ps at FF on 28 of 211 ports) and electrical (slew 0.356 ns on 5 pins), whose pending rows were added during the run; make figures on its database: leaf spread 52.8 ps, insertion 296.9 to 349.7 ps, utilization 53.72%"
+top-trial-2,2026-12-24,f41e126,hyx_top,trial,-27.5,-27.5,-0.4,,,,"whole top flow at f41e126 in a clone of its own on lane-eco-2's views: after the second ECO round setup -30.5 ps at SS on u_lane2/scan_out[10] to scan_out[42] (the balance asked 35.5 ps of pads in front of the H-tree root and the lanes moved 61.1 ps), hold -0.4 ps at SS on s_axis_tuser[33]; extracted taps 228.1 to 231.3 ps, top registers 507.9 to 574.7 ps (66.8 ps), both levels 96.2 ps; the delay-cell stage stopped on its first pin endpoint (insert_buffer renames its cell)"
+lane-hold-3,2026-12-24,f41e126+,hyx_lane,ECO,20.4,0.0,5.9,,0,3757,"delay-cell stage on lane-eco-2's extracted wires: 76 cells on output ports under 6 ps (49 HB1xp67 on seq_data, 27 BUFx2 on link_out), 9 stronger drivers on 11 pins within 90% of the slew limit, every signal net routed again with no violation (53 min on 8 threads); hold +11.0 ps at SS and +5.9 ps at FF; run again in a clone with the pin-endpoint fix of the script: byte-identical database; the rename of the port delay cells' input nets was added after and applied by the stage's own loop to the routed database (72 nets; the views came out byte-identical); the stage has not been run whole with that last change"
+lane-signoff-7,2026-12-24,f11e5b4,hyx_lane,signoff,20.4,0.0,6.0,,0,3757,"whole run of lane-hold-3 with --record and the lane's pending rows removed: SIGNOFF PASS, 28 passed (drc, lvs, ir 0.40% VDD and 0.33% VSS, power 56.0 mW, gatesim, equiv, structure, mutants, coverage, bench with block_cycles 7,681); an earlier run before the port nets were renamed read 72 loops through the delay cells and was stopped; make figures: leaf spread 53.1 ps, insertion 297.0 to 350.1 ps, hold buffers 9.13%, SLVT 9.14%, utilization 53.75%"
+top-place-3,2026-12-24,f11e5b4,hyx_top,placement,,,,,,,"floorplan and placement again, since the top's clock settings gained the repeater settings (84 s and 565 s)"
+top-cts-3,2026-12-24,f11e5b4,hyx_top,CTS,-8.5,-8.5,-0.1,,,,"tree stage on lane-hold-3's views: registers +23.8 ps from the lanes, 514.4 to 546.5 ps estimated; repair: 639 lane output buffers, 114 port repeaters on 83 nets; setup -8.5 ps on u_lane2/scan_out[1] on estimates"
+top-route-7,2026-12-24,f11e5b4,hyx_top,route,-187.1,-5080.2,-11.0,0,,,"global route 763 s, detailed route 1,843 s; stream inputs -187.1 ps through three HB4xp67 each, left by the tree stage's hold repair and cleared by the ECO's first round"
+top-eco-8,2026-12-24,f11e5b4,hyx_top,ECO,-11.5,-15.8,4.1,,,,"two rounds; balance at measured pad delays moved 54 drivers, lanes +4.4 ps against the register mean (port slack out 28.4 ps); after the first round taps 224.4 to 224.9 ps, top registers 533.0 to 593.3 ps; after the second setup -11.5 ps at SS on two endpoints, hold +7.4 ps SS and +4.1 ps FF, hold buffers 9.00%"
+top-hold-1,2026-12-24,f11e5b4,hyx_top,ECO,-10.9,-15.6,4.0,,,,"delay-cell stage: no hold endpoint under 3 ps, 81 drivers made stronger on pins within 90% of the slew limit, 162 touched nets routed with no violation (973 s); make figures: tap spread 0.80 ps, top leaf spread 63.1 ps, insertion 531.7 to 594.8 ps, skew across both levels 74.9 ps, hold buffers 8.99%, SLVT 8.81%: PASS"
+top-signoff-7,2026-12-24,f11e5b4,hyx_top,signoff,-10.8,-15.5,4.0,,12,4232,"whole run of top-hold-1 with --record: SIGNOFF FAIL, 26 passed; failed: routing (12 M6 spacing violations between htree_root_net and seg_data nets routed again by the delay-cell stage); open: slack (setup -10.8 ps at SS on two endpoints), ir (tool: 4.73% VDD, 5.29% VSS); power 266.6 mW; flat timing: FF passes, SS setup -4.76 ps and hold -2.31 ps; make ir-top 0.75% and 0.70%; idle ratio 4.28%; scan shift and four-state pass"

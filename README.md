@@ -8,56 +8,54 @@ true history across the lanes in the top (`hyx_top`), and sends Zstandard
 sequences to the entropy coder on a 64-bit valid/ready link. Registers are
 reached over AHB-Lite on a 250 MHz fabric clock.
 
-![Floorplan of the top (top-trial-1): four lanes around the central cross, SRAMs, the top's cells and the H-tree](runs/hyx_top_layout.png)
+![Floorplan of the top (top-hold-1, final database): four lanes around the central cross, SRAMs, the top's cells and the H-tree](runs/hyx_top_layout.png)
 
-The design is **not signed off**. The lane partition was rebuilt from
-synthesis at `COMPARE_BYTES` = 8 with its register tree balanced by group
-(`lane-place-2` to `lane-eco-2`). Its whole sign-off run `lane-signoff-6`
-ends SIGNOFF FAIL on two items that its ECO stage's reroute left: output
-hold -4.1 ps at FF on 28 sequence outputs, and slew on 5 pins. Both now
-stand in `signoff/pending`, but the rows were written while the run went
-on, so no run has read them yet. The top has not yet been built on the rebuilt lane. Its
-last routed database and whole sign-off run (`top-eco-7`, `top-signoff-6`,
-SIGNOFF OPEN) rest on the lane at 16 bytes a compare and no longer stand
-for the design. The top's flow with its new tree stage was run once as a
-trial (`top-trial-1`) on the rebuilt lane's views from before its ECO stage.
-Every figure below names the run that made it, and `runs/runs.csv` gives the
-commit of each run: the lane's figures come from the flow at `9db0b77` (the
-lane's stage inputs are unchanged since), the trial's from the working tree
-between `9db0b77` and `4888689`, and CI from the commit that carries this
-README.
+The design is **not signed off**. The lane partition (`hyx_lane`) is
+signed off: its whole sign-off run `lane-signoff-7` ends SIGNOFF PASS
+(28 checks) on the database of its new delay-cell stage (`lane-hold-3`),
+which put delay cells on the sequence and link outputs that missed hold
+and stronger drivers on the nets over the slew limit. The top (`hyx_top`)
+was built on that lane's views (`top-route-7`, `top-eco-8`,
+`top-hold-1`); its state is given in the table and under the open items
+below: its whole sign-off run `top-signoff-7` ends SIGNOFF FAIL on 12
+spacing violations left by its delay-cell stage, with setup -10.9 ps at
+SS on two endpoints and the IR tool item open. Every figure names the run that made it, and `runs/runs.csv` gives
+the commit of each run. The lane's stages up to its ECO come from the flow
+at `9db0b77` (their inputs are unchanged since), its delay-cell stage and
+the top's build from the flow at `f11e5b4`; CI ran on the commit that
+carries this README.
 
 ## Targets and results
 
-The targets are the specification's. Each result names the run that made it.
-Rows marked *previous build* are of the lane at 16 bytes a compare and the
-top built on it.
+The targets are the specification's. Each result names the run that made
+it. `make figures` is `scripts/figures.tcl` on each level's final database
+(`runs/reports/figures_hyx_lane.txt`, `runs/reports/figures_hyx_top.txt`).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.0 GHz | lane +20.3 ps; top trial +4.9 ps after its ECO rounds | lane-signoff-6, top-trial-1 |
-| Hold, SS and FF with OCV | no negative slack | lane -4.1 ps at FF on 28 output ports (open); top trial +3.5 ps at FF | lane-signoff-6, top-trial-1 |
-| Flat timing across both levels | closes | not run on the rebuilt lane (needs the top's build) | - |
+| Core clock, SS 0.63 V 100 C | 1.0 GHz | lane +20.4 ps; top -10.9 ps on two endpoints (open) | lane-signoff-7, top-signoff-7 |
+| Hold, SS and FF with OCV | no negative slack | lane +5.95 ps; top +4.03 ps | lane-signoff-7, top-signoff-7 |
+| Flat timing across both levels | closes | FF passes in both modes (hold +4.03 ps); SS misses: setup -4.76 ps on `rst_n` into lane 3, hold -2.31 ps on `scan_in[66]` (open) | flat timing on lane-signoff-7 and top-signoff-7 |
 | Worst block | 9,000 cycles | 7,681 cycles (all-minimum-match block; blocks of 8-, 15-, 16-byte and long matches 5,860 to 6,227) | bench `workload`, COMPARE_BYTES 8 |
 | Sequence latency, lane port to `m_seq_data` | 12 cycles | assertion holds in every bench run | bench, all runs |
 | Lane size | about 22,000 cells | 22,675 standard cells synthesized (22,681 with macros) | lane-synth-2 |
 | Top size, own logic | about 14,000 cells | 21,329 standard cells (stitch 7,347, rescan 6,008) | top-synth-2 |
-| SLVT share | at most 32% of cells | lane 9.16%; top trial 8.54% | `make figures` on lane-eco-2, top-trial-1 |
-| Scan chains | at most 500 flops | lane 269 a chain at most (16 chains); top 433 | lane-place-2, top-eco-7 (previous build) |
-| Lane utilization | 52% to 56% (outline set at RTL freeze) | 52.6% expected at floorplan, 53.72% routed | lane-place-2, `make figures` on lane-eco-2 |
-| Plain channels | at most 12 um | margins 9.94 to 10.80 um; the horizontal arm (11.88 um) holds rows | top-trial-1 |
-| Insertion delay | at most 595 ps | lane alone 296.9 to 349.7 ps; top trial up to 625.4 ps (over) | `make figures` on lane-eco-2, top-trial-1 |
-| Leaf spread within a level | 85 ps | lane 52.8 ps (72.7 ps before the rebuild); top trial 85.3 ps | `make figures` on lane-eco-2, top-trial-1 |
-| Tap arrival spread | within 15 ps | top trial 0.85 ps | top-trial-1 |
-| Skew across both levels | within 100 ps | top trial 85.3 ps; not measured on a top built on the final lane | top-trial-1 |
-| Hold buffers | under 10% of cell area | lane 9.01%; top trial 8.89% (counted under module paths too) | lane-eco-2, top-trial-1 |
-| Idle standard-cell power | at most 15% of full load | not measured on the rebuilt lane (lane workload power 56.0 mW) | lane-signoff-6 |
-| Static IR drop | 3% per rail (1% lane, 2% top) | lane 0.40%; top not measured on the rebuilt lane | lane-signoff-6 |
-| DRC and LVS | no error beyond a stock block's | lane DRC and LVS pass | lane-signoff-6 |
-| `signoff` lock, design, bench | pass | pass at both levels | CI |
+| SLVT share | at most 32% of cells | lane 9.14%; top 8.81% | `make figures` on lane-hold-3, top-hold-1 |
+| Scan chains | at most 500 flops | lane 269 a chain at most (16 chains); top 433 (14 own chains); scan shift passes at both levels | lane-place-2, `make scan-shift` on both final databases |
+| Lane utilization | 52% to 56% (outline set at RTL freeze) | 52.6% expected at floorplan, 53.75% routed | lane-place-2, `make figures` on lane-hold-3 |
+| Plain channels | at most 12 um | margins 9.94 to 10.80 um; the horizontal arm (11.88 um) holds rows | `make figures` on top-hold-1 |
+| Insertion delay | at most 595 ps | lane alone 297.0 to 350.1 ps; top registers 531.7 to 594.8 ps, 0.2 ps inside the limit | `make figures` on lane-hold-3, top-hold-1 |
+| Leaf spread within a level | 85 ps | lane 53.1 ps; top 63.1 ps (aims of about 45 and 50 ps missed) | `make figures` on lane-hold-3, top-hold-1 |
+| Tap arrival spread | within 15 ps | 0.80 ps | `make figures` on top-hold-1 |
+| Skew across both levels | within 100 ps | 74.9 ps | `make figures` on top-hold-1 |
+| Hold buffers | under 10% of cell area | lane 9.13%; top 8.99% (delay-cell stage's cells counted) | `make figures` on lane-hold-3, top-hold-1 |
+| Idle standard-cell power | at most 15% of full load | 4.28% (standard cells 1.197 mW idle against 27.989 mW under the workload; the top's own 0.527 against 6.204 mW) | `make idle-ratio` on the idle runs and lane-signoff-7, top-signoff-7 |
+| Static IR drop | 3% per rail (1% lane, 2% top) | lane 0.40% (VDD), 0.33% (VSS); top 4.73% and 5.29% in the sign-off check, which loads each lane on one row (tool item), 0.75% and 0.70% by `make ir-top` with the lanes' load spread | lane-signoff-7, top-signoff-7, `make ir-top` |
+| DRC and LVS | no error beyond a stock block's | lane DRC and LVS pass; top DRC (224 sampled windows) and LVS pass, routing check 12 M6 spacing violations (open) | lane-signoff-7, top-signoff-7 |
+| `signoff` lock, design, bench | pass | pass at both levels | CI, lane-signoff-7, top-signoff-7 |
 | `signoff` mutants | 85% of 30, 70% of 20 | lane 26 of 30 and 17 of 20, top 29 of 30 and 18 of 20 | function checks at COMPARE_BYTES 8, CI |
 | `signoff` coverage | 90% lines and branches | lane 98.9% and 98.8%, whole design 99.3% and 98.4% | function checks at COMPARE_BYTES 8, CI |
-| SIGNOFF PASS, both levels | pass | lane SIGNOFF FAIL (slack, electrical; 26 checks pass); top not run on the rebuilt lane | lane-signoff-6 |
+| SIGNOFF PASS, both levels | pass | lane SIGNOFF PASS (28 checks); top SIGNOFF FAIL (26 checks pass; failed: routing; open: slack, ir) | lane-signoff-7, top-signoff-7 |
 
 ## What is closed and what is open
 
@@ -68,36 +66,48 @@ compare width (8 bytes, design review change C1), the testbench (eleven runs,
 all passing, the workload with four blocks of directed match lengths),
 constraints for both levels and modes, and CI with coverage. The lane is
 built by `make` to GDS at a fixed outline, with its LEF and its SS, TT and
-FF views. Both levels run shared stage scripts (`flow/lib`), among them a
-balance of the register groups after the tree builder that took the lane's
-extracted leaf spread from 72.7 to 52.8 ps (`runs/hyx_lane_clock_tree.rst`,
-section 6). `make handoff` collects the hand-off views, and
+FF views, and is signed off (`lane-signoff-7`). The top is built by `make`
+on those views to GDS with its H-tree, register tree, two ECO rounds and the
+delay-cell stage. Both levels run shared stage scripts (`flow/lib`), among
+them a balance of the register groups after the tree builder and the
+delay-cell stage (`flow/lib/hold.tcl`). The project's figures (tap spread,
+insertion, skew across both levels, leaf spreads, hold-buffer and SLVT
+shares, utilization, channels), the scan shift and the four-state run pass
+on the final databases. `make handoff` collects the hand-off views, and
 `make top-picture` and `make lane-picture` draw the floorplans.
 
 Open, with the items in `signoff/pending`:
 
-* The top is not built on the rebuilt lane. Its tree stage, ECO rounds and
-  the new delay-cell stage (`flow/lib/hold.tcl`) ran as a trial only
-  (`runs/hyx_top_clock_tree.rst`, section 3), where the top's registers
-  reached 625.4 ps against the 595 ps insertion limit and spread over
-  85.3 ps.
-* The lanes' scan outputs limit the offset between the two levels' means:
-  the lane's own part of the path is 566 ps from its pin, 140 ps of it wire
-  from each chain's last flop, and the top's feed-through 220 ps, under a
-  `scan_out` budget that leaves the feed-through no part of the period. The
-  fix (chain ends at their pins, a 700 ps budget) needs a lane build.
-* The lane misses output hold by 4.1 ps at FF on 28 of its sequence
-  outputs and the slew limit on 5 pins (0.356 ns against 0.32 ns), both left
-  by its ECO stage's reroute. The delay-cell stage that fixes the hold
-  misses stopped twice on one pin without an access point (DRT-1231), so it
-  does not run in the lane's flow (`runs/hyx_lane_signoff.rst`, section 6).
-* The lane's extracted leaf spread, 52.8 ps, misses the aim of about 45 ps,
-  and its latest flop is 16.9 ps later than before the rebuild.
+* The top misses setup by 10.9 ps at SS on two endpoints after its last
+  reroute (`s_axis_tvalid` to `u_power/s_axis_tready`, and
+  `u_outq/stage_count[0]` to the clock gate `u_regs/_1712_`): the second
+  ECO round repairs on the extracted wires of the first, and its own
+  reroute moves these paths; no stage repairs setup after it
+  (`runs/hyx_top_route.rst`, section 10).
+* The top's routing check finds 12 M6 spacing violations between the
+  H-tree spine (`htree_root_net`) and `seg_data` nets of the distributor.
+  Those nets were routed again by the top's delay-cell stage, whose slew
+  step made their drivers stronger (all five named nets are among them);
+  the detailed router reported no violation. The stage's slew step at the
+  top, or the H-tree's spacing in its incremental route, is the next fix.
+* Flat timing across both levels misses at SS: setup -4.76 ps on `rst_n`
+  into lane 3's reset synchronizer (the top's one-period bound on `rst_n`
+  carried into the lane) and hold -2.31 ps on `scan_in[66]` to
+  `u_stitch/stage1_data[2]` in both modes; both modes pass at FF.
+* The lanes' scan outputs still limit the offset between the two levels'
+  means. The lane's own part of the path is 566 ps from its pin, 140 ps of
+  it wire from each chain's last flop, under a `scan_out` budget of 500 ps;
+  the top's repeaters on the feed-throughs (new in this build) were partly
+  undone by the setup repair after the tree. The balance moved the lanes
+  and the top's registers later together, and the top's latest register
+  stands 0.2 ps inside the 595 ps insertion limit. The fix at its cause
+  (chain ends at their pins, a 700 ps budget) needs a lane build.
+* The leaf spreads miss their aims: lane 53.1 ps (about 45 ps aimed), top
+  63.1 ps (about 50 ps aimed); both are within the 85 ps limit.
 * Release 1.0 (`runs/release-1.0.rst`, a clean-build `make signoff` and
-  `make handoff`) has not been made.
+  `make handoff`, `signoff run --release`) has not been made.
 * The sign-off's IR check loads each lane on one row through its centre.
-  This is a tool item, and `make ir-top` stands in (last run on the
-  previous build: 0.75% and 0.73%).
+  This is a tool item, and `make ir-top` stands in.
 
 Run records: `runs/hyx_lane_clock_tree.rst`, `runs/hyx_lane_signoff.rst`,
 `runs/hyx_top_clock_tree.rst` and `runs/hyx_top_route.rst`.
@@ -150,7 +160,7 @@ The test command for CI is `make ci`.
 and writes `build/handoff/manifest.txt` with each file's size, SHA-256,
 source and database. It starts no flow stage, and fails, naming the view,
 when a view is missing, older than its database or not the file that its
-sign-off run read. It has been run only on a made-up build tree so far.
+sign-off run read. On this build it refuses the top's 12 views, since `top-signoff-7` ends SIGNOFF FAIL, finds nothing wrong with the lane's 12, and writes nothing.
 `doc/integration.rst` gives the outline, pins, budgets, clock, resets, power,
 scan and open items for the engineer who places the engine.
 
