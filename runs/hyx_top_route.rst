@@ -400,9 +400,15 @@ H-tree spine at y = 153.6 um on M6, against nets of the distributor's
 ``seg_data`` outputs and two others; the five named ``seg_data`` nets are
 among those whose drivers the delay-cell stage made stronger and whose
 wires it routed again, and the detailed router's own count was zero. The
-IR item is the tool item of section 9, with the same pattern
-(``ir/VDD.current.csv`` puts u_lane3's current on M5 segments at
-y = 79.38 um).
+IR item is the tool item of section 9, with the same pattern: 150 M5
+segments of ``ir/VDD.current.csv`` end on the row y = 79.38 um, for
+example
+
+.. code-block:: text
+
+   M5,12.0310,75.9120,M5,12.0600,79.3800,1.664e-03
+   M5,12.0310,81.3120,M5,12.0600,79.3800,1.889e-03
+   M5,12.0310,146.1120,M5,12.0600,79.3800,1.242e-04
 
 The project's checks on this run's files:
 
