@@ -57,13 +57,21 @@ $(TOP)/5_3_eco.odb: $(TOP)/5_2_eco.sum
 	$(call timed,5_3_eco,ECO_IN=5_2_eco ECO_OUT=5_3_eco $(TOP_ECO))
 	$(call timed,5_4_extract,ECO_STEP=extract ECO_IN=5_3_eco $(TOP_ECO))
 
-# Delay cells on the hold misses that the rounds leave, routed alone
+# Delay cells on the hold misses and cell swaps on the setup misses that the
+# rounds leave, then every signal net routed again. Routing the touched nets
+# alone (top-hold-1) put 12 of them at the default spacing beside the
+# H-tree's wide M6 spine, which sign-off's checker counts and the router's
+# own count did not; the ECO rounds' full reroute had left none. The setup
+# margin of 8 ps and the hold margin of 5 ps cover the few ps by which the
+# new route moves each endpoint.
+TOP_HOLD := $(TOP_ENV) HOLD_MARGIN=5 SETUP_MARGIN=8 HOLD_REROUTE=all ECO_IN=5_3_eco ECO_OUT=5_5_hold
+
 $(TOP)/5_5_hold.sum: $(TOP)/5_3_eco.odb FORCE
-	$(call checksum,$< $(TOP_TIMING) $(TOP_SDC) flow/lib/hold.tcl flow/lib/routed.tcl $(TOP_BACKEND),)
+	$(call checksum,$< $(TOP_TIMING) $(TOP_SDC) flow/lib/hold.tcl flow/lib/routed.tcl $(TOP_BACKEND),$(TOP_HOLD))
 
 $(TOP)/5_5_hold.odb: $(TOP)/5_5_hold.sum
-	$(call timed,5_5_hold,ECO_IN=5_3_eco ECO_OUT=5_5_hold $(TOP_ENV) openroad -no_init -exit flow/lib/hold.tcl)
-	$(call timed,5_6_extract,HOLD_STEP=extract ECO_IN=5_3_eco ECO_OUT=5_5_hold $(TOP_ENV) openroad -no_init -exit flow/lib/hold.tcl)
+	$(call timed,5_5_hold,$(TOP_HOLD) openroad -no_init -exit flow/lib/hold.tcl)
+	$(call timed,5_6_extract,$(TOP_HOLD) HOLD_STEP=extract openroad -no_init -exit flow/lib/hold.tcl)
 
 # ----------------------------------------------------------------------------
 # Top finish and GDS

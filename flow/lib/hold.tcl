@@ -281,6 +281,131 @@ foreach pin_name [slew_violators] {
 puts "slew fix: $resized drivers resized"
 
 # ----------------------------------------------------------------------------
+# Cell swaps on the setup misses
+# ----------------------------------------------------------------------------
+
+# With SETUP_MARGIN (ps) set, each endpoint under that setup slack at SS is
+# mended by cell swaps along its worst path on the extracted wires, from the
+# endpoint back: a delay cell steps down through hold_fix_cells and then to
+# a buffer, and a logic cell takes its SLVT twin and then the next stronger
+# cell of its family. A swap stays only where it raises the endpoint's
+# slack by at least 0.5 ps, leaves every other endpoint at or above
+# min(SETUP_MARGIN, its worst before), and leaves hold at SS and FF at or
+# above min(hold_fix_margin, its worst before). The second ECO round's
+# reroute left two such endpoints at the top (top-signoff-7: -10.8 ps
+# through two delay cells on s_axis_tvalid, -4.8 ps on a clock gate's
+# enable), and no later stage repaired setup. The margin covers the few ps
+# by which the full reroute after this step moves each endpoint.
+set setup_repair_margin [expr {[info exists ::env(SETUP_MARGIN)] ? $::env(SETUP_MARGIN) : ""}]
+
+# Worst setup slack at SS over every endpoint but the one named
+proc other_setup_worst {name} {
+  foreach path [find_timing_paths -path_delay max -group_path_count 2 -endpoint_path_count 1 \
+      -sort_by_slack -scenes SS] {
+    if {[get_full_name [get_property $path endpoint]] ne $name} {
+      return [get_property $path slack]
+    }
+  }
+  return 1e9
+}
+
+proc hold_worst {} {
+  set worst 1e9
+  foreach corner $::corners {
+    foreach path [find_timing_paths -path_delay min -scenes $corner] {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+  }
+  return $worst
+}
+
+proc endpoint_setup_ss {pin} {
+  set paths [find_timing_paths -path_delay max -to $pin -scenes SS]
+  return [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e9}]
+}
+
+# Masters to try in order for one cell on a path
+proc setup_candidates {master} {
+  set candidates {}
+  set index [lsearch -exact $::hold_fix_cells $master]
+  if {$index >= 0} {
+    for {set step [expr {$index - 1}]} {$step >= 0} {incr step -1} {
+      lappend candidates [lindex $::hold_fix_cells $step]
+    }
+    return [concat $candidates $::port_fix_cells]
+  }
+  if {[regexp {^(.*)_ASAP7_75t_L$} $master -> head]} {
+    set twin ${head}_ASAP7_75t_SL
+    if {[[ord::get_db] findMaster $twin] ne "NULL"} {
+      lappend candidates $twin
+      set master $twin
+    }
+  }
+  return [concat $candidates [lrange [stronger_masters $master] 0 1]]
+}
+
+set setup_swaps 0
+if {$setup_repair_margin ne ""} {
+  set setup_endpoints {}
+  foreach path [find_timing_paths -path_delay max -slack_max $setup_repair_margin -group_path_count 10000 \
+      -endpoint_path_count 1 -scenes SS] {
+    lappend setup_endpoints [get_full_name [get_property $path endpoint]]
+  }
+  puts "setup fix: [llength $setup_endpoints] endpoints under $setup_repair_margin ps at SS"
+  foreach name $setup_endpoints {
+    set port [get_ports -quiet $name]
+    set pin [expr {[llength $port] ? $port : [get_pins $name]}]
+    set setup_before [endpoint_setup_ss $pin]
+    set path [lindex [find_timing_paths -path_delay max -to $pin -scenes SS] 0]
+    set drivers {}
+    foreach point [get_property $path points] {
+      set point_pin [get_property $point pin]
+      if {[get_property $point_pin direction] ne "output" || [llength [get_ports -quiet [get_full_name $point_pin]]]} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $point_pin]]
+      if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [$inst isDoNotTouch] ||
+          [[[sta::sta_to_db_pin $point_pin] getNet] getSigType] eq "CLOCK"} {
+        continue
+      }
+      set drivers [linsert $drivers 0 $inst]
+    }
+    set swaps {}
+    foreach inst $drivers {
+      set slack [endpoint_setup_ss $pin]
+      if {$slack >= $setup_repair_margin} {
+        break
+      }
+      set other_floor [expr {min($setup_repair_margin, [other_setup_worst $name])}]
+      set hold_floor [expr {min($hold_fix_margin, [hold_worst])}]
+      set before [[$inst getMaster] getName]
+      set kept $before
+      foreach master [setup_candidates $before] {
+        if {[catch {$inst swapMaster [[ord::get_db] findMaster $master]}]} {
+          break
+        }
+        set new_slack [endpoint_setup_ss $pin]
+        if {$new_slack < $slack + 0.5 || [other_setup_worst $name] < $other_floor || [hold_worst] < $hold_floor} {
+          $inst swapMaster [[ord::get_db] findMaster $kept]
+          break
+        }
+        set kept $master
+        set slack $new_slack
+      }
+      if {$kept ne $before} {
+        lappend swaps "[$inst getName] $before -> $kept"
+        incr setup_swaps
+      }
+    }
+    set line [format "setup fix %-48s setup %6.1f -> %6.1f ps, hold worst %5.1f ps: %s" $name $setup_before \
+      [endpoint_setup_ss $pin] [hold_worst] [expr {[llength $swaps] ? [join $swaps ", "] : "no swap kept"}]]
+    puts $line
+    lappend lines $line
+  }
+}
+puts "setup fix: $setup_swaps cells swapped"
+
+# ----------------------------------------------------------------------------
 # Legalization and routing of the touched nets
 # ----------------------------------------------------------------------------
 
@@ -352,6 +477,7 @@ set channel [open $figures a]
 foreach line $lines {
   puts $channel $line
 }
-puts $channel [format "%-8s hold fix: %d delay cells, %d drivers resized, %d nets routed again (%s)" $eco_out $index $resized $touched $reroute]
+puts $channel [format "%-8s hold fix: %d delay cells, %d drivers resized, %d cells swapped for setup, %d nets routed again (%s)" \
+  $eco_out $index $resized $setup_swaps $touched $reroute]
 close $channel
 write_db $build_dir/$eco_out.odb
