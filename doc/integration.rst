@@ -23,7 +23,8 @@ The engine is not signed off. The lane, rebuilt at ``COMPARE_BYTES`` = 8
 with its register tree balanced by group and a delay-cell stage on its
 ports (``lane-place-2`` to ``lane-hold-3``), on the same outline and pins,
 signs off (``lane-signoff-7``). The top was built on that lane's views
-(``top-place-3`` to ``top-hold-1``); its sign-off run is ``top-signoff-7``.
+(``top-place-3`` to ``top-hold-2``); its sign-off run ``top-signoff-8``
+ends SIGNOFF OPEN, with the IR check open as a tool item.
 Figures below that name ``top-eco-7``, ``top-signoff-5`` or
 ``top-signoff-6`` are of the previous build, on the lane at 16 bytes a
 compare, and are kept where the new build has not measured them.
@@ -275,19 +276,19 @@ measured at FF.
 =========================================== ================ ========= =====================
 Figure                                      Value            Limit     Run
 =========================================== ================ ========= =====================
-Tap arrival spread                          0.80 ps          15 ps     top-hold-1
+Tap arrival spread                          0.43 ps          15 ps     top-hold-2
 Tap arrival from ``clk``                    224.4 to 224.9   \-        top-eco-8, after the
                                             ps                         first round
 Lane registers from the lane's ``clk`` pin  297.0 to 350.1   \-        lane-hold-3
                                             ps
 Lane leaf spread                            53.1 ps          85 ps     lane-hold-3
-Top's own registers from ``clk``            531.7 to 594.8   595 ps    top-hold-1
+Top's own registers from ``clk``            529.6 to 594.2   595 ps    top-hold-2
                                             ps
-Top's own registers, mean                   558.2 ps         \-        top-hold-1
-Top leaf spread                             63.1 ps          85 ps     top-hold-1
-Latest register from ``clk``                594.8 ps         595 ps    top-hold-1
-Skew over both levels                       74.9 ps          100 ps    top-hold-1
-Port register skew                          within 50 ps     50 ps     top-signoff-7
+Top's own registers, mean                   555.3 ps         \-        top-hold-2
+Top leaf spread                             64.6 ps          85 ps     top-hold-2
+Latest register from ``clk``                594.2 ps         595 ps    top-hold-2
+Skew over both levels                       74.6 ps          100 ps    top-hold-2
+Port register skew                          within 50 ps     50 ps     top-signoff-8
 =========================================== ================ ========= =====================
 
 The lane figures of ``make figures`` are measured from the lane's ``clk``
@@ -606,30 +607,26 @@ level are expected to be equal, which the manifest's checksums show.
 10.1 Open items
 ---------------
 
-The items below are open on the build of the signed-off lane. The first,
-the IR drop and flat timing stand in ``signoff/pending`` with their figures.
+The items below are open on the build of the signed-off lane. The IR drop
+and flat timing stand in ``signoff/pending`` with their figures.
 
 ================================ =================== ========== =======================================
 Item                             Figure              Limit      Reason and run
 ================================ =================== ========== =======================================
-Setup at SS, top                 -10.9 ps and        0 ps       ``s_axis_tvalid`` to
-                                 -4.7 ps, two                   ``u_power/s_axis_tready`` and
-                                 endpoints, func                ``u_outq/stage_count[0]`` to a clock
-                                                                gate, moved by the second ECO round's
-                                                                reroute (top-signoff-7)
-Routing, top                     12 M6 spacing       none       the H-tree spine against ``seg_data``
-                                 violations                     nets routed again by the delay-cell
-                                                                stage (top-signoff-7)
+Setup at SS, top                 +1.82 ps            0 ps       met, with little margin; the delay-cell
+                                                                stage's full reroute took 9.7 ps of
+                                                                its 8 ps setup margin (top-signoff-8)
 Static IR drop, sign-off check   4.73% VDD,          2%         a tool item, since the check puts each
                                  5.29% VSS                      lane's load on one row. ``make ir-top``
-                                                                gives 0.75% and 0.70% (top-signoff-7)
-Flat timing                      setup -4.76 ps,     0 ps       ``rst_n`` into lane 3's reset
-                                 hold -2.31 ps, at              synchronizer; ``scan_in[66]`` to
-                                 SS                             ``u_stitch/stage1_data[2]``; FF passes
-                                                                (top-signoff-7 and lane-signoff-7
-                                                                files)
+                                                                gives 0.75% and 0.70% (top-signoff-8)
+Flat timing                      hold -3.45 ps at    0 ps       ``scan_in[66]`` to
+                                 SS, func and shift             ``u_stitch/stage1_data[2]``, launched
+                                                                from a lane register picked as the
+                                                                mean-arrival reference in the flat
+                                                                run; setup and FF pass (top-signoff-8
+                                                                and lane-signoff-7 files)
 Leaf spreads                     lane 53.1 ps, top   85 ps      within the limit, over the aims of
-                                 63.1 ps                        about 45 and 50 ps (figures)
+                                 64.6 ps                        about 45 and 50 ps (figures)
 ================================ =================== ========== =======================================
 
 The synthesized sizes are also above the planned ones. The lane has 22,675

@@ -269,3 +269,15 @@ The figures of ``lane-signoff-7``'s column are from the run's own lines and
 from ``make figures-lane`` on its database
 (``runs/reports/figures_hyx_lane.txt``); the hold-buffer share counts the
 76 delay cells of the new stage (3,389 cells, 343.0 of 3,757.4 um2).
+
+8. The stage run whole
+======================
+
+``lane-hold-4`` ran ``make lane-hold`` with the stage script of ``10b39f9``:
+the port-net rename of section 7 inside the stage, and the new setup step
+of the top (section 11 of ``runs/hyx_top_route.rst``), which is off in the
+lane's flow (no ``SETUP_MARGIN``; the stage's line reads "0 cells swapped
+for setup"). It took 3,101 s on 8 threads, with the top's stage beside it,
+and ended with no routing violation. Its ``5_3_hold.odb`` is byte-identical
+(``cmp``) to that of ``lane-hold-3`` with the rename applied, so make kept
+the final database, GDS and views, and ``lane-signoff-7`` stands for it.

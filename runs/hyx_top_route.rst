@@ -435,3 +435,54 @@ Check                        Result
 Not done: a stage that repairs setup after the last reroute, and a
 delay-cell stage whose slew step leaves the nets beside the H-tree alone;
 the release build. ``make handoff`` refuses the top's 12 views, since the run ends SIGNOFF FAIL, and writes nothing.
+
+11. Setup swaps and a full reroute in the delay-cell stage
+==========================================================
+
+Two changes at the causes that section 10 left:
+
+* The setup misses came from the second ECO round's reroute, after which
+  no stage repaired setup. The delay-cell stage (``flow/lib/hold.tcl``)
+  gained a setup step, on with ``SETUP_MARGIN``: on the extracted wires,
+  each endpoint under the margin at SS gets cell swaps along its worst
+  path, from the endpoint back (a delay cell steps down through the
+  ``HB`` cells to a buffer; a logic cell takes its SLVT twin, then the
+  next stronger cell of its family). A swap stays only where the endpoint
+  gains 0.5 ps or more, no other endpoint falls below min(margin, its
+  worst before) and hold at SS and FF stays at or above min(hold margin,
+  its worst before).
+* The spacing violations lay beside the H-tree's wide M6 spine, on nets
+  that the stage's touched-net route had put there at the default
+  spacing; the ECO rounds' full reroute had left none, and sign-off's
+  routing check notes that it holds nets with a non-default rule to the
+  LEF's spacing. The top's stage now routes every signal net again
+  (``HOLD_REROUTE=all``), as the lane's does.
+
+The top runs the stage with ``SETUP_MARGIN=8``, ``HOLD_MARGIN=5`` and
+``HOLD_REROUTE=all`` (``flow/top.mk``), on the same ``5_3_eco`` database
+as ``top-hold-1``. ``top-hold-2``, 1,922 s and 112 s for the extraction on
+8 threads, with the lane's stage beside it:
+
+.. code-block:: text
+
+   hold fix: 8 endpoints under 5 ps               (HB1xp67 each, hold +4.1..+5.0 -> +13.8..+16.6 ps)
+   slew fix: 81 drivers resized
+   setup fix u_power/s_axis_tready$_SDFF_PP0_/D   setup -11.5 -> 82.0 ps: u_power/_69_ NAND2x1 L -> SL,
+                                                  u_power/hold9680 HB4xp67 -> BUFx2
+   setup fix u_regs/_1712_/ENA                    setup  -4.3 -> 12.9 ps: u_regs/_0997_ AND4x1 -> AND4x2,
+                                                  wire12337 BUFx2 -> BUFx3
+   setup fix scan_out[5]                          setup   2.7 ->  8.0 ps: wire1230 BUFx16f L -> SL
+   setup fix scan_out[3]                          setup   7.7 -> 13.3 ps: wire1234 BUFx16f L -> SL
+   5_5_hold hold fix: 8 delay cells, 81 drivers resized, 6 cells swapped for setup, 185 nets routed again (all)
+   5_5_hold SS  setup WNS     1.8 TNS       0.0   hold WNS     8.9 TNS       0.0 ps
+   5_5_hold FF  setup WNS   150.6 TNS       0.0   hold WNS     4.5 TNS       0.0 ps
+   5_5_hold hold buffers 3728, 380.4 um2 of 4232.9 um2 cell area (8.99%)
+
+The full route ended with no violation. The reroute took 9.7 ps of the
+8 ps margin on the worst endpoint, so the setup slack is thin (+1.8 ps).
+
+``make figures`` on the new final database
+(``runs/reports/figures_hyx_top.txt``) passes: tap spread 0.43 ps, top
+registers 529.6 to 594.2 ps (leaf spread 64.6 ps), skew across both levels
+74.6 ps, hold buffers 9.00%, SLVT 8.82%. ``make scan-shift-top`` and
+``make four-state`` pass.

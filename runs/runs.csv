@@ -61,3 +61,6 @@ top-route-7,2026-12-24,f11e5b4,hyx_top,route,-187.1,-5080.2,-11.0,0,,,"global ro
 top-eco-8,2026-12-24,f11e5b4,hyx_top,ECO,-11.5,-15.8,4.1,,,,"two rounds; balance at measured pad delays moved 54 drivers, lanes +4.4 ps against the register mean (port slack out 28.4 ps); after the first round taps 224.4 to 224.9 ps, top registers 533.0 to 593.3 ps; after the second setup -11.5 ps at SS on two endpoints, hold +7.4 ps SS and +4.1 ps FF, hold buffers 9.00%"
 top-hold-1,2026-12-24,f11e5b4,hyx_top,ECO,-10.9,-15.6,4.0,,,,"delay-cell stage: no hold endpoint under 3 ps, 81 drivers made stronger on pins within 90% of the slew limit, 162 touched nets routed with no violation (973 s); make figures: tap spread 0.80 ps, top leaf spread 63.1 ps, insertion 531.7 to 594.8 ps, skew across both levels 74.9 ps, hold buffers 8.99%, SLVT 8.81%: PASS"
 top-signoff-7,2026-12-24,f11e5b4,hyx_top,signoff,-10.8,-15.5,4.0,,12,4232,"whole run of top-hold-1 with --record: SIGNOFF FAIL, 26 passed; failed: routing (12 M6 spacing violations between htree_root_net and seg_data nets routed again by the delay-cell stage); open: slack (setup -10.8 ps at SS on two endpoints), ir (tool: 4.73% VDD, 5.29% VSS); power 266.6 mW; flat timing: FF passes, SS setup -4.76 ps and hold -2.31 ps; make ir-top 0.75% and 0.70%; idle ratio 4.28%; scan shift and four-state pass"
+lane-hold-4,2026-12-24,10b39f9,hyx_lane,ECO,20.4,0.0,5.9,,0,3757,"make lane-hold with the stage script of 10b39f9 (rename inside the stage; setup step off in the lane's flow): 76 delay cells, 9 stronger drivers, 0 setup swaps, every signal net routed again with no violation (3,101 s on 8 threads); 5_3_hold.odb byte-identical to lane-hold-3's renamed database, so the final database, GDS, views and lane-signoff-7 stand"
+top-hold-2,2026-12-24,10b39f9,hyx_top,ECO,1.8,0.0,4.5,,0,4233,"delay-cell stage on top-eco-8 with SETUP_MARGIN=8 HOLD_MARGIN=5 HOLD_REROUTE=all: 8 HB1xp67 on endpoints under 5 ps, 81 stronger drivers, 6 cells swapped on 4 setup endpoints (s_axis_tvalid path -11.5 to +82.0 ps, u_regs/_1712_ ENA -4.3 to +12.9 ps), every signal net routed again with no violation (1,922 s); extracted setup +1.8 ps SS, hold +8.9 ps SS and +4.5 ps FF; make figures: tap spread 0.43 ps, top leaf spread 64.6 ps, insertion 529.6 to 594.2 ps, skew across both levels 74.6 ps, hold buffers 9.00%, SLVT 8.82%: PASS"
+top-signoff-8,2026-12-24,10b39f9,hyx_top,signoff,1.8,0.0,4.5,,0,4233,"whole run of top-hold-2 with --record and the slack row taken out of signoff/pending: SIGNOFF OPEN, 28 passed; open: ir (tool: 4.73% VDD, 5.29% VSS, 150 lines of ir/VDD.current.csv end on y = 79.38 um); routing passes (nets with a non-default rule held to the LEF's spacing); drc 224 sampled windows (3,395 s); power 266.6 mW; flat timing: FF passes (hold +4.51 ps), SS setup +1.82 ps, SS hold -3.45 ps on scan_in[66] in both modes"

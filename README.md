@@ -8,22 +8,24 @@ true history across the lanes in the top (`hyx_top`), and sends Zstandard
 sequences to the entropy coder on a 64-bit valid/ready link. Registers are
 reached over AHB-Lite on a 250 MHz fabric clock.
 
-![Floorplan of the top (top-hold-1, final database): four lanes around the central cross, SRAMs, the top's cells and the H-tree](runs/hyx_top_layout.png)
+![Floorplan of the top (top-hold-2, final database): four lanes around the central cross, SRAMs, the top's cells and the H-tree](runs/hyx_top_layout.png)
 
 The design is **not signed off**. The lane partition (`hyx_lane`) is
 signed off: its whole sign-off run `lane-signoff-7` ends SIGNOFF PASS
-(28 checks) on the database of its new delay-cell stage (`lane-hold-3`),
-which put delay cells on the sequence and link outputs that missed hold
-and stronger drivers on the nets over the slew limit. The top (`hyx_top`)
-was built on that lane's views (`top-route-7`, `top-eco-8`,
-`top-hold-1`); its state is given in the table and under the open items
-below: its whole sign-off run `top-signoff-7` ends SIGNOFF FAIL on 12
-spacing violations left by its delay-cell stage, with setup -10.9 ps at
-SS on two endpoints and the IR tool item open. Every figure names the run that made it, and `runs/runs.csv` gives
+(28 checks) on the database of its delay-cell stage (`lane-hold-3`; the
+stage run whole again at `10b39f9`, `lane-hold-4`, gave a byte-identical
+database). The top (`hyx_top`) was built on that lane's views
+(`top-route-7`, `top-eco-8`, `top-hold-2`); its whole sign-off run
+`top-signoff-8` ends SIGNOFF OPEN: 28 checks pass, and the one open item
+is the IR check, whose reason starts with 'tool:' (the check loads each
+lane on one row through its centre; `make ir-top` stands in and passes).
+Flat timing across both levels misses hold by 3.45 ps at SS on one scan
+input. Every figure names the run that made it, and `runs/runs.csv` gives
 the commit of each run. The lane's stages up to its ECO come from the flow
-at `9db0b77` (their inputs are unchanged since), its delay-cell stage and
-the top's build from the flow at `f11e5b4`; CI ran on the commit that
-carries this README.
+at `9db0b77` (their inputs are unchanged since), its delay-cell stage from
+the flow at `10b39f9`, and the top's build from the flow at `f11e5b4` up
+to its ECO rounds and at `10b39f9` for its delay-cell stage; CI ran on the
+commit that carries this README.
 
 ## Targets and results
 
@@ -33,29 +35,29 @@ it. `make figures` is `scripts/figures.tcl` on each level's final database
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.0 GHz | lane +20.4 ps; top -10.9 ps on two endpoints (open) | lane-signoff-7, top-signoff-7 |
-| Hold, SS and FF with OCV | no negative slack | lane +5.95 ps; top +4.03 ps | lane-signoff-7, top-signoff-7 |
-| Flat timing across both levels | closes | FF passes in both modes (hold +4.03 ps); SS misses: setup -4.76 ps on `rst_n` into lane 3, hold -2.31 ps on `scan_in[66]` (open) | flat timing on lane-signoff-7 and top-signoff-7 |
+| Core clock, SS 0.63 V 100 C | 1.0 GHz | lane +20.4 ps; top +1.82 ps | lane-signoff-7, top-signoff-8 |
+| Hold, SS and FF with OCV | no negative slack | lane +5.95 ps; top +4.51 ps | lane-signoff-7, top-signoff-8 |
+| Flat timing across both levels | closes | FF passes in both modes (hold +4.51 ps); SS setup +1.82 ps (func) and +93.67 ps (shift); SS hold -3.45 ps on `scan_in[66]` in both modes (open) | flat timing on lane-signoff-7 and top-signoff-8 |
 | Worst block | 9,000 cycles | 7,681 cycles (all-minimum-match block; blocks of 8-, 15-, 16-byte and long matches 5,860 to 6,227) | bench `workload`, COMPARE_BYTES 8 |
 | Sequence latency, lane port to `m_seq_data` | 12 cycles | assertion holds in every bench run | bench, all runs |
 | Lane size | about 22,000 cells | 22,675 standard cells synthesized (22,681 with macros) | lane-synth-2 |
 | Top size, own logic | about 14,000 cells | 21,329 standard cells (stitch 7,347, rescan 6,008) | top-synth-2 |
-| SLVT share | at most 32% of cells | lane 9.14%; top 8.81% | `make figures` on lane-hold-3, top-hold-1 |
+| SLVT share | at most 32% of cells | lane 9.14%; top 8.82% | `make figures` on lane-hold-3, top-hold-2 |
 | Scan chains | at most 500 flops | lane 269 a chain at most (16 chains); top 433 (14 own chains); scan shift passes at both levels | lane-place-2, `make scan-shift` on both final databases |
 | Lane utilization | 52% to 56% (outline set at RTL freeze) | 52.6% expected at floorplan, 53.75% routed | lane-place-2, `make figures` on lane-hold-3 |
-| Plain channels | at most 12 um | margins 9.94 to 10.80 um; the horizontal arm (11.88 um) holds rows | `make figures` on top-hold-1 |
-| Insertion delay | at most 595 ps | lane alone 297.0 to 350.1 ps; top registers 531.7 to 594.8 ps, 0.2 ps inside the limit | `make figures` on lane-hold-3, top-hold-1 |
-| Leaf spread within a level | 85 ps | lane 53.1 ps; top 63.1 ps (aims of about 45 and 50 ps missed) | `make figures` on lane-hold-3, top-hold-1 |
-| Tap arrival spread | within 15 ps | 0.80 ps | `make figures` on top-hold-1 |
-| Skew across both levels | within 100 ps | 74.9 ps | `make figures` on top-hold-1 |
-| Hold buffers | under 10% of cell area | lane 9.13%; top 8.99% (delay-cell stage's cells counted) | `make figures` on lane-hold-3, top-hold-1 |
+| Plain channels | at most 12 um | margins 9.94 to 10.80 um; the horizontal arm (11.88 um) holds rows | `make figures` on top-hold-2 |
+| Insertion delay | at most 595 ps | lane alone 297.0 to 350.1 ps; top registers 529.6 to 594.2 ps, 0.8 ps inside the limit | `make figures` on lane-hold-3, top-hold-2 |
+| Leaf spread within a level | 85 ps | lane 53.1 ps; top 64.6 ps (aims of about 45 and 50 ps missed) | `make figures` on lane-hold-3, top-hold-2 |
+| Tap arrival spread | within 15 ps | 0.43 ps | `make figures` on top-hold-2 |
+| Skew across both levels | within 100 ps | 74.6 ps | `make figures` on top-hold-2 |
+| Hold buffers | under 10% of cell area | lane 9.13%; top 9.00% (delay-cell stage's cells counted) | `make figures` on lane-hold-3, top-hold-2 |
 | Idle standard-cell power | at most 15% of full load | 4.28% (standard cells 1.197 mW idle against 27.989 mW under the workload; the top's own 0.527 against 6.204 mW) | `make idle-ratio` on the idle runs and lane-signoff-7, top-signoff-7 |
 | Static IR drop | 3% per rail (1% lane, 2% top) | lane 0.40% (VDD), 0.33% (VSS); top 4.73% and 5.29% in the sign-off check, which loads each lane on one row (tool item), 0.75% and 0.70% by `make ir-top` with the lanes' load spread | lane-signoff-7, top-signoff-7, `make ir-top` |
-| DRC and LVS | no error beyond a stock block's | lane DRC and LVS pass; top DRC (224 sampled windows) and LVS pass, routing check 12 M6 spacing violations (open) | lane-signoff-7, top-signoff-7 |
-| `signoff` lock, design, bench | pass | pass at both levels | CI, lane-signoff-7, top-signoff-7 |
+| DRC and LVS | no error beyond a stock block's | lane DRC and LVS pass; top DRC (224 sampled windows), LVS and routing pass | lane-signoff-7, top-signoff-8 |
+| `signoff` lock, design, bench | pass | pass at both levels | CI, lane-signoff-7, top-signoff-8 |
 | `signoff` mutants | 85% of 30, 70% of 20 | lane 26 of 30 and 17 of 20, top 29 of 30 and 18 of 20 | function checks at COMPARE_BYTES 8, CI |
 | `signoff` coverage | 90% lines and branches | lane 98.9% and 98.8%, whole design 99.3% and 98.4% | function checks at COMPARE_BYTES 8, CI |
-| SIGNOFF PASS, both levels | pass | lane SIGNOFF PASS (28 checks); top SIGNOFF FAIL (26 checks pass; failed: routing; open: slack, ir) | lane-signoff-7, top-signoff-7 |
+| SIGNOFF PASS, both levels | pass | lane SIGNOFF PASS (28 checks); top SIGNOFF OPEN (28 checks pass; open: ir, a 'tool:' item) | lane-signoff-7, top-signoff-8 |
 
 ## What is closed and what is open
 
@@ -78,32 +80,23 @@ on the final databases. `make handoff` collects the hand-off views, and
 
 Open, with the items in `signoff/pending`:
 
-* The top misses setup by 10.9 ps at SS on two endpoints after its last
-  reroute (`s_axis_tvalid` to `u_power/s_axis_tready`, and
-  `u_outq/stage_count[0]` to the clock gate `u_regs/_1712_`): the second
-  ECO round repairs on the extracted wires of the first, and its own
-  reroute moves these paths; no stage repairs setup after it
-  (`runs/hyx_top_route.rst`, section 10).
-* The top's routing check finds 12 M6 spacing violations between the
-  H-tree spine (`htree_root_net`) and `seg_data` nets of the distributor.
-  Those nets were routed again by the top's delay-cell stage, whose slew
-  step made their drivers stronger (all five named nets are among them);
-  the detailed router reported no violation. The stage's slew step at the
-  top, or the H-tree's spacing in its incremental route, is the next fix.
-* Flat timing across both levels misses at SS: setup -4.76 ps on `rst_n`
-  into lane 3's reset synchronizer (the top's one-period bound on `rst_n`
-  carried into the lane) and hold -2.31 ps on `scan_in[66]` to
-  `u_stitch/stage1_data[2]` in both modes; both modes pass at FF.
+* Flat timing across both levels misses hold by 3.45 ps at SS on
+  `scan_in[66]` to `u_stitch/stage1_data[2]` SI, in both modes; both
+  modes pass at FF, and setup passes. In the flat run the port's launch
+  reference (the register at the clock's mean arrival, picked by the
+  constraints) is a lane register, `u_lane0/u_hash/macro2` at 465.2 ps,
+  where the top's own timing sees the lanes through their views. The top's
+  setup slack is thin (+1.82 ps at SS).
 * The lanes' scan outputs still limit the offset between the two levels'
   means. The lane's own part of the path is 566 ps from its pin, 140 ps of
   it wire from each chain's last flop, under a `scan_out` budget of 500 ps;
   the top's repeaters on the feed-throughs (new in this build) were partly
   undone by the setup repair after the tree. The balance moved the lanes
   and the top's registers later together, and the top's latest register
-  stands 0.2 ps inside the 595 ps insertion limit. The fix at its cause
+  stands 0.8 ps inside the 595 ps insertion limit. The fix at its cause
   (chain ends at their pins, a 700 ps budget) needs a lane build.
 * The leaf spreads miss their aims: lane 53.1 ps (about 45 ps aimed), top
-  63.1 ps (about 50 ps aimed); both are within the 85 ps limit.
+  64.6 ps (about 50 ps aimed); both are within the 85 ps limit.
 * Release 1.0 (`runs/release-1.0.rst`, a clean-build `make signoff` and
   `make handoff`, `signoff run --release`) has not been made.
 * The sign-off's IR check loads each lane on one row through its centre.
@@ -160,7 +153,7 @@ The test command for CI is `make ci`.
 and writes `build/handoff/manifest.txt` with each file's size, SHA-256,
 source and database. It starts no flow stage, and fails, naming the view,
 when a view is missing, older than its database or not the file that its
-sign-off run read. On this build it refuses the top's 12 views, since `top-signoff-7` ends SIGNOFF FAIL, finds nothing wrong with the lane's 12, and writes nothing.
+sign-off run read. On this build (`lane-signoff-7`, `top-signoff-8`) it writes all 24 views and notes that the top is not signed off, since `top-signoff-8` ends SIGNOFF OPEN on the IR tool item.
 `doc/integration.rst` gives the outline, pins, budgets, clock, resets, power,
 scan and open items for the engineer who places the engine.
 
