@@ -486,3 +486,44 @@ The full route ended with no violation. The reroute took 9.7 ps of the
 registers 529.6 to 594.2 ps (leaf spread 64.6 ps), skew across both levels
 74.6 ps, hold buffers 9.00%, SLVT 8.82%. ``make scan-shift-top`` and
 ``make four-state`` pass.
+
+``top-signoff-8`` is the whole sign-off run of that database with
+``--record``, with the top's slack row taken out of ``signoff/pending``.
+It ends ``SIGNOFF OPEN hyx_top (not signed off): 28 passed; open: ir``.
+Routing passes (the check notes that nets with a non-default rule were
+held to the LEF's spacing), as do setup (+1.82 ps at SS), hold (+4.51 ps
+at FF, +8.88 ps at SS), DRC (224 of 1,116 windows sampled, 3,395 s), LVS,
+clocks, gate-level simulation, mutants and coverage; the workload power is
+266.6 mW. The IR item is unchanged: 4.73% on VDD and 5.29% on VSS, and 150
+lines of ``ir/VDD.current.csv`` end on the row y = 79.38 um, for example
+``M5,12.0310,75.9120,M5,12.0600,79.3800,1.664e-03``.
+
+The project's checks on this run's files:
+
+============================ ================================================
+Check                        Result
+============================ ================================================
+``make flat-timing``         func and shift at FF pass (hold +4.51 ps); SS
+                             setup +1.82 ps (func) and +93.67 ps (shift),
+                             the ``rst_n`` path into lane 3 +93.67 ps; SS
+                             hold -3.45 ps in both modes on ``scan_in[66]``
+                             to ``u_stitch/stage1_data[2]`` SI, launched from
+                             ``u_lane0/u_hash/macro2`` at 465.2 ps, the
+                             register that the constraints pick as the
+                             clock's mean arrival in the flat run
+``make ir-top``              0.75% on VDD, 0.70% on VSS (PASS)
+``make idle-ratio``          4.27% (standard cells 1.196 mW idle, 27.990 mW
+                             under the workload; PASS)
+``make scan-shift-top``      14 own chains, 2,794 bits, 0 errors
+``make four-state``          passes
+``make figures``             passes (above)
+``make handoff``             24 views written, the top noted as not signed
+                             off (SIGNOFF OPEN)
+============================ ================================================
+
+The flat hold miss was read in the flat report only: the top's own timing
+sees the lanes through their views, so its port reference is one of the
+top's registers. The delay-cell stage works on the top's own timing and
+did not see it. Not done: a fix for it (a delay cell on that input, or a
+reference that the flat run and the top's run share), and the release
+build.

@@ -51,8 +51,8 @@ it. `make figures` is `scripts/figures.tcl` on each level's final database
 | Tap arrival spread | within 15 ps | 0.43 ps | `make figures` on top-hold-2 |
 | Skew across both levels | within 100 ps | 74.6 ps | `make figures` on top-hold-2 |
 | Hold buffers | under 10% of cell area | lane 9.13%; top 9.00% (delay-cell stage's cells counted) | `make figures` on lane-hold-3, top-hold-2 |
-| Idle standard-cell power | at most 15% of full load | 4.28% (standard cells 1.197 mW idle against 27.989 mW under the workload; the top's own 0.527 against 6.204 mW) | `make idle-ratio` on the idle runs and lane-signoff-7, top-signoff-7 |
-| Static IR drop | 3% per rail (1% lane, 2% top) | lane 0.40% (VDD), 0.33% (VSS); top 4.73% and 5.29% in the sign-off check, which loads each lane on one row (tool item), 0.75% and 0.70% by `make ir-top` with the lanes' load spread | lane-signoff-7, top-signoff-7, `make ir-top` |
+| Idle standard-cell power | at most 15% of full load | 4.27% (standard cells 1.196 mW idle against 27.990 mW under the workload; the top's own 0.526 against 6.205 mW) | `make idle-ratio` on the idle runs and lane-signoff-7, top-signoff-8 |
+| Static IR drop | 3% per rail (1% lane, 2% top) | lane 0.40% (VDD), 0.33% (VSS); top 4.73% and 5.29% in the sign-off check, which loads each lane on one row (tool item), 0.75% and 0.70% by `make ir-top` with the lanes' load spread | lane-signoff-7, top-signoff-8, `make ir-top` |
 | DRC and LVS | no error beyond a stock block's | lane DRC and LVS pass; top DRC (224 sampled windows), LVS and routing pass | lane-signoff-7, top-signoff-8 |
 | `signoff` lock, design, bench | pass | pass at both levels | CI, lane-signoff-7, top-signoff-8 |
 | `signoff` mutants | 85% of 30, 70% of 20 | lane 26 of 30 and 17 of 20, top 29 of 30 and 18 of 20 | function checks at COMPARE_BYTES 8, CI |
