@@ -614,8 +614,9 @@ and flat timing stand in ``signoff/pending`` with their figures.
 Item                             Figure              Limit      Reason and run
 ================================ =================== ========== =======================================
 Setup at SS, top                 +1.82 ps            0 ps       met, with little margin; the delay-cell
-                                                                stage's full reroute took 9.7 ps of
-                                                                its 8 ps setup margin (top-signoff-8)
+                                                                stage's full reroute moved the worst
+                                                                endpoint, ``u_regs/_1712_`` ENA, from
+                                                                +12.9 to +1.82 ps (top-signoff-8)
 Static IR drop, sign-off check   4.73% VDD,          2%         a tool item, since the check puts each
                                  5.29% VSS                      lane's load on one row. ``make ir-top``
                                                                 gives 0.75% and 0.70% (top-signoff-8)

@@ -478,8 +478,10 @@ as ``top-hold-1``. ``top-hold-2``, 1,922 s and 112 s for the extraction on
    5_5_hold FF  setup WNS   150.6 TNS       0.0   hold WNS     4.5 TNS       0.0 ps
    5_5_hold hold buffers 3728, 380.4 um2 of 4232.9 um2 cell area (8.99%)
 
-The full route ended with no violation. The reroute took 9.7 ps of the
-8 ps margin on the worst endpoint, so the setup slack is thin (+1.8 ps).
+The full route ended with no violation. The worst endpoint after it, in
+the sign-off run's report, is the enable of ``u_regs/_1712_``, which the
+setup step had left at +12.9 ps: the reroute moved it by 11.1 ps, more
+than the 8 ps margin, so the setup slack is thin (+1.8 ps).
 
 ``make figures`` on the new final database
 (``runs/reports/figures_hyx_top.txt``) passes: tap spread 0.43 ps, top
