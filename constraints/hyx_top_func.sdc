@@ -61,10 +61,57 @@ set_load 10 [get_ports {hreadyout hresp hrdata[*]}]
 set_load 10 [get_ports {scan_out[*]}]
 
 # ----------------------------------------------------------------------------
+# Reference of the port budgets
+# ----------------------------------------------------------------------------
+
+# Every budget counts from the mean clock arrival at the top's own registers
+# of its clock. Read alone, the top sees each lane as a block, and
+# at_mean_arrival averages the top's registers only. Read flat with the
+# lanes' netlists, it would average the lanes' registers too, four in five of
+# all, and pick a lane register about 80 ps earlier at SS, which moves every
+# budget. In a flat session the lanes' registers are therefore left out of
+# the mean and of the choice, so that both readings give the same reference.
+proc top_mean_arrival {clock} {
+    if {![llength [get_cells -quiet {u_lane*/*}]]} {
+        return [at_mean_arrival $clock]
+    }
+    lassign [::clock_arrival::measure $clock] name pins means
+    set own [dict filter $pins script {pin corners} {
+        expr {![string match {u_lane*/*} [sta::get_full_name $pin]]}
+    }]
+    if {![dict size $own]} {
+        error "top_mean_arrival: no register of the top's own on $name"
+    }
+    set times {}
+    dict for {pin corners} $own {
+        dict for {corner time} $corners { dict lappend times $corner $time }
+    }
+    set own_means [dict map {corner values} $times {
+        expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+    }]
+    # As at_mean_arrival: the upright register nearest the mean at every corner
+    set ranked {}
+    dict for {pin corners} $own {
+        set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if {![dict exists $rising $name]} continue
+        set off 0
+        dict for {corner time} [dict get $rising $name] {
+            set off [expr {max($off, abs($time - [dict get $own_means $corner]))}]
+        }
+        lappend ranked [list $off [sta::get_full_name $pin] $pin]
+    }
+    if {![llength $ranked]} {
+        error "top_mean_arrival: $name reaches the top's registers inverted"
+    }
+    set pin [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
+    return [list -clock $name -reference_pin $pin]
+}
+
+# ----------------------------------------------------------------------------
 # Port budgets on clk
 # ----------------------------------------------------------------------------
 
-set clk_mean [at_mean_arrival clk]
+set clk_mean [top_mean_arrival clk]
 
 # Stream input from the DMA across the die
 set stream_in [get_ports {s_axis_tdata[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid}]
@@ -96,7 +143,7 @@ set_output_delay {*}$clk_mean -min   0 $core_scan_out
 # Port budgets on hclk
 # ----------------------------------------------------------------------------
 
-set hclk_mean [at_mean_arrival hclk]
+set hclk_mean [top_mean_arrival hclk]
 
 # AHB-Lite, with hresetn released synchronously to hclk
 set ahb_in [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
@@ -118,9 +165,11 @@ set_output_delay {*}$hclk_mean -min    0 $hclk_scan_out
 # Asynchronous reset
 # ----------------------------------------------------------------------------
 
-# The pin delay is zero so that the bound below counts from the pin.
-set_input_delay  {*}$clk_mean -max   0 [get_ports rst_n]
-set_input_delay  {*}$clk_mean -min   0 [get_ports rst_n]
+# The input delay is zero and has no reference register, so that the bound
+# below counts from the pin. With the mean's reference register it counted
+# from that register's clock arrival, about 550 ps after the pin at SS.
+set_input_delay -clock clk -max 0 [get_ports rst_n]
+set_input_delay -clock clk -min 0 [get_ports rst_n]
 
 # rst_n is asynchronous and enters only two-flop synchronizers, the top's and
 # one in each lane. Bound it to one core period so that no synchronizer lags.
