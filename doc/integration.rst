@@ -186,15 +186,21 @@ AHB-Lite, ``hresetn`` included       hclk    1,600     4,000      fabric clock
 ``rst_n``                            async   0         0          see below
 ==================================== ======= ========= ========== ===========
 
-``rst_n`` has an input delay of 0 and a bound of 1,000 ps from the pin to the
-two-flop synchronizers of the top and of each lane (``set_max_delay
--ignore_clock_latency``), with no hold check. Crossings between ``clk`` and
-``hclk`` are bounded to 1,000 ps in both directions. In mode ``shift`` every
-output is loaded with 10 fF. The constraint files source ``sdc.tcl`` of the
-installed sign-off command for ``at_mean_arrival``, which gives ``-clock clk``
-before a tree is built and adds a ``-reference_pin`` at the register of mean
-arrival after it. A controller run without that file must give the same
-reference (``/opt/signoff/sdc.tcl`` on the project's machines).
+``rst_n`` has an input delay of 0 with no reference register and a bound of
+1,000 ps from the pin to the two-flop synchronizers of the top and of each
+lane (``set_max_delay -ignore_clock_latency``), with no hold check.
+Crossings between ``clk`` and ``hclk`` are bounded to 1,000 ps in both
+directions. In mode ``shift`` every output is loaded with 10 fF.
+
+The constraint files source ``sdc.tcl`` of the installed sign-off command
+for ``at_mean_arrival``, which gives ``-clock clk`` before a tree is built and
+adds a ``-reference_pin`` at the register of mean arrival after it. The top's
+files reach it through ``top_mean_arrival``: with the lanes as blocks (the
+top's own run) it is ``at_mean_arrival``; with the lanes read as netlists, as
+in a flat run of the controller, it leaves the lanes' registers out of the
+mean and of the choice, so that both readings give the same reference, a
+register of the top's own. A controller run without ``sdc.tcl`` must give
+the same reference (``/opt/signoff/sdc.tcl`` on the project's machines).
 
 3.3 Lane port budgets
 ---------------------

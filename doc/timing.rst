@@ -45,6 +45,13 @@ the lane's SRAMs by 10% when a flat run reads the lanes as netlists.
 Every port delay counts from the mean clock arrival at the registers of its
 level (``at_mean_arrival``), so insertion delay does not reduce a budget.
 Before the clock tree is built the delays count from the ideal clock edge.
+The top's files call ``top_mean_arrival``, which is ``at_mean_arrival``
+when the lanes are blocks. When a session reads the lanes as netlists, it
+leaves the lanes' registers out of the mean and of the choice of the
+reference register, so that a flat run counts the top's budgets from the
+same registers as the top's own run. Without that, the flat run's mean
+took in the lanes' registers, four in five of all, and its reference was a
+lane register about 90 ps before the top's mean at SS (section 8).
 
 2. Cell and macro figures
 =========================
@@ -302,9 +309,16 @@ Exception                                           Level   Reason
 =================================================== ======= =======================================
 
 Every ``set_max_delay`` uses ``-ignore_clock_latency``, and the bound is one
-core period in both modes. ``rst_n`` has an input delay of 0, so the bound
-counts from the pin. At the top it covers the route to each lane's
-synchronizer as well. ``hresetn`` is released synchronously to ``hclk`` and
+core period in both modes. At the top ``rst_n`` has an input delay of 0 with
+no reference register, so the bound counts from the pin, and it covers the
+route to each lane's synchronizer as well. Until commit ``2ae885d`` the
+top's delay named the mean's reference register, so the bound counted from
+that register's late clock arrival, 556.6 ps after the pin at SS in the flat
+run on ``top-signoff-8``, which is the stricter. The lane's files still name
+the reference register, so in the lane the bound counts from that register's
+clock arrival (the lane's mean is 294 ps after the pin at SS in
+``lane-signoff-7``); they are inputs of every lane stage and change with the
+lane's next build. ``hresetn`` is released synchronously to ``hclk`` and
 takes the AHB-Lite budget.
 
 Note that OpenSTA passes no clock edge through an ICG cell whose SE pin is

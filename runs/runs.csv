@@ -64,3 +64,5 @@ top-signoff-7,2026-12-24,f11e5b4,hyx_top,signoff,-10.8,-15.5,4.0,,12,4232,"whole
 lane-hold-4,2026-12-24,10b39f9,hyx_lane,ECO,20.4,0.0,5.9,,0,3757,"make lane-hold with the stage script of 10b39f9 (rename inside the stage; setup step off in the lane's flow): 76 delay cells, 9 stronger drivers, 0 setup swaps, every signal net routed again with no violation (3,101 s on 8 threads); 5_3_hold.odb byte-identical to lane-hold-3's renamed database, so the final database, GDS, views and lane-signoff-7 stand"
 top-hold-2,2026-12-24,10b39f9,hyx_top,ECO,1.8,0.0,4.5,,0,4233,"delay-cell stage on top-eco-8 with SETUP_MARGIN=8 HOLD_MARGIN=5 HOLD_REROUTE=all: 8 HB1xp67 on endpoints under 5 ps, 81 stronger drivers, 6 cells swapped on 4 setup endpoints (s_axis_tvalid path -11.5 to +82.0 ps, u_regs/_1712_ ENA -4.3 to +12.9 ps), every signal net routed again with no violation (1,922 s); extracted setup +1.8 ps SS, hold +8.9 ps SS and +4.5 ps FF; make figures: tap spread 0.43 ps, top leaf spread 64.6 ps, insertion 529.6 to 594.2 ps, skew across both levels 74.6 ps, hold buffers 9.00%, SLVT 8.82%: PASS"
 top-signoff-8,2026-12-24,10b39f9,hyx_top,signoff,1.8,0.0,4.5,,0,4233,"whole run of top-hold-2 with --record and the slack row taken out of signoff/pending: SIGNOFF OPEN, 28 passed; open: ir (tool: 4.73% VDD, 5.29% VSS, 150 lines of ir/VDD.current.csv end on y = 79.38 um); routing passes (nets with a non-default rule held to the LEF's spacing); drc 224 sampled windows (3,395 s); power 266.6 mW; flat timing: FF passes (hold +4.51 ps), SS setup +1.82 ps, SS hold -3.45 ps on scan_in[66] in both modes"
+lane-release-1,2026-12-24,0160545,hyx_lane,signoff,20.4,0.0,6.0,,0,3757,"signoff run --release -j 4 on lane-hold-3's database (the build of lane-signoff-7; no lane input changed since), into a folder of its own, not recorded: SIGNOFF PASS hyx_lane, 29 passed (goals among them: die area 18,754 um2 against 18,760); not applicable: frozen, antenna, rebuilt, levels, faults; 2,810 s. Not the release build, which is a clean-checkout make signoff"
+top-sdc-1,2026-12-24,2ae885d,hyx_top,signoff,1.8,0.0,4.5,,,,"signoff run --only timing -j 4 on top-hold-2's database with the top's constraint files of 2ae885d (top_mean_arrival, rst_n from its pin): SIGNOFF PARTIAL, 8 timing checks pass, setup +1.822 ps and hold +4.512 ps as in top-signoff-8; rst_n noted as timed by set_max_delay alone; flat timing on top-signoff-8's and lane-signoff-7's files with those constraints passes: hold +8.88 ps at SS and +4.51 ps at FF in both modes, setup +1.82 ps (func), rst_n +627.6 ps; the flat reference is the top register u_distributor/block_history[38] at 556.6 ps, the top's own run picks u_blockbuf/access_swap"
