@@ -75,15 +75,28 @@ $(TOP)/5_5_hold.odb: $(TOP)/5_5_hold.sum
 	$(call timed,5_5_hold,$(TOP_HOLD) openroad -no_init -exit flow/lib/hold.tcl)
 	$(call timed,5_6_extract,$(TOP_HOLD) HOLD_STEP=extract openroad -no_init -exit flow/lib/hold.tcl)
 
+# SLVT twins on the clock leaves whose registers the delay-cell stage's
+# reroute took over the insertion limit (flow/hyx_top/insertion.tcl). The
+# twins keep footprint and pins, so the routed wires and their extraction
+# stand. A margin of 1 ps covers the extraction of the final database.
+TOP_INSERTION := $(TOP_ENV) INSERTION_LIMIT=595 INSERTION_MARGIN=1 ECO_IN=5_5_hold ECO_OUT=5_7_insertion
+
+$(TOP)/5_7_insertion.sum: $(TOP)/5_5_hold.odb FORCE
+	$(call checksum,$< $(TOP)/5_5_hold.spef $(TOP_TIMING) $(TOP_SDC) flow/hyx_top/insertion.tcl \
+	  flow/lib/routed.tcl flow/lib/tree.tcl $(TOP_BACKEND),$(TOP_INSERTION))
+
+$(TOP)/5_7_insertion.odb: $(TOP)/5_7_insertion.sum
+	$(call timed,5_7_insertion,$(TOP_INSERTION) openroad -no_init -exit flow/hyx_top/insertion.tcl)
+
 # ----------------------------------------------------------------------------
 # Top finish and GDS
 # ----------------------------------------------------------------------------
 
-$(TOP)/6_final.sum: $(TOP)/5_5_hold.odb FORCE
+$(TOP)/6_final.sum: $(TOP)/5_7_insertion.odb FORCE
 	$(call checksum,$< flow/lib/finish.tcl flow/hyx_top/setup.tcl,)
 
 $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v &: $(TOP)/6_final.sum
-	$(call timed,6_final,$(TOP_ENV) ROUTED_DB=5_5_hold.odb openroad -no_init -exit flow/lib/finish.tcl)
+	$(call timed,6_final,$(TOP_ENV) ROUTED_DB=5_7_insertion.odb openroad -no_init -exit flow/lib/finish.tcl)
 
 # The lane's LEF and GDS are merged into the stream in place of its abstract.
 $(TOP)/6_final.gds: $(TOP)/6_final.def $(LANE)/hyx_lane.lef $(LANE)/6_final.gds flow/lib/stream.py
@@ -103,10 +116,11 @@ top-grt:     $(TOP)/5_1_grt.odb
 top-route:   $(TOP)/5_route.odb
 top-eco:     $(TOP)/5_3_eco.odb
 top-hold:    $(TOP)/5_5_hold.odb
+top-insertion: $(TOP)/5_7_insertion.odb
 top-final:   $(TOP)/6_final.odb $(TOP)/6_final.gds
 top-figures: $(TOP)/reports/6_final_figures.txt
 
-.PHONY: top-cts top-grt top-route top-eco top-hold top-final top-figures
+.PHONY: top-cts top-grt top-route top-eco top-hold top-insertion top-final top-figures
 
 
 # ----------------------------------------------------------------------------
