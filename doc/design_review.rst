@@ -124,17 +124,18 @@ The revised plan was reviewed in the same way as the first. The findings are
 listed below. The lane has been rebuilt at 8 bytes a compare with its tree
 balanced by group (``lane-cts-4`` to ``lane-hold-3``) and signs off
 (``lane-signoff-7``). The top has been built on that lane's views
-(``top-place-3`` to ``top-hold-2``) and its sign-off run is
-``top-signoff-8``.
+(``top-place-3`` to ``top-hold-2``, and again with the constraints of
+``2ae885d`` to ``top-insertion-1``) and its sign-off run is
+``top-signoff-10``.
 
 ===== ================================== ======== ================================== ============================== ============
 ID    Failing case                       Severity Fix                                Covered by                     Status
 ===== ================================== ======== ================================== ============================== ============
 R15   Setting the top's register mean on high     The offset between the two means   ``top-trial-1`` (tree stage    open: lanes and top moved
       the lanes' moves the lanes about            follows from the slack of the      and figures); top sign-off     later together; skew across
-      40 ps later against the top's               paths between the lanes and the    slack and clocks in func mode  both levels 74.6 ps, top
-      registers, and the lanes'                   top's ports, once the              and the skew across both       latest register 594.2 ps
-      ``scan_out`` paths to the top's             ``scan_out`` path is fixed at its  levels on the top's closure    (top-hold-2); the scan_out
+      40 ps later against the top's               paths between the lanes and the    slack and clocks in func mode  both levels 71.8 ps, top
+      registers, and the lanes'                   top's ports, once the              and the skew across both       latest register 593.8 ps
+      ``scan_out`` paths to the top's             ``scan_out`` path is fixed at its  levels on the top's closure    (top-insertion-1); the scan_out
       ports have about 6 ps of setup              cause. Until then each level's     run (not made)                 fix needs a lane build
       slack in func mode, so they miss            spread is closed around its own
       by about 34 ps.                             mean (22.5 + 40 + 25 = 87.5 ps).
@@ -149,7 +150,7 @@ R15   Setting the top's register mean on high     The offset between the two mea
 R16   Hold buffers are 8.58% of the      medium   The plan gives the measured shares project's hold-buffer share at open: lane 9.13% with its
       lane's cell area (lane-eco-1)               against the specification's 10%,   both levels, and lane and flat delay-cell stage
       against a plan of 5%, and about             and the lane's port hold at FF is  hold at FF, on the closure     (lane-hold-3), top 9.00%
-      9.1% at 8 bytes with the same               checked against the top's final    runs of both levels            (top-hold-2), both under
+      9.1% at 8 bytes with the same               checked against the top's final    runs of both levels            (top-insertion-1), both under
       buffers. About 30 um2 is left               clock arrival before the lane's                                   10%; the lane signs off
       under the 10% limit for the hold            views are taken.                                                  with hold +5.95 ps at FF
       that a new clock offset adds at                                                                               (lane-signoff-7)
@@ -165,9 +166,9 @@ R17   A directed test of 9- to 16-byte   low      Each compare looks one byte pa
 R18   The insertion budget (250 ps in    low      The budget is replaced by the      the project's insertion and    closed by measurement: lane
       the lane, 125 ps of margin) no              measured insertion, and the top's  skew figures on the top's      297.0 to 350.1 ps
       longer matches the build: the               target is set as an offset from    closure run (not made)         (lane-hold-3), top
-      lane's registers sit 260 to 333 ps          the lanes' mean.                                                  registers 529.6 to 594.2 ps
-      after its pin, about 23 ps are                                                                                (top-hold-2), inside 595 ps
-      left at the top's latest                                                                                      by 0.8 ps
+      lane's registers sit 260 to 333 ps          the lanes' mean.                                                  registers 531.3 to 593.8 ps
+      after its pin, about 23 ps are                                                                                (top-insertion-1), inside 595
+      left at the top's latest                                                                                      ps by 1.2 ps
       register, and a top target taken
       from the budget falls before the
       lanes' mean.

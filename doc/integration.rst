@@ -23,8 +23,10 @@ The engine is not signed off. The lane, rebuilt at ``COMPARE_BYTES`` = 8
 with its register tree balanced by group and a delay-cell stage on its
 ports (``lane-place-2`` to ``lane-hold-3``), on the same outline and pins,
 signs off (``lane-signoff-7``). The top was built on that lane's views
-(``top-place-3`` to ``top-hold-2``); its sign-off run ``top-signoff-8``
-ends SIGNOFF OPEN, with the IR check open as a tool item.
+(``top-place-3`` to ``top-hold-2``, and again with the constraints of
+``2ae885d`` in ``top-run-9``, ``top-hold-3`` and ``top-insertion-1``); its
+sign-off run ``top-signoff-10`` ends SIGNOFF OPEN, with the IR check open
+as a tool item.
 Figures below that name ``top-eco-7``, ``top-signoff-5`` or
 ``top-signoff-6`` are of the previous build, on the lane at 16 bytes a
 compare, and are kept where the new build has not measured them.
@@ -282,19 +284,19 @@ measured at FF.
 =========================================== ================ ========= =====================
 Figure                                      Value            Limit     Run
 =========================================== ================ ========= =====================
-Tap arrival spread                          0.43 ps          15 ps     top-hold-2
+Tap arrival spread                          0.46 ps          15 ps     top-insertion-1
 Tap arrival from ``clk``                    224.4 to 224.9   \-        top-eco-8, after the
                                             ps                         first round
 Lane registers from the lane's ``clk`` pin  297.0 to 350.1   \-        lane-hold-3
                                             ps
 Lane leaf spread                            53.1 ps          85 ps     lane-hold-3
-Top's own registers from ``clk``            529.6 to 594.2   595 ps    top-hold-2
+Top's own registers from ``clk``            531.3 to 593.8   595 ps    top-insertion-1
                                             ps
-Top's own registers, mean                   555.3 ps         \-        top-hold-2
-Top leaf spread                             64.6 ps          85 ps     top-hold-2
-Latest register from ``clk``                594.2 ps         595 ps    top-hold-2
-Skew over both levels                       74.6 ps          100 ps    top-hold-2
-Port register skew                          within 50 ps     50 ps     top-signoff-8
+Top's own registers, mean                   555.2 ps         \-        top-insertion-1
+Top leaf spread                             62.6 ps          85 ps     top-insertion-1
+Latest register from ``clk``                593.8 ps         595 ps    top-insertion-1
+Skew over both levels                       71.8 ps          100 ps    top-insertion-1
+Port register skew                          within 50 ps     50 ps     top-signoff-10
 =========================================== ================ ========= =====================
 
 The lane figures of ``make figures`` are measured from the lane's ``clk``
@@ -311,14 +313,23 @@ lanes little offset against the top's registers (section 10).
 The engine's port budgets count from the mean clock arrival at the top's own
 ``clk`` registers, not from the ``clk`` pin. The DMA's stream registers and
 the entropy coder's sequence registers must therefore be clocked at that
-arrival. In ``top-signoff-5`` the mean was 472.7 ps after ``clk`` at SS in
-mode ``func``, read from its port-skew item. A controller tree that balances
-the engine's ``clk`` pin as a sink must therefore count that much insertion
-behind the pin at each corner, so that the pin's clock leads the neighbouring
-registers by the mean. The mean at TT and FF is not in any run record and
-must be read from the final sign-off report (``clock_arrival_clk_func_*_ns``).
+arrival. A controller tree that balances the engine's ``clk`` pin as a sink
+must count the mean as insertion behind the pin at each corner, so that the
+pin's clock leads the neighbouring registers by the mean. The means of
+``top-signoff-10`` (``clock_arrival_*_func_*_ns`` in its report, midway
+between early and late arrivals, the same in mode ``shift``) are listed
+below in ps after the pin.
+
+========= ======= ======= =======
+Clock     SS      TT      FF
+========= ======= ======= =======
+``clk``   520.2   389.7   315.5
+``hclk``  88.0    64.8    51.6
+========= ======= ======= =======
+
 The AHB-Lite budgets count from the mean arrival of the ``hclk`` registers in
-the same way, and no figure of it is recorded.
+the same way. A flat run with the lanes' netlists takes the same registers
+(section 3.2).
 
 4.4 Fabric clock
 ----------------
@@ -441,13 +452,13 @@ are listed below.
 ============= ======== ======================== ======================== ====================
 Level         Share    Measured VDD             Measured VSS             Run
 ============= ======== ======================== ======================== ====================
-Lane          1%       0.40%                    0.40%                    lane-signoff-5
-Top           2%       0.75% (5.2 mV)           0.73% (5.1 mV)           ``make ir-top`` on
-                                                                         top-signoff-5
+Lane          1%       0.40%                    0.33%                    lane-signoff-7
+Top           2%       0.75%                    0.70%                    ``make ir-top`` on
+                                                                         top-signoff-10
 Top, own      \-       at most 0.77%            at most 0.88%            top-signoff-3,
 cells and                                                                top-signoff-5
 macros
-Top, sign-off 2%       4.71% (33.0 mV)          5.27% (36.9 mV)          top-signoff-5 (open,
+Top, sign-off 2%       4.73% (33.1 mV)          5.29% (37.0 mV)          top-signoff-10 (open,
 check                                                                    tool)
 ============= ======== ======================== ======================== ====================
 
@@ -467,17 +478,18 @@ typical-only views and are estimates.
 ======================================= ============= =========================
 Figure                                  Value         Run
 ======================================= ============= =========================
-Engine, workload (``test=workload``)    266.6 mW      top-signoff-5
-Each lane, workload                     55.8 mW       lane-signoff-5
-Top's standard cells, workload          6.927 mW      top-signoff-5
-Top's standard cells, idle              0.578 mW      idle run on top-signoff-5
-Lane standard cells, idle over workload 3.08%         lane-signoff-5
-Engine standard cells, idle over        4.33%         top-signoff-5 and its
-workload (limit 15%)                                  idle run
-Engine, idle total                      252.2 mW      top-signoff-3 (top-eco-5)
+Engine, workload (``test=workload``)    266.6 mW      top-signoff-10
+Each lane, workload                     56.0 mW       lane-signoff-7
+Top's standard cells, workload          6.204 mW      top-signoff-10
+Top's standard cells, idle              0.528 mW      idle run on top-insertion-1
+Lane standard cells, idle over workload 3.08%         lane-signoff-7 and its
+                                                      idle run
+Engine standard cells, idle over        4.28%         ``make idle-ratio`` on
+workload (limit 15%)                                  those runs
+Engine, idle total                      252.9 mW      idle run on top-insertion-1
 ======================================= ============= =========================
 
-The idle total of ``top-eco-7`` is not recorded. Most of either total is
+Most of either total is
 macro power, which rests on the typical-only SRAM views.
 
 7. Scan
@@ -491,8 +503,8 @@ stage. The chains are listed below.
 ======== ====================== ======== ======= ============================ ==================
 Level    Top ports              Chains   Clock   Flops a chain                Run
 ======== ====================== ======== ======= ============================ ==================
-lane k   ``scan_*[16k+15:16k]`` 16 each  clk     279                          lane-signoff-5
-top      ``scan_*[75:64]``      12       clk     433 at most                  top-eco-7
+lane k   ``scan_*[16k+15:16k]`` 16 each  clk     269 at most                  lane-place-2
+top      ``scan_*[75:64]``      12       clk     433 at most                  top-insertion-1
 top      ``scan_*[77:76]``      2        hclk    91                           top-place-2
 ======== ====================== ======== ======= ============================ ==================
 
@@ -502,8 +514,9 @@ to 100 MHz (mode ``shift``). The resets may stay asserted, as in the
 project's shift simulation (``make scan-shift``), which holds ``rst_n``,
 ``hresetn`` and every ``clk_en`` low and shifts both clocks from one source.
 That simulation shifted all 14 of the top's own chains (2,794 bits, 0 errors)
-on the files of ``top-signoff-5``, and the lane's 16 chains on the database
-of ``lane-signoff-5``.
+on the placed database of the top's last build (``top-run-9``), and the
+lane's 16 chains (longest 269 flops, 1,410 bits, 0 errors) on the placed
+database of ``lane-place-2``.
 
 Top port ``scan_in[16k+i]`` reaches pin ``scan_in[i]`` of ``u_lanek``
 through the buffer that the top places at each input and any repair buffers.
@@ -613,27 +626,27 @@ level are expected to be equal, which the manifest's checksums show.
 10.1 Open items
 ---------------
 
-The items below are open on the build of the signed-off lane. The IR drop
-and flat timing stand in ``signoff/pending`` with their figures.
+The items below are open or thin on the build of the signed-off lane. The
+IR drop stands in ``signoff/pending`` with its figures. Flat timing closes
+on ``top-signoff-10``'s and ``lane-signoff-7``'s files: setup +7.20 ps at SS
+(func), hold +10.17 ps at SS and +1.10 ps at FF in both modes.
 
 ================================ =================== ========== =======================================
 Item                             Figure              Limit      Reason and run
 ================================ =================== ========== =======================================
-Setup at SS, top                 +1.82 ps            0 ps       met, with little margin; the delay-cell
-                                                                stage's full reroute moved the worst
-                                                                endpoint, ``u_regs/_1712_`` ENA, from
-                                                                +12.9 to +1.82 ps (top-signoff-8)
+Hold at FF, top                  +1.10 ps            0 ps       met, with little margin; the delay-cell
+                                                                stage's full reroute took 3.9 ps of its
+                                                                5 ps margin (top-signoff-10; flat
+                                                                timing +1.10 ps)
 Static IR drop, sign-off check   4.73% VDD,          2%         a tool item, since the check puts each
                                  5.29% VSS                      lane's load on one row. ``make ir-top``
-                                                                gives 0.75% and 0.70% (top-signoff-8)
-Flat timing                      hold -3.45 ps at    0 ps       ``scan_in[66]`` to
-                                 SS, func and shift             ``u_stitch/stage1_data[2]``, launched
-                                                                from a lane register picked as the
-                                                                mean-arrival reference in the flat
-                                                                run; setup and FF pass (top-signoff-8
-                                                                and lane-signoff-7 files)
+                                                                gives 0.75% and 0.70% (top-signoff-10)
+Latest top register              593.8 ps            595 ps     met after one clock leaf was made SLVT
+                                                                (top-insertion-1); the lanes'
+                                                                ``scan_out`` paths hold the offset
+                                                                between the levels (section 4.2)
 Leaf spreads                     lane 53.1 ps, top   85 ps      within the limit, over the aims of
-                                 64.6 ps                        about 45 and 50 ps (figures)
+                                 62.6 ps                        about 45 and 50 ps (figures)
 ================================ =================== ========== =======================================
 
 The synthesized sizes are also above the planned ones. The lane has 22,675

@@ -478,6 +478,36 @@ takes 200 ps, since a view holds one arc for early and late paths. The
 top's hold repair therefore takes the lanes' arcs with 10% more early
 derate than the constraint files (``flow/hyx_top/eco.tcl``).
 
+On ``top-signoff-8``'s files, flat timing missed hold by 3.45 ps at SS on
+``scan_in[66]`` to ``u_stitch/stage1_data[2]`` SI, where the top's own run
+passed. In the flat session ``at_mean_arrival`` took the lanes' registers
+into the mean and picked ``u_lane0/u_hash/macro2`` as the reference, about
+90 ps before the top's own mean. Since ``2ae885d`` the top's files call
+``top_mean_arrival`` (section 1), and ``rst_n`` counts from its pin
+(section 7). The whole design was then timed on the files of the top's
+sign-off run ``top-signoff-10`` and the lane's ``lane-signoff-7``
+(``make flat-timing``, about four minutes a session on four threads):
+
+================= ========== ============
+Check             Flat       Top sign-off
+================= ========== ============
+func, SS setup    7.20       7.20
+func, SS hold     10.17      \-
+func, FF hold     1.10       1.10
+shift, SS setup   625.28     \-
+shift, SS hold    10.17      \-
+shift, FF hold    1.12       \-
+================= ========== ============
+
+The sign-off figures are the worst over both modes and corners. The flat
+run's reference register is the top's ``u_stitch/stage2_data[2]`` (early
+arrival 486.6 ps at SS). On ``top-hold-2``'s files the flat run picked
+``u_distributor/block_history[38]`` and the top's own run
+``u_blockbuf/access_swap``: a session without a database also counts the
+SRAM clock pins (above), so the two can differ by a register near the
+mean. The shift setup figure is the ``rst_n`` path into lane 3's
+synchronizer, counted from the pin.
+
 The following is left out.
 
 * Coupling between top wires on M6 and M7 and lane wires below them is

@@ -529,3 +529,148 @@ top's registers. The delay-cell stage works on the top's own timing and
 did not see it. Not done: a fix for it (a delay cell on that input, or a
 reference that the flat run and the top's run share), and the release
 build.
+
+12. One port reference for the flat and the top's runs, setup margin, insertion
+===============================================================================
+
+Flat timing's hold miss came from the constraints, not the layout. Both top
+files counted every budget from ``at_mean_arrival clk``, the register
+nearest the mean clock arrival of all registers in the session. Read alone,
+the top sees each lane as a block, and the mean is that of the top's own
+registers (``u_blockbuf/access_swap``). Read flat with the lanes' netlists,
+the mean took in the lanes' registers too, four in five of all, and the
+reference became ``u_lane0/u_hash/macro2`` at 465.2 ps, about 90 ps before
+the top's own mean, so every input's hold window moved by that much in the
+flat run alone. The integration notes state the top's own registers as the
+reference (``doc/integration.rst`` 4.3).
+
+The fix (``2ae885d``): both top files call ``top_mean_arrival``, which is
+``at_mean_arrival`` when no lane netlist is loaded and otherwise leaves the
+lanes' registers out of the mean and of the choice. ``rst_n``'s input delay
+named the reference register too, so its 1,000 ps bound counted from that
+register's late arrival (556.6 ps at SS in the flat run) and not from the
+pin, as its comment said; it now has no reference register. On
+``top-hold-2``'s files, before any rebuild (``top-sdc-1``):
+
+================================ ================== ==================
+Check                            Old constraints    New constraints
+================================ ================== ==================
+Sign-off setup, SS (``--only``)  +1.822 ps          +1.822 ps
+Sign-off hold, FF (``--only``)   +4.512 ps          +4.512 ps
+Flat hold, SS, func and shift    -3.45 ps           +8.88 ps
+Flat hold, FF, func and shift    +4.51 ps           +4.51 ps
+Flat ``rst_n`` setup, SS         +93.67 ps          +627.62 ps
+Flat reference register          ``u_lane0/u_hash/  ``u_distributor/
+                                 macro2``           block_history[38]``
+================================ ================== ==================
+
+The flat run's reference differs from the top's own run's
+(``u_blockbuf/access_swap``), since a session without a database also
+counts the SRAM clock pins into the mean (``doc/timing.rst`` section 8).
+
+The constraint files are inputs of every top stage from the floorplan, so
+the top was built again (``top-run-9``). The databases of the floorplan,
+placement, tree, global route and both ECO rounds came out byte-identical
+to the earlier ones, and the detailed route was not run again, since its
+input was unchanged.
+
+The delay-cell stage ran with a setup margin of 15 ps in place of 8, since
+``top-hold-2``'s reroute had moved the worst endpoint by 11.1 ps
+(``top-hold-3``, 1,956 s on 8 threads; the log's lines below are
+shortened, with the swaps in parentheses):
+
+.. code-block:: text
+
+   hold fix: 8 endpoints under 5 ps
+   slew fix: 81 drivers resized
+   setup fix: 5 endpoints under 15 ps at SS
+   setup fix u_power/s_axis_tready$_SDFF_PP0_/D   setup -11.5 -> 82.0 ps
+   setup fix u_regs/_1712_/ENA                    setup  -4.3 -> 19.0 ps (AND4x1 -> x2, two BUFx2 -> BUFx3)
+   setup fix scan_out[5]                          setup   2.7 -> 14.2 ps (two repeaters made SLVT)
+   setup fix scan_out[3]                          setup   7.7 -> 13.3 ps
+   setup fix u_rescan/test_equal[28]$_DFF_P_/D    setup  14.8 -> 32.9 ps (AND5x1 -> x2)
+   setup fix: 9 cells swapped
+   5_5_hold SS  setup WNS     7.2 TNS       0.0   hold WNS    10.2 TNS       0.0 ps
+   5_5_hold FF  setup WNS   149.9 TNS       0.0   hold WNS     1.1 TNS       0.0 ps
+   5_5_hold hold buffers 3728, 380.4 um2 of 4233.1 um2 cell area (8.99%)
+
+Setup at SS rose from +1.8 to +7.2 ps. The reroute took 3.9 ps of the 5 ps
+hold margin at FF (+1.1 ps), where ``top-hold-2``'s had taken 0.5 ps. Its
+sign-off run ``top-signoff-9`` ended SIGNOFF OPEN with only the IR item
+open (setup +7.20 ps, hold +1.10 ps, DRC 3,510 s). ``make figures`` failed
+on it: the u_power registers on one leaf had moved to 595.26 ps at SS,
+0.26 ps over the insertion limit (594.16 ps in ``top-hold-2``), through the
+new wires beside that leaf.
+
+A new stage, ``flow/hyx_top/insertion.tcl`` (``top-insertion-1``), gives
+each clock leaf with a register over 594 ps its driver's SLVT twin, which
+has the same footprint and pins, so the wires and their extraction stand;
+the swap stays only where setup and hold keep their floors, and the stage
+fails if a register stays over 595 ps:
+
+.. code-block:: text
+
+   insertion: 3 registers over 594 ps at SS
+   insertion clkbuf_split_08630 BUFx8_ASAP7_75t_L -> BUFx8_ASAP7_75t_SL kept: setup SS 7.2, hold SS 10.2, FF 1.1 ps
+   5_7_insertion insertion: 1 leaf drivers made SLVT, latest register 593.84 ps at SS against 595 ps
+
+Run by hand on the same database with a limit of 580 ps, the stage made
+six leaves SLVT, left 15 registers over the limit (587.41 ps at most),
+named them, exited 1 and wrote no database; with 590 ps it passed at
+587.41 ps after the same two swaps.
+
+``make figures`` on the new final database passes
+(``runs/reports/figures_hyx_top.txt``):
+
+============================ ============== ============== ==========
+Figure                       top-hold-2     top-insertion  Limit
+                                            -1
+============================ ============== ============== ==========
+Tap spread                   0.43 ps        0.46 ps        15 ps
+Top registers                529.6 to       531.3 to       595 ps
+                             594.2 ps       593.8 ps
+Top leaf spread              64.6 ps        62.6 ps        85 ps
+Skew across both levels      74.6 ps        71.8 ps        100 ps
+Hold buffers                 9.00%          9.00%          10%
+SLVT share                   8.82%          8.83%          32%
+============================ ============== ============== ==========
+
+Two make calls of this work reran stages by mistake, and both were stopped
+with no database written: the stage checksums hold the thread count, so
+``make top-insertion THREADS=4`` started the delay-cell stage again, and
+the idle run's target, called without ``-o``, started the lane's
+delay-cell stage. Their checksum files were written back to the 8-thread
+contents that built the kept databases.
+
+``top-signoff-10`` is the whole sign-off run of ``top-insertion-1``'s final
+database with ``--record``. It ends ``SIGNOFF OPEN hyx_top (not signed
+off): 28 passed; open: ir``. Setup passes at +7.20 ps and hold at
++1.10 ps, routing (nets with a non-default rule held to the LEF's spacing),
+DRC (224 of 1,116 windows sampled, 3,613 s), LVS, clocks, gate-level
+simulation, mutants and coverage pass; the workload power is 266.6 mW.
+The IR item is unchanged: 4.73% on VDD and 5.29% on VSS, and 150 lines of
+``ir/VDD.current.csv`` end on the row y = 79.38 um, for example
+``M5,12.0310,75.9120,M5,12.0600,79.3800,1.664e-03``.
+
+The project's checks on this run's files:
+
+============================ ================================================
+Check                        Result
+============================ ================================================
+``make flat-timing``         passes in all four sessions: SS setup +7.20 ps
+                             (func) and +625.28 ps (shift, ``rst_n`` into
+                             lane 3); SS hold +10.17 ps; FF hold +1.10 ps
+                             (func) and +1.12 ps (shift)
+``make ir-top``              0.75% on VDD, 0.70% on VSS (PASS)
+``make idle-ratio``          4.28% (standard cells 1.198 mW idle, 27.989 mW
+                             under the workload; the top's idle run 252.9 mW
+                             in all; PASS)
+``make scan-shift-top``      14 own chains, 2,794 bits, 0 errors
+``make four-state``          passes
+``make figures``             passes (above)
+``make handoff``             24 views written, the top noted as not signed
+                             off (SIGNOFF OPEN)
+============================ ================================================
+
+Not done: the lane's ``scan_out`` fix, which needs a lane build; more hold
+margin at FF at the top; the release build.

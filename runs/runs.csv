@@ -66,3 +66,8 @@ top-hold-2,2026-12-24,10b39f9,hyx_top,ECO,1.8,0.0,4.5,,0,4233,"delay-cell stage 
 top-signoff-8,2026-12-24,10b39f9,hyx_top,signoff,1.8,0.0,4.5,,0,4233,"whole run of top-hold-2 with --record and the slack row taken out of signoff/pending: SIGNOFF OPEN, 28 passed; open: ir (tool: 4.73% VDD, 5.29% VSS, 150 lines of ir/VDD.current.csv end on y = 79.38 um); routing passes (nets with a non-default rule held to the LEF's spacing); drc 224 sampled windows (3,395 s); power 266.6 mW; flat timing: FF passes (hold +4.51 ps), SS setup +1.82 ps, SS hold -3.45 ps on scan_in[66] in both modes"
 lane-release-1,2026-12-24,0160545,hyx_lane,signoff,20.4,0.0,6.0,,0,3757,"signoff run --release -j 4 on lane-hold-3's database (the build of lane-signoff-7; no lane input changed since), into a folder of its own, not recorded: SIGNOFF PASS hyx_lane, 29 passed (goals among them: die area 18,754 um2 against 18,760); not applicable: frozen, antenna, rebuilt, levels, faults; 2,810 s. Not the release build, which is a clean-checkout make signoff"
 top-sdc-1,2026-12-24,2ae885d,hyx_top,signoff,1.8,0.0,4.5,,,,"signoff run --only timing -j 4 on top-hold-2's database with the top's constraint files of 2ae885d (top_mean_arrival, rst_n from its pin): SIGNOFF PARTIAL, 8 timing checks pass, setup +1.822 ps and hold +4.512 ps as in top-signoff-8; rst_n noted as timed by set_max_delay alone; flat timing on top-signoff-8's and lane-signoff-7's files with those constraints passes: hold +8.88 ps at SS and +4.51 ps at FF in both modes, setup +1.82 ps (func), rst_n +627.6 ps; the flat reference is the top register u_distributor/block_history[38] at 556.6 ps, the top's own run picks u_blockbuf/access_swap"
+top-run-9,2026-12-24,0160545,hyx_top,route,,,,0,0,,"make top-final on 8 threads after the constraint change of 2ae885d (floorplan 95 s, placement 516 s, tree 233 s, repair 276 s, global route 831 s; detailed route not run again, since its input 5_1_grt came out byte-identical; two ECO rounds 1,906 and 1,999 s): 2_floorplan, 3_place, 4_cts, 5_1_grt, 5_2_eco and 5_3_eco are byte-identical to the databases of top-place-3 to top-eco-8, since the top read alone picks the same reference register"
+top-hold-3,2026-12-24,0160545,hyx_top,ECO,7.2,0.0,1.1,,0,4233,"delay-cell stage with SETUP_MARGIN=15 (was 8), 1,956 s: 8 HB1xp67 on endpoints under 5 ps, 81 stronger drivers, 9 cells swapped on 5 setup endpoints (u_regs/_1712_ ENA -4.3 to +19.0 ps, scan_out[5] +2.7 to +14.2, scan_out[3] +7.7 to +13.3, u_rescan/test_equal[28] +14.8 to +32.9, the s_axis_tvalid path -11.5 to +82.0), every signal net routed again with no violation; extracted: setup +7.2 ps at SS, hold +10.2 ps at SS and +1.1 ps at FF (the reroute took 3.9 ps of the 5 ps hold margin); make figures: latest register 595.26 ps, over the 595 ps limit"
+top-signoff-9,2026-12-24,0160545,hyx_top,signoff,7.2,0.0,1.1,,0,4233,"whole run of top-hold-3 with --record: SIGNOFF OPEN, 28 passed; open: ir (tool, 4.73% VDD, 5.29% VSS); setup +7.20 ps, hold +1.10 ps, drc 3,510 s, power 266.6 mW; superseded by the insertion stage, and its runs/signoff.csv lines were not kept"
+top-insertion-1,2026-12-24,e2486b8,hyx_top,ECO,7.2,0.0,1.1,,,4233,"new stage flow/hyx_top/insertion.tcl on top-hold-3 (100 s): 3 registers over 594 ps at SS, all on the leaf of clkbuf_split_08630, whose BUFx8 took its SLVT twin; latest register 593.84 ps (u_regs/clear); setup +7.2 ps at SS and hold +10.2 ps at SS and +1.1 ps at FF unchanged"
+top-signoff-10,2026-12-24,e2486b8,hyx_top,signoff,7.2,0.0,1.1,,0,4233,"whole run of top-insertion-1 with --record: SIGNOFF OPEN, 28 passed; open: ir (tool: 4.73% VDD, 5.29% VSS, 150 lines of ir/VDD.current.csv end on y = 79.38 um); drc 224 sampled windows (3,613 s); power 266.6 mW; clk mean 520.2, 389.7, 315.5 ps at SS, TT, FF; flat timing passes (SS setup +7.20 ps, SS hold +10.17 ps, FF hold +1.10 ps); make figures passes (latest register 593.84 ps, skew across both levels 71.8 ps); ir-top 0.75%/0.70%; idle ratio 4.28%; handoff 24 views"

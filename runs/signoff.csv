@@ -18,16 +18,16 @@ hyx_lane,wire_length_um,185229
 hyx_top,bench_block_cycles,7681
 hyx_top,bench_idle_end_ns,10520
 hyx_top,bench_idle_start_ns,6512
-hyx_top,cell_area_um2,4232.87
+hyx_top,cell_area_um2,4233.06
 hyx_top,core_area_um2,108321
 hyx_top,die_area_um2,108969
 hyx_top,excepted_endpoints,556
 hyx_top,exceptions,14
-hyx_top,hold_slack_ns,0.004512
+hyx_top,hold_slack_ns,0.001101
 hyx_top,max_delays_ns,1
 hyx_top,period_ns,1
-hyx_top,power_mw,266.623
-hyx_top,setup_slack_ns,0.001822
+hyx_top,power_mw,266.622
+hyx_top,setup_slack_ns,0.007202
 hyx_top,synth_cells,21329
 hyx_top,timed_endpoints,25040
-hyx_top,wire_length_um,381120
+hyx_top,wire_length_um,381080
