@@ -51,8 +51,9 @@ proc worst {kind corner} {
   return [sta::worst_slack -scene $corner $kind]
 }
 
-# Register clock pins of clk over the target at SS, and their leaf drivers
-proc late_registers {target} {
+# Name, late clock arrival at SS and leaf driver of every clk flop clock pin
+# outside the blocks, as make figures counts them
+proc flop_arrivals {} {
   set found {}
   foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
@@ -63,17 +64,19 @@ proc late_registers {target} {
     if {$arrival eq ""} {
       error "insertion: no clock arrival at [get_full_name $pin]"
     }
-    if {$arrival > $target} {
-      lappend found [list [get_full_name $pin] $arrival [net_driver [$iterm getNet]]]
-    }
+    lappend found [list [get_full_name $pin] $arrival [net_driver [$iterm getNet]]]
   }
   return $found
+}
+
+proc late_registers {arrivals target} {
+  return [lmap item $arrivals {expr {[lindex $item 1] > $target ? $item : [continue]}}]
 }
 
 set setup_before [worst -max SS]
 set hold_before  [dict create SS [worst -min SS] FF [worst -min FF]]
 set lines {}
-set late [late_registers $target]
+set late [late_registers [flop_arrivals] $target]
 puts "insertion: [llength $late] registers over $target ps at SS"
 
 set drivers {}
@@ -114,15 +117,14 @@ dict for {driver_name registers} $drivers {
   lappend lines $line
 }
 
-set still [late_registers $limit]
+set arrivals [flop_arrivals]
+set still [late_registers $arrivals $limit]
 set channel [open $figures a]
 foreach line $lines {
   puts $channel $line
 }
 set line [format "%-8s insertion: %d leaf drivers made SLVT, latest register %.2f ps at SS against %s ps" \
-  $eco_out $swapped [tcl::mathfunc::max {*}[lmap pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
-    expr {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock] ? [continue] : [get_property $pin arrival_max_rise]}
-  }]] $limit]
+  $eco_out $swapped [tcl::mathfunc::max {*}[lmap item $arrivals {lindex $item 1}]] $limit]
 puts $line
 puts $channel $line
 close $channel
