@@ -46,14 +46,29 @@ lane-picture: $(LANE_PICTURE_DB)
 # ----------------------------------------------------------------------------
 
 # Both levels go to GDS and through their sign-off runs, then the project's
-# own checks run on the final databases. A failing step does not stop the
-# ones after it, and the target fails if any of them failed.
-SIGNOFF_CHECKS := four-state scan-shift figures flat-timing idle-ratio ir-top
+# own checks run on the final databases. The lane's sign-off run starts as
+# soon as its views exist and runs beside the top's build on
+# LANE_SIGNOFF_JOBS cores; its output goes to $(LANE)/logs/signoff_run.log
+# and is printed when it ends. Once both levels are built, a failing step
+# does not stop the ones after it, and the target fails if any of them
+# failed. SIGNOFF_FLAGS reaches both sign-off runs (--record for a release).
+SIGNOFF_CHECKS    := four-state scan-shift figures flat-timing idle-ratio ir-top
+LANE_SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS     ?=
 
-signoff: lane-final lane-views top-final top-sources
+signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory lane-signoff || status=1; \
-	signoff run signoff/hyx_top.toml -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory lane-final lane-views || exit 1; \
+	rm -f $(LANE)/logs/signoff_run.rc; \
+	{ signoff run signoff/hyx_lane.toml -j $(LANE_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	    > $(LANE)/logs/signoff_run.log 2>&1; echo $$? > $(LANE)/logs/signoff_run.rc; } & \
+	lane_run=$$!; \
+	$(MAKE) --no-print-directory top-final top-sources || status=2; \
+	wait $$lane_run; \
+	cat $(LANE)/logs/signoff_run.log; \
+	[ "$$(cat $(LANE)/logs/signoff_run.rc 2>/dev/null)" = 0 ] || status=1; \
+	[ $$status = 2 ] && { echo "signoff: the top did not build; its sign-off run and the checks were not run"; exit 1; }; \
+	signoff run signoff/hyx_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check LANE_SCAN_DB=$(LANE)/6_final.odb TOP_SCAN_DB=$(TOP)/6_final.odb || status=1; \
 	done; \

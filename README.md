@@ -143,7 +143,9 @@ drop (`make ir-top`).
     make signoff     # both levels to GDS, both sign-off runs and the
                      # project's own checks (flat timing, idle ratio,
                      # scan shift, four-state run, figures, IR drop with
-                     # the lanes' load spread)
+                     # the lanes' load spread); the lane's sign-off run
+                     # goes beside the top's build on LANE_SIGNOFF_JOBS=4
+                     # cores, and SIGNOFF_FLAGS=--record records both runs
     make handoff     # the hand-off views and their manifest into build/handoff
     make top-picture lane-picture   # floorplan pictures into runs/
 
