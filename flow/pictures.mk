@@ -52,8 +52,10 @@ lane-picture: $(LANE_PICTURE_DB)
 # and is printed when it ends. Once both levels are built, a failing step
 # does not stop the ones after it, and the target fails if any of them
 # failed. SIGNOFF_FLAGS reaches both sign-off runs (--record for a release).
+# The top's run follows the top's build alone, on TOP_SIGNOFF_JOBS cores.
 SIGNOFF_CHECKS    := four-state scan-shift figures flat-timing idle-ratio ir-top
 LANE_SIGNOFF_JOBS ?= 4
+TOP_SIGNOFF_JOBS  ?= $(THREADS)
 SIGNOFF_FLAGS     ?=
 
 signoff:
@@ -68,7 +70,7 @@ signoff:
 	cat $(LANE)/logs/signoff_run.log; \
 	[ "$$(cat $(LANE)/logs/signoff_run.rc 2>/dev/null)" = 0 ] || status=1; \
 	[ $$status = 2 ] && { echo "signoff: the top did not build; its sign-off run and the checks were not run"; exit 1; }; \
-	signoff run signoff/hyx_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/hyx_top.toml -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check LANE_SCAN_DB=$(LANE)/6_final.odb TOP_SCAN_DB=$(TOP)/6_final.odb || status=1; \
 	done; \

@@ -145,7 +145,8 @@ drop (`make ir-top`).
                      # scan shift, four-state run, figures, IR drop with
                      # the lanes' load spread); the lane's sign-off run
                      # goes beside the top's build on LANE_SIGNOFF_JOBS=4
-                     # cores, and SIGNOFF_FLAGS=--record records both runs
+                     # cores, the top's after it on TOP_SIGNOFF_JOBS (THREADS),
+                     # and SIGNOFF_FLAGS=--record records both runs
     make handoff     # the hand-off views and their manifest into build/handoff
     make top-picture lane-picture   # floorplan pictures into runs/
 
