@@ -126,7 +126,9 @@ balanced by group (``lane-cts-4`` to ``lane-hold-3``) and signs off
 (``lane-signoff-7``). The top has been built on that lane's views
 (``top-place-3`` to ``top-hold-2``, and again with the constraints of
 ``2ae885d`` to ``top-insertion-1``) and its sign-off run is
-``top-signoff-10``.
+``top-signoff-10``. The release build (``runs/release-1.0.rst``) repeated
+both levels from a clean clone with the same figures (``lane-signoff-8``,
+``top-signoff-11``), so the statuses below hold for it.
 
 ===== ================================== ======== ================================== ============================== ============
 ID    Failing case                       Severity Fix                                Covered by                     Status

@@ -19,21 +19,26 @@ and conflict outcomes are specified in the interface reference
 (``interface.rst``), the function in the specification
 (``specification.rst``) and the budgets in ``timing.rst``.
 
-The engine is not signed off. The lane, rebuilt at ``COMPARE_BYTES`` = 8
-with its register tree balanced by group and a delay-cell stage on its
-ports (``lane-place-2`` to ``lane-hold-3``), on the same outline and pins,
-signs off (``lane-signoff-7``). The top was built on that lane's views
-(``top-place-3`` to ``top-hold-2``, and again with the constraints of
-``2ae885d`` in ``top-run-9``, ``top-hold-3`` and ``top-insertion-1``); its
-sign-off run ``top-signoff-10`` ends SIGNOFF OPEN, with the IR check open
-as a tool item.
+This is release 1.0. The engine is not signed off. The lane, rebuilt at
+``COMPARE_BYTES`` = 8 with its register tree balanced by group and a
+delay-cell stage on its ports, signs off (``lane-signoff-7``). The top was
+built on that lane's views with the constraints of ``2ae885d``
+(``top-run-9``, ``top-hold-3`` and ``top-insertion-1``); its sign-off run
+``top-signoff-10`` ends SIGNOFF OPEN, with the IR check open as a tool
+item. The release build (``runs/release-1.0.rst``: commit ``e6210b0``
+from a clean clone with an empty build folder) repeated both levels and
+their checks: ``lane-signoff-8`` ends SIGNOFF PASS, ``top-signoff-11``
+SIGNOFF OPEN on the same IR item, and every figure that the two sign-off
+runs recorded and that the project's checks measured is the same as in
+the runs named below, so the figures that name ``lane-hold-3``,
+``top-insertion-1``, ``lane-signoff-7`` or ``top-signoff-10`` hold for
+the release views in ``build/handoff``.
 Figures below that name ``top-eco-7``, ``top-signoff-5`` or
-``top-signoff-6`` are of the previous build, on the lane at 16 bytes a
-compare, and are kept where the new build has not measured them.
+``top-signoff-6`` are of an earlier build, on the lane at 16 bytes a
+compare, and are kept where the later builds have not measured them.
 Every measured figure below names the run that made it, and
-``runs/runs.csv`` gives the commit of each run. Figures of the top, its
-power and its pins' timing must be taken again from the top's build on
-the rebuilt lane. A figure that no run has measured is marked as such.
+``runs/runs.csv`` gives the commit of each run. A figure that no run has
+measured is marked as such.
 
 2. Outline and placement
 ========================

@@ -71,3 +71,10 @@ top-hold-3,2026-12-24,0160545,hyx_top,ECO,7.2,0.0,1.1,,0,4233,"delay-cell stage 
 top-signoff-9,2026-12-24,0160545,hyx_top,signoff,7.2,0.0,1.1,,0,4233,"whole run of top-hold-3 with --record: SIGNOFF OPEN, 28 passed; open: ir (tool, 4.73% VDD, 5.29% VSS); setup +7.20 ps, hold +1.10 ps, drc 3,510 s, power 266.6 mW; superseded by the insertion stage, and its runs/signoff.csv lines were not kept"
 top-insertion-1,2026-12-24,e2486b8,hyx_top,ECO,7.2,0.0,1.1,,,4233,"new stage flow/hyx_top/insertion.tcl on top-hold-3 (100 s): 3 registers over 594 ps at SS, all on the leaf of clkbuf_split_08630, whose BUFx8 took its SLVT twin; latest register 593.84 ps (u_regs/clear); setup +7.2 ps at SS and hold +10.2 ps at SS and +1.1 ps at FF unchanged"
 top-signoff-10,2026-12-24,e2486b8,hyx_top,signoff,7.2,0.0,1.1,,0,4233,"whole run of top-insertion-1 with --record: SIGNOFF OPEN, 28 passed; open: ir (tool: 4.73% VDD, 5.29% VSS, 150 lines of ir/VDD.current.csv end on y = 79.38 um); drc 224 sampled windows (3,613 s); power 266.6 mW; clk mean 520.2, 389.7, 315.5 ps at SS, TT, FF; flat timing passes (SS setup +7.20 ps, SS hold +10.17 ps, FF hold +1.10 ps); make figures passes (latest register 593.84 ps, skew across both levels 71.8 ps); ir-top 0.75%/0.70%; idle ratio 4.28%; handoff 24 views"
+release-lane-build,2026-12-24,6705e31,hyx_lane,build,20.4,0.0,5.9,,0,3757,"make lane-final lane-views in a clean clone with an empty build folder, 97 min on 8 threads (5,820 s of stages); every stage figure as before (cts leaf spread 59.4 ps as built, eco setup +20.3 and hold -4.4 ps at FF, delay-cell stage setup +20.4 and hold +11.0/+5.9 ps, 3,757.4 um2)"
+release-top-build,2026-12-25,e6210b0,hyx_top,build,7.2,0.0,1.1,0,0,4233,"top stages inside make signoff on release-lane-build's views, 89 min on 8 threads (5,316 s); figures as top-hold-3 and top-insertion-1 (9 setup swaps, 8 delay cells, clkbuf_split_08630 made SLVT, latest register 593.84 ps)"
+lane-signoff-8,2026-12-25,e6210b0,hyx_lane,signoff,20.4,0.0,6.0,,0,3757,"whole run inside make signoff, --record, 4 cores beside the top's stages: SIGNOFF PASS hyx_lane, 27 passed (lock not applicable in the clone); recorded figures identical to lane-signoff-7"
+lane-release-2,2026-12-25,e6210b0,hyx_lane,signoff,20.4,0.0,6.0,,0,3757,"signoff run --release -j 4 on the same build, folder of its own: SIGNOFF PASS hyx_lane, 28 passed"
+top-signoff-11,2026-12-25,e6210b0,hyx_top,signoff,7.2,0.0,1.1,,0,4233,"whole run inside make signoff, --record, 14 cores: SIGNOFF OPEN hyx_top, 27 passed, open: ir (tool: 4.73% VDD, 5.29% VSS; 150 lines of ir/VDD.current.csv end on y = 79.38 um); drc 224 sampled windows 1,183 s; recorded figures identical to top-signoff-10"
+release-checks,2026-12-25,e6210b0,both,checks,7.2,0.0,1.1,,,,"the project's checks inside make signoff: four-state, scan shift, figures (tap spread 0.46 ps, skew across both levels 71.84 ps, leaf spreads 53.10 and 62.56 ps), flat timing (setup +7.20 ps, hold +1.10 ps at FF), idle ratio 4.279%, ir-top 0.75%/0.70%: all PASS, every figure as before"
+top-release-1,2026-12-25,e6210b0,hyx_top,signoff,7.2,0.0,1.1,,0,4233,"signoff run --release -j 8 on the same build, folder of its own, beside the project's checks: SIGNOFF FAIL hyx_top, 28 passed, failed: ir (the release bars allow no open item; the IR tool item as in top-signoff-11)"

@@ -8,26 +8,26 @@ true history across the lanes in the top (`hyx_top`), and sends Zstandard
 sequences to the entropy coder on a 64-bit valid/ready link. Registers are
 reached over AHB-Lite on a 250 MHz fabric clock.
 
-![Floorplan of the top (top-insertion-1, final database): four lanes around the central cross, SRAMs, the top's cells and the H-tree](runs/hyx_top_layout.png)
+![Floorplan of the top, release 1.0 build (final database): four lanes around the central cross, SRAMs, the top's cells and the H-tree](runs/hyx_top_layout.png)
 
-The design is **not signed off**. The lane partition (`hyx_lane`) is
-signed off: its whole sign-off run `lane-signoff-7` ends SIGNOFF PASS
-(28 checks) on the database of its delay-cell stage (`lane-hold-3`; the
-stage run whole again at `10b39f9`, `lane-hold-4`, gave a byte-identical
-database), and a run with the release bars on the same database
-(`lane-release-1`) also ends SIGNOFF PASS. The top (`hyx_top`) was built
-on that lane's views with the constraints of `2ae885d` (`top-run-9`,
-`top-hold-3`, `top-insertion-1`); its whole sign-off run `top-signoff-10`
-ends SIGNOFF OPEN: 28 checks pass, and the one open item is the IR check,
-whose reason starts with 'tool:' (the check loads each lane on one row
-through its centre; `make ir-top` stands in and passes). Flat timing
+**Release 1.0.** The figures below come from one build of commit `e6210b0`
+from a clean clone with an empty build folder (`runs/release-1.0.rst`):
+`make lane-final lane-views` and then `make signoff SIGNOFF_FLAGS=--record`
+and `make handoff`, 3 h 45 min on 8 threads. The lane partition
+(`hyx_lane`) is signed off: its sign-off run `lane-signoff-8` ends SIGNOFF
+PASS, and its run with the release bars (`lane-release-2`) also ends
+SIGNOFF PASS. The top (`hyx_top`), and so the design, is **not signed
+off**: its sign-off run `top-signoff-11` ends SIGNOFF OPEN, with 27 checks
+passed and one item open, the IR check, whose reason starts with 'tool:'
+(the check loads each lane on one row through its centre; `make ir-top`
+stands in and passes). With the release bars (`top-release-1`) that open
+item fails the run: SIGNOFF FAIL, 28 passed, failed: ir. Flat timing
 across both levels, the figures, the scan shift, the four-state run and
-the idle ratio pass on these databases. No clean-checkout `make signoff`
-has been run. Every figure names the run that made it, and
-`runs/runs.csv` gives the commit of each run. The lane's stages up to its
-ECO come from the flow at `9db0b77` (their inputs are unchanged since),
-its delay-cell stage from the flow at `10b39f9`, and the top's build from
-the flow at `e2486b8`; CI ran on the commit that carries this README.
+the idle ratio pass on this build, and `make handoff` writes all 24 views.
+Every figure is the same as in the earlier runs on the same inputs
+(`lane-signoff-7`, `top-signoff-10`), so the build repeats exactly at 8
+threads. `runs/runs.csv` gives the commit of each run; CI ran on the
+commit that carries this README.
 
 ## Targets and results
 
@@ -37,29 +37,29 @@ it. `make figures` is `scripts/figures.tcl` on each level's final database
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.0 GHz | lane +20.4 ps; top +7.20 ps | lane-signoff-7, top-signoff-10 |
-| Hold, SS and FF with OCV | no negative slack | lane +5.95 ps; top +1.10 ps (FF) | lane-signoff-7, top-signoff-10 |
-| Flat timing across both levels | closes | passes: setup +7.20 ps at SS (func) and +625.28 ps (shift, `rst_n` from its pin); hold +10.17 ps at SS and +1.10 ps (func), +1.12 ps (shift) at FF | `make flat-timing` on lane-signoff-7 and top-signoff-10 |
+| Core clock, SS 0.63 V 100 C | 1.0 GHz | lane +20.4 ps; top +7.20 ps | lane-signoff-8, top-signoff-11 |
+| Hold, SS and FF with OCV | no negative slack | lane +5.95 ps; top +1.10 ps (FF) | lane-signoff-8, top-signoff-11 |
+| Flat timing across both levels | closes | passes: setup +7.20 ps at SS (func) and +625.28 ps (shift, `rst_n` from its pin); hold +10.17 ps at SS and +1.10 ps (func), +1.12 ps (shift) at FF | release-checks (`make flat-timing` on lane-signoff-8 and top-signoff-11) |
 | Worst block | 9,000 cycles | 7,681 cycles (all-minimum-match block; blocks of 8-, 15-, 16-byte and long matches 5,860 to 6,227) | bench `workload`, COMPARE_BYTES 8 |
 | Sequence latency, lane port to `m_seq_data` | 12 cycles | assertion holds in every bench run | bench, all runs |
 | Lane size | about 22,000 cells | 22,675 standard cells synthesized (22,681 with macros) | lane-synth-2 |
 | Top size, own logic | about 14,000 cells | 21,329 standard cells (stitch 7,347, rescan 6,008) | top-synth-2 |
-| SLVT share | at most 32% of cells | lane 9.14%; top 8.83% | `make figures` on lane-hold-3, top-insertion-1 |
-| Scan chains | at most 500 flops | lane 269 a chain at most (16 chains); top 433 (14 own chains); scan shift passes at both levels | lane-place-2, `make scan-shift` on both placed databases (lane-place-2, top-run-9) |
-| Lane utilization | 52% to 56% (outline set at RTL freeze) | 52.6% expected at floorplan, 53.75% routed | lane-place-2, `make figures` on lane-hold-3 |
-| Plain channels | at most 12 um | margins 9.94 to 10.80 um; the horizontal arm (11.88 um) holds rows | `make figures` on top-insertion-1 |
-| Insertion delay | at most 595 ps | lane alone 297.0 to 350.1 ps; top registers 531.3 to 593.8 ps | `make figures` on lane-hold-3, top-insertion-1 |
-| Leaf spread within a level | 85 ps | lane 53.1 ps; top 62.6 ps (aims of about 45 and 50 ps missed) | `make figures` on lane-hold-3, top-insertion-1 |
-| Tap arrival spread | within 15 ps | 0.46 ps | `make figures` on top-insertion-1 |
-| Skew across both levels | within 100 ps | 71.8 ps | `make figures` on top-insertion-1 |
-| Hold buffers | under 10% of cell area | lane 9.13%; top 9.00% (delay-cell stage's cells counted) | `make figures` on lane-hold-3, top-insertion-1 |
-| Idle standard-cell power | at most 15% of full load | 4.28% (standard cells 1.198 mW idle against 27.989 mW under the workload; the top's own 0.528 against 6.204 mW) | `make idle-ratio` on the idle runs and lane-signoff-7, top-signoff-10 |
-| Static IR drop | 3% per rail (1% lane, 2% top) | lane 0.40% (VDD), 0.33% (VSS); top 4.73% and 5.29% in the sign-off check, which loads each lane on one row (tool item), 0.75% and 0.70% by `make ir-top` with the lanes' load spread | lane-signoff-7, top-signoff-10, `make ir-top` |
-| DRC and LVS | no error beyond a stock block's | lane DRC and LVS pass; top DRC (224 sampled windows), LVS and routing pass | lane-signoff-7, top-signoff-10 |
-| `signoff` lock, design, bench | pass | pass at both levels | CI, lane-signoff-7, top-signoff-10 |
+| SLVT share | at most 32% of cells | lane 9.14%; top 8.83% | release-checks (`make figures` on both final databases) |
+| Scan chains | at most 500 flops | lane 269 a chain at most (16 chains); top 433 (14 own chains); scan shift passes at both levels | release-checks (`make scan-shift` on both final databases) |
+| Lane utilization | 52% to 56% (outline set at RTL freeze) | 52.6% expected at floorplan, 53.75% routed | lane-place-2, release-checks (`make figures`) |
+| Plain channels | at most 12 um | margins 9.94 to 10.80 um; the horizontal arm (11.88 um) holds rows | release-checks (`make figures`) |
+| Insertion delay | at most 595 ps | lane alone 297.0 to 350.1 ps; top registers 531.3 to 593.8 ps | release-checks (`make figures` on both final databases) |
+| Leaf spread within a level | 85 ps | lane 53.1 ps; top 62.6 ps (aims of about 45 and 50 ps missed) | release-checks (`make figures` on both final databases) |
+| Tap arrival spread | within 15 ps | 0.46 ps | release-checks (`make figures`) |
+| Skew across both levels | within 100 ps | 71.8 ps | release-checks (`make figures`) |
+| Hold buffers | under 10% of cell area | lane 9.13%; top 9.00% (delay-cell stage's cells counted) | release-checks (`make figures` on both final databases) |
+| Idle standard-cell power | at most 15% of full load | 4.28% (standard cells 1.198 mW idle against 27.989 mW under the workload; the top's own 0.528 against 6.204 mW) | release-checks (`make idle-ratio` on the idle runs and lane-signoff-8, top-signoff-11) |
+| Static IR drop | 3% per rail (1% lane, 2% top) | lane 0.40% (VDD), 0.33% (VSS); top 4.73% and 5.29% in the sign-off check, which loads each lane on one row (tool item), 0.75% and 0.70% by `make ir-top` with the lanes' load spread | lane-signoff-8, top-signoff-11, release-checks (`make ir-top`) |
+| DRC and LVS | no error beyond a stock block's | lane DRC and LVS pass; top DRC (224 sampled windows), LVS and routing pass | lane-signoff-8, top-signoff-11 |
+| `signoff` lock, design, bench | pass | pass at both levels | CI, lane-signoff-8, top-signoff-11 |
 | `signoff` mutants | 85% of 30, 70% of 20 | lane 26 of 30 and 17 of 20, top 29 of 30 and 18 of 20 | function checks at COMPARE_BYTES 8, CI |
 | `signoff` coverage | 90% lines and branches | lane 98.9% and 98.8%, whole design 99.3% and 98.4% | function checks at COMPARE_BYTES 8, CI |
-| SIGNOFF PASS, both levels | pass | lane SIGNOFF PASS (28 checks; 29 with the release bars); top SIGNOFF OPEN (28 checks pass; open: ir, a 'tool:' item) | lane-signoff-7, lane-release-1, top-signoff-10 |
+| SIGNOFF PASS, both levels | pass | lane SIGNOFF PASS (27 checks, lock not applicable in the clean clone; 28 with the release bars); top SIGNOFF OPEN (27 checks pass; open: ir, a 'tool:' item), SIGNOFF FAIL on ir with the release bars | lane-signoff-8, lane-release-2, top-signoff-11, top-release-1 |
 
 ## What is closed and what is open
 
@@ -70,7 +70,7 @@ compare width (8 bytes, design review change C1), the testbench (eleven runs,
 all passing, the workload with four blocks of directed match lengths),
 constraints for both levels and modes, and CI with coverage. The lane is
 built by `make` to GDS at a fixed outline, with its LEF and its SS, TT and
-FF views, and is signed off (`lane-signoff-7`). The top is built by `make`
+FF views, and is signed off (`lane-signoff-8`). The top is built by `make`
 on those views to GDS with its H-tree, register tree, two ECO rounds, the
 delay-cell stage and a stage that makes clock leaves over the insertion
 limit SLVT. Both levels run shared stage scripts (`flow/lib`), among
@@ -85,7 +85,7 @@ Open, with the items in `signoff/pending`:
 
 * The sign-off's IR check loads each lane on one row through its centre.
   This is a tool item, and `make ir-top` stands in.
-* Hold at FF is thin at the top (+1.10 ps, `top-signoff-10`): the
+* Hold at FF is thin at the top (+1.10 ps, `top-signoff-11`): the
   delay-cell stage's full reroute took 3.9 ps of its 5 ps hold margin.
 * The lanes' scan outputs still limit the offset between the two levels'
   means. The lane's own part of the path is 566 ps from its pin, 140 ps of
@@ -101,11 +101,14 @@ Open, with the items in `signoff/pending`:
 * The lane's files still count the `rst_n` bound from the reference
   register's clock arrival, not from the pin; they are inputs of every lane
   stage, and change with the lane's next build.
-* No clean-checkout `make signoff` has been run, and release 1.0
-  (`runs/release-1.0.rst`, a clean-build `make signoff` and `make handoff`,
-  `signoff run --release` at both levels) has not been made.
+* The flow scripts still repeat procedures between the two levels
+  (`flow/hyx_top/cts.tcl`, `eco.tcl`, `tree.tcl` and `insertion.tcl`
+  against `flow/lib` and `flow/hyx_lane/eco.tcl`). Serving both levels
+  from one file changes the lane's stage inputs and so the lane's build;
+  release 1.0 was built on the flow as it stood.
+* DRC is sampled: 40 of the lane's 196 windows and 224 of the top's 1,116.
 
-Run records: `runs/hyx_lane_clock_tree.rst`, `runs/hyx_lane_signoff.rst`,
+Run records: `runs/release-1.0.rst` (the release build), `runs/hyx_lane_clock_tree.rst`, `runs/hyx_lane_signoff.rst`,
 `runs/hyx_top_clock_tree.rst` and `runs/hyx_top_route.rst`.
 
 ## Layout
@@ -159,7 +162,7 @@ The test command for CI is `make ci`.
 and writes `build/handoff/manifest.txt` with each file's size, SHA-256,
 source and database. It starts no flow stage, and fails, naming the view,
 when a view is missing, older than its database or not the file that its
-sign-off run read. On this build (`lane-signoff-7`, `top-signoff-10`) it writes all 24 views and notes that the top is not signed off, since `top-signoff-10` ends SIGNOFF OPEN on the IR tool item.
+sign-off run read. On the release build (`lane-signoff-8`, `top-signoff-11`) it writes all 24 views and notes that the top is not signed off, since `top-signoff-11` ends SIGNOFF OPEN on the IR tool item.
 `doc/integration.rst` gives the outline, pins, budgets, clock, resets, power,
 scan and open items for the engineer who places the engine.
 
