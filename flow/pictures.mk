@@ -61,15 +61,14 @@ SIGNOFF_FLAGS     ?=
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory lane-final lane-views || exit 1; \
-	rm -f $(LANE)/logs/signoff_run.rc; \
-	{ signoff run signoff/hyx_lane.toml -j $(LANE_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
-	    > $(LANE)/logs/signoff_run.log 2>&1; echo $$? > $(LANE)/logs/signoff_run.rc; } & \
+	signoff run signoff/hyx_lane.toml -j $(LANE_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	  > $(LANE)/logs/signoff_run.log 2>&1 & \
 	lane_run=$$!; \
-	$(MAKE) --no-print-directory top-final top-sources || status=2; \
-	wait $$lane_run; \
+	top_built=1; \
+	$(MAKE) --no-print-directory top-final top-sources || top_built=0; \
+	wait $$lane_run || status=1; \
 	cat $(LANE)/logs/signoff_run.log; \
-	[ "$$(cat $(LANE)/logs/signoff_run.rc 2>/dev/null)" = 0 ] || status=1; \
-	[ $$status = 2 ] && { echo "signoff: the top did not build; its sign-off run and the checks were not run"; exit 1; }; \
+	[ $$top_built = 1 ] || { echo "signoff: the top did not build; its sign-off run and the checks were not run"; exit 1; }; \
 	signoff run signoff/hyx_top.toml -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check LANE_SCAN_DB=$(LANE)/6_final.odb TOP_SCAN_DB=$(TOP)/6_final.odb || status=1; \
