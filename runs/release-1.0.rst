@@ -158,3 +158,8 @@ threads on this machine.
 * The flow scripts still repeat procedures between the levels (README,
   open items): serving both levels from one file changes the lane's stage
   inputs, and this build was made on the flow as it stood.
+* After this build, ``6bbecad`` changed how the ``signoff`` target takes
+  the lane run's exit status (from ``wait`` in place of a status file) and
+  stopped it from running the top's sign-off and checks when both the top's
+  build and the lane's run fail. The new recipe was run against stub
+  targets only, not on a real build; no stage input changed.
