@@ -3,8 +3,12 @@
 # Lane clock tree, routing, ECO, GDS and hand-off views
 # ============================================================================
 
-BACKEND_LIB := flow/lib/corners.tcl flow/lib/checks.tcl flow/lib/figures.tcl \
-               flow/hyx_lane/setup.tcl flow/hyx_lane/clock.tcl
+# Files that flow/lib/stage.tcl sources for every stage after placement, at
+# both levels; a level adds its own setup.tcl and clock.tcl, and the top its
+# corners.tcl, figures.tcl and tree.tcl.
+STAGE_LIB   := flow/lib/stage.tcl flow/lib/corners.tcl flow/lib/checks.tcl flow/lib/figures.tcl \
+               flow/lib/routed.tcl flow/lib/tree.tcl
+BACKEND_LIB := $(STAGE_LIB) flow/hyx_lane/setup.tcl flow/hyx_lane/clock.tcl
 LANE_VIEWS  := $(LANE)/hyx_lane_SS.lib $(LANE)/hyx_lane_TT.lib $(LANE)/hyx_lane_FF.lib
 
 # ----------------------------------------------------------------------------
@@ -12,7 +16,7 @@ LANE_VIEWS  := $(LANE)/hyx_lane_SS.lib $(LANE)/hyx_lane_TT.lib $(LANE)/hyx_lane_
 # ----------------------------------------------------------------------------
 
 $(LANE)/4_cts.sum: $(LANE)/3_place.odb FORCE
-	$(call checksum,$< $(LANE_SDC) flow/lib/cts.tcl flow/lib/tree.tcl flow/lib/repair.tcl $(BACKEND_LIB),)
+	$(call checksum,$< $(LANE_SDC) flow/lib/cts.tcl flow/lib/repair.tcl $(BACKEND_LIB),)
 
 $(LANE)/4_cts.odb: $(LANE)/4_cts.sum
 	$(call timed,4_1_tree,$(LANE_ENV) openroad -no_init -exit flow/lib/cts.tcl)
@@ -59,7 +63,7 @@ $(LANE)/5_2_eco.odb: $(LANE)/5_2_eco.sum
 LANE_HOLD := $(LANE_ENV) HOLD_MARGIN=6 HOLD_REROUTE=all ECO_IN=5_2_eco ECO_OUT=5_3_hold
 
 $(LANE)/5_3_hold.sum: $(LANE)/5_2_eco.odb FORCE
-	$(call checksum,$< $(LANE_SDC) flow/lib/hold.tcl flow/lib/routed.tcl $(BACKEND_LIB),$(LANE_HOLD))
+	$(call checksum,$< $(LANE_SDC) flow/lib/hold.tcl $(BACKEND_LIB),$(LANE_HOLD))
 
 $(LANE)/5_3_hold.odb: $(LANE)/5_3_hold.sum
 	$(call timed,5_3_hold,$(LANE_HOLD) openroad -no_init -exit flow/lib/hold.tcl)

@@ -3,9 +3,8 @@
 # Top H-tree, clock trees, routing, GDS and picture
 # ============================================================================
 
-TOP_BACKEND := flow/lib/corners.tcl flow/lib/checks.tcl flow/lib/figures.tcl \
-               flow/hyx_top/setup.tcl flow/hyx_top/clock.tcl flow/hyx_top/corners.tcl \
-               flow/hyx_top/figures.tcl
+TOP_BACKEND := $(STAGE_LIB) flow/hyx_top/setup.tcl flow/hyx_top/clock.tcl flow/hyx_top/corners.tcl \
+               flow/hyx_top/figures.tcl flow/hyx_top/tree.tcl
 TOP_TIMING  := $(LANE)/hyx_lane_SS.lib $(LANE)/hyx_lane_FF.lib
 TOP_MACROS  := fakeram7_256x256 fakeram_256x64
 
@@ -15,7 +14,7 @@ TOP_MACROS  := fakeram7_256x256 fakeram_256x64
 
 $(TOP)/4_cts.sum: $(TOP)/3_place.odb $(TOP_TIMING) FORCE
 	$(call checksum,$< $(TOP_TIMING) $(TOP_SDC) flow/hyx_top/htree.tcl flow/hyx_top/cts.tcl \
-	  flow/lib/tree.tcl flow/hyx_top/tree.tcl flow/lib/repair.tcl flow/hyx_top/repair_steps.tcl $(TOP_BACKEND),)
+	  flow/lib/repair.tcl flow/hyx_top/repair_steps.tcl $(TOP_BACKEND),)
 
 $(TOP)/4_cts.odb: $(TOP)/4_cts.sum
 	$(call timed,4_1_tree,$(TOP_ENV) openroad -no_init -exit flow/hyx_top/cts.tcl)
@@ -33,7 +32,7 @@ $(TOP)/5_1_grt.odb: $(TOP)/5_1_grt.sum
 	$(call timed,5_1_grt,$(TOP_ENV) ROUTE_STEP=global openroad -no_init -exit flow/lib/route.tcl)
 
 $(TOP)/5_route.sum: $(TOP)/5_1_grt.odb FORCE
-	$(call checksum,$< flow/lib/route.tcl flow/hyx_top/setup.tcl flow/hyx_top/clock.tcl,)
+	$(call checksum,$< flow/lib/route.tcl $(TOP_BACKEND),)
 
 $(TOP)/5_route.odb: $(TOP)/5_route.sum
 	$(call timed,5_2_route,$(TOP_ENV) ROUTE_STEP=detail openroad -no_init -exit flow/lib/route.tcl)
@@ -48,7 +47,7 @@ $(TOP)/5_route.odb: $(TOP)/5_route.sum
 TOP_ECO := $(TOP_ENV) openroad -no_init -exit flow/hyx_top/eco.tcl
 
 $(TOP)/5_2_eco.sum: $(TOP)/5_route.odb $(TOP_TIMING) FORCE
-	$(call checksum,$< $(TOP_TIMING) $(TOP_SDC) flow/hyx_top/eco.tcl flow/lib/routed.tcl flow/lib/tree.tcl flow/hyx_top/tree.tcl $(TOP_BACKEND),)
+	$(call checksum,$< $(TOP_TIMING) $(TOP_SDC) flow/hyx_top/eco.tcl $(TOP_BACKEND),)
 
 $(TOP)/5_3_eco.odb: $(TOP)/5_2_eco.sum
 	$(call timed,5_2_extract,ECO_STEP=extract ECO_IN=5_route $(TOP_ECO))
@@ -69,7 +68,7 @@ $(TOP)/5_3_eco.odb: $(TOP)/5_2_eco.sum
 TOP_HOLD := $(TOP_ENV) HOLD_MARGIN=5 SETUP_MARGIN=15 HOLD_REROUTE=all ECO_IN=5_3_eco ECO_OUT=5_5_hold
 
 $(TOP)/5_5_hold.sum: $(TOP)/5_3_eco.odb FORCE
-	$(call checksum,$< $(TOP_TIMING) $(TOP_SDC) flow/lib/hold.tcl flow/lib/routed.tcl $(TOP_BACKEND),$(TOP_HOLD))
+	$(call checksum,$< $(TOP_TIMING) $(TOP_SDC) flow/lib/hold.tcl $(TOP_BACKEND),$(TOP_HOLD))
 
 $(TOP)/5_5_hold.odb: $(TOP)/5_5_hold.sum
 	$(call timed,5_5_hold,$(TOP_HOLD) openroad -no_init -exit flow/lib/hold.tcl)
@@ -83,7 +82,7 @@ TOP_INSERTION := $(TOP_ENV) INSERTION_LIMIT=595 INSERTION_MARGIN=1 ECO_IN=5_5_ho
 
 $(TOP)/5_7_insertion.sum: $(TOP)/5_5_hold.odb FORCE
 	$(call checksum,$< $(TOP)/5_5_hold.spef $(TOP_TIMING) $(TOP_SDC) flow/hyx_top/insertion.tcl \
-	  flow/lib/routed.tcl flow/lib/tree.tcl $(TOP_BACKEND),$(TOP_INSERTION))
+	  $(TOP_BACKEND),$(TOP_INSERTION))
 
 $(TOP)/5_7_insertion.odb: $(TOP)/5_7_insertion.sum
 	$(call timed,5_7_insertion,$(TOP_INSERTION) openroad -no_init -exit flow/hyx_top/insertion.tcl)
@@ -105,7 +104,7 @@ $(TOP)/6_final.gds: $(TOP)/6_final.def $(LANE)/hyx_lane.lef $(LANE)/6_final.gds 
 	  -rd block_gds=$(LANE)/6_final.gds -r flow/lib/stream.py)
 
 # Clock arrivals and slack of the routed top, extracted, one corner a session
-$(TOP)/reports/6_final_figures.txt: $(TOP)/6_final.odb $(TOP_TIMING) flow/hyx_top/report.tcl
+$(TOP)/reports/6_final_figures.txt: $(TOP)/6_final.odb $(TOP_TIMING) flow/hyx_top/report.tcl $(TOP_BACKEND)
 	@rm -f $@
 	$(TOP_ENV) CORNER=SS openroad -no_init -exit flow/hyx_top/report.tcl > $(TOP)/logs/6_report_SS.log 2>&1
 	$(TOP_ENV) CORNER=FF openroad -no_init -exit flow/hyx_top/report.tcl > $(TOP)/logs/6_report_FF.log 2>&1

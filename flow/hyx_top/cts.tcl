@@ -8,14 +8,7 @@ set build_dir $::env(BUILD_DIR)
 set level     $::env(LEVEL)
 set corners   SS
 
-source $flow_dir/$level/setup.tcl
-source $flow_dir/$level/clock.tcl
-source $flow_dir/$level/corners.tcl
-source $flow_dir/$level/figures.tcl
-source $flow_dir/lib/checks.tcl
-source $flow_dir/lib/figures.tcl
-source $flow_dir/lib/tree.tcl
-source $flow_dir/$level/tree.tcl
+source $flow_dir/lib/stage.tcl
 
 read_db $build_dir/3_place.odb
 read_top_views $corners
@@ -63,30 +56,10 @@ puts [format "branch clock gate %s at %.3f %.3f um" [$branch_gate getName] [micr
 # SRAM clock pins off the tree
 # ----------------------------------------------------------------------------
 
-# The tree builder would give the SRAMs a macro tree of their own. Their
-# clock pins are taken off before the tree is built and hung on the
-# register tree afterwards.
-set clock_nets {}
-foreach pin [all_registers -clock_pins] {
-  set net [[sta::sta_to_db_pin $pin] getNet]
-  if {$net ne "NULL"} {
-    dict set clock_nets $net 1
-  }
-}
-set macro_clocks {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $macro_masters} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [dict exists $clock_nets $net]} {
-      lappend macro_clocks [list $iterm $net]
-      $iterm disconnect
-    }
-  }
-}
-puts "macro clock pins off the tree: [llength $macro_clocks]"
+# The lanes are blocks too, so the SRAMs are found by master.
+set macro_clocks [detach_macro_clocks [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] getName] in $macro_masters ? $inst : [continue]}
+}]]
 
 # ----------------------------------------------------------------------------
 # Register and hclk trees
@@ -112,81 +85,9 @@ clock_tree_synthesis -root_buf $tree_root -buf_list $clock_buffers -apply_ndr no
 # SRAM clock pins on the register tree
 # ----------------------------------------------------------------------------
 
-# Each SRAM clock pin gets a leaf buffer of its own, driven from the same net
-# as the register leaf buffer nearest to the pin, so that it arrives with
-# the registers. Leaves of the tree that feeds the clock gates are passed
-# over, since an SRAM hung there arrived 140 ps ahead of the registers.
+# Leaves of the tree that feeds the clock gates are passed over.
 set tree_masters [concat $tree_root $clock_buffers]
-set macro_leaf   [[ord::get_db] findMaster $macro_leaf_buffer]
-set index 0
-foreach entry $macro_clocks {
-  lassign $entry iterm root_net
-  set leaf_buffers {}
-  set frontier [list $root_net]
-  while {[llength $frontier] > 0} {
-    set net [lindex $frontier 0]
-    set frontier [lrange $frontier 1 end]
-    foreach load [$net getITerms] {
-      set load_inst [$load getInst]
-      if {[$load isOutputSignal] || [[$load_inst getMaster] getName] ni $tree_masters} {
-        continue
-      }
-      set output_net [[$load_inst findITerm Y] getNet]
-      if {$output_net eq "NULL"} {
-        continue
-      }
-      set drives_buffer 0
-      set drives_gate 0
-      foreach sink [$output_net getITerms] {
-        if {![$sink isOutputSignal]} {
-          set sink_master [[[$sink getInst] getMaster] getName]
-          if {$sink_master in $tree_masters} {
-            set drives_buffer 1
-          } elseif {[string match ICG* $sink_master]} {
-            set drives_gate 1
-          }
-        }
-      }
-      if {$drives_buffer} {
-        lappend frontier $output_net
-      } elseif {!$drives_gate} {
-        lappend leaf_buffers $load_inst
-      }
-    }
-  }
-
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  set nearest ""
-  foreach buffer $leaf_buffers {
-    lassign [$buffer getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$nearest eq "" || $distance < $nearest_distance} {
-      set nearest $buffer
-      set nearest_distance $distance
-    }
-  }
-  set parent_net [[$nearest findITerm A] getNet]
-
-  set macro_box [[$iterm getInst] getBBox]
-  set halo [expr {round(($macro_halo + 1.0) * $dbu)}]
-  if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
-    set buffer_x [expr {[$macro_box xMin] - $halo - [$macro_leaf getWidth]}]
-  } else {
-    set buffer_x [expr {[$macro_box xMax] + $halo}]
-  }
-  set name [format "clkbuf_macro_%d" $index]
-  set buffer [odb::dbInst_create $block $macro_leaf $name]
-  set leaf_net [odb::dbNet_create $block ${name}_net]
-  $leaf_net setSigType CLOCK
-  [$buffer findITerm A] connect $parent_net
-  [$buffer findITerm Y] connect $leaf_net
-  $iterm connect $leaf_net
-  $buffer setLocation $buffer_x [expr {round($pin_y)}]
-  $buffer setPlacementStatus PLACED
-  incr index
-  puts [format "%s/%s on %s from %s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-    $name [$parent_net getName]]
-}
+attach_macro_clocks $macro_clocks $tree_masters 1
 
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
@@ -245,16 +146,10 @@ proc pad_delay {load near delay} {
   set smallest [tcl::mathfunc::min {*}[lmap {master nominal} $::pad_cells {set nominal}]]
   set remaining $delay
   while {$remaining > $smallest / 2.0} {
-    set choice ""
-    foreach {master nominal} $::pad_cells {
-      if {$nominal <= $remaining + $smallest / 2.0 && ($choice eq "" || $nominal > $choice_delay)} {
-        set choice $master
-        set choice_delay $nominal
-      }
-    }
-    pad_loads [list $load] 1 $near $choice
+    lassign [pad_choice $remaining [expr {$smallest / 2.0}]] master nominal
+    pad_loads [list $load] 1 $near $master
     set load [[$::block findInst [format "%s_%d" $::pad_prefix [expr {$::pad_count - 1}]]] findITerm A]
-    set remaining [expr {$remaining - $choice_delay}]
+    set remaining [expr {$remaining - $nominal}]
   }
 }
 
@@ -274,29 +169,17 @@ for {set pass 0} {$pass < 6} {incr pass} {
   if {$shift > 0} {
     pad_delay [$core findITerm A] $core $shift
   } elseif {[llength $core_pads] > 0} {
-    set pad [lindex $core_pads 0]
-    set now [dict get $pad_cells [[$pad getMaster] getName]]
-    set choice ""
-    foreach {master nominal} [concat $pad_cells [list - 0.0]] {
-      set gain [expr {$now - $nominal}]
-      if {$gain > 0 && $gain <= -$shift + $smallest / 2.0 && ($choice eq "" || $gain > $choice_gain)} {
-        set choice $master
-        set choice_gain $gain
-      }
-    }
+    # The pad nearest the branch buffer is cut first. The branch buffer and
+    # the trunk net are held against the repairs.
+    set choice [pad_cut [lrange $core_pads 0 0] [expr {-$shift}] [expr {$smallest / 2.0}]]
     if {$choice eq ""} {
       break
-    } elseif {$choice eq "-"} {
-      # The branch buffer and the trunk net are held against the repairs.
-      set trunk [[$pad findITerm A] getNet]
-      set held [$trunk isDoNotTouch]
-      $core setDoNotTouch 0
-      $trunk setDoNotTouch 0
-      bypass_buffer $pad
-      $core setDoNotTouch 1
-      $trunk setDoNotTouch $held
+    }
+    lassign $choice pad master
+    if {$master eq ""} {
+      bypass_pad $pad
     } else {
-      $pad swapMaster [[ord::get_db] findMaster $choice]
+      $pad swapMaster [[ord::get_db] findMaster $master]
     }
   } else {
     pad_delay [$root findITerm A] $root [expr {-$shift}]

@@ -11,15 +11,7 @@ set eco_in    [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "5_route"}]
 set eco_out   [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "5_2_eco"}]
 set corners   {SS FF}
 
-source $flow_dir/$level/setup.tcl
-source $flow_dir/$level/clock.tcl
-source $flow_dir/$level/corners.tcl
-source $flow_dir/$level/figures.tcl
-source $flow_dir/lib/checks.tcl
-source $flow_dir/lib/figures.tcl
-source $flow_dir/lib/routed.tcl
-source $flow_dir/lib/tree.tcl
-source $flow_dir/$level/tree.tcl
+source $flow_dir/lib/stage.tcl
 
 set figures $build_dir/reports/5_2_eco_figures.txt
 
@@ -59,63 +51,6 @@ set insertion_limit  595.0
 set insertion_margin 15.0
 
 # ----------------------------------------------------------------------------
-# Parasitics and figures
-# ----------------------------------------------------------------------------
-
-# Writes, for each corner, the endpoints that miss hold, those inside the
-# ECO's margin, and the pins over their slew or capacitance limit.
-proc report_violations {stage margin report} {
-  set channel [open $report a]
-  foreach corner $::corners {
-    set counts {}
-    foreach slack [list 0 $margin] {
-      lappend counts [llength [find_timing_paths -path_delay min -slack_max $slack \
-        -group_path_count 1000000 -endpoint_path_count 1 -scenes $corner]]
-    }
-    foreach check {-max_slew -max_capacitance} {
-      tee -variable text -quiet [list report_check_types $check -violators -scenes $corner]
-      lappend counts [regexp -all -line {\(VIOLATED\)$} $text]
-    }
-    set line [format "%-8s %-3s hold misses %4d, under %g ps %5d   slew over %3d   capacitance over %3d" \
-      $stage $corner [lindex $counts 0] $margin [lindex $counts 1] [lindex $counts 2] [lindex $counts 3]]
-    puts $line
-    puts $channel $line
-  }
-  close $channel
-}
-
-# Hold buffers at the top and inside modules. The resizer names them
-# hold<N>, with the module path in front inside a module; the register file
-# has registers of its own named hold_*, which a plain prefix would count.
-proc report_hold_buffers {stage report} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set cell_area 0.0
-  set hold_area 0.0
-  set hold_count 0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master isFiller] || [string match TAPCELL* [$master getName]]} {
-      continue
-    }
-    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-    set cell_area [expr {$cell_area + $area}]
-    if {[regexp {(^|/)hold\d+$} [$inst getName]] && [regexp {^(BUF|HB)} [$master getName]]} {
-      set hold_area [expr {$hold_area + $area}]
-      incr hold_count
-    }
-  }
-  set share [expr {100.0 * $hold_area / $cell_area}]
-  set line [format "%-8s hold buffers %d, %.1f um2 of %.1f um2 cell area (%.2f%%, limit %.1f%%)" \
-    $stage $hold_count $hold_area $cell_area $share $::hold_share_max]
-  puts $line
-  set channel [open $report a]
-  puts $channel $line
-  close $channel
-  return $share
-}
-
-# ----------------------------------------------------------------------------
 # Extraction before and after the repair
 # ----------------------------------------------------------------------------
 
@@ -127,18 +62,14 @@ if {$step eq "extract"} {
     file delete $figures
   }
   read_db $build_dir/$eco_in.odb
-  set_layer_rc -layer M8 -resistance 8.4e-3
-  set_layer_rc -layer M9 -resistance 8.9e-3
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $build_dir/$eco_in.spef
+  extract_routed $build_dir/$eco_in.spef
 
   read_top_views $corners
   read_constraints_routed $build_dir/$eco_in.spef
   report_corner_slack $eco_in $corners $figures
   report_link_hold $eco_in $corners $figures
   report_violations $eco_in $hold_margin_eco $figures
-  report_hold_buffers $eco_in $figures
+  report_hold_share $eco_in $figures $hold_share_max
   exit
 }
 
@@ -187,13 +118,8 @@ dict for {name sta_net} $split_nets {
   if {$net eq "NULL" || [$net isDoNotTouch]} {
     continue
   }
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    }
-  }
-  if {$driver eq ""} {
+  set driver [driver_pin $net]
+  if {$driver eq "NULL"} {
     continue
   }
   lassign [$driver getAvgXY] found dx dy
@@ -269,12 +195,7 @@ if {$eco_in eq "5_route"} {
 # (top-eco-5). The first round takes every hold buffer out, so that the
 # repair below adds only those that the balanced tree needs.
 if {$eco_in eq "5_route"} {
-  set hold_buffers {}
-  foreach inst [$block getInsts] {
-    if {[regexp {(^|/)hold\d+$} [$inst getName]] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-      lappend hold_buffers $inst
-    }
-  }
+  set hold_buffers [lmap inst [$block getInsts] {expr {[is_hold_buffer $inst] ? $inst : [continue]}}]
   foreach buffer $hold_buffers {
     bypass_buffer $buffer
   }
@@ -325,7 +246,7 @@ set_dont_use $hold_cells
 # stage goes on, so that the routed top reaches sign-off with the miss on
 # record: on the denser grid the tree and route stages had already placed
 # 10.4% before this repair (top-eco-5).
-set hold_share [report_hold_buffers ${eco_out}_repair $figures]
+set hold_share [report_hold_share ${eco_out}_repair $figures $hold_share_max]
 if {$hold_share > $hold_share_max} {
   set line [format "%-8s hold buffers take %.2f%% of cell area, over the %.1f%% limit" \
     ${eco_out}_repair $hold_share $hold_share_max]
@@ -350,11 +271,7 @@ legalize_changed $cells_before
 # pins far from any change (DRT-1231). The H-tree keeps the M6 and M7 guides
 # of its own pass.
 global_route -end_incremental
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+remove_signal_wires
 detailed_route -output_drc $build_dir/reports/${eco_out}_drc.rpt -verbose 1
 
 write_db $build_dir/$eco_out.odb

@@ -25,13 +25,7 @@ set eco_in    $::env(ECO_IN)
 set eco_out   $::env(ECO_OUT)
 set corners   {SS FF}
 
-source $flow_dir/$level/setup.tcl
-source $flow_dir/$level/clock.tcl
-source $flow_dir/$level/corners.tcl
-source $flow_dir/lib/checks.tcl
-source $flow_dir/lib/figures.tcl
-source $flow_dir/lib/routed.tcl
-source $flow_dir/lib/tree.tcl
+source $flow_dir/lib/stage.tcl
 
 set limit  $::env(INSERTION_LIMIT)
 set target [expr {$limit - $::env(INSERTION_MARGIN)}]

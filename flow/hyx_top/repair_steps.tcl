@@ -143,13 +143,8 @@ foreach bterm [$block getBTerms] {
   set chain {}
   while {$net ne "NULL" && [llength $chain] < 16} {
     lappend chain $net
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq "" || ![string match "BUF*" [[[$driver getInst] getMaster] getName]]} {
+    set driver [driver_pin $net]
+    if {$driver eq "NULL" || ![string match "BUF*" [[[$driver getInst] getMaster] getName]]} {
       break
     }
     set input [[$driver getInst] findITerm A]

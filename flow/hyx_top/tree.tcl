@@ -25,29 +25,6 @@ proc lane_port_slack {} {
   return $slacks
 }
 
-# Removes a pad whose loads or input net are held against the repairs.
-proc bypass_pad {pad} {
-  set input_net [[$pad findITerm A] getNet]
-  set loads [lmap load [[[$pad findITerm Y] getNet] getITerms] {
-    expr {[$load isInputSignal] ? [$load getInst] : [continue]}
-  }]
-  set held [lmap inst $loads {$inst isDoNotTouch}]
-  set net_held [$input_net isDoNotTouch]
-  foreach inst $loads {
-    $inst setDoNotTouch 0
-  }
-  $input_net setDoNotTouch 0
-  bypass_buffer $pad
-  foreach inst $loads fixed $held {
-    $inst setDoNotTouch $fixed
-  }
-  $input_net setDoNotTouch $net_held
-}
-
-proc nominal {pad} {
-  return [dict get $::pad_cells [[$pad getMaster] getName]]
-}
-
 # Pads a driver's registers can lose: those in front of a branch or SRAM
 # leaf buffer or the root, and those behind a gate
 proc own_pads {driver} {
@@ -68,38 +45,23 @@ proc shift_driver {driver shift} {
   set before [expr {[is_macro_leaf $driver] || $driver in $::branch_drivers || $driver eq $::root}]
   set done 0.0
   while {$shift - $done > $tolerance} {
-    set choice ""
-    foreach {master delay} $::pad_cells {
-      if {$delay <= $shift - $done + $tolerance && ($choice eq "" || $delay > $choice_delay)} {
-        set choice $master
-        set choice_delay $delay
-      }
-    }
+    lassign [pad_choice [expr {$shift - $done}] $tolerance] master delay
     set loads [expr {$before ? [list [clock_input $driver]] : [group_loads $driver]}]
-    pad_loads $loads 1 $driver $choice
-    set done [expr {$done + $choice_delay}]
+    pad_loads $loads 1 $driver $master
+    set done [expr {$done + $delay}]
   }
   while {$done - $shift > $tolerance} {
-    set choice ""
-    foreach pad [own_pads $driver] {
-      foreach {master delay} [concat $::pad_cells [list - 0.0]] {
-        set gain [expr {[nominal $pad] - $delay}]
-        if {$gain > 0 && $gain <= $done - $shift + $tolerance && ($choice eq "" || $gain > $choice_gain)} {
-          set choice [list $pad $master]
-          set choice_gain $gain
-        }
-      }
-    }
+    set choice [pad_cut [own_pads $driver] [expr {$done - $shift}] $tolerance]
     if {$choice eq ""} {
       break
     }
-    lassign $choice pad master
-    if {$master eq "-"} {
+    lassign $choice pad master gain
+    if {$master eq ""} {
       bypass_pad $pad
     } else {
       $pad swapMaster [[ord::get_db] findMaster $master]
     }
-    set done [expr {$done - $choice_gain}]
+    set done [expr {$done - $gain}]
   }
   return $done
 }
@@ -120,7 +82,7 @@ proc balance_tree {groups fixed report} {
     if {$figure eq "" || $driver in $fixed} {
       continue
     }
-    set removable [tcl::mathop::+ 0.0 {*}[lmap pad [own_pads $driver] {nominal $pad}]]
+    set removable [tcl::mathop::+ 0.0 {*}[lmap pad [own_pads $driver] {pad_nominal $pad}]]
     lappend entries [list $driver {*}$figure $removable]
   }
   set total_weight [tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 4}]]
@@ -128,7 +90,7 @@ proc balance_tree {groups fixed report} {
   lassign [lane_arrivals SS] tap_low tap_high tap_mean insertion_low insertion_high
   set lane_low  [expr {$tap_low + $insertion_low}]
   set lane_high [expr {$tap_high + $insertion_high}]
-  set root_removable [tcl::mathop::+ 0.0 {*}[lmap pad [own_pads $::root] {nominal $pad}]]
+  set root_removable [tcl::mathop::+ 0.0 {*}[lmap pad [own_pads $::root] {pad_nominal $pad}]]
   lassign [lane_port_slack] output_slack input_slack
   set output_room [expr {$output_slack - $::port_margin}]
   set input_room  [expr {$input_slack - $::port_margin}]

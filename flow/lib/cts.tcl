@@ -8,12 +8,7 @@ set build_dir $::env(BUILD_DIR)
 set level     $::env(LEVEL)
 set corners   SS
 
-source $flow_dir/$level/setup.tcl
-source $flow_dir/$level/clock.tcl
-source $flow_dir/lib/corners.tcl
-source $flow_dir/lib/checks.tcl
-source $flow_dir/lib/figures.tcl
-source $flow_dir/lib/tree.tcl
+source $flow_dir/lib/stage.tcl
 
 read_db $build_dir/3_place.odb
 read_corner_views $corners
@@ -65,30 +60,9 @@ puts [format "root gate %s at %.3f %.3f" $root_gate [expr {$gate_x / double($dbu
 # Macro clock pins off the tree
 # ----------------------------------------------------------------------------
 
-# The tree builder would give the SRAMs a macro tree of their own with its
-# own insertion. Their clock pins are taken off before the tree is built and
-# hung on the register tree afterwards.
-set clock_nets {}
-foreach pin [all_registers -clock_pins] {
-  set net [[sta::sta_to_db_pin $pin] getNet]
-  if {$net ne "NULL"} {
-    dict set clock_nets $net 1
-  }
-}
-set macro_clocks {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [dict exists $clock_nets $net]} {
-      lappend macro_clocks [list $iterm $net]
-      $iterm disconnect
-    }
-  }
-}
-puts "macro clock pins off the tree: [llength $macro_clocks]"
+set macro_clocks [detach_macro_clocks [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] isBlock] ? $inst : [continue]}
+}]]
 
 # ----------------------------------------------------------------------------
 # Tree
@@ -102,86 +76,8 @@ clock_tree_synthesis -root_buf $root_buffer -buf_list $clock_buffers \
 # Macro clock pins on the register tree
 # ----------------------------------------------------------------------------
 
-# Each SRAM clock pin gets a leaf buffer of its own, driven from the same net
-# as the register leaf buffer nearest to the pin, so that it arrives with the
-# registers. A pin hung straight on a register leaf net loads it with 25 fF
-# and arrived about 100 ps after the registers on that leaf.
 set tree_masters [lsort -unique [concat $root_buffer $clock_buffers $macro_leaf_buffer [dict keys $pad_cells]]]
-set macro_leaf   [[ord::get_db] findMaster $macro_leaf_buffer]
-set index 0
-foreach entry $macro_clocks {
-  lassign $entry iterm root_net
-  set leaf_buffers {}
-  set frontier [list $root_net]
-  while {[llength $frontier] > 0} {
-    set net [lindex $frontier 0]
-    set frontier [lrange $frontier 1 end]
-    foreach load [$net getITerms] {
-      set load_inst [$load getInst]
-      if {[$load isOutputSignal] || [[$load_inst getMaster] getName] ni $tree_masters} {
-        continue
-      }
-      foreach output [$load_inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          set output_net [$output getNet]
-          set drives_buffer 0
-          foreach sink [$output_net getITerms] {
-            if {![$sink isOutputSignal] && [[[$sink getInst] getMaster] getName] in $tree_masters} {
-              set drives_buffer 1
-            }
-          }
-          if {$drives_buffer} {
-            lappend frontier $output_net
-          } else {
-            lappend leaf_buffers $load_inst
-          }
-        }
-      }
-    }
-  }
-
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  set nearest ""
-  foreach buffer $leaf_buffers {
-    lassign [$buffer getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$nearest eq "" || $distance < $nearest_distance} {
-      set nearest $buffer
-      set nearest_distance $distance
-    }
-  }
-  set parent_net ""
-  foreach input [$nearest getITerms] {
-    if {[$input isInputSignal]} {
-      set parent_net [$input getNet]
-    }
-  }
-
-  set macro_box [[$iterm getInst] getBBox]
-  set halo [expr {round(($macro_halo + 1.0) * $dbu)}]
-  if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
-    set buffer_x [expr {[$macro_box xMin] - $halo - [$macro_leaf getWidth]}]
-  } else {
-    set buffer_x [expr {[$macro_box xMax] + $halo}]
-  }
-  set name [format "clkbuf_macro_%d" $index]
-  set buffer [odb::dbInst_create $block $macro_leaf $name]
-  set leaf_net [odb::dbNet_create $block ${name}_net]
-  $leaf_net setSigType CLOCK
-  foreach pin [$buffer getITerms] {
-    if {[$pin isInputSignal]} {
-      $pin connect $parent_net
-    } elseif {[$pin isOutputSignal]} {
-      $pin connect $leaf_net
-    }
-  }
-  $iterm connect $leaf_net
-  $buffer setLocation $buffer_x [expr {round($pin_y)}]
-  $buffer setPlacementStatus PLACED
-  incr index
-  puts [format "%s/%s on %s from %s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-    $name [$parent_net getName]]
-}
+attach_macro_clocks $macro_clocks $tree_masters 0
 
 detailed_placement
 

@@ -50,10 +50,18 @@ proc report_register_arrivals {stage corner report} {
   close $channel
 }
 
+# Hold buffers: the resizer names its buffers and delay cells hold<N>, with
+# the module path in front inside a module, and the delay-cell stage
+# (hold.tcl) names its cells hold_fix_<N>. The top's register file has
+# registers of its own named hold_*, which a plain prefix would count.
+proc is_hold_buffer {inst} {
+  return [expr {[regexp {(^|/)(hold|hold_fix_)\d+$} [$inst getName]] &&
+                [regexp {^(BUF|HB)} [[$inst getMaster] getName]]}]
+}
+
 # Writes the cell count and area of hold buffers against all standard cell
-# area. A hold buffer is a buffer or delay cell named by the resizer's
-# prefix and a number, at the top or under a module path.
-proc report_hold_share {stage prefix report} {
+# area, with the limit where one is given, and returns the share.
+proc report_hold_share {stage report {limit ""}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set cell_area 0.0
@@ -66,16 +74,17 @@ proc report_hold_share {stage prefix report} {
     }
     set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
     set cell_area [expr {$cell_area + $area}]
-    if {[regexp "(^|/)${prefix}\\d+\$" [$inst getName]] && [regexp {^(BUF|HB)} [$master getName]]} {
+    if {[is_hold_buffer $inst]} {
       set hold_area [expr {$hold_area + $area}]
       incr hold_count
     }
   }
-  set line [format "%-8s hold buffers %d, %.1f um2 of %.1f um2 cell area (%.2f%%)" \
-    $stage $hold_count $hold_area $cell_area [expr {100.0 * $hold_area / $cell_area}]]
+  set share [expr {100.0 * $hold_area / $cell_area}]
+  set line [format "%-8s hold buffers %d, %.1f um2 of %.1f um2 cell area (%.2f%%%s)" \
+    $stage $hold_count $hold_area $cell_area $share [expr {$limit eq "" ? "" : [format ", limit %.1f%%" $limit]}]]
   puts $line
   set channel [open $report a]
   puts $channel $line
   close $channel
-  return [expr {100.0 * $hold_area / $cell_area}]
+  return $share
 }

@@ -10,16 +10,7 @@ set eco_in    $::env(ECO_IN)
 set eco_out   $::env(ECO_OUT)
 set corners   {SS FF}
 
-source $flow_dir/$level/setup.tcl
-source $flow_dir/$level/clock.tcl
-if {[file exists $flow_dir/$level/corners.tcl]} {
-  source $flow_dir/$level/corners.tcl
-} else {
-  source $flow_dir/lib/corners.tcl
-}
-source $flow_dir/lib/checks.tcl
-source $flow_dir/lib/figures.tcl
-source $flow_dir/lib/routed.tcl
+source $flow_dir/lib/stage.tcl
 
 set figures $build_dir/reports/${eco_out}_figures.txt
 
@@ -31,15 +22,11 @@ set figures $build_dir/reports/${eco_out}_figures.txt
 # extracted in a session of its own that writes the SPEF and its figures.
 if {[info exists ::env(HOLD_STEP)] && $::env(HOLD_STEP) eq "extract"} {
   read_db $build_dir/$eco_out.odb
-  set_layer_rc -layer M8 -resistance 8.4e-3
-  set_layer_rc -layer M9 -resistance 8.9e-3
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $build_dir/$eco_out.spef
+  extract_routed $build_dir/$eco_out.spef
   $view_reader $corners
   read_constraints_routed $build_dir/$eco_out.spef
   report_corner_slack $eco_out $corners $figures
-  report_hold_share $eco_out hold $figures
+  report_hold_share $eco_out $figures $hold_share_max
   exit
 }
 
@@ -50,7 +37,7 @@ file delete $figures
 set hold_fix_margin  [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 3}]
 set reroute          [expr {[info exists ::env(HOLD_REROUTE)] ? $::env(HOLD_REROUTE) : "touched"}]
 set setup_fix_margin 5
-set hold_fix_cells   {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set hold_fix_cells   $hold_cells
 set port_fix_cells   {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 
 # The ECO rounds leave a few endpoints inside the margin after their
@@ -79,9 +66,11 @@ unset_dont_use $hold_fix_cells
 set_routing_layers -signal $min_layer-$max_layer -clock [join $clock_layers -]
 set block [ord::get_db_block]
 
-proc endpoint_slack {pin kind} {
+# Worst slack at the pin over the given corners, all loaded ones by
+# default; empty where no path ends there
+proc endpoint_slack {pin kind {corners ""}} {
   set worst ""
-  foreach corner $::corners {
+  foreach corner [expr {$corners eq "" ? $::corners : $corners}] {
     set paths [find_timing_paths -path_delay $kind -to $pin -scenes $corner]
     if {[llength $paths] > 0} {
       set slack [get_property [lindex $paths 0] slack]
@@ -133,11 +122,7 @@ foreach name [dict keys $endpoints] {
     insert_buffer -buffer_cell $first_cell -load_pins $pin -buffer_name $cell_name -net_name ${cell_name}_net
     # insert_buffer adds a number to the given name, so the cell is found as
     # the driver of the endpoint's new net (top-trial-2 stopped here).
-    foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set cell_name [[$iterm getInst] getName]
-      }
-    }
+    set cell_name [[net_driver [[sta::sta_to_db_pin $pin] getNet]] getName]
   }
   set inst [$block findInst $cell_name]
   set kept [lindex $hold_fix_cells 0]
@@ -154,19 +139,7 @@ foreach name [dict keys $endpoints] {
       }
     }
     if {$kept eq ""} {
-      set loads [lmap load [[[$inst findITerm Y] getNet] getITerms] {
-        expr {[$load isInputSignal] ? $load : [continue]}
-      }]
-      set input_net [[$inst findITerm A] getNet]
-      set output_net [[$inst findITerm Y] getNet]
-      foreach bterm [$output_net getBTerms] {
-        $bterm connect $input_net
-      }
-      foreach load $loads {
-        $load connect $input_net
-      }
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $output_net
+      bypass_buffer $inst
       set line [format "hold fix %-48s left: no cell keeps setup, hold %6.1f ps" $name $hold_before]
       puts $line
       lappend lines $line
@@ -319,11 +292,6 @@ proc hold_worst {} {
   return $worst
 }
 
-proc endpoint_setup_ss {pin} {
-  set paths [find_timing_paths -path_delay max -to $pin -scenes SS]
-  return [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e9}]
-}
-
 # Masters to try in order for one cell on a path
 proc setup_candidates {master} {
   set candidates {}
@@ -355,7 +323,7 @@ if {$setup_repair_margin ne ""} {
   foreach name $setup_endpoints {
     set port [get_ports -quiet $name]
     set pin [expr {[llength $port] ? $port : [get_pins $name]}]
-    set setup_before [endpoint_setup_ss $pin]
+    set setup_before [endpoint_slack $pin max SS]
     set path [lindex [find_timing_paths -path_delay max -to $pin -scenes SS] 0]
     set drivers {}
     foreach point [get_property $path points] {
@@ -372,7 +340,7 @@ if {$setup_repair_margin ne ""} {
     }
     set swaps {}
     foreach inst $drivers {
-      set slack [endpoint_setup_ss $pin]
+      set slack [endpoint_slack $pin max SS]
       if {$slack >= $setup_repair_margin} {
         break
       }
@@ -384,7 +352,7 @@ if {$setup_repair_margin ne ""} {
         if {[catch {$inst swapMaster [[ord::get_db] findMaster $master]}]} {
           break
         }
-        set new_slack [endpoint_setup_ss $pin]
+        set new_slack [endpoint_slack $pin max SS]
         if {$new_slack < $slack + 0.5 || [other_setup_worst $name] < $other_floor || [hold_worst] < $hold_floor} {
           $inst swapMaster [[ord::get_db] findMaster $kept]
           break
@@ -398,7 +366,7 @@ if {$setup_repair_margin ne ""} {
       }
     }
     set line [format "setup fix %-48s setup %6.1f -> %6.1f ps, hold worst %5.1f ps: %s" $name $setup_before \
-      [endpoint_setup_ss $pin] [hold_worst] [expr {[llength $swaps] ? [join $swaps ", "] : "no swap kept"}]]
+      [endpoint_slack $pin max SS] [hold_worst] [expr {[llength $swaps] ? [join $swaps ", "] : "no swap kept"}]]
     puts $line
     lappend lines $line
   }
@@ -427,17 +395,6 @@ foreach net [$block getNets] {
 }
 puts "hold fix: wires of $touched nets removed for routing"
 global_route -end_incremental
-
-proc remove_signal_wires {} {
-  set removed 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr removed
-    }
-  }
-  return $removed
-}
 
 # With HOLD_REROUTE=all every signal net is routed again on its guides. With
 # the touched nets alone, the router can stop on a pin without an access

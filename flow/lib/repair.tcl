@@ -8,20 +8,7 @@ set build_dir $::env(BUILD_DIR)
 set level     $::env(LEVEL)
 set corners   {SS FF}
 
-source $flow_dir/$level/setup.tcl
-source $flow_dir/$level/clock.tcl
-
-# A level's own corners.tcl sources the library's and adds its block views.
-if {[file exists $flow_dir/$level/corners.tcl]} {
-  source $flow_dir/$level/corners.tcl
-} else {
-  source $flow_dir/lib/corners.tcl
-}
-if {[file exists $flow_dir/$level/figures.tcl]} {
-  source $flow_dir/$level/figures.tcl
-}
-source $flow_dir/lib/checks.tcl
-source $flow_dir/lib/figures.tcl
+source $flow_dir/lib/stage.tcl
 
 read_db $build_dir/4_1_tree.odb
 $view_reader $corners
@@ -73,17 +60,13 @@ report_corner_slack design $corners $figures
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 50
 estimate_parasitics -placement
 
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
-set_dont_use $hold_cells
+repair_hold $hold_margin
 
 # ----------------------------------------------------------------------------
 # Legalization
 # ----------------------------------------------------------------------------
 
-detailed_placement {*}$legalize_options
-check_placement -verbose
-global_connect
+legalize_placement
 check_supplies {VDD VSS}
 
 # ----------------------------------------------------------------------------
@@ -94,7 +77,7 @@ estimate_parasitics -placement
 foreach report $slack_reports {
   $report cts $corners $figures
 }
-set hold_share [report_hold_share cts hold $figures]
+set hold_share [report_hold_share cts $figures]
 report_design_area
 write_db $build_dir/4_cts.odb
 

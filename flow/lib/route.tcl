@@ -14,20 +14,7 @@ set corners   {SS FF}
 set step      [expr {[info exists ::env(ROUTE_STEP)] ? $::env(ROUTE_STEP) : "all"}]
 set stop      [expr {[info exists ::env(STOP_AFTER)] ? $::env(STOP_AFTER) : "detail"}]
 
-source $flow_dir/$level/setup.tcl
-source $flow_dir/$level/clock.tcl
-
-# A level's own corners.tcl sources the library's and adds its block views.
-if {[file exists $flow_dir/$level/corners.tcl]} {
-  source $flow_dir/$level/corners.tcl
-} else {
-  source $flow_dir/lib/corners.tcl
-}
-if {[file exists $flow_dir/$level/figures.tcl]} {
-  source $flow_dir/$level/figures.tcl
-}
-source $flow_dir/lib/checks.tcl
-source $flow_dir/lib/figures.tcl
+source $flow_dir/lib/stage.tcl
 
 # ----------------------------------------------------------------------------
 # Detailed route on the saved guides
@@ -132,12 +119,8 @@ if {$repair} {
     global_route -start_incremental
   }
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 20
-  unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
-  set_dont_use $hold_cells
-  detailed_placement {*}$legalize_options
-  check_placement -verbose
-  global_connect
+  repair_hold $hold_margin
+  legalize_placement
   if {$incremental} {
     file delete $congestion
     global_route -end_incremental -congestion_report_file $congestion
@@ -154,7 +137,7 @@ estimate_parasitics -global_routing
 foreach report $slack_reports {
   $report grepair $corners $figures
 }
-report_hold_share grepair hold $figures
+report_hold_share grepair $figures
 write_db $build_dir/5_1_grt.odb
 
 if {$step eq "global" || $stop eq "global"} {

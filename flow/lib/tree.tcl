@@ -1,12 +1,14 @@
 # ============================================================================
 # tree.tcl
-# Register tree groups, arrivals and delay pads
+# Clock tree edits of both levels: buffers, SRAM clock pins, register
+# groups, arrivals and delay pads
 # ============================================================================
 
 # A level sets tree_clock, tree_masters (the tree builder's buffers and the
-# SRAM leaf buffer), pad_cells and block before it uses these procedures.
+# SRAM leaf buffer), pad_cells and block before it uses these procedures,
+# and macro_leaf_buffer and macro_halo for the SRAM clock pins.
 
-# Moves the loads of a buffer onto its input net and removes it.
+# Moves the loads and ports of a buffer onto its input net and removes it.
 proc bypass_buffer {buffer} {
   set input_net [[$buffer findITerm A] getNet]
   set output_net [[$buffer findITerm Y] getNet]
@@ -15,17 +17,46 @@ proc bypass_buffer {buffer} {
       $load connect $input_net
     }
   }
+  foreach bterm [$output_net getBTerms] {
+    $bterm connect $input_net
+  }
   odb::dbInst_destroy $buffer
   odb::dbNet_destroy $output_net
 }
 
-proc net_driver {net} {
+# Removes a buffer whose loads or input net are held against the repairs,
+# and holds them again.
+proc bypass_pad {pad} {
+  set input_net [[$pad findITerm A] getNet]
+  set loads [lmap load [[[$pad findITerm Y] getNet] getITerms] {
+    expr {[$load isInputSignal] ? [$load getInst] : [continue]}
+  }]
+  set held [lmap inst $loads {$inst isDoNotTouch}]
+  set net_held [$input_net isDoNotTouch]
+  foreach inst $loads {
+    $inst setDoNotTouch 0
+  }
+  $input_net setDoNotTouch 0
+  bypass_buffer $pad
+  foreach inst $loads fixed $held {
+    $inst setDoNotTouch $fixed
+  }
+  $input_net setDoNotTouch $net_held
+}
+
+# The output pin of a net's driver, or NULL
+proc driver_pin {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
+      return $iterm
     }
   }
   return NULL
+}
+
+proc net_driver {net} {
+  set pin [driver_pin $net]
+  return [expr {$pin eq "NULL" ? "NULL" : [$pin getInst]}]
 }
 
 proc is_gate {inst} {
@@ -49,6 +80,118 @@ proc is_pad {inst} {
   set name [$inst getName]
   return [expr {[string match htree_pad_* $name] || [string match tree_pad_* $name] ||
                 [string match delaybuf_* $name]}]
+}
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins
+# ----------------------------------------------------------------------------
+
+# The tree builder would give the SRAMs a macro tree of their own with its
+# own insertion. Their clock pins are taken off the register clock nets
+# before the tree is built: returns each pin with its net.
+proc detach_macro_clocks {macros} {
+  set clock_nets {}
+  foreach pin [all_registers -clock_pins] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net ne "NULL"} {
+      dict set clock_nets $net 1
+    }
+  }
+  set macro_clocks {}
+  foreach inst $macros {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [dict exists $clock_nets $net]} {
+        lappend macro_clocks [list $iterm $net]
+        $iterm disconnect
+      }
+    }
+  }
+  puts "macro clock pins off the tree: [llength $macro_clocks]"
+  return $macro_clocks
+}
+
+# Each SRAM clock pin gets a leaf buffer of its own (macro_leaf_buffer),
+# beside the macro's near edge, driven from the same net as the register
+# leaf buffer nearest to the pin, so that it arrives with the registers. A
+# pin hung straight on a register leaf net loads it with 25 fF and arrived
+# about 100 ps after the registers on that leaf (lane). Leaves among the
+# tree masters given are searched from the pin's old net down. With
+# skip_gate_leaves, leaves that feed clock gates are passed over, since an
+# SRAM hung there arrived 140 ps ahead of the registers (top).
+proc attach_macro_clocks {macro_clocks tree_masters skip_gate_leaves} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set macro_leaf [[ord::get_db] findMaster $::macro_leaf_buffer]
+  set index 0
+  foreach entry $macro_clocks {
+    lassign $entry iterm root_net
+    set leaf_buffers {}
+    set frontier [list $root_net]
+    while {[llength $frontier] > 0} {
+      set net [lindex $frontier 0]
+      set frontier [lrange $frontier 1 end]
+      foreach load [$net getITerms] {
+        set load_inst [$load getInst]
+        if {[$load isOutputSignal] || [[$load_inst getMaster] getName] ni $tree_masters} {
+          continue
+        }
+        set output_net [[$load_inst findITerm Y] getNet]
+        if {$output_net eq "NULL"} {
+          continue
+        }
+        set drives_buffer 0
+        set drives_gate 0
+        foreach sink [$output_net getITerms] {
+          if {![$sink isOutputSignal]} {
+            set sink_master [[[$sink getInst] getMaster] getName]
+            if {$sink_master in $tree_masters} {
+              set drives_buffer 1
+            } elseif {[string match ICG* $sink_master]} {
+              set drives_gate 1
+            }
+          }
+        }
+        if {$drives_buffer} {
+          lappend frontier $output_net
+        } elseif {!($drives_gate && $skip_gate_leaves)} {
+          lappend leaf_buffers $load_inst
+        }
+      }
+    }
+
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set nearest ""
+    foreach buffer $leaf_buffers {
+      lassign [$buffer getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$nearest eq "" || $distance < $nearest_distance} {
+        set nearest $buffer
+        set nearest_distance $distance
+      }
+    }
+    set parent_net [[$nearest findITerm A] getNet]
+
+    set macro_box [[$iterm getInst] getBBox]
+    set halo [expr {round(($::macro_halo + 1.0) * $dbu)}]
+    if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
+      set buffer_x [expr {[$macro_box xMin] - $halo - [$macro_leaf getWidth]}]
+    } else {
+      set buffer_x [expr {[$macro_box xMax] + $halo}]
+    }
+    set name [format "clkbuf_macro_%d" $index]
+    set buffer [odb::dbInst_create $block $macro_leaf $name]
+    set leaf_net [odb::dbNet_create $block ${name}_net]
+    $leaf_net setSigType CLOCK
+    [$buffer findITerm A] connect $parent_net
+    [$buffer findITerm Y] connect $leaf_net
+    $iterm connect $leaf_net
+    $buffer setLocation $buffer_x [expr {round($pin_y)}]
+    $buffer setPlacementStatus PLACED
+    incr index
+    puts [format "%s/%s on %s from %s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+      $name [$parent_net getName]]
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -275,6 +418,40 @@ proc pad_loads {loads count near {master_name ""}} {
   }
 }
 
+proc pad_nominal {pad} {
+  return [dict get $::pad_cells [[$pad getMaster] getName]]
+}
+
+# The master from pad_cells whose delay comes nearest distance without
+# passing it by more than tolerance, with that delay; empty where none fits
+proc pad_choice {distance tolerance} {
+  set choice {}
+  foreach {master delay} $::pad_cells {
+    if {$delay <= $distance + $tolerance && ($choice eq "" || $delay > [lindex $choice 1])} {
+      set choice [list $master $delay]
+    }
+  }
+  return $choice
+}
+
+# Of the given pads, the one whose swap for a faster master from pad_cells,
+# or whose removal (an empty master), gains most without passing excess by
+# more than tolerance: the pad, the master and the gain; empty where none
+# fits
+proc pad_cut {pads excess tolerance} {
+  set choice {}
+  foreach pad $pads {
+    set now [pad_nominal $pad]
+    foreach {master delay} [concat $::pad_cells [list "" 0.0]] {
+      set gain [expr {$now - $delay}]
+      if {$gain > 0 && $gain <= $excess + $tolerance && ($choice eq "" || $gain > [lindex $choice 2])} {
+        set choice [list $pad $master $gain]
+      }
+    }
+  }
+  return $choice
+}
+
 # Delay pads in a chain straight in front of a group's loads, which can be
 # taken out without moving any other group
 proc group_pads {loads} {
@@ -382,17 +559,7 @@ proc balance_groups {stage groups target report {fixed {}}} {
       if {$distance < -$tolerance} {
         set before [expr {[is_macro_leaf $driver] || $driver in $::branch_drivers}]
         set pads [expr {$before ? [input_pads $driver] : [group_pads $loads]}]
-        set choice ""
-        foreach pad $pads {
-          set now [dict get $::pad_cells [[$pad getMaster] getName]]
-          foreach {master delay} [concat $::pad_cells [list "" 0.0]] {
-            set gain [expr {$now - $delay}]
-            if {$gain > 0 && $gain <= -$distance + $tolerance && ($choice eq "" || $gain > $choice_gain)} {
-              set choice [list $pad $master]
-              set choice_gain $gain
-            }
-          }
-        }
+        set choice [pad_cut $pads [expr {-$distance}] $tolerance]
         if {$choice ne ""} {
           lassign $choice pad master
           if {$master eq ""} {
@@ -408,13 +575,7 @@ proc balance_groups {stage groups target report {fixed {}}} {
           incr changes
         }
       } elseif {$distance > $tolerance} {
-        set choice ""
-        foreach {master delay} $::pad_cells {
-          if {$delay <= $distance + $tolerance && ($choice eq "" || $delay > $choice_delay)} {
-            set choice $master
-            set choice_delay $delay
-          }
-        }
+        set choice [lindex [pad_choice $distance $tolerance] 0]
         if {$choice ne ""} {
           # An SRAM clock pin loads a pad with about 25 fF, and a branch
           # buffer's net spans its leaves, so their pads go in front of the
