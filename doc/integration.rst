@@ -537,7 +537,9 @@ has shifted ports 0 to 63 through the whole engine.
 
 ``flow/hyx_top/htree.tcl`` builds the H-tree of section 4.1 on a placed
 database. ``flow/hyx_top/cts.tcl`` sources it after reading the database and
-the settings, and then builds the register and ``hclk`` trees. The script
+the settings (``flow/lib/stage.tcl`` sources the top's ``setup.tcl`` and
+``clock.tcl``), and then builds the register and ``hclk`` trees. The script
+calls no procedure of the project's other flow files. The script
 takes no coordinate. What it reads is listed below.
 
 ============================ ===================================================
@@ -579,8 +581,9 @@ its column's taps. The trunk, root and branch nets get the wire rule, and the
 nets and buffers are held from change. The stage's log
 (``build/hyx_top/logs/4_1_tree.log``) gives each buffer's place and the
 length of each leg.
-``flow/hyx_top/route.tcl`` then routes the rule's nets alone on M6 and M7,
-keeps their guides and routes everything else around them.
+The routing stage (``flow/lib/route.tcl``, with the tree pass of
+``flow/hyx_top/route_steps.tcl``) then routes the rule's nets alone on M6
+and M7, keeps their guides and routes everything else around them.
 
 On another outline the script runs as it stands, provided that the clock
 port is on the south edge, the copies of a column share their tap's x, and

@@ -93,6 +93,10 @@ $(LANE)/hyx_lane_SS.lib $(LANE)/hyx_lane_TT.lib $(LANE)/hyx_lane_FF.lib: $(LANE)
     $(LANE)/6_final.odb flow/lib/views.tcl
 	$(call timed,6_views_$*,$(LANE_ENV) CORNER=$* openroad -no_init -exit flow/lib/views.tcl)
 
+# The lane's sign-off run on a number of cores, with SIGNOFF_FLAGS (--record
+# for a release). make signoff starts it beside the top's build.
+lane_signoff_run = signoff run signoff/hyx_lane.toml -j $(1) $(SIGNOFF_FLAGS)
+
 # Lane stages after placement and its sign-off run
 lane-cts:     $(LANE)/4_cts.odb
 lane-grt:     $(LANE)/5_1_grt.odb
@@ -102,7 +106,7 @@ lane-hold:    $(LANE)/5_3_hold.odb
 lane-final:   $(LANE)/6_final.odb $(LANE)/6_final.gds
 lane-views:   $(LANE_VIEWS)
 lane-signoff: lane-final lane-views
-	signoff run signoff/hyx_lane.toml -j $(THREADS)
+	$(call lane_signoff_run,$(THREADS))
 
 .PHONY: lane-cts lane-grt lane-route lane-eco lane-hold lane-final lane-views lane-signoff
 

@@ -61,8 +61,7 @@ SIGNOFF_FLAGS     ?=
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory lane-final lane-views || exit 1; \
-	signoff run signoff/hyx_lane.toml -j $(LANE_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
-	  > $(LANE)/logs/signoff_run.log 2>&1 & \
+	$(call lane_signoff_run,$(LANE_SIGNOFF_JOBS)) > $(LANE)/logs/signoff_run.log 2>&1 & \
 	lane_run=$$!; \
 	top_built=1; \
 	$(MAKE) --no-print-directory top-final top-sources || top_built=0; \

@@ -92,11 +92,13 @@ dict for {driver_name registers} $drivers {
     lappend lines $line
     continue
   }
+  # The line gives the slacks with the twin in place, which decide the swap.
   $inst swapMaster [[ord::get_db] findMaster $twin]
   set setup_after [worst -max SS]
+  set hold_after [dict create SS [worst -min SS] FF [worst -min FF]]
   set kept [expr {$setup_after >= min($setup_floor, $setup_before)}]
   foreach corner $corners {
-    if {[worst -min $corner] < min($hold_floor, [dict get $hold_before $corner])} {
+    if {[dict get $hold_after $corner] < min($hold_floor, [dict get $hold_before $corner])} {
       set kept 0
     }
   }
@@ -106,7 +108,8 @@ dict for {driver_name registers} $drivers {
     incr swapped
   }
   set line [format "insertion %s %s -> %s %s: setup SS %.1f, hold SS %.1f, FF %.1f ps (%s)" $driver_name $before \
-    $twin [expr {$kept ? "kept" : "undone"}] [worst -max SS] [worst -min SS] [worst -min FF] [join $registers ", "]]
+    $twin [expr {$kept ? "kept" : "undone"}] $setup_after [dict get $hold_after SS] [dict get $hold_after FF] \
+    [join $registers ", "]]
   puts $line
   lappend lines $line
 }

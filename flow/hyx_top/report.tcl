@@ -11,12 +11,20 @@ set database  [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "6_final
 
 source $flow_dir/lib/stage.tcl
 
+# The extracted wires reach the timer only through a SPEF; without it the
+# figures were those of unannotated wires (taps at 129.5 ps at SS on the
+# release build, where the sign-off run reads about 300 ps).
+set spef $build_dir/[file rootname $database]_report_$corner.spef
+# The SDC picks its reference registers from the arrivals, so the SPEF is
+# read before it and again after it. One corner is loaded, so the SPEF
+# takes no corner name.
 read_db $build_dir/$database
+extract_routed $spef
 read_top_views $corner
+read_spef $spef
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
-
-extract_routed ""
+read_spef $spef
 
 set figures $build_dir/reports/6_final_figures.txt
 report_tree_arrivals [file rootname $database] $corner $figures
