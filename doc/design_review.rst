@@ -126,9 +126,11 @@ balanced by group (``lane-cts-4`` to ``lane-hold-3``) and signs off
 (``lane-signoff-7``). The top has been built on that lane's views
 (``top-place-3`` to ``top-hold-2``, and again with the constraints of
 ``2ae885d`` to ``top-insertion-1``) and its sign-off run is
-``top-signoff-10``. The release build (``runs/release-1.0.rst``) repeated
-both levels from a clean clone with the same figures (``lane-signoff-8``,
-``top-signoff-11``), so the statuses below hold for it.
+``top-signoff-10``. Two clean builds repeated both levels from a clean
+clone with the same figures (``lane-signoff-8`` and ``top-signoff-11``;
+the release build ``lane-signoff-9`` and ``top-signoff-12``, whose
+databases are byte for byte those of the first, ``runs/release-1.0.rst``),
+so the statuses below hold for them.
 
 ===== ================================== ======== ================================== ============================== ============
 ID    Failing case                       Severity Fix                                Covered by                     Status

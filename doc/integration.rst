@@ -25,14 +25,16 @@ delay-cell stage on its ports, signs off (``lane-signoff-7``). The top was
 built on that lane's views with the constraints of ``2ae885d``
 (``top-run-9``, ``top-hold-3`` and ``top-insertion-1``); its sign-off run
 ``top-signoff-10`` ends SIGNOFF OPEN, with the IR check open as a tool
-item. The release build (``runs/release-1.0.rst``: commit ``e6210b0``
-from a clean clone with an empty build folder) repeated both levels and
-their checks: ``lane-signoff-8`` ends SIGNOFF PASS, ``top-signoff-11``
-SIGNOFF OPEN on the same IR item, and every figure that the two sign-off
-runs recorded and that the project's checks measured is the same as in
-the runs named below, so the figures that name ``lane-hold-3``,
-``top-insertion-1``, ``lane-signoff-7`` or ``top-signoff-10`` hold for
-the release views in ``build/handoff``.
+item. The release build (``runs/release-1.0.rst``: commits ``e54a809``
+and ``56e3de8`` from a clean clone with an empty build folder) repeated
+both levels and their checks: ``lane-signoff-9`` ends SIGNOFF PASS,
+``top-signoff-12`` SIGNOFF OPEN on the same IR item, every stage's database
+is byte for byte that of the earlier clean build (``lane-signoff-8``,
+``top-signoff-11``), and every figure that the sign-off runs recorded and
+that the project's checks measured is the same as in the runs named below,
+so the figures that name ``lane-hold-3``, ``top-insertion-1``,
+``lane-signoff-7`` or ``top-signoff-10`` hold for the release views in
+``build/handoff``.
 Figures below that name ``top-eco-7``, ``top-signoff-5`` or
 ``top-signoff-6`` are of an earlier build, on the lane at 16 bytes a
 compare, and are kept where the later builds have not measured them.

@@ -78,3 +78,12 @@ lane-release-2,2026-12-25,e6210b0,hyx_lane,signoff,20.4,0.0,6.0,,0,3757,"signoff
 top-signoff-11,2026-12-25,e6210b0,hyx_top,signoff,7.2,0.0,1.1,,0,4233,"whole run inside make signoff, --record, 14 cores: SIGNOFF OPEN hyx_top, 27 passed, open: ir (tool: 4.73% VDD, 5.29% VSS; 150 lines of ir/VDD.current.csv end on y = 79.38 um); drc 224 sampled windows 1,183 s; recorded figures identical to top-signoff-10"
 release-checks,2026-12-25,e6210b0,both,checks,7.2,0.0,1.1,,,,"the project's checks inside make signoff: four-state, scan shift, figures (tap spread 0.46 ps, skew across both levels 71.84 ps, leaf spreads 53.10 and 62.56 ps), flat timing (setup +7.20 ps, hold +1.10 ps at FF), idle ratio 4.279%, ir-top 0.75%/0.70%: all PASS, every figure as before"
 top-release-1,2026-12-25,e6210b0,hyx_top,signoff,7.2,0.0,1.1,,0,4233,"signoff run --release -j 8 on the same build, folder of its own, beside the project's checks: SIGNOFF FAIL hyx_top, 28 passed, failed: ir (the release bars allow no open item; the IR tool item as in top-signoff-11)"
+release-lane-build-2,2026-12-25,e54a809,hyx_lane,build,20.4,0.0,5.9,,0,3757,"make lane-final lane-views in a clean clone with an empty build folder on the flow that serves both levels from one file for each procedure, 103 min on 8 threads (6,198 s of stages; CI and trial sessions beside it); every database and view byte-identical to release-lane-build, GDS but for its date records"
+release-top-build-2,2026-12-25,56e3de8,hyx_top,build,7.2,0.0,1.1,0,0,4233,"top stages inside make signoff on release-lane-build-2's views, 81 min on 8 threads (4,832 s); every database byte-identical to release-top-build, GDS but for its date records; delay-cell stage's hold-buffer line now 3,736 cells, 9.00%"
+lane-signoff-9,2026-12-25,56e3de8,hyx_lane,signoff,20.4,0.0,6.0,,0,3757,"whole run inside make signoff, --record, 4 cores beside the top's stages: SIGNOFF PASS hyx_lane, 27 passed (lock not applicable in the clone); runs/signoff.csv unchanged"
+lane-release-3,2026-12-25,56e3de8,hyx_lane,signoff,20.4,0.0,6.0,,0,3757,"signoff run --release -j 4 on the same build, folder of its own: SIGNOFF PASS hyx_lane, 28 passed"
+top-signoff-12,2026-12-25,56e3de8,hyx_top,signoff,7.2,0.0,1.1,,0,4233,"whole run inside make signoff, --record, 14 cores: SIGNOFF OPEN hyx_top, 27 passed, open: ir (tool: 4.73% VDD, 5.29% VSS; 150 lines of ir/VDD.current.csv end on y = 79.38 um); drc 224 sampled windows 995 s; runs/signoff.csv unchanged"
+release-checks-2,2026-12-25,56e3de8,both,checks,7.2,0.0,1.1,,,,"the project's checks inside make signoff: four-state, scan shift, figures (tap spread 0.46 ps, skew across both levels 71.84 ps, leaf spreads 53.10 and 62.56 ps), flat timing (setup +7.20 ps, hold +1.10 ps at FF), idle ratio 4.279%, ir-top 0.75%/0.70%: all PASS, every figure as release-checks; make top-figures after it: setup +7.2 and hold +10.2 ps at SS, hold +1.1 ps at FF"
+top-release-2,2026-12-25,56e3de8,hyx_top,signoff,7.2,0.0,1.1,,0,4233,"signoff run --release -j 8 on the same build, folder of its own, beside the project's checks: SIGNOFF FAIL hyx_top, 28 passed, failed: ir (the release bars allow no open item; the IR tool item as in top-signoff-12)"
+lane-drc-seeds-1,2026-12-25,56e3de8,hyx_lane,drc,,,,,0,,"signoff run --only drc --seed 1 and --seed 2, -j 3 each, folders of their own: PASS, 40 of 196 windows each (the draws may overlap each other and the sign-off run's)"
+top-drc-seed-1,2026-12-25,56e3de8,hyx_top,drc,,,,,0,,"signoff run --only drc --seed 1 -j 8, folder of its own: PASS, 224 of 1,116 windows (the draw may overlap the sign-off run's)"

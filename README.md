@@ -10,24 +10,25 @@ reached over AHB-Lite on a 250 MHz fabric clock.
 
 ![Floorplan of the top, release 1.0 build (final database): four lanes around the central cross, SRAMs, the top's cells and the H-tree](runs/hyx_top_layout.png)
 
-**Release 1.0.** The figures below come from one build of commit `e6210b0`
-from a clean clone with an empty build folder (`runs/release-1.0.rst`):
-`make lane-final lane-views` and then `make signoff SIGNOFF_FLAGS=--record`
-and `make handoff`, 3 h 45 min on 8 threads. The lane partition
-(`hyx_lane`) is signed off: its sign-off run `lane-signoff-8` ends SIGNOFF
-PASS, and its run with the release bars (`lane-release-2`) also ends
+**Release 1.0.** The figures below come from one build from a clean clone
+with an empty build folder (`runs/release-1.0.rst`): `make lane-final
+lane-views` at commit `e54a809`, then, at commit `56e3de8`, `make signoff
+SIGNOFF_FLAGS=--record` and `make handoff`, on 8 threads. The lane partition
+(`hyx_lane`) is signed off: its sign-off run `lane-signoff-9` ends SIGNOFF
+PASS, and its run with the release bars (`lane-release-3`) also ends
 SIGNOFF PASS. The top (`hyx_top`), and so the design, is **not signed
-off**: its sign-off run `top-signoff-11` ends SIGNOFF OPEN, with 27 checks
+off**: its sign-off run `top-signoff-12` ends SIGNOFF OPEN, with 27 checks
 passed and one item open, the IR check, whose reason starts with 'tool:'
 (the check loads each lane on one row through its centre; `make ir-top`
-stands in and passes). With the release bars (`top-release-1`) that open
+stands in and passes). With the release bars (`top-release-2`) that open
 item fails the run: SIGNOFF FAIL, 28 passed, failed: ir. Flat timing
 across both levels, the figures, the scan shift, the four-state run and
 the idle ratio pass on this build, and `make handoff` writes all 24 views.
-Every figure is the same as in the earlier runs on the same inputs
-(`lane-signoff-7`, `top-signoff-10`), so the build repeats exactly at 8
-threads. `runs/runs.csv` gives the commit of each run; CI ran on the
-commit that carries this README.
+This build runs on the flow whose two levels share one file for each
+procedure; every stage's database is byte for byte that of the earlier
+build of `e6210b0` (`lane-signoff-8`, `top-signoff-11`), and so is every
+figure. `runs/runs.csv` gives the commit of each run; CI ran on the commit
+that carries this README.
 
 ## Targets and results
 
@@ -37,29 +38,29 @@ it. `make figures` is `scripts/figures.tcl` on each level's final database
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.0 GHz | lane +20.4 ps; top +7.20 ps | lane-signoff-8, top-signoff-11 |
-| Hold, SS and FF with OCV | no negative slack | lane +5.95 ps; top +1.10 ps (FF) | lane-signoff-8, top-signoff-11 |
-| Flat timing across both levels | closes | passes: setup +7.20 ps at SS (func) and +625.28 ps (shift, `rst_n` from its pin); hold +10.17 ps at SS and +1.10 ps (func), +1.12 ps (shift) at FF | release-checks (`make flat-timing` on lane-signoff-8 and top-signoff-11) |
+| Core clock, SS 0.63 V 100 C | 1.0 GHz | lane +20.4 ps; top +7.20 ps | lane-signoff-9, top-signoff-12 |
+| Hold, SS and FF with OCV | no negative slack | lane +5.95 ps; top +1.10 ps (FF) | lane-signoff-9, top-signoff-12 |
+| Flat timing across both levels | closes | passes: setup +7.20 ps at SS (func) and +625.28 ps (shift, `rst_n` from its pin); hold +10.17 ps at SS and +1.10 ps (func), +1.12 ps (shift) at FF | release-checks-2 (`make flat-timing` on lane-signoff-9 and top-signoff-12) |
 | Worst block | 9,000 cycles | 7,681 cycles (all-minimum-match block; blocks of 8-, 15-, 16-byte and long matches 5,860 to 6,227) | bench `workload`, COMPARE_BYTES 8 |
 | Sequence latency, lane port to `m_seq_data` | 12 cycles | assertion holds in every bench run | bench, all runs |
 | Lane size | about 22,000 cells | 22,675 standard cells synthesized (22,681 with macros) | lane-synth-2 |
 | Top size, own logic | about 14,000 cells | 21,329 standard cells (stitch 7,347, rescan 6,008) | top-synth-2 |
-| SLVT share | at most 32% of cells | lane 9.14%; top 8.83% | release-checks (`make figures` on both final databases) |
-| Scan chains | at most 500 flops | lane 269 a chain at most (16 chains); top 433 (14 own chains); scan shift passes at both levels | release-checks (`make scan-shift` on both final databases) |
-| Lane utilization | 52% to 56% (outline set at RTL freeze) | 52.6% expected at floorplan, 53.75% routed | lane-place-2, release-checks (`make figures`) |
-| Plain channels | at most 12 um | margins 9.94 to 10.80 um; the horizontal arm (11.88 um) holds rows | release-checks (`make figures`) |
-| Insertion delay | at most 595 ps | lane alone 297.0 to 350.1 ps; top registers 531.3 to 593.8 ps | release-checks (`make figures` on both final databases) |
-| Leaf spread within a level | 85 ps | lane 53.1 ps; top 62.6 ps (aims of about 45 and 50 ps missed) | release-checks (`make figures` on both final databases) |
-| Tap arrival spread | within 15 ps | 0.46 ps | release-checks (`make figures`) |
-| Skew across both levels | within 100 ps | 71.8 ps | release-checks (`make figures`) |
-| Hold buffers | under 10% of cell area | lane 9.13%; top 9.00% (delay-cell stage's cells counted) | release-checks (`make figures` on both final databases) |
-| Idle standard-cell power | at most 15% of full load | 4.28% (standard cells 1.198 mW idle against 27.989 mW under the workload; the top's own 0.528 against 6.204 mW) | release-checks (`make idle-ratio` on the idle runs and lane-signoff-8, top-signoff-11) |
-| Static IR drop | 3% per rail (1% lane, 2% top) | lane 0.40% (VDD), 0.33% (VSS); top 4.73% and 5.29% in the sign-off check, which loads each lane on one row (tool item), 0.75% and 0.70% by `make ir-top` with the lanes' load spread | lane-signoff-8, top-signoff-11, release-checks (`make ir-top`) |
-| DRC and LVS | no error beyond a stock block's | lane DRC and LVS pass; top DRC (224 sampled windows), LVS and routing pass | lane-signoff-8, top-signoff-11 |
-| `signoff` lock, design, bench | pass | pass at both levels | CI, lane-signoff-8, top-signoff-11 |
+| SLVT share | at most 32% of cells | lane 9.14%; top 8.83% | release-checks-2 (`make figures` on both final databases) |
+| Scan chains | at most 500 flops | lane 269 a chain at most (16 chains); top 433 (14 own chains); scan shift passes at both levels | release-checks-2 (`make scan-shift` on both final databases) |
+| Lane utilization | 52% to 56% (outline set at RTL freeze) | 52.6% expected at floorplan, 53.75% routed | lane-place-2, release-checks-2 (`make figures`) |
+| Plain channels | at most 12 um | margins 9.94 to 10.80 um; the horizontal arm (11.88 um) holds rows | release-checks-2 (`make figures`) |
+| Insertion delay | at most 595 ps | lane alone 297.0 to 350.1 ps; top registers 531.3 to 593.8 ps | release-checks-2 (`make figures` on both final databases) |
+| Leaf spread within a level | 85 ps | lane 53.1 ps; top 62.6 ps (aims of about 45 and 50 ps missed) | release-checks-2 (`make figures` on both final databases) |
+| Tap arrival spread | within 15 ps | 0.46 ps | release-checks-2 (`make figures`) |
+| Skew across both levels | within 100 ps | 71.8 ps | release-checks-2 (`make figures`) |
+| Hold buffers | under 10% of cell area | lane 9.13%; top 9.00% (delay-cell stage's cells counted) | release-checks-2 (`make figures` on both final databases) |
+| Idle standard-cell power | at most 15% of full load | 4.28% (standard cells 1.198 mW idle against 27.989 mW under the workload; the top's own 0.528 against 6.204 mW) | release-checks-2 (`make idle-ratio` on the idle runs and lane-signoff-9, top-signoff-12) |
+| Static IR drop | 3% per rail (1% lane, 2% top) | lane 0.40% (VDD), 0.33% (VSS); top 4.73% and 5.29% in the sign-off check, which loads each lane on one row (tool item), 0.75% and 0.70% by `make ir-top` with the lanes' load spread | lane-signoff-9, top-signoff-12, release-checks-2 (`make ir-top`) |
+| DRC and LVS | no error beyond a stock block's | lane DRC (40 sampled windows of 196) and LVS pass; top DRC (224 sampled windows of 1,116), LVS and routing pass; more draws pass (lane two of 40 windows, top one of 224) | lane-signoff-9, top-signoff-12, lane-drc-seeds-1, top-drc-seed-1 |
+| `signoff` lock, design, bench | pass | pass at both levels | CI, lane-signoff-9, top-signoff-12 |
 | `signoff` mutants | 85% of 30, 70% of 20 | lane 26 of 30 and 17 of 20, top 29 of 30 and 18 of 20 | function checks at COMPARE_BYTES 8, CI |
 | `signoff` coverage | 90% lines and branches | lane 98.9% and 98.8%, whole design 99.3% and 98.4% | function checks at COMPARE_BYTES 8, CI |
-| SIGNOFF PASS, both levels | pass | lane SIGNOFF PASS (27 checks, lock not applicable in the clean clone; 28 with the release bars); top SIGNOFF OPEN (27 checks pass; open: ir, a 'tool:' item), SIGNOFF FAIL on ir with the release bars | lane-signoff-8, lane-release-2, top-signoff-11, top-release-1 |
+| SIGNOFF PASS, both levels | pass | lane SIGNOFF PASS (27 checks, lock not applicable in the clean clone; 28 with the release bars); top SIGNOFF OPEN (27 checks pass; open: ir, a 'tool:' item), SIGNOFF FAIL on ir with the release bars | lane-signoff-9, lane-release-3, top-signoff-12, top-release-2 |
 
 ## What is closed and what is open
 
@@ -70,12 +71,18 @@ compare width (8 bytes, design review change C1), the testbench (eleven runs,
 all passing, the workload with four blocks of directed match lengths),
 constraints for both levels and modes, and CI with coverage. The lane is
 built by `make` to GDS at a fixed outline, with its LEF and its SS, TT and
-FF views, and is signed off (`lane-signoff-8`). The top is built by `make`
+FF views, and is signed off (`lane-signoff-9`). The top is built by `make`
 on those views to GDS with its H-tree, register tree, two ECO rounds, the
 delay-cell stage and a stage that makes clock leaves over the insertion
 limit SLVT. Both levels run shared stage scripts (`flow/lib`), among
 them a balance of the register groups after the tree builder and the
-delay-cell stage (`flow/lib/hold.tcl`). The project's figures (tap spread,
+delay-cell stage (`flow/lib/hold.tcl`). Every stage after placement sources
+`flow/lib/stage.tcl`, which loads the level's settings and one file for
+each kind of procedure that both levels use: `flow/lib/tree.tcl` (buffer
+bypass, drivers, SRAM clock pins, register groups, pads and their choice),
+`flow/lib/routed.tcl` (extraction, the routed database's constraints, ECO
+figures, legalization of changed cells, signal-wire removal) and
+`flow/lib/figures.tcl` (slack, arrivals, hold-buffer share). The project's figures (tap spread,
 insertion, skew across both levels, leaf spreads, hold-buffer and SLVT
 shares, utilization, channels), the scan shift and the four-state run pass
 on the final databases. `make handoff` collects the hand-off views, and
@@ -85,7 +92,7 @@ Open, with the items in `signoff/pending`:
 
 * The sign-off's IR check loads each lane on one row through its centre.
   This is a tool item, and `make ir-top` stands in.
-* Hold at FF is thin at the top (+1.10 ps, `top-signoff-11`): the
+* Hold at FF is thin at the top (+1.10 ps, `top-signoff-12`): the
   delay-cell stage's full reroute took 3.9 ps of its 5 ps hold margin.
 * The lanes' scan outputs still limit the offset between the two levels'
   means. The lane's own part of the path is 566 ps from its pin, 140 ps of
@@ -101,12 +108,18 @@ Open, with the items in `signoff/pending`:
 * The lane's files still count the `rst_n` bound from the reference
   register's clock arrival, not from the pin; they are inputs of every lane
   stage, and change with the lane's next build.
-* The flow scripts still repeat procedures between the two levels
-  (`flow/hyx_top/cts.tcl`, `eco.tcl`, `tree.tcl` and `insertion.tcl`
-  against `flow/lib` and `flow/hyx_lane/eco.tcl`). Serving both levels
-  from one file changes the lane's stage inputs and so the lane's build;
-  release 1.0 was built on the flow as it stood.
-* DRC is sampled: 40 of the lane's 196 windows and 224 of the top's 1,116.
+* `duplicates --repo flow` still lists 9 pairs at `56e3de8` (25 at
+  `4ce40a1`): the opening lines of stage scripts (variables, database,
+  views, constraints), the two levels' `clock.tcl` settings (the top's is
+  handed off with the H-tree script as its settings, so each level keeps
+  its own values), and make rules of the same shape. The top's two SDC
+  files each hold `top_mean_arrival`; each SDC is handed off whole, so
+  neither sources the other. The delay-cell stage's setup step still
+  recomputes its floors with a full timing query for each candidate swap.
+* DRC is sampled: 40 of the lane's 196 windows and 224 of the top's 1,116
+  in each sign-off run. Further draws (`--seed 1` and `--seed 2` on the
+  lane, `--seed 1` on the top) pass; the draws may overlap, and windows
+  that no draw reached were not checked.
 
 Run records: `runs/release-1.0.rst` (the release build), `runs/hyx_lane_clock_tree.rst`, `runs/hyx_lane_signoff.rst`,
 `runs/hyx_top_clock_tree.rst` and `runs/hyx_top_route.rst`.
@@ -151,6 +164,7 @@ drop (`make ir-top`).
                      # cores, the top's after it on TOP_SIGNOFF_JOBS (THREADS),
                      # and SIGNOFF_FLAGS=--record records both runs
     make handoff     # the hand-off views and their manifest into build/handoff
+    make top-figures # extracted clock arrivals and slack of the final top at SS and FF
     make top-picture lane-picture   # floorplan pictures into runs/
 
 The test command for CI is `make ci`.
@@ -162,7 +176,7 @@ The test command for CI is `make ci`.
 and writes `build/handoff/manifest.txt` with each file's size, SHA-256,
 source and database. It starts no flow stage, and fails, naming the view,
 when a view is missing, older than its database or not the file that its
-sign-off run read. On the release build (`lane-signoff-8`, `top-signoff-11`) it writes all 24 views and notes that the top is not signed off, since `top-signoff-11` ends SIGNOFF OPEN on the IR tool item.
+sign-off run read. On the release build (`lane-signoff-9`, `top-signoff-12`) it writes all 24 views and notes that the top is not signed off, since `top-signoff-12` ends SIGNOFF OPEN on the IR tool item.
 `doc/integration.rst` gives the outline, pins, budgets, clock, resets, power,
 scan and open items for the engineer who places the engine.
 
