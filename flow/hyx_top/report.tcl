@@ -15,12 +15,14 @@ source $flow_dir/lib/stage.tcl
 # figures were those of unannotated wires (taps at 129.5 ps at SS on the
 # release build, where the sign-off run reads about 300 ps).
 set spef $build_dir/[file rootname $database]_report_$corner.spef
-# The SDC picks its reference registers from the arrivals, so the SPEF is
-# read before it and again after it. One corner is loaded, so the SPEF
-# takes no corner name.
 read_db $build_dir/$database
 extract_routed $spef
 read_top_views $corner
+
+# The SDC picks its reference registers from the arrivals, so the SPEF is
+# read before it and again after it, as read_constraints_routed does. One
+# corner is loaded, so the SPEF takes no corner name, which that procedure
+# gives it.
 read_spef $spef
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
