@@ -138,5 +138,36 @@ ir-top:
 	  openroad -no_init -exit -threads 4 scripts/ir_spread.tcl 2>&1; } | tee $(IR_SPREAD)/ir_spread.txt
 	@grep -q '^ir-spread: PASS$$' $(IR_SPREAD)/ir_spread.txt
 
+# ----------------------------------------------------------------------------
+# Hold buffers by class
+# ----------------------------------------------------------------------------
+
+# Each level's hold buffers by the endpoint that each protects, its hold
+# misses by the same classes and its SRAM clock and input timing, on the
+# final database unless one is given. A routed database is timed on the
+# SPEF of each corner beside it, which the lane's views and the top's
+# report write, and a placed one on estimates. The database is read as it
+# stands and is not a prerequisite.
+LANE_HOLD_CLASSES_DB ?= $(LANE)/6_final.odb
+TOP_HOLD_CLASSES_DB  ?= $(TOP)/6_final.odb
+
+hold-classes: hold-classes-lane hold-classes-top
+
+hold-classes-lane:
+	@mkdir -p $(CHECKS)
+	echo "hold classes of $(LANE_HOLD_CLASSES_DB), commit $(COMMIT)" > $(CHECKS)/hold_classes_hyx_lane.txt
+	set -o pipefail; LEVEL=hyx_lane BUILD_DIR=$(LANE) SDC=$(LANE_SDC) THREADS=4 \
+	  HOLD_CLASSES_DB=$(LANE_HOLD_CLASSES_DB) HOLD_CLASSES_OUT=$(CHECKS)/hold_classes_hyx_lane.txt \
+	  openroad -no_init -exit -threads 4 flow/lib/hold_classes.tcl 2>&1 | tee $(CHECKS)/hold_classes_hyx_lane.log
+
+hold-classes-top:
+	@mkdir -p $(CHECKS)
+	echo "hold classes of $(TOP_HOLD_CLASSES_DB), commit $(COMMIT)" > $(CHECKS)/hold_classes_hyx_top.txt
+	set -o pipefail; LEVEL=hyx_top BUILD_DIR=$(TOP) SDC=$(TOP_SDC) THREADS=4 \
+	  HOLD_CLASSES_DB=$(TOP_HOLD_CLASSES_DB) HOLD_CLASSES_OUT=$(CHECKS)/hold_classes_hyx_top.txt \
+	  openroad -no_init -exit -threads 4 flow/lib/hold_classes.tcl 2>&1 | tee $(CHECKS)/hold_classes_hyx_top.log
+
+.PHONY: hold-classes hold-classes-lane hold-classes-top
+
 .PHONY: four-state scan-shift scan-shift-lane scan-shift-top scan-models figures figures-lane figures-top
 .PHONY: flat-timing flat-timing-lane $(FLAT_TOP_RUNS) $(FLAT_LANE_RUNS) idle-ratio ir-top
