@@ -57,12 +57,14 @@ set clk_mean [at_mean_arrival clk]
 
 # Ports facing another branch of the clock tree get negative minimum delays,
 # so that the lane pads its own port paths for the hold margin between
-# partitions and the top's channels need no hold buffers.
+# partitions and the top's channels need no hold buffers. The top's
+# registers that drive seg_* and seq_ready arrive with the lanes' mean or
+# later, which leaves -30 ps on those inputs.
 
 # Segment input from the distributor
 set segment [get_ports {seg_valid seg_header seg_data[*]}]
 set_input_delay  {*}$clk_mean -max 450 $segment
-set_input_delay  {*}$clk_mean -min -60 $segment
+set_input_delay  {*}$clk_mean -min -30 $segment
 
 # Link input from the preceding lane
 set link_in [get_ports {link_in_valid link_in_data[*]}]
@@ -79,7 +81,7 @@ set sequence_out [get_ports {seq_valid seq_data[*]}]
 set_output_delay {*}$clk_mean -max 700 $sequence_out
 set_output_delay {*}$clk_mean -min -50 $sequence_out
 set_input_delay  {*}$clk_mean -max 450 [get_ports seq_ready]
-set_input_delay  {*}$clk_mean -min -60 [get_ports seq_ready]
+set_input_delay  {*}$clk_mean -min -30 [get_ports seq_ready]
 
 # Power control
 set_output_delay {*}$clk_mean -max 700 [get_ports lane_busy]
@@ -87,19 +89,23 @@ set_output_delay {*}$clk_mean -min -50 [get_ports lane_busy]
 set_input_delay  {*}$clk_mean -max 450 [get_ports clk_en]
 set_input_delay  {*}$clk_mean -min   0 [get_ports clk_en]
 
-# Scan data, idle in this mode
+# Scan data, idle in this mode. The top's feed-through from a lane pin to
+# its scan_out port on the south edge takes up to about 230 ps of the 470 ps
+# that the top's own budget leaves, so the lane gets 750 ps here.
 set_input_delay  {*}$clk_mean -max 500 [get_ports {scan_in[*]}]
 set_input_delay  {*}$clk_mean -min   0 [get_ports {scan_in[*]}]
-set_output_delay {*}$clk_mean -max 500 [get_ports {scan_out[*]}]
+set_output_delay {*}$clk_mean -max 750 [get_ports {scan_out[*]}]
 set_output_delay {*}$clk_mean -min   0 [get_ports {scan_out[*]}]
 
 # ----------------------------------------------------------------------------
 # Asynchronous reset
 # ----------------------------------------------------------------------------
 
-# The pin delay is zero so that the bound below counts from the pin.
-set_input_delay  {*}$clk_mean -max   0 [get_ports rst_n]
-set_input_delay  {*}$clk_mean -min   0 [get_ports rst_n]
+# The input delay is zero and has no reference register, so that the bound
+# below counts from the pin. With the mean's reference register it counted
+# from that register's clock arrival, about 300 ps after the pin at SS.
+set_input_delay  -clock clk -max 0 [get_ports rst_n]
+set_input_delay  -clock clk -min 0 [get_ports rst_n]
 
 # rst_n is asynchronous and enters only a two-flop synchronizer. Bound it to
 # one core period so that assertion reaches the synchronizer in one cycle.

@@ -65,7 +65,7 @@ set_output_delay {*}$clk_mean -min    0 [get_ports {scan_out[*]}]
 # the period.
 set top_inputs [get_ports {seg_valid seg_header seg_data[*] seq_ready}]
 set_input_delay  {*}$clk_mean -max 4500 $top_inputs
-set_input_delay  {*}$clk_mean -min  -60 $top_inputs
+set_input_delay  {*}$clk_mean -min  -30 $top_inputs
 
 set other_inputs [get_ports {link_in_valid link_in_data[*] clk_en}]
 set_input_delay  {*}$clk_mean -max 4500 $other_inputs
@@ -79,9 +79,11 @@ set_output_delay {*}$clk_mean -min  -50 $registered_outputs
 # Asynchronous reset
 # ----------------------------------------------------------------------------
 
-# The pin delay is zero so that the bound below counts from the pin.
-set_input_delay  {*}$clk_mean -max    0 [get_ports rst_n]
-set_input_delay  {*}$clk_mean -min    0 [get_ports rst_n]
+# The input delay is zero and has no reference register, so that the bound
+# below counts from the pin. With the mean's reference register it counted
+# from that register's clock arrival, about 300 ps after the pin at SS.
+set_input_delay  -clock clk -max 0 [get_ports rst_n]
+set_input_delay  -clock clk -min 0 [get_ports rst_n]
 
 # rst_n is asynchronous and enters only a two-flop synchronizer. Bound it to
 # one core period so that assertion reaches the synchronizer in one cycle.

@@ -111,6 +111,24 @@ Skew is held to 100 ps over every flop of both levels. It is shared as 15 ps
 of spread between the partition taps and 85 ps of leaf spread within a level,
 so a register can arrive up to 43 ps from the mean of its level.
 
+The SRAM clock leaves are balanced ahead of the registers, 90 ps in the lane
+and 100 ps at the top at SS (``macro_lead`` in each level's ``clock.tcl``).
+The SRAM views hold every input for 50 ps at every corner. On release 1.0,
+with the leaves at the registers' mean, nearly every SRAM input took a
+delay cell (569 in the lane and 368 at the top). The shift that would have
+closed input hold without them, measured on that build at FF where it is
+largest, is given below with the output hold slack that bounds it. Input
+setup keeps over 450 ps at SS. Clock delays at FF are about 0.59 of those
+at SS, so each lead gives about 53 and 59 ps at FF. The leaf spread and the
+skew across both levels count flops only.
+
+=========== ===================== ============ ====================
+Level       Shift needed at FF    Lead at SS   Output hold room
+=========== ===================== ============ ====================
+Lane        7.5 to 47.8 ps        90 ps        124 to 188 ps
+Top         34.4 to 56.6 ps       100 ps       136 to 162 ps
+=========== ===================== ============ ====================
+
 Two partitions, or a partition and the top's padded branch, share the tree up
 to the root buffer. The uncommon part of their clock paths is therefore the
 root-to-tap segment and the lane's internal tree, 360 ps at SS and about
@@ -155,19 +173,33 @@ hold buffers on these paths.
 
 ``seg_*`` and ``seq_ready`` come from top registers, which are held to no
 minimum output delay. The lane takes them with a minimum input delay of
--60 ps and pads its own input paths. The derivation below credits the top
-register's clock to QN and allows it to arrive early by half the leaf spread.
+-30 ps and pads its own input paths. The derivation below starts from the
+clock arrival of the earliest top register that drives these pins,
+measured against the lanes' mean register arrival on the release 1.0
+build (late arrivals on the extracted wires, taps at 225.3 ps at SS and
+153.2 ps at FF, lane registers 315.9 and 186.7 ps behind their pin). It
+credits that register's clock to QN with the early derate.
 
 ===================================================== ========= =========
 Term                                                  SS (ps)   FF (ps)
 ===================================================== ========= =========
-Not seen by either level alone                        51        34
-Top register early within the leaf spread             43        43
-Top register clock to QN                              -50       -27
-Earliest arrival ahead of the lane mean               44        50
-Tolerated by the lane                                 60        60
-Margin                                                16        10
+Earliest launching register, from the lanes' mean     -0.5      -21.0
+OCV on the uncommon path                              -36       -19
+Tap spread (limit)                                    -15       -15
+Top register clock to QN, early                       47.5      25.7
+Earliest data at the lane pin, from the lanes' mean   -4.0      -29.3
+Tolerated by the lane                                 -30       -30
+Margin                                                26.0      0.7
 ===================================================== ========= =========
+
+The measured tap spread is below 1 ps, which adds about 14 ps to each
+margin. The lane timed alone covers its own 10 ps hold uncertainty, which
+the flat check applies once more. The top's registers are placed by the
+top's balance, so flat timing at FF (section 9) confirms every lane input
+on each build, and a launching register that comes out earlier is padded
+by the top's hold repair, which reads the lane's input hold arcs from its
+view. Until release 1.0 the lane took these inputs at -60 ps, which put
+about 400 delay cells on them (1.1% of the lane's cell area).
 
 ``link_in_*`` comes from the preceding lane's ``link_out_*`` and is covered by
 that lane's output minimum (4.1), so its minimum input delay is 0.
@@ -195,14 +227,14 @@ by a BUFx4.
 =============================== ===================== ======== ======== ======== ======== =====
 Port                            Far end               In max   In min   Out max  Out min  fF
 =============================== ===================== ======== ======== ======== ======== =====
-``seg_*``                       distributor register  450      -60
-``seq_ready``                   stitch channel        450      -60
+``seg_*``                       distributor register  450      -30
+``seq_ready``                   stitch channel        450      -30
 ``link_in_*``                   preceding lane        450      0
 ``clk_en``                      power control         450      0
 ``link_out_*``                  next lane                               700      -50      20
 ``seq_valid``, ``seq_data``     stitch channel                          700      -50      10
 ``lane_busy``                   power control                           700      -50      10
-``scan_in``, ``scan_out``       top scan ports        500      0        500      0        10
+``scan_in``, ``scan_out``       top scan ports        500      0        750      0        10
 ``rst_n``                       top pin               0        0
 =============================== ===================== ======== ======== ======== ======== =====
 
@@ -242,7 +274,36 @@ The channel estimate is the BUFx4 delay into 17 fF and 20 ps of wire delay
 top has 429 ps from its own mean arrival to a lane input pin, and 649 ps from
 a lane output pin to its channel register, setup included.
 
-5.3 Placed lane
+5.3 Scan outputs
+----------------
+
+Each lane ``scan_out`` pin reaches a top ``scan_out`` port on the south
+edge through the top's feed-through, and the top holds that port to a
+500 ps output delay from its own mean. The lane's budget is derived below
+with the two levels' means aligned, which the top's balance aims at. The
+feed-through figure is the worst of the 64 paths on the release 1.0 top
+(extracted, SS), where they took 96 to 227 ps.
+
+===================================================== =========
+Term                                                  SS (ps)
+===================================================== =========
+Period less the top's output delay and uncertainty    470
+Top feed-through, lane pin to port                    -227
+Margin                                                -23
+Lane part, mean clock arrival to pin                  220
+Lane output delay, 1,000 - 30 - 220                   750
+===================================================== =========
+
+Each lane chain ends at the flop nearest its ``scan_out`` pin, so that the
+lane's part is the flop's clock to QN and the port buffer. On release 1.0
+the chains ended wherever their serpentine did, up to 140 ps of wire from
+the pin, the lane's part reached 255 ps, and the top's registers were held
+later than the lanes to keep these paths.
+
+The ``rst_n`` input delay has no reference register (section 7), so its
+entry counts from the pin.
+
+5.4 Placed lane
 ---------------
 
 The placed lane was timed with ideal clocks, no parasitics and the functional
@@ -314,12 +375,12 @@ no reference register, so the bound counts from the pin, and it covers the
 route to each lane's synchronizer as well. Until commit ``2ae885d`` the
 top's delay named the mean's reference register, so the bound counted from
 that register's late clock arrival, 556.6 ps after the pin at SS in the flat
-run on ``top-signoff-8``, which is the stricter. The lane's files still name
-the reference register, so in the lane the bound counts from that register's
-clock arrival (the lane's mean is 294 ps after the pin at SS in
-``lane-signoff-7``); they are inputs of every lane stage and change with the
-lane's next build. ``hresetn`` is released synchronously to ``hclk`` and
-takes the AHB-Lite budget.
+run on ``top-signoff-8``, which is the stricter. The lane's files named
+their reference register until release 1.1, so the lane's bound counted
+from that register's clock arrival (the lane's mean is 294 ps after the pin
+at SS in ``lane-signoff-7``); since release 1.1 they count from the pin as
+well. ``hresetn`` is released synchronously to ``hclk`` and takes the
+AHB-Lite budget.
 
 Note that OpenSTA passes no clock edge through an ICG cell whose SE pin is
 held at 1. In the shift files every register behind a clock gate is then
@@ -342,7 +403,7 @@ Register on every port, each level              OpenROAD   all four files, SS an
 Synthesized lane, func                          OpenROAD   SS and FF: ``check_setup`` clean
 Synthesized lane, shift                         OpenROAD   4,181 unconstrained endpoints (section 7)
 Synthesized lane, 5.1 as sign-off port entries  early      sdc, constrained and exceptions pass
-Placed lane, func                               OpenROAD   SS and FF: ``check_setup`` clean (5.3)
+Placed lane, func                               OpenROAD   SS and FF: ``check_setup`` clean (5.4)
 Placed lane, shift                              OpenROAD   8,978 unconstrained endpoints (section 7)
 Placed lane, 5.1 as sign-off port entries       early      placement, sdc, constrained and exceptions
                                                            pass

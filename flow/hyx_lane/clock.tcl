@@ -19,6 +19,12 @@ set chain_step     25
 # Leaf buffer of each SRAM clock pin
 set macro_leaf_buffer BUFx8_ASAP7_75t_L
 
+# SRAM clock leaves are balanced macro_lead ps ahead of the registers. The
+# SRAM views' 50 ps hold left each write data input about 45 ps short at FF
+# without a delay cell (release 1.0), and the input setup paths have over
+# 450 ps to spare.
+set macro_lead 90
+
 # Delay pads for balancing the register groups, with the delay that each
 # added in front of a BUFx12 at SS on placement estimates (lane-cts-4)
 set pad_cells {

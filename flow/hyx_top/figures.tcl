@@ -33,21 +33,28 @@ proc lane_arrivals {corner} {
     [expr {[tcl::mathop::+ {*}$taps] / double([llength $taps])}] {*}[lane_insertion $corner]]
 }
 
-# Late rising arrivals at the lane taps and at the top's own register and
-# SRAM clock pins of the tree clock. The lanes' registers are taken to sit
-# midway between the lane's earliest and latest insertion behind their
+# Late rising arrivals at the lane taps and at the top's own register clock
+# pins of the tree clock, with its SRAM clock pins on a line of their own,
+# since their leaves lead the registers. The lanes' registers are taken to
+# sit midway between the lane's earliest and latest insertion behind their
 # taps. Returns the lanes' mean less the registers' mean. The session must
 # hold one corner alone.
 proc report_tree_arrivals {stage corner report} {
   lassign [lane_arrivals $corner] tap_low tap_high tap_mean insertion_low insertion_high
   set insertion [expr {($insertion_low + $insertion_high) / 2.0}]
   set registers {}
+  set macros {}
   foreach pin [all_registers -clock $::tree_clock -clock_pins] {
     if {[get_property [get_cells -of_objects $pin] ref_name] eq "hyx_lane"} {
       continue
     }
     set arrival [get_property $pin arrival_max_rise]
-    if {$arrival ne ""} {
+    if {$arrival eq ""} {
+      continue
+    }
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      lappend macros $arrival
+    } else {
       lappend registers $arrival
     }
   }
@@ -60,6 +67,11 @@ proc report_tree_arrivals {stage corner report} {
       $stage $corner $tap_low $tap_high [expr {$tap_high - $tap_low}] $insertion_low $insertion_high $lane_mean] \
     [format "%-8s %-3s top registers mean %6.1f, %6.1f to %6.1f ps over %d pins, %+6.1f ps from the lanes" \
       $stage $corner $mean $low $high [llength $registers] [expr {$mean - $lane_mean}]]]
+  if {[llength $macros] > 0} {
+    lappend lines [format "%-8s %-3s SRAM clock pins %6.1f to %6.1f ps, %+6.1f ps from the registers' mean" \
+      $stage $corner [tcl::mathfunc::min {*}$macros] [tcl::mathfunc::max {*}$macros] \
+      [expr {[tcl::mathop::+ {*}$macros] / double([llength $macros]) - $mean}]]
+  }
   foreach clock [all_clocks] {
     if {[get_name $clock] eq $::tree_clock} {
       continue

@@ -14,19 +14,12 @@ source $flow_dir/lib/stage.tcl
 # The extracted wires reach the timer only through a SPEF; without it the
 # figures were those of unannotated wires (taps at 129.5 ps at SS on the
 # release build, where the sign-off run reads about 300 ps).
+set corners $corner
 set spef $build_dir/[file rootname $database]_report_$corner.spef
 read_db $build_dir/$database
 extract_routed $spef
 read_top_views $corner
-
-# The SDC picks its reference registers from the arrivals, so the SPEF is
-# read before it and again after it, as read_constraints_routed does. One
-# corner is loaded, so the SPEF takes no corner name, which that procedure
-# gives it.
-read_spef $spef
-set ::clock_tree_built 1
-read_constraints $::env(SDC)
-read_spef $spef
+read_constraints_routed $spef
 
 set figures $build_dir/reports/6_final_figures.txt
 report_tree_arrivals [file rootname $database] $corner $figures

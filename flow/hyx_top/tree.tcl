@@ -109,10 +109,12 @@ proc balance_tree {groups fixed report} {
       set shifts {}
       foreach entry $entries {
         lassign $entry driver mean earliest latest weight removable
-        set shift [expr {max(-$removable, $candidate - $mean)}]
+        set shift [expr {max(-$removable, [group_target $driver $candidate] - $mean)}]
         lappend shifts $shift
-        set top_low  [expr {$top_low eq "" ? $earliest + $shift : min($top_low, $earliest + $shift)}]
-        set top_high [expr {$top_high eq "" ? $latest + $shift : max($top_high, $latest + $shift)}]
+        if {![is_macro_leaf $driver]} {
+          set top_low  [expr {$top_low eq "" ? $earliest + $shift : min($top_low, $earliest + $shift)}]
+          set top_high [expr {$top_high eq "" ? $latest + $shift : max($top_high, $latest + $shift)}]
+        }
         set moved [expr {$moved + $weight * $shift}]
         set work [expr {$work + abs($shift)}]
       }

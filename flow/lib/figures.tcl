@@ -22,15 +22,21 @@ proc report_corner_slack {stage corners report} {
 }
 
 # Writes the mean, earliest and latest late clock arrival over all register
-# clock pins, macros included. The session must hold one corner alone.
+# clock pins, and the same over the SRAM clock pins, whose leaves lead the
+# registers. The session must hold one corner alone.
 proc report_register_arrivals {stage corner report} {
   set total 0.0
   set count 0
   set earliest ""
   set latest ""
+  set macros {}
   foreach pin [all_registers -clock_pins] {
     set arrival [get_property $pin arrival_max_rise]
     if {$arrival eq ""} {
+      continue
+    }
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      lappend macros $arrival
       continue
     }
     set total [expr {$total + $arrival}]
@@ -42,11 +48,17 @@ proc report_register_arrivals {stage corner report} {
       set latest $arrival
     }
   }
-  set line [format "%-8s %-3s clock arrival mean %6.1f, %6.1f to %6.1f ps, leaf spread %5.1f ps over %d pins" \
-    $stage $corner [expr {$total / $count}] $earliest $latest [expr {$latest - $earliest}] $count]
-  puts $line
+  set lines [list [format "%-8s %-3s clock arrival mean %6.1f, %6.1f to %6.1f ps, leaf spread %5.1f ps over %d pins" \
+    $stage $corner [expr {$total / $count}] $earliest $latest [expr {$latest - $earliest}] $count]]
+  if {[llength $macros] > 0} {
+    lappend lines [format "%-8s %-3s SRAM clock pins %6.1f to %6.1f ps over %d pins" \
+      $stage $corner [tcl::mathfunc::min {*}$macros] [tcl::mathfunc::max {*}$macros] [llength $macros]]
+  }
   set channel [open $report a]
-  puts $channel $line
+  foreach line $lines {
+    puts $line
+    puts $channel $line
+  }
   close $channel
 }
 

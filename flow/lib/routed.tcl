@@ -18,18 +18,25 @@ proc extract_routed {spef} {
   }
 }
 
-# ASAP7 has one extraction rule set, so both corners read the same SPEF. The
-# SDC picks its reference registers from the arrivals, which need the wires,
-# so the SPEF is read before the SDC and again after it.
-proc read_constraints_routed {spef} {
+# ASAP7 has one extraction rule set, so every corner loaded reads the same
+# SPEF. The SDC picks its reference registers from the arrivals, which need
+# the wires, so the SPEF is read before the SDC and again after it. A session
+# with one corner loaded takes the SPEF without a corner name (STA-0107).
+proc read_spef_corners {spef} {
+  if {[llength $::corners] == 1} {
+    read_spef $spef
+    return
+  }
   foreach corner $::corners {
     read_spef -corner $corner $spef
   }
+}
+
+proc read_constraints_routed {spef} {
+  read_spef_corners $spef
   set ::clock_tree_built 1
   read_constraints $::env(SDC)
-  foreach corner $::corners {
-    read_spef -corner $corner $spef
-  }
+  read_spef_corners $spef
 }
 
 proc cell_place {inst} {

@@ -108,25 +108,6 @@ proc remove_constant_gates {} {
   puts "scan: $removed clock gates with a constant enable removed"
 }
 
-# Splits a list of {inst x y} into count groups of about equal size by
-# cutting the longer side of their bounding box at the matching quantile.
-proc split_by_location {flops count} {
-  if {$count == 1} {
-    return [list $flops]
-  }
-  set xs [lmap flop $flops {lindex $flop 1}]
-  set ys [lmap flop $flops {lindex $flop 2}]
-  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set axis [expr {$width >= $height ? 1 : 2}]
-  set sorted [lsort -real -index $axis $flops]
-  set first_count [expr {$count / 2}]
-  set cut [expr {round([llength $sorted] * double($first_count) / $count)}]
-  return [concat \
-    [split_by_location [lrange $sorted 0 [expr {$cut - 1}]] $first_count] \
-    [split_by_location [lrange $sorted $cut end] [expr {$count - $first_count}]]]
-}
-
 # Orders one group as a serpentine over strips of the given height.
 proc serpentine {flops strip} {
   set ordered {}
@@ -146,7 +127,68 @@ proc serpentine {flops strip} {
   return $ordered
 }
 
-# Stitches the scan flops of each clock domain into chains by location.
+# Clock group of a flop before the tree is built: the gate or port that
+# drives its clock net
+proc clock_group {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return [[lindex [$net getBTerms] 0] getName]
+}
+
+proc pin_centre {block name} {
+  set dbu [$block getDbUnitsPerMicron]
+  set box [lindex [[lindex [[$block findBTerm $name] getBPins] 0] getBoxes] 0]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+proc distance {flop point} {
+  return [expr {hypot([lindex $flop 1] - [lindex $point 0], [lindex $flop 2] - [lindex $point 1])}]
+}
+
+# Orders a list of {inst x y group} by clock group, so that a chain passes
+# from one group to another as seldom as its length allows. Each hold
+# check between consecutive flops of different groups sees the difference
+# of their means, which the tree only bounds by the leaf spread. Groups
+# follow a serpentine over their centres, and each group's flops a
+# serpentine of rows, started at the end nearer the previous flop.
+proc order_by_group {flops} {
+  set members [dict create]
+  foreach flop $flops {
+    dict lappend members [lindex $flop 3] $flop
+  }
+  set centres {}
+  foreach group [dict keys $members] {
+    set group_flops [dict get $members $group]
+    set x [expr {[tcl::mathop::+ {*}[lmap flop $group_flops {lindex $flop 1}]] / [llength $group_flops]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap flop $group_flops {lindex $flop 2}]] / [llength $group_flops]}]
+    lappend centres [list $group $x $y]
+  }
+  set ys [lmap centre $centres {lindex $centre 2}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] + 1.0}]
+  set strip [expr {$height / max(1, round(sqrt([llength $centres] / 2.0)))}]
+
+  set ordered {}
+  foreach centre [serpentine $centres $strip] {
+    set group_order [serpentine [dict get $members [lindex $centre 0]] 2.16]
+    if {[llength $ordered] > 0} {
+      set last [lrange [lindex $ordered end] 1 2]
+      if {[distance [lindex $group_order end] $last] < [distance [lindex $group_order 0] $last]} {
+        set group_order [lreverse $group_order]
+      }
+    }
+    lappend ordered {*}$group_order
+  }
+  return $ordered
+}
+
+# Stitches the scan flops of each clock domain into chains, ordered by clock
+# group and cut into chains of about equal length. Each chain ends at the
+# flop nearest its scan_out pin, so that the port path holds no long wire,
+# and starts at whichever end of its cut lies nearer its scan_in pin.
 # domains is a list of clock name and {first last} scan port index pairs.
 # The chains are written to report, one line per chain.
 proc stitch_scan_chains {domains limit report} {
@@ -165,7 +207,7 @@ proc stitch_scan_chains {domains limit report} {
         continue
       }
       lassign [$inst getLocation] x y
-      lappend flops [list $inst [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      lappend flops [list $inst [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [clock_group $inst]]
     }
     # Over-long chains are still stitched, so that shift can be simulated,
     # and check_floorplan fails them.
@@ -173,30 +215,45 @@ proc stitch_scan_chains {domains limit report} {
       puts "scan: [llength $flops] $clock flops need more than $count chains of $limit"
     }
 
-    set index $first
-    foreach group [split_by_location $flops $count] {
-      set ordered [serpentine $group 2.16]
-
-      # Each chain starts at whichever end lies nearer its scan_in pin.
-      set pins [[$block findBTerm "scan_in\[$index\]"] getBPins]
-      if {[llength $pins] > 0} {
-        set box [lindex [[lindex $pins 0] getBoxes] 0]
-        set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-        set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-        lassign [lindex $ordered 0] inst head_x head_y
-        lassign [lindex $ordered end] inst tail_x tail_y
-        if {hypot($tail_x - $pin_x, $tail_y - $pin_y) < hypot($head_x - $pin_x, $head_y - $pin_y)} {
-          set ordered [lreverse $ordered]
+    # Chain ends beside the scan_out pins. A synchronizer's first stage must
+    # not end a chain, since its output would then reach a port while it
+    # may be metastable. hyx_sync names that register stage1.
+    set ends {}
+    for {set index $first} {$index <= $last} {incr index} {
+      set pin [pin_centre $block "scan_out\[$index\]"]
+      set nearest ""
+      foreach flop $flops {
+        if {[regexp {/stage1\$} [[lindex $flop 0] getName]]} {
+          continue
+        }
+        set gap [distance $flop $pin]
+        if {$nearest eq "" || $gap < $nearest_gap} {
+          set nearest $flop
+          set nearest_gap $gap
         }
       }
-      set chain [lmap flop $ordered {lindex $flop 0}]
+      lappend ends $nearest
+      set flops [lsearch -all -inline -not -exact $flops $nearest]
+    }
 
-      # A synchronizer's first stage must not end a chain, since its output
-      # would then reach a port while it may be metastable. hyx_sync names
-      # that register stage1.
-      if {[regexp {/stage1\$} [[lindex $chain end] getName]]} {
-        set chain [linsert [lrange $chain 0 end-1] 0 [lindex $chain end]]
+    set ordered [order_by_group $flops]
+    set size [expr {double([llength $ordered]) / $count}]
+    set crossings 0
+    for {set index $first} {$index <= $last} {incr index} {
+      set cut_first [expr {round(($index - $first) * $size)}]
+      set cut_last [expr {round(($index - $first + 1) * $size) - 1}]
+      set cut [lrange $ordered $cut_first $cut_last]
+      set scan_in [pin_centre $block "scan_in\[$index\]"]
+      if {[distance [lindex $cut end] $scan_in] < [distance [lindex $cut 0] $scan_in]} {
+        set cut [lreverse $cut]
       }
+      lappend cut [lindex $ends [expr {$index - $first}]]
+      for {set link 1} {$link < [llength $cut]} {incr link} {
+        if {[lindex $cut $link 3] ne [lindex $cut [expr {$link - 1}] 3]} {
+          incr crossings
+        }
+      }
+      set chain [lmap flop $cut {lindex $flop 0}]
 
       set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
       if {$previous eq "NULL"} {
@@ -226,8 +283,8 @@ proc stitch_scan_chains {domains limit report} {
 
       puts $channel "$index $clock [llength $chain] [lmap inst $chain {$inst getName}]"
       incr total [llength $chain]
-      incr index
     }
+    puts "scan: $clock chains $first to $last cross between clock groups $crossings times"
   }
   close $channel
   puts "scan: $total flops stitched"

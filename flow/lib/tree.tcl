@@ -531,6 +531,11 @@ proc balance_target {groups {fixed {}}} {
   return [expr {$target - $smallest / 2.0}]
 }
 
+# Target of a group's mean arrival: an SRAM leaf's is macro_lead ps earlier
+proc group_target {driver target} {
+  return [expr {[is_macro_leaf $driver] ? $target - $::macro_lead : $target}]
+}
+
 # Brings each group's mean arrival to target within half the smallest pad.
 # A late group loses its own pads or has one of them swapped for a faster
 # pad, and an SRAM leaf's input is hoisted a level. A gate is never hoisted: its clock pin is a light load high in the
@@ -555,7 +560,7 @@ proc balance_groups {stage groups target report {fixed {}}} {
         continue
       }
       set loads [group_loads $driver]
-      set distance [expr {$target - [lindex $figure 0]}]
+      set distance [expr {[group_target $driver $target] - [lindex $figure 0]}]
       if {$distance < -$tolerance} {
         set before [expr {[is_macro_leaf $driver] || $driver in $::branch_drivers}]
         set pads [expr {$before ? [input_pads $driver] : [group_pads $loads]}]
