@@ -53,7 +53,7 @@ lane-picture: $(LANE_PICTURE_DB)
 # does not stop the ones after it, and the target fails if any of them
 # failed. SIGNOFF_FLAGS reaches both sign-off runs (--record for a release).
 # The top's run follows the top's build alone, on TOP_SIGNOFF_JOBS cores.
-SIGNOFF_CHECKS    := four-state scan-shift figures flat-timing idle-ratio ir-top
+SIGNOFF_CHECKS    := four-state scan-shift figures flat-timing idle-ratio ir-top top-figures hold-classes
 LANE_SIGNOFF_JOBS ?= 4
 TOP_SIGNOFF_JOBS  ?= $(THREADS)
 SIGNOFF_FLAGS     ?=
