@@ -176,20 +176,21 @@ minimum output delay. The lane takes them with a minimum input delay of
 -30 ps and pads its own input paths. The derivation below starts from the
 clock arrival of the earliest top register that drives these pins,
 measured against the lanes' mean register arrival on the release 1.0
-build (late arrivals on the extracted wires, taps at 225.3 ps at SS and
-153.2 ps at FF, lane registers 315.9 and 186.7 ps behind their pin). It
+build (late arrivals on the extracted wires: taps at 225.3 ps at SS and
+153.2 ps at FF, and the lane's registers 297.3 and 178.7 ps on average
+behind a pin that the tree drives, from the lane's views session). It
 credits that register's clock to QN with the early derate.
 
 ===================================================== ========= =========
 Term                                                  SS (ps)   FF (ps)
 ===================================================== ========= =========
-Earliest launching register, from the lanes' mean     -0.5      -21.0
+Earliest launching register, from the lanes' mean     18.1      -13.0
 OCV on the uncommon path                              -36       -19
 Tap spread (limit)                                    -15       -15
 Top register clock to QN, early                       47.5      25.7
-Earliest data at the lane pin, from the lanes' mean   -4.0      -29.3
+Earliest data at the lane pin, from the lanes' mean   14.6      -21.3
 Tolerated by the lane                                 -30       -30
-Margin                                                26.0      0.7
+Margin                                                44.6      8.7
 ===================================================== ========= =========
 
 The measured tap spread is below 1 ps, which adds about 14 ps to each

@@ -6,6 +6,10 @@
 TOP_BACKEND := $(STAGE_LIB) flow/hyx_top/setup.tcl flow/hyx_top/clock.tcl flow/hyx_top/corners.tcl \
                flow/hyx_top/figures.tcl flow/hyx_top/tree.tcl
 TOP_TIMING  := $(LANE)/hyx_lane_SS.lib $(LANE)/hyx_lane_FF.lib
+
+# The lane's register arrivals, which its views session writes beside the
+# views and the top's balance reads
+LANE_FIGURES := $(LANE)/reports/6_final_figures.txt
 TOP_MACROS  := fakeram7_256x256 fakeram_256x64
 
 # ----------------------------------------------------------------------------
@@ -13,7 +17,7 @@ TOP_MACROS  := fakeram7_256x256 fakeram_256x64
 # ----------------------------------------------------------------------------
 
 $(TOP)/4_cts.sum: $(TOP)/3_place.odb $(TOP_TIMING) FORCE
-	$(call checksum,$< $(TOP_TIMING) $(TOP_SDC) flow/hyx_top/htree.tcl flow/hyx_top/cts.tcl \
+	$(call checksum,$< $(TOP_TIMING) $(LANE_FIGURES) $(TOP_SDC) flow/hyx_top/htree.tcl flow/hyx_top/cts.tcl \
 	  flow/lib/repair.tcl flow/hyx_top/repair_steps.tcl $(TOP_BACKEND),)
 
 $(TOP)/4_cts.odb: $(TOP)/4_cts.sum
@@ -25,7 +29,7 @@ $(TOP)/4_cts.odb: $(TOP)/4_cts.sum
 # ----------------------------------------------------------------------------
 
 $(TOP)/5_1_grt.sum: $(TOP)/4_cts.odb FORCE
-	$(call checksum,$< $(TOP_TIMING) $(TOP_SDC) flow/lib/route.tcl flow/hyx_top/route_steps.tcl $(TOP_BACKEND),)
+	$(call checksum,$< $(TOP_TIMING) $(LANE_FIGURES) $(TOP_SDC) flow/lib/route.tcl flow/hyx_top/route_steps.tcl $(TOP_BACKEND),)
 
 $(TOP)/5_1_grt.odb: $(TOP)/5_1_grt.sum
 	$(call timed,5_0_tree_route,$(TOP_ENV) ROUTE_STEP=tree openroad -no_init -exit flow/lib/route.tcl)
@@ -47,7 +51,7 @@ $(TOP)/5_route.odb: $(TOP)/5_route.sum
 TOP_ECO := $(TOP_ENV) openroad -no_init -exit flow/hyx_top/eco.tcl
 
 $(TOP)/5_2_eco.sum: $(TOP)/5_route.odb $(TOP_TIMING) FORCE
-	$(call checksum,$< $(TOP_TIMING) $(TOP_SDC) flow/hyx_top/eco.tcl $(TOP_BACKEND),)
+	$(call checksum,$< $(TOP_TIMING) $(LANE_FIGURES) $(TOP_SDC) flow/hyx_top/eco.tcl $(TOP_BACKEND),)
 
 $(TOP)/5_3_eco.odb: $(TOP)/5_2_eco.sum
 	$(call timed,5_2_extract,ECO_STEP=extract ECO_IN=5_route $(TOP_ECO))
@@ -68,7 +72,7 @@ $(TOP)/5_3_eco.odb: $(TOP)/5_2_eco.sum
 TOP_HOLD := $(TOP_ENV) HOLD_MARGIN=5 SETUP_MARGIN=15 HOLD_REROUTE=all ECO_IN=5_3_eco ECO_OUT=5_5_hold
 
 $(TOP)/5_5_hold.sum: $(TOP)/5_3_eco.odb FORCE
-	$(call checksum,$< $(TOP_TIMING) $(TOP_SDC) flow/lib/hold.tcl $(TOP_BACKEND),$(TOP_HOLD))
+	$(call checksum,$< $(TOP_TIMING) $(LANE_FIGURES) $(TOP_SDC) flow/lib/hold.tcl $(TOP_BACKEND),$(TOP_HOLD))
 
 $(TOP)/5_5_hold.odb: $(TOP)/5_5_hold.sum
 	$(call timed,5_5_hold,$(TOP_HOLD) openroad -no_init -exit flow/lib/hold.tcl)
@@ -81,7 +85,7 @@ $(TOP)/5_5_hold.odb: $(TOP)/5_5_hold.sum
 TOP_INSERTION := $(TOP_ENV) INSERTION_LIMIT=595 INSERTION_MARGIN=1 ECO_IN=5_5_hold ECO_OUT=5_7_insertion
 
 $(TOP)/5_7_insertion.sum: $(TOP)/5_5_hold.odb FORCE
-	$(call checksum,$< $(TOP)/5_5_hold.spef $(TOP_TIMING) $(TOP_SDC) flow/hyx_top/insertion.tcl \
+	$(call checksum,$< $(TOP)/5_5_hold.spef $(TOP_TIMING) $(LANE_FIGURES) $(TOP_SDC) flow/hyx_top/insertion.tcl \
 	  $(TOP_BACKEND),$(TOP_INSERTION))
 
 $(TOP)/5_7_insertion.odb: $(TOP)/5_7_insertion.sum

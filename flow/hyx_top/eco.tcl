@@ -49,6 +49,7 @@ set root_pad_extra   19.0
 # limit of 595 ps, for the reroute and the hold stage
 set insertion_limit  595.0
 set insertion_margin 15.0
+set insertion_max    [expr {$insertion_limit - $insertion_margin}]
 
 # ----------------------------------------------------------------------------
 # Extraction before and after the repair

@@ -3,27 +3,32 @@
 # Tap, lane and register clock arrivals at the top
 # ============================================================================
 
-# The lane's own insertion from its clk pin to its earliest and latest
-# registers, as its Liberty view of the corner gives it (min_ and
-# max_clock_tree_path, rising edge).
+# The lane's own register arrivals from its clk pin at a corner, late and
+# with the pin driven by the tree, as its views session reports them:
+# earliest, latest and mean. The view's min_ and max_clock_tree_path read
+# 250.4 and 315.7 ps at SS on release 1.0 where the registers lay at 278.3
+# to 331.4 ps, since the early path is derated and reaches gates and SRAM
+# clock pins as well.
 proc lane_insertion {corner} {
-  set channel [open $::lane_views/hyx_lane_$corner.lib]
+  set report $::lane_views/reports/6_final_figures.txt
+  if {![file exists $report]} {
+    error "figures: no lane figures $report"
+  }
+  set channel [open $report]
   set text [read $channel]
   close $channel
-  set insertion {}
-  foreach kind {min max} {
-    set pattern [format {timing_type\s*:\s*%s_clock_tree_path\s*;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} $kind]
-    if {![regexp $pattern $text match value]} {
-      error "figures: no ${kind}_clock_tree_path in the lane's $corner view"
-    }
-    lappend insertion $value
+  set pattern [format {final\s+%s\s+clock arrival mean\s+([-0-9.]+),\s+([-0-9.]+) to\s+([-0-9.]+) ps} $corner]
+  set found [regexp -all -inline $pattern $text]
+  if {[llength $found] == 0} {
+    error "figures: no $corner register arrivals in $report"
   }
-  return $insertion
+  lassign [lrange $found end-3 end] match mean low high
+  return [list $low $high $mean]
 }
 
-# Late rising arrivals at the lane taps, and the lane's own insertion from
-# its view: earliest tap, latest tap, mean tap, earliest and latest
-# insertion.
+# Late rising arrivals at the lane taps, and the lane's own register
+# arrivals: earliest, latest and mean tap, then earliest, latest and mean
+# register behind its tap.
 proc lane_arrivals {corner} {
   set taps {}
   foreach pin [get_pins -of_objects [get_cells -filter "ref_name == hyx_lane" *] -filter "name == clk"] {
@@ -35,13 +40,10 @@ proc lane_arrivals {corner} {
 
 # Late rising arrivals at the lane taps and at the top's own register clock
 # pins of the tree clock, with its SRAM clock pins on a line of their own,
-# since their leaves lead the registers. The lanes' registers are taken to
-# sit midway between the lane's earliest and latest insertion behind their
-# taps. Returns the lanes' mean less the registers' mean. The session must
-# hold one corner alone.
+# since their leaves lead the registers. Returns the lanes' mean less the
+# registers' mean. The session must hold one corner alone.
 proc report_tree_arrivals {stage corner report} {
-  lassign [lane_arrivals $corner] tap_low tap_high tap_mean insertion_low insertion_high
-  set insertion [expr {($insertion_low + $insertion_high) / 2.0}]
+  lassign [lane_arrivals $corner] tap_low tap_high tap_mean insertion_low insertion_high insertion
   set registers {}
   set macros {}
   foreach pin [all_registers -clock $::tree_clock -clock_pins] {
@@ -63,7 +65,7 @@ proc report_tree_arrivals {stage corner report} {
   set high [tcl::mathfunc::max {*}$registers]
   set mean [expr {[tcl::mathop::+ {*}$registers] / double([llength $registers])}]
   set lines [list \
-    [format "%-8s %-3s taps %6.1f to %6.1f ps, spread %5.1f ps; lane insertion %6.1f to %6.1f ps, lane mean %6.1f ps" \
+    [format "%-8s %-3s taps %6.1f to %6.1f ps, spread %5.1f ps; lane registers %6.1f to %6.1f ps, lane mean %6.1f ps" \
       $stage $corner $tap_low $tap_high [expr {$tap_high - $tap_low}] $insertion_low $insertion_high $lane_mean] \
     [format "%-8s %-3s top registers mean %6.1f, %6.1f to %6.1f ps over %d pins, %+6.1f ps from the lanes" \
       $stage $corner $mean $low $high [llength $registers] [expr {$mean - $lane_mean}]]]

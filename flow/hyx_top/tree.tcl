@@ -68,7 +68,8 @@ proc shift_driver {driver shift} {
 
 # Shifts each register group, and the lanes behind the root, to the target
 # that leaves the narrowest spread over the top's registers and the lanes'
-# registers together, on the arrivals of the session (extracted wires). A
+# registers together, on the arrivals of the session (extracted wires),
+# among the targets that keep every register within insertion_max ps. A
 # group can move earlier only by the pads of its own. The port budgets
 # count from the mean of the top's registers, so a shift of the lanes
 # against that mean is held within the setup slack of the paths between the
@@ -124,10 +125,12 @@ proc balance_tree {groups fixed report} {
       }
       set spread [expr {max($top_high, $lane_high + $lane_shift) - min($top_low, $lane_low + $lane_shift)}]
       set top_spread [expr {$top_high - $top_low}]
-      if {$best eq "" || $spread < $best_spread - 0.5 ||
+      set fits [expr {max($top_high, $lane_high + $lane_shift) <= $::insertion_max}]
+      if {$best eq "" || ($fits && !$best_fits) || ($fits == $best_fits && ($spread < $best_spread - 0.5 ||
           ($spread < $best_spread + 0.5 && ($top_spread < $best_top - 0.5 ||
-          ($top_spread < $best_top + 0.5 && $work < $best_work)))} {
+          ($top_spread < $best_top + 0.5 && $work < $best_work)))))} {
         set best $candidate
+        set best_fits $fits
         set best_spread $spread
         set best_top $top_spread
         set best_work $work
@@ -136,8 +139,9 @@ proc balance_tree {groups fixed report} {
       }
     }
   }
-  set old_low  [expr {min($lane_low, [tcl::mathfunc::min {*}[lmap entry $entries {lindex $entry 2}]])}]
-  set old_high [expr {max($lane_high, [tcl::mathfunc::max {*}[lmap entry $entries {lindex $entry 3}]])}]
+  set registers [lmap entry $entries {expr {[is_macro_leaf [lindex $entry 0]] ? [continue] : $entry}}]
+  set old_low  [expr {min($lane_low, [tcl::mathfunc::min {*}[lmap entry $registers {lindex $entry 2}]])}]
+  set old_high [expr {max($lane_high, [tcl::mathfunc::max {*}[lmap entry $registers {lindex $entry 3}]])}]
   if {$best eq ""} {
     set best_shifts [lrepeat [expr {[llength $entries] + 1}] 0.0]
     set best_spread [expr {$old_high - $old_low}]
@@ -153,8 +157,9 @@ proc balance_tree {groups fixed report} {
       puts [format "balance: %-36s %+6.1f ps asked, %+6.1f ps in pads" [$driver getName] $shift $done]
     }
   }
-  set line [format "balance  SS  spread %.1f ps (top registers %.1f ps) expected from %.1f ps, lanes %+.1f ps against the register mean (port slack out %.1f, in %.1f ps), %d drivers moved" \
-    $best_spread $best_top [expr {$old_high - $old_low}] $best_offset $output_slack $input_slack $moved]
+  set line [format "balance  SS  spread %.1f ps (top registers %.1f ps) expected from %.1f ps, lanes %+.1f ps against the register mean (port slack out %.1f, in %.1f ps), %s %.0f ps, %d drivers moved" \
+    $best_spread $best_top [expr {$old_high - $old_low}] $best_offset $output_slack $input_slack \
+    [expr {$best ne "" && $best_fits ? "every register within" : "registers over"}] $::insertion_max $moved]
   puts $line
   set channel [open $report a]
   puts $channel $line
