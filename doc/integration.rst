@@ -502,10 +502,12 @@ macro power, which rests on the typical-only SRAM views.
 7. Scan
 =======
 
-Every flop is an ``SDFHx1`` scan flop, stitched by location after placement.
-A chain stays inside one level and one clock domain and holds at most 500
-flops. ``SDFHx1`` has only an inverted output, so every chain inverts at each
-stage. The chains are listed below.
+Every flop is an ``SDFHx1`` scan flop, stitched after placement in the order
+of the clock gates that drive them, so that a chain passes between clock
+groups only a few dozen times in each level. Each chain ends at the flop
+nearest its ``scan_out`` pin. A chain stays inside one level and one clock
+domain and holds at most 500 flops. ``SDFHx1`` has only an inverted output,
+so every chain inverts at each stage. The chains are listed below.
 
 ======== ====================== ======== ======= ============================ ==================
 Level    Top ports              Chains   Clock   Flops a chain                Run

@@ -201,19 +201,30 @@ Macro                               Count    Power     Level
 4. Scan
 =======
 
-Every flop is swapped to SDFHx1 after synthesis and stitched by location
-after global placement. A chain stays inside one level and one clock domain
-and holds at most 500 flops. SDFHx1 has only an inverted output, so each
-chain inverts at every stage and the shift test accounts for it. The chains
-are listed below.
+Every flop is swapped to SDFHx1 after synthesis and stitched after global
+placement. A chain stays inside one level and one clock domain and holds at
+most 500 flops. SDFHx1 has only an inverted output, so each chain inverts at
+every stage and the shift test accounts for it. The chains are listed below.
 
 ========= ========== ============= ================ =====================
 Level     Chains     Domain        Ports            Flops a chain (placed)
 ========= ========== ============= ================ =====================
-lane      16         ``clk``       ``scan_*[15:0]`` 281 to 282
-top       12         ``clk``       chains 64 to 75  about 433
+lane      16         ``clk``       ``scan_*[15:0]`` 268 to 269
+top       12         ``clk``       chains 64 to 75  432 to 433
 top       2          ``hclk``      chains 76, 77    91
 ========= ========== ============= ================ =====================
+
+The flops of a domain are ordered by the clock gate that drives them, the
+gates' groups along a serpentine over their centres and each group's flops
+along a serpentine of rows, and the order is cut into chains of equal
+length. A scan path between two groups sees the difference of their clock
+arrivals, which the tree bounds only by the leaf spread, so on release 1.0,
+where the chains followed location alone, 1,893 of the lane's hold buffers
+and 2,410 of the top's sat on such paths. The chains now pass from one gate
+to another 56 times in the lane and 57 times at the top, against 2,125 and
+2,690 links on release 1.0. The flop nearest each ``scan_out`` pin ends its
+chain, and each chain starts at the end of its cut nearer its ``scan_in``
+pin.
 
 Every clock gate is an ``ICGx*`` cell with its SE pin on ``scan_en``, so the
 gates are open during shift.

@@ -56,11 +56,11 @@ $(LANE)/5_2_eco.odb: $(LANE)/5_2_eco.sum
 # The ECO's reroute leaves output hold misses on the sequence ports, which
 # its hold repair does not pad since their nets also feed the lane's own
 # logic, and a few slew misses (lane-signoff-6). This stage puts delay cells
-# in front of the ports and stronger drivers on those nets, then routes
-# every signal net again, since routing the touched nets alone stopped on
-# DRT-1231 (lane-hold-1, lane-hold-2). The margin of 6 ps covers the few ps
-# by which a new route moves each endpoint.
-LANE_HOLD := $(LANE_ENV) HOLD_MARGIN=6 HOLD_REROUTE=all ECO_IN=5_2_eco ECO_OUT=5_3_hold
+# in front of the ports and stronger drivers on those nets, and routes the
+# nets that it touched, with those whose wire the router had split on a pin
+# (flow/lib/hold.tcl). The margin of 6 ps covers the few ps by which a new
+# route moves each touched endpoint.
+LANE_HOLD := $(LANE_ENV) HOLD_MARGIN=6 HOLD_REROUTE=touched ECO_IN=5_2_eco ECO_OUT=5_3_hold
 
 $(LANE)/5_3_hold.sum: $(LANE)/5_2_eco.odb FORCE
 	$(call checksum,$< $(LANE_SDC) flow/lib/hold.tcl $(BACKEND_LIB),$(LANE_HOLD))

@@ -47,13 +47,9 @@ set port_fix_cells   {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 # free so that shift paths count too (both modes hold with 10 ps of
 # uncertainty), steps it up through hold_fix_cells while hold is short and
 # setup keeps setup_fix_margin, and routes the nets of the cells it added
-# or moved alone. Pins over the slew limit on the extracted wires get a
-# stronger driver of the same family. On the lane, routing the touched nets
-# alone stopped on a flop's SE pin far from every change, whose pin had no
-# access point (DRT-1231, lane-hold-1 and lane-hold-2; nothing near that
-# flop was moved). The lane's flow therefore routes every signal net again
-# (HOLD_REROUTE=all), as its ECO stage does, and elsewhere a DRT-1231 falls
-# back to that.
+# or moved, with the few nets whose wire is split on a pin (split_pin_nets),
+# alone. Pins over the slew limit on the extracted wires get a stronger
+# driver of the same family.
 
 read_db $build_dir/$eco_in.odb
 $view_reader $corners
@@ -373,6 +369,85 @@ if {$setup_repair_margin ne ""} {
 }
 puts "setup fix: $setup_swaps cells swapped"
 
+# Signal nets whose wire has a vertex on a gcell line inside a pin of its
+# own net. The detailed router splits a wire where it crosses the edge of
+# its window, and its windows lie on gcell lines. A later route that
+# reopens such a wire in a window holding that vertex but none of the pin's
+# access points stops with DRT-1231 (lane-hold-1 and lane-hold-2, on the
+# SE pin of u_receive/write_data[192], split at x = 88.92 um), so these
+# nets are routed again with the touched ones. Macro pins are left out,
+# since their wires end on the access point at the center of the pin.
+proc split_pin_nets {} {
+  set block [ord::get_db_block]
+  set grid  [$block getGCellGrid]
+  set columns [dict create]
+  foreach x [$grid getGridX] {
+    dict set columns $x 1
+  }
+  set rows [dict create]
+  foreach y [$grid getGridY] {
+    dict set rows $y 1
+  }
+
+  set decoder [odb::dbWireDecoder]
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+
+    # Vertices and vias on a gcell line, with their layers
+    set points {}
+    set layer  ""
+    set x      ""
+    set y      ""
+    $decoder begin [$net getWire]
+    for {set opcode [$decoder next]} {$opcode != $odb::dbWireDecoder_END_DECODE} {set opcode [$decoder next]} {
+      if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+        set layer [$decoder getLayer]
+      } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+        lassign [$decoder getPoint] x y
+        if {[dict exists $columns $x] || [dict exists $rows $y]} {
+          lappend points [list $layer $x $y]
+        }
+      } elseif {$opcode in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
+        set via [expr {$opcode == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+        set bottom [$via getBottomLayer]
+        set top    [$via getTopLayer]
+        if {[dict exists $columns $x] || [dict exists $rows $y]} {
+          lappend points [list $bottom $x $y] [list $top $x $y]
+        }
+        set layer [expr {$layer eq $bottom ? $top : $bottom}]
+      }
+    }
+    if {[llength $points] == 0} {
+      continue
+    }
+
+    # Cell pins of the net under those points
+    set split 0
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        continue
+      }
+      foreach shape [$iterm getGeometries] {
+        lassign $shape pin_layer box
+        foreach point $points {
+          lassign $point layer x y
+          if {$layer eq $pin_layer && [$box xMin] <= $x && $x <= [$box xMax] &&
+              [$box yMin] <= $y && $y <= [$box yMax]} {
+            set split 1
+          }
+        }
+      }
+    }
+    if {$split} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+
 # ----------------------------------------------------------------------------
 # Legalization and routing of the touched nets
 # ----------------------------------------------------------------------------
@@ -393,13 +468,18 @@ foreach net [$block getNets] {
     }
   }
 }
-puts "hold fix: wires of $touched nets removed for routing"
+set split 0
+foreach net [split_pin_nets] {
+  odb::dbWire_destroy [$net getWire]
+  incr split
+}
+incr touched $split
+puts "hold fix: wires of $touched nets removed for routing, $split of them split on a pin"
 global_route -end_incremental
 
-# With HOLD_REROUTE=all every signal net is routed again on its guides. With
-# the touched nets alone, the router can stop on a pin without an access
-# point (DRT-1231) on a net far from the changes; the stage then routes
-# every signal net again, once.
+# With HOLD_REROUTE=all every signal net is routed again on its guides. If
+# the route of the touched nets stops, the stage routes every signal net
+# again, once.
 if {$reroute eq "all"} {
   puts "hold fix: wires of [remove_signal_wires] nets removed, every signal net is routed again"
 }
