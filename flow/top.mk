@@ -65,11 +65,10 @@ $(TOP)/5_3_eco.odb: $(TOP)/5_2_eco.sum
 # alone (top-hold-1) put 12 of them at the default spacing beside the
 # H-tree's wide M6 spine, which sign-off's checker counts and the router's
 # own count did not; the ECO rounds' full reroute had left none. The margins
-# cover the amount by which the new route moves each endpoint: in top-hold-2
-# it moved the worst setup endpoint (u_regs/_1712_ ENA) by 11.1 ps, from
-# +12.9 to +1.8 ps, beyond the 8 ps setup margin of that run, and hold at FF
-# by under 1 ps of the 5 ps hold margin.
-TOP_HOLD := $(TOP_ENV) HOLD_MARGIN=5 SETUP_MARGIN=15 HOLD_REROUTE=all ECO_IN=5_3_eco ECO_OUT=5_5_hold
+# cover the amount by which the full reroute moves each endpoint: the worst
+# setup endpoint by 11.1 ps in top-hold-2, and hold at FF by 3.9 ps in the
+# release 1.0 build, which left +1.10 ps of a 5 ps margin.
+TOP_HOLD := $(TOP_ENV) HOLD_MARGIN=8 SETUP_MARGIN=15 HOLD_REROUTE=all ECO_IN=5_3_eco ECO_OUT=5_5_hold
 
 $(TOP)/5_5_hold.sum: $(TOP)/5_3_eco.odb FORCE
 	$(call checksum,$< $(TOP_TIMING) $(LANE_FIGURES) $(TOP_SDC) flow/lib/hold.tcl $(TOP_BACKEND),$(TOP_HOLD))

@@ -58,11 +58,12 @@ set lane_shift_max 288
 
 # Setup slack kept on the paths between the lanes and the ports when the
 # registers move against the lanes. The lanes' scan outputs reach the south
-# edge through up to 300 um of feed-through with four buffers (220 ps on
-# the lanes' pre-ECO views), which the setup repair after the tree
+# edge through up to 300 um of feed-through with four buffers (96 to 227 ps
+# on release 1.0, extracted), which the setup repair after the tree
 # rebuffers, so the tree stage lets those paths start feed_repair ps short.
-# The lanes' own part of the path is 566 ps from their clk pin, since each
-# chain's last flop sits up to 140 ps of wire from its scan_out pin.
+# Each lane chain ends at the flop beside its scan_out pin. Until release
+# 1.1 the last flop sat up to 140 ps of wire away, and these paths held the
+# registers about 30 ps after the lanes.
 set port_margin    5
 set feed_repair    20
 
