@@ -24,7 +24,7 @@ sdc  = ["constraints/hyx_lane_shift.sdc"]
 [[timing.port]]
 name      = ["seg_*", "seq_ready"]
 modes     = ["func"]
-input_ns  = [-0.06, 0.45]
+input_ns  = [-0.03, 0.45]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 10.0
 
@@ -52,6 +52,14 @@ output_ns = [-0.05, 0.70]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 10.0
 
+# Scan output through the top's feed-through
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["func"]
+output_ns = [0.0, 0.75]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10.0
+
 # Any other port in functional mode
 [[timing.port]]
 name       = ["*"]
@@ -65,7 +73,7 @@ load_ff    = 10.0
 [[timing.port]]
 name      = ["seg_*", "seq_ready"]
 modes     = ["shift"]
-input_ns  = [-0.06, 4.5]
+input_ns  = [-0.03, 4.5]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 10.0
 
