@@ -77,11 +77,14 @@ $(TOP)/5_5_hold.odb: $(TOP)/5_5_hold.sum
 	$(call timed,5_5_hold,$(TOP_HOLD) openroad -no_init -exit flow/lib/hold.tcl)
 	$(call timed,5_6_extract,$(TOP_HOLD) HOLD_STEP=extract openroad -no_init -exit flow/lib/hold.tcl)
 
-# SLVT twins on the clock leaves whose registers the delay-cell stage's
-# reroute took over the insertion limit (flow/hyx_top/insertion.tcl). The
-# twins keep footprint and pins, so the routed wires and their extraction
-# stand. A margin of 1 ps covers the extraction of the final database.
-TOP_INSERTION := $(TOP_ENV) INSERTION_LIMIT=595 INSERTION_MARGIN=1 ECO_IN=5_5_hold ECO_OUT=5_7_insertion
+# SLVT twins on the clock leaves whose registers lie over 580 ps at SS, 15 ps
+# inside the insertion limit (flow/hyx_top/insertion.tcl). The ECO's balance
+# aims at 580 ps, but it cannot move a group earlier than its own pads
+# allow, and a slow leaf of one group held a register at 589 ps on the
+# trial of release 1.1's flow (top-trial-4). The twins keep footprint and
+# pins, so the routed wires and their extraction stand. The stage fails on
+# a register over 595 ps.
+TOP_INSERTION := $(TOP_ENV) INSERTION_LIMIT=595 INSERTION_MARGIN=15 ECO_IN=5_5_hold ECO_OUT=5_7_insertion
 
 $(TOP)/5_7_insertion.sum: $(TOP)/5_5_hold.odb FORCE
 	$(call checksum,$< $(TOP)/5_5_hold.spef $(TOP_TIMING) $(LANE_FIGURES) $(TOP_SDC) flow/hyx_top/insertion.tcl \
