@@ -171,6 +171,45 @@ puts "clock leaves split: $split_count"
 # misses of up to 25 ps behind its repair (top-eco-6), and the second round
 # only repairs. The session's late arrivals are those of SS, the slower
 # corner.
+# Buffers under a split group's driver that drive a register and a leaf
+# buffer. branch_buffers takes such a buffer for a leaf, so its leaves stay
+# in the split group alone, which the balance passes over: on the tree
+# stage of release 1.1, clkbuf_3_7_0_core_clk_regs drove one block buffer
+# register beside its nine leaves, and their 200 registers arrived 60 to 90
+# ps before the others.
+proc mixed_branches {roots} {
+  set found {}
+  set frontier $roots
+  while {[llength $frontier] > 0} {
+    set inst [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    set net [[clock_output $inst] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set registers 0
+    set buffers {}
+    foreach sink [$net getITerms] {
+      if {![$sink isInputSignal]} {
+        continue
+      }
+      set load [$sink getInst]
+      if {[[$load getMaster] isSequential]} {
+        incr registers
+      } elseif {[[$load getMaster] getName] in $::tree_masters && ![is_macro_leaf $load] &&
+                [[clock_output $load] getNet] ne "NULL"} {
+        lappend buffers $load
+      }
+    }
+    set leaves [lmap buffer $buffers {expr {[drives_registers $buffer] ? $buffer : [continue]}}]
+    if {$inst ni $roots && $inst ni $::branch_drivers && $registers > 0 && [llength $leaves] > 0} {
+      lappend found $inst
+    }
+    lappend frontier {*}$buffers
+  }
+  return $found
+}
+
 set core [$block findInst htree_core]
 set root [$block findInst htree_root]
 set tree_masters [lsort -unique [concat $tree_root $clock_buffers $macro_leaf_buffer [dict keys $pad_cells]]]
@@ -184,6 +223,12 @@ if {$eco_in eq "5_route"} {
   puts [format "balance: lanes' latest flop %.1f ps, so they may move at most %+.1f ps" \
     [expr {$tap_high + $insertion_high}] $lane_shift_max]
   lassign [split_groups [list $core] $split_limit] groups split
+  set mixed [mixed_branches $split]
+  if {[llength $mixed] > 0} {
+    set branch_drivers [concat $branch_drivers $mixed]
+    set groups [register_groups [concat [list $core] $branch_drivers]]
+    puts "balance: branches that also drive a register: [lmap inst $mixed {$inst getName}]"
+  }
   balance_tree $groups $split $figures
 }
 
