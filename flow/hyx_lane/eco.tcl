@@ -59,6 +59,18 @@ set cells_before [cell_places]
 global_route -start_incremental
 
 # ----------------------------------------------------------------------------
+# Clock leaves over the clock slew limit
+# ----------------------------------------------------------------------------
+
+# One leaf of the first release 1.1 build reached an upsized flop
+# (u_match/stage_start[26], SDFHx2) 73.3 ps of slew at SS and 63.1 ps at TT,
+# against the sign-off's 60 ps at TT. Clock nets with a register sink over
+# 60 ps at SS, which is slower than TT, are split as at the top.
+set clock_slew_eco     60
+set clock_split_buffer BUFx8_ASAP7_75t_L
+puts "clock leaves split: [split_clock_leaves $clock_slew_eco $clock_split_buffer]"
+
+# ----------------------------------------------------------------------------
 # Slew and capacitance
 # ----------------------------------------------------------------------------
 

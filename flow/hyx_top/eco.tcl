@@ -99,64 +99,11 @@ global_route -start_incremental
 
 # The tree builder gave the ungated registers of the core branch leaf nets
 # 55 um long, whose far sinks (the register file's synchronizers) read up to
-# 76 ps of slew at TT against the 60 ps limit (top-signoff-2). Each clock net
-# with a register sink over the limit at SS, which is slower than TT, has
-# its sinks beyond half its reach from the driver moved behind a new buffer
-# at their centre. The split comes ahead of the balance, which then sees
-# the new arrivals: split after it, the far sinks of the port registers'
-# leaves arrived 25 to 30 ps after the rest (top-trial-1).
-set split_count 0
-set split_nets {}
-foreach pin [all_registers -clock_pins] {
-  set slew [get_property $pin slew_max_rise]
-  if {$slew ne "" && $slew > $clock_slew_eco} {
-    set sta_net [get_nets -of_objects $pin]
-    dict set split_nets [get_full_name $sta_net] $sta_net
-  }
-}
-dict for {name sta_net} $split_nets {
-  set net [sta::sta_to_db_net $sta_net]
-  if {$net eq "NULL" || [$net isDoNotTouch]} {
-    continue
-  }
-  set driver [driver_pin $net]
-  if {$driver eq "NULL"} {
-    continue
-  }
-  lassign [$driver getAvgXY] found dx dy
-  set reach 0
-  foreach iterm [$net getITerms] {
-    lassign [$iterm getAvgXY] found x y
-    set reach [expr {max($reach, abs($x - $dx) + abs($y - $dy))}]
-  }
-  set far {}
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach pin [get_pins -of_objects $sta_net -filter "direction == input"] {
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-    if {abs($x - $dx) + abs($y - $dy) > $reach / 2.0} {
-      lappend far $pin
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-    }
-  }
-  if {[llength $far] == 0} {
-    continue
-  }
-  set location [list [expr {$sum_x / [llength $far] / $dbu}] [expr {$sum_y / [llength $far] / $dbu}]]
-  set buffer_name [format "clkbuf_split_%d" $split_count]
-  insert_buffer -buffer_cell [lindex [get_lib_cells */$clock_split_buffer] 0] -load_pins $far \
-    -location $location -buffer_name $buffer_name -net_name ${buffer_name}_net
-  incr split_count
-  puts [format "clock net %s: %d sinks beyond %.1f um moved behind %s" $name [llength $far] \
-    [expr {$reach / 2.0 / $dbu}] $buffer_name]
-}
-foreach net [$block getNets] {
-  if {[string match clkbuf_split_*_net* [$net getName]]} {
-    $net setSigType CLOCK
-  }
-}
-puts "clock leaves split: $split_count"
+# 76 ps of slew at TT against the 60 ps limit (top-signoff-2). The split
+# comes ahead of the balance, which then sees the new arrivals: split after
+# it, the far sinks of the port registers' leaves arrived 25 to 30 ps after
+# the rest (top-trial-1).
+puts "clock leaves split: [split_clock_leaves $clock_slew_eco $clock_split_buffer]"
 
 # ----------------------------------------------------------------------------
 # Register groups and lanes balanced on the extracted wires
@@ -171,45 +118,6 @@ puts "clock leaves split: $split_count"
 # misses of up to 25 ps behind its repair (top-eco-6), and the second round
 # only repairs. The session's late arrivals are those of SS, the slower
 # corner.
-# Buffers under a split group's driver that drive a register and a leaf
-# buffer. branch_buffers takes such a buffer for a leaf, so its leaves stay
-# in the split group alone, which the balance passes over: on the tree
-# stage of release 1.1, clkbuf_3_7_0_core_clk_regs drove one block buffer
-# register beside its nine leaves, and their 200 registers arrived 60 to 90
-# ps before the others.
-proc mixed_branches {roots} {
-  set found {}
-  set frontier $roots
-  while {[llength $frontier] > 0} {
-    set inst [lindex $frontier 0]
-    set frontier [lrange $frontier 1 end]
-    set net [[clock_output $inst] getNet]
-    if {$net eq "NULL"} {
-      continue
-    }
-    set registers 0
-    set buffers {}
-    foreach sink [$net getITerms] {
-      if {![$sink isInputSignal]} {
-        continue
-      }
-      set load [$sink getInst]
-      if {[[$load getMaster] isSequential]} {
-        incr registers
-      } elseif {[[$load getMaster] getName] in $::tree_masters && ![is_macro_leaf $load] &&
-                [[clock_output $load] getNet] ne "NULL"} {
-        lappend buffers $load
-      }
-    }
-    set leaves [lmap buffer $buffers {expr {[drives_registers $buffer] ? $buffer : [continue]}}]
-    if {$inst ni $roots && $inst ni $::branch_drivers && $registers > 0 && [llength $leaves] > 0} {
-      lappend found $inst
-    }
-    lappend frontier {*}$buffers
-  }
-  return $found
-}
-
 set core [$block findInst htree_core]
 set root [$block findInst htree_root]
 set tree_masters [lsort -unique [concat $tree_root $clock_buffers $macro_leaf_buffer [dict keys $pad_cells]]]
@@ -223,12 +131,6 @@ if {$eco_in eq "5_route"} {
   puts [format "balance: lanes' latest flop %.1f ps, so they may move at most %+.1f ps" \
     [expr {$tap_high + $insertion_high}] $lane_shift_max]
   lassign [split_groups [list $core] $split_limit] groups split
-  set mixed [mixed_branches $split]
-  if {[llength $mixed] > 0} {
-    set branch_drivers [concat $branch_drivers $mixed]
-    set groups [register_groups [concat [list $core] $branch_drivers]]
-    puts "balance: branches that also drive a register: [lmap inst $mixed {$inst getName}]"
-  }
   balance_tree $groups $split $figures
 }
 

@@ -195,6 +195,71 @@ proc attach_macro_clocks {macro_clocks tree_masters skip_gate_leaves} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock leaves over the clock slew limit
+# ----------------------------------------------------------------------------
+
+# Each clock net with a register sink over limit ps of slew at the slowest
+# corner loaded has its sinks beyond half its reach from the driver moved
+# behind a new buffer of the given master at their centre. Returns the
+# number of nets split.
+proc split_clock_leaves {limit master} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set split_count 0
+  set split_nets {}
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max_rise]
+    if {$slew ne "" && $slew > $limit} {
+      set sta_net [get_nets -of_objects $pin]
+      dict set split_nets [get_full_name $sta_net] $sta_net
+    }
+  }
+  dict for {name sta_net} $split_nets {
+    set net [sta::sta_to_db_net $sta_net]
+    if {$net eq "NULL" || [$net isDoNotTouch]} {
+      continue
+    }
+    set driver [driver_pin $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [$driver getAvgXY] found dx dy
+    set reach 0
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      set reach [expr {max($reach, abs($x - $dx) + abs($y - $dy))}]
+    }
+    set far {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin [get_pins -of_objects $sta_net -filter "direction == input"] {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      if {abs($x - $dx) + abs($y - $dy) > $reach / 2.0} {
+        lappend far $pin
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+    }
+    if {[llength $far] == 0} {
+      continue
+    }
+    set location [list [expr {$sum_x / [llength $far] / $dbu}] [expr {$sum_y / [llength $far] / $dbu}]]
+    set buffer_name [format "clkbuf_split_%d" $split_count]
+    insert_buffer -buffer_cell [lindex [get_lib_cells */$master] 0] -load_pins $far \
+      -location $location -buffer_name $buffer_name -net_name ${buffer_name}_net
+    incr split_count
+    puts [format "clock net %s: %d sinks beyond %.1f um moved behind %s" $name [llength $far] \
+      [expr {$reach / 2.0 / $dbu}] $buffer_name]
+  }
+  foreach net [$block getNets] {
+    if {[string match clkbuf_split_*_net* [$net getName]]} {
+      $net setSigType CLOCK
+    }
+  }
+  return $split_count
+}
+
+# ----------------------------------------------------------------------------
 # Groups
 # ----------------------------------------------------------------------------
 
@@ -233,9 +298,28 @@ proc group_loads {driver} {
   return $loads
 }
 
-# Branch buffers below a root whose loads are all leaf buffers, that is
-# buffers that drive register clock pins, without a gate between. The tree
-# builder's dummy loads, which drive nothing, are passed over.
+# A leaf buffer drives register clock pins and no tree buffer that does. A
+# buffer that drives a register beside leaf buffers is a branch: on the
+# first release 1.1 top, clkbuf_3_7_0_core_clk_regs drove one block buffer
+# register beside nine leaves, and taken for a leaf it kept their 161
+# registers out of the balance, 60 to 90 ps before the other groups.
+proc is_leaf_buffer {inst} {
+  if {![drives_registers $inst]} {
+    return 0
+  }
+  foreach sink [[[clock_output $inst] getNet] getITerms] {
+    set load [$sink getInst]
+    if {[$sink isInputSignal] && [[$load getMaster] getName] in $::tree_masters && ![is_macro_leaf $load] &&
+        [[clock_output $load] getNet] ne "NULL" && [drives_registers $load]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Branch buffers below a root whose loads are all leaf buffers, without a
+# gate between. The tree builder's dummy loads, which drive nothing, are
+# passed over.
 proc branch_buffers {root} {
   set branches {}
   set frontier [list $root]
@@ -253,7 +337,7 @@ proc branch_buffers {root} {
       expr {[[$load getMaster] getName] in $::tree_masters && ![is_macro_leaf $load] &&
             [[clock_output $load] getNet] ne "NULL" ? $load : [continue]}
     }]
-    set leaves [lmap buffer $buffers {expr {[drives_registers $buffer] ? $buffer : [continue]}}]
+    set leaves [lmap buffer $buffers {expr {[is_leaf_buffer $buffer] ? $buffer : [continue]}}]
     if {$inst ne $root && [llength $buffers] > 0 && [llength $leaves] == [llength $buffers]} {
       lappend branches $inst
     } else {
