@@ -87,3 +87,17 @@ release-checks-2,2026-12-25,56e3de8,both,checks,7.2,0.0,1.1,,,,"the project's ch
 top-release-2,2026-12-25,56e3de8,hyx_top,signoff,7.2,0.0,1.1,,0,4233,"signoff run --release -j 8 on the same build, folder of its own, beside the project's checks: SIGNOFF FAIL hyx_top, 28 passed, failed: ir (the release bars allow no open item; the IR tool item as in top-signoff-12)"
 lane-drc-seeds-1,2026-12-25,56e3de8,hyx_lane,drc,,,,,0,,"signoff run --only drc --seed 1 and --seed 2, -j 3 each, folders of their own: PASS, 40 of 196 windows each (the draws may overlap each other and the sign-off run's)"
 top-drc-seed-1,2026-12-25,56e3de8,hyx_top,drc,,,,,0,,"signoff run --only drc --seed 1 -j 8, folder of its own: PASS, 224 of 1,116 windows (the draw may overlap the sign-off run's)"
+hold-classes-1,2026-12-25,6573dee+,both,report,,,,,,,"make hold-classes (flow/lib/hold_classes.tcl) on the release 1.0 build: lane 6_final 3,389 hold buffers (9.13%): scan inputs between clock groups 1,893 (5.14%), SRAM inputs 569 (1.55%), seg_* and seq_ready port registers 398 (1.08%), functional between groups 183, other 241 (76 delay-cell stage), scan within a group 105; top 6_final 3,736 (9.00%): scan between groups 2,410 (5.81%), port registers 625 (1.51%), SRAM inputs 368 (0.89%), functional between groups 265, scan within a group 51, other 17; totals equal report_hold_share; SRAM leaves needed 7.5 to 47.8 ps (lane) and 34.4 to 56.6 ps (top) earlier at FF; also lane 5_2_eco and both 4_1_tree"
+lane-scan-1,2026-12-25,6573dee+,both,place,,,,,,,"stitch by clock group (flow/lib/scan.tcl) run again on release 1.0's 3_1_gplace databases: links between clock gates 2,125 to 56 of 4,286 (lane) and 2,690 to 57 of 5,354 (top, clk); last flops 2.1 to 12.0 um from their lane scan_out pins (15 to 24 um at the top)"
+lane-cts-5,2026-12-25,6573dee+,hyx_lane,cts,7.9,0.0,-2.0,,,3512,"chains by clock group, seg_* and seq_ready at -30 ps, scan_out 750 ps, rst_n from its pin, SRAM leaves at the registers' mean: hold buffers 965, 2.80% after the tree's repair (2,339, 6.54% on release 1.0)"
+lane-cts-6,2026-12-25,6573dee+,hyx_lane,cts,2.4,0.0,-4.3,,,3464,"as lane-cts-5 with the SRAM leaves 90 ps ahead (balanced 233.9 to 241.8 ps against a target of 322.7 ps, 24 inputs hoisted): hold buffers 465, 1.37%; the release build repeats this database byte for byte"
+lane-route-6,2026-12-25,6573dee+,hyx_lane,route,33.7,0.0,-7.9,0,0,3467,"on lane-cts-6, 31.6 min on 8 threads; global route overflow on the tap net alone (37 gcells), as before; extracted: 60 hold misses at FF, 484 endpoints under 10 ps (1,170 on release 1.0); hold buffers 491, 1.45%"
+lane-eco-3,2026-12-25,6573dee+,hyx_lane,ECO,18.2,0.0,-7.6,,0,3500,"ECO on lane-route-6 with the full reroute: 317 hold buffers added, 808 in all, 2.36% (3,313, 9.01% on release 1.0); 48 hold misses at FF left to the delay-cell stage (31 on release 1.0)"
+top-cts-4,2026-12-25,6573dee+,hyx_top,cts,-11.1,-11.9,-0.2,,,3872,"chains by clock group and SRAM leaves 100 ps ahead, on release 1.0's lane views (folder of its own): hold buffers 431, 1.14% after the tree's repair (2,230, 5.61% on release 1.0); routed in 26 min on 4 threads and stopped in its first ECO round, since the 1.0 lane views still carry the long scan_out paths"
+top-trial-3,2026-12-25,d8e374a+,hyx_top,ECO,,,,,,,"the ECO's balance on top-cts-4's routed database with the lanes' register arrivals and the 580 ps cap (no database written): port slack out -7.3 ps on the 1.0 lane views held the lanes 32 ps before the register mean, so no target kept every register within 580 ps (latest 595.2 ps); taps 153.2 to 153.6 ps extracted"
+lane-hold-5,2026-12-25,6573dee+,hyx_lane,ECO,20.2,0.0,6.0,,0,3757,"delay-cell stage on release 1.0's 5_2_eco with the touched nets and the 12 nets that the router had split on a scan-flop pin (split_pin_nets): 111 nets, 0 violations after 4 iterations, 30 min on 4 threads; figures as the full reroute's (SS setup 20.4, FF hold 5.9 ps); the touched nets alone stopped on DRT-1231 (reproduced), and with net2013 alone removed as well routed clean"
+lane-hold-6,2026-12-25,3cc8a5e,hyx_lane,ECO,18.6,0.0,5.3,,0,3506,"delay-cell stage on lane-eco-3 with the touched nets and those split on a pin: 94 delay cells, 11 stronger drivers, 146 nets routed (11 split on a pin), 0 violations, 1,198 s on 8 threads; extracted hold at FF +5.3 ps; make hold-classes: 902 hold buffers, 2.53% (scan between groups 86, SRAM 24, port registers 260, functional between groups 128, scan within a group 140, other 264)"
+release-lane-build-3,2026-12-25,a17ec6f,hyx_lane,build,19.2,0.0,6.4,,0,3506,"first release 1.1 candidate: make signoff in a clean clone, stopped and restarted on later commits before each stage that they changed (every stage input equal to da86b37's); lane stages 45/35/279/75/85/1963/51/1759/45/1098/48/46/6 s, views 31/28/27 s; hold buffers 902 (2.53%); views-session registers 277.4 to 321.7 ps at SS (leaf spread 44.3 ps), SRAM clock pins 199.5 to 212.3 ps; not a release: its sign-off failed clocks"
+lane-signoff-10,2026-12-25,a17ec6f,hyx_lane,signoff,19.2,0.0,6.4,,0,3506,"whole run inside make signoff on release-lane-build-3, --record, 4 cores: SIGNOFF FAIL hyx_lane, 26 passed, failed: clocks (slew at TT 63.1 ps against 60 ps on u_match/stage_start[26] CLK, an upsized SDFHx2 on clkbuf_leaf_66_gclk_regs, 73.3 ps at SS); skew 42.1 ps, port skew 20.9 ps, utilization 52.80%, power 56.03 mW, IR 0.43%, shift setup +948.7 ps"
+release-top-build-3,2026-12-25,da86b37,hyx_top,build,,,,,,,"top stages of the same candidate on release-lane-build-3's views, ended during the delay-cell stage's full reroute when the machine stopped: scan crossings 56 (clk) and 0 (hclk); tree stage port slack out +90.7 ps, 488 hold buffers (1.28%) after the tree's repair; clkbuf_3_7_0_core_clk_regs (161 registers, 60 to 90 ps early) left out of the tree stage's balance, the cause of 2ef36ca; first ECO round: leaf spread 78.2 ps, every register within 580 ps; 1,202 hold buffers (3.09%) after round 2 with SS setup -28.3 ps, mended to +15.5 ps by 17 swaps in the delay-cell stage"
+lane-eco-4,2026-12-25,2ef36ca,hyx_lane,ECO,16.9,0.0,-7.7,,,,"ECO with split_clock_leaves on release-lane-build-3's routed database (scratch clone): 2 clock nets split (clknet_2_0__leaf_u_match/_05343_, 7 sinks; clknet_leaf_66, 1 sink), 808 hold buffers, 48 hold misses at FF left to the delay-cell stage; its later stages and the clock check were not run before the machine stopped"
