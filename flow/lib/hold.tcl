@@ -27,6 +27,7 @@ if {[info exists ::env(HOLD_STEP)] && $::env(HOLD_STEP) eq "extract"} {
   read_constraints_routed $build_dir/$eco_out.spef
   report_corner_slack $eco_out $corners $figures
   report_hold_share $eco_out $figures $hold_share_max
+  report_violations $eco_out [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 3}] $figures
   exit
 }
 
@@ -49,7 +50,7 @@ set port_fix_cells   {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 # setup keeps setup_fix_margin, and routes the nets of the cells it added
 # or moved, with the few nets whose wire is split on a pin (split_pin_nets),
 # alone. Pins over the slew limit on the extracted wires get a stronger
-# driver of the same family.
+# driver of the same family, or a buffer where the strongest leaves them over.
 
 read_db $build_dir/$eco_in.odb
 $view_reader $corners
@@ -169,7 +170,9 @@ foreach name [dict keys $endpoints] {
 # in u_match at SS, worst 0.356 ns against 0.32). Each such net's driver is
 # swapped for the next stronger cell of its family with the same pins until
 # no pin on the net is within slew_fix_ratio of its limit at SS, so that the
-# new route keeps some room.
+# new route keeps some room. Where the strongest driver leaves load pins
+# over, a buffer goes in front of them. The extraction session counts the
+# pins still over at each corner.
 set slew_fix_ratio 0.9
 
 proc slew_violators {} {
@@ -211,6 +214,9 @@ proc stronger_masters {master} {
 set design_transition [expr {$slew_fix_ratio * 320}]
 set_max_transition $design_transition [current_design]
 set resized 0
+set buffered 0
+set slew_fix_buffer BUFx4_ASAP7_75t_L
+set dbu [$block getDbUnitsPerMicron]
 foreach pin_name [slew_violators] {
   set pin [get_pins -quiet $pin_name]
   if {[llength $pin] == 0} {
@@ -244,10 +250,39 @@ foreach pin_name [slew_violators] {
   set line [format "slew fix %-48s driver %s %s -> %s" $pin_name [$inst getName] $before $kept]
   puts $line
   lappend lines $line
+
+  # A wire that the strongest driver leaves over the limit takes a buffer
+  # halfway between the driver and the load pins still over: on the second
+  # release 1.1 lane build, the 66 um scan link u_match/_00021_ read 391 ps
+  # at SS on the ECO's wires and 340 ps behind SDFHx4, the strongest of its
+  # family (lane-signoff-11).
+  set over [lmap load [slew_violators] {
+    expr {$load in $net_pins && [get_property [get_pins $load] direction] eq "input" ? $load : [continue]}
+  }]
+  if {[llength $over] > 0} {
+    lassign [[sta::sta_to_db_pin [lindex $driver 0]] getAvgXY] found dx dy
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach load $over {
+      lassign [[sta::sta_to_db_pin [get_pins $load]] getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set location [list [expr {($dx + $sum_x / [llength $over]) / 2.0 / $dbu}] \
+      [expr {($dy + $sum_y / [llength $over]) / 2.0 / $dbu}]]
+    set buffer_name slew_fix_$buffered
+    insert_buffer -buffer_cell [lindex [get_lib_cells */$slew_fix_buffer] 0] -load_pins [get_pins $over] \
+      -location $location -buffer_name $buffer_name -net_name ${buffer_name}_net
+    incr buffered
+    set line [format "slew fix %-48s buffer %s at (%.1f, %.1f) um for %d pins" $pin_name $slew_fix_buffer \
+      {*}$location [llength $over]]
+    puts $line
+    lappend lines $line
+  }
 }
 # The tighter limit stays in this session only; the figures are taken in
 # the extraction session.
-puts "slew fix: $resized drivers resized"
+puts "slew fix: $resized drivers resized, $buffered buffers added"
 
 # ----------------------------------------------------------------------------
 # Cell swaps on the setup misses
@@ -514,7 +549,7 @@ set channel [open $figures a]
 foreach line $lines {
   puts $channel $line
 }
-puts $channel [format "%-8s hold fix: %d delay cells, %d drivers resized, %d cells swapped for setup, %d nets routed again (%s)" \
-  $eco_out $index $resized $setup_swaps $touched $reroute]
+puts $channel [format "%-8s hold fix: %d delay cells, %d drivers resized, %d slew buffers, %d cells swapped for setup, %d nets routed again (%s)" \
+  $eco_out $index $resized $buffered $setup_swaps $touched $reroute]
 close $channel
 write_db $build_dir/$eco_out.odb
