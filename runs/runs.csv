@@ -101,3 +101,7 @@ release-lane-build-3,2026-12-25,a17ec6f,hyx_lane,build,19.2,0.0,6.4,,0,3506,"fir
 lane-signoff-10,2026-12-25,a17ec6f,hyx_lane,signoff,19.2,0.0,6.4,,0,3506,"whole run inside make signoff on release-lane-build-3, --record, 4 cores: SIGNOFF FAIL hyx_lane, 26 passed, failed: clocks (slew at TT 63.1 ps against 60 ps on u_match/stage_start[26] CLK, an upsized SDFHx2 on clkbuf_leaf_66_gclk_regs, 73.3 ps at SS); skew 42.1 ps, port skew 20.9 ps, utilization 52.80%, power 56.03 mW, IR 0.43%, shift setup +948.7 ps"
 release-top-build-3,2026-12-25,da86b37,hyx_top,build,,,,,,,"top stages of the same candidate on release-lane-build-3's views, ended during the delay-cell stage's full reroute when the machine stopped: scan crossings 56 (clk) and 0 (hclk); tree stage port slack out +90.7 ps, 488 hold buffers (1.28%) after the tree's repair; clkbuf_3_7_0_core_clk_regs (161 registers, 60 to 90 ps early) left out of the tree stage's balance, the cause of 2ef36ca; first ECO round: leaf spread 78.2 ps, every register within 580 ps; 1,202 hold buffers (3.09%) after round 2 with SS setup -28.3 ps, mended to +15.5 ps by 17 swaps in the delay-cell stage"
 lane-eco-4,2026-12-25,2ef36ca,hyx_lane,ECO,16.9,0.0,-7.7,,,,"ECO with split_clock_leaves on release-lane-build-3's routed database (scratch clone): 2 clock nets split (clknet_2_0__leaf_u_match/_05343_, 7 sinks; clknet_leaf_66, 1 sink), 808 hold buffers, 48 hold misses at FF left to the delay-cell stage; its later stages and the clock check were not run before the machine stopped"
+top-trial-4,2026-12-25,508041b+,hyx_top,ECO,,,,,,,"the ECO's balance with the 580 ps cap on a trial top of the new lane's views (scratch clone, no database kept): no target kept every register within 580 ps; one leaf of u_distributor/_2424_ lay 43 ps after its group's mean, at 589.4 ps, and that group has no pads of its own to lose; cause of a17ec6f (insertion stage acts over 580 ps, fails only over 595 ps)"
+release-lane-build-4,2026-12-25,d978613,hyx_lane,build,18.9,0.0,5.5,,0,3507,"second release 1.1 candidate: make signoff in a clean clone, 84 min of lane stages on 8 threads (5_route 1,861 s, 5_2_eco 1,620 s, 5_3_hold 1,067 s); ECO split 2 clock nets (7 sinks of clknet_2_0__leaf_u_match/_05343_, 1 of clknet_leaf_66_gclk_regs); delay-cell stage 96 cells, 11 drivers, 142 nets routed (touched), 0 violations; hold buffers 904 (2.53%); views session: registers 277.6 to 337.6 ps at SS (leaf spread 60.0 ps; the latest, u_match/stage_start[26], alone behind the split's BUFx8), SRAM pins 199.1 to 212.3 ps"
+lane-signoff-11,2026-12-25,d978613,hyx_lane,signoff,18.9,0.0,5.5,,0,3507,"whole run inside make signoff on release-lane-build-4, --record, 4 cores: SIGNOFF FAIL hyx_lane, 26 passed, failed: electrical (slew 340.5 ps at SS and 322.4 ps at TT, limit 320, on u_match/match_length[0] SI at the end of the 66 um scan link u_match/_00021_, whose driver the delay-cell stage had made SDFHx4, the strongest of its family; 391 ps on the ECO's wires); clocks passed (clock slew 51.2 ps, skew 57.5 ps, port skew 20.3 ps); utilization 52.81%, power 56.03 mW, IR 0.43%; cause of 2770baa"
+release-top-build-4,2026-12-25,d978613,hyx_top,build,,,,,,,"top stages of the second candidate on release-lane-build-4's views, stopped by hand in the first ECO round when the lane failed sign-off: tree stage and route done; first ECO balance: spread 77.5 ps expected from 128.9 ps, lanes +33.8 ps against the register mean (port slack out 129.8 ps), every register within 580 ps, 55 drivers moved; 657 hold buffers (1.73%) on the routed database"
