@@ -88,9 +88,13 @@ $(LANE)/6_final.gds: $(LANE)/6_final.def
 # ----------------------------------------------------------------------------
 
 # Each corner's view comes from a session with that corner alone loaded. The
-# SS session also writes the routed LEF, hyx_lane.lef.
+# SS session also writes the routed LEF, hyx_lane.lef. Each session appends
+# its figures to 6_final_figures.txt, which the top's stages read and
+# checksum, so the SS session, the first, starts it anew: a second views run
+# on a new final database had left both runs' lines in it.
 $(LANE)/hyx_lane_SS.lib $(LANE)/hyx_lane_TT.lib $(LANE)/hyx_lane_FF.lib: $(LANE)/hyx_lane_%.lib: \
     $(LANE)/6_final.odb flow/lib/views.tcl
+	$(if $(filter SS,$*),rm -f $(LANE)/reports/6_final_figures.txt)
 	$(call timed,6_views_$*,$(LANE_ENV) CORNER=$* openroad -no_init -exit flow/lib/views.tcl)
 
 # The lane's sign-off run on a number of cores, with SIGNOFF_FLAGS (--record
