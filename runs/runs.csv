@@ -109,3 +109,6 @@ release-lane-build-5,2026-12-25,33e27fd,hyx_lane,build,18.0,0.0,5.6,,0,3507,"the
 lane-signoff-12,2026-12-25,33e27fd,hyx_lane,signoff,18.0,0.0,5.6,,0,3507,"whole run inside make signoff on release-lane-build-5, --record, 4 cores beside the top's stages: SIGNOFF PASS hyx_lane, 27 passed (lock not applicable in the clone); setup +18.0 ps SS, hold +5.56 ps FF, shift setup +948.7 ps; clock skew 57.6 ps, port skew 20.1 ps, clock slew 51.2 ps; utilization 52.81%; power 56.03 mW; IR 0.43% VDD, 0.32% VSS; drc 40 sampled windows"
 release-top-build-5,2026-12-25,33e27fd,hyx_top,build,,,,,,,"top stages of the release 1.1 build on release-lane-build-5's views, from the floorplan: tree stage registers 515.9 to 543.4 ps estimated, +5.7 ps from the lanes, port slack out 92.7 ps, 488 hold buffers (1.28%) after the tree's repair; global route: setup -77.1 ps SS, hold -46.1 ps FF (651 endpoints); the hold repair (repair_timing -hold) then ran for over an hour on one core inside incremental global routing after each inserted buffer (a gdb backtrace: RepairHold::makeHoldDelay, EstimateParasitics::updateParasitics, FastRouteCore::mazeRouteMSMD) with no progress line after iteration 0; stopped with the session's time"
 release-1.0-rebuild,2026-12-25,6573dee,both,build,20.4,0.0,1.1,,0,,"release 1.0's databases built again from a clean clone of 6573dee (make lane-final lane-views, make top-final, 8 threads, at low priority beside the release 1.1 build), for the before-and-after figures: the top's insertion stage again made one leaf driver SLVT with the latest register at 593.84 ps, hold buffers 3,389 (lane) and 3,736 (top) as release 1.0; make hold-classes with the script of f37f4b2 repeats hold-classes-1 with areas; signoff run --only slack,clocks,placement,size on both levels (folders of their own): lane setup +20.4 ps SS, hold +5.95 ps FF, skew 51.8 ps, port skew 18.5 ps, utilization 54.16%; top setup +7.2 ps, hold +1.10 ps FF, skew 60.0 ps, port skew 30.2 ps"
+ir-retry-1,2026-12-25,6573dee,hyx_top,signoff,,,,,,,"signoff run --only ir -j 4 on release-1.0-rebuild's top (folder of its own), with no lane run in the clone's build folder: PASS, drop/VDD 0.72443%, drop/VSS 0.67743%, and the note that nothing fails under the pending row hyx_top:ir; the lanes' power was left out without the lane's own run (see top-signoff-13 and top-signoff-14), so this was no pass of the design; the row, removed in 6d89d2c on this reading, is restored"
+top-signoff-13,2026-12-25,6573dee+,hyx_top,signoff,7.2,0.0,1.1,,0,4233,"whole run -j 12 on release-1.0-rebuild's top with the IR row removed, folder of its own and no lane run in the clone's build folder: SIGNOFF FAIL, 27 passed (ir among them, at 0.72% and 0.68%, with the lanes' power left out); failed: levels (hyx_lane: no run of its own has judged this GDS) and record (power_mw 42.657 against 266.62 recorded: the lanes' power comes from the lane's own run); both from the missing lane run, which lane-signoff-13 then made"
+lane-signoff-13,2026-12-25,6573dee+,hyx_lane,signoff,20.4,0.0,6.0,,0,3757,"whole run -j 12 on release-1.0-rebuild's lane (clone of 6573dee, pending emptied as in 6d89d2c), not recorded: SIGNOFF PASS hyx_lane, 28 passed, record 18 of 18 (every figure equals release 1.0's recorded one)"
