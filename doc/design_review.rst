@@ -130,19 +130,23 @@ balanced by group (``lane-cts-4`` to ``lane-hold-3``) and signs off
 clone with the same figures (``lane-signoff-8`` and ``top-signoff-11``;
 the release build ``lane-signoff-9`` and ``top-signoff-12``, whose
 databases are byte for byte those of the first, ``runs/release-1.0.rst``),
-so the statuses below hold for them.
+so the statuses below hold for them. Release 1.1 (``runs/release-1.1.rst``)
+built its lane from a clean clone and signed it off
+(``release-lane-build-5``, ``lane-signoff-12``); its top was not built
+(``release-top-build-5``), so the statuses that name the top still rest on
+release 1.0.
 
 ===== ================================== ======== ================================== ============================== ============
 ID    Failing case                       Severity Fix                                Covered by                     Status
 ===== ================================== ======== ================================== ============================== ============
-R15   Setting the top's register mean on high     The offset between the two means   ``top-trial-1`` (tree stage    open: lanes and top moved
-      the lanes' moves the lanes about            follows from the slack of the      and figures); top sign-off     later together; skew across
-      40 ps later against the top's               paths between the lanes and the    slack and clocks in func mode  both levels 71.8 ps, top
-      registers, and the lanes'                   top's ports, once the              and the skew across both       latest register 593.8 ps
-      ``scan_out`` paths to the top's             ``scan_out`` path is fixed at its  levels on the top's closure    (top-insertion-1); the scan_out
-      ports have about 6 ps of setup              cause. Until then each level's     run (not made)                 fix needs a lane build
-      slack in func mode, so they miss            spread is closed around its own
-      by about 34 ps.                             mean (22.5 + 40 + 25 = 87.5 ps).
+R15   Setting the top's register mean on high     The offset between the two means   ``top-trial-1`` (tree stage    open: release 1.1's lane ends each
+      the lanes' moves the lanes about            follows from the slack of the      and figures); top sign-off     chain beside scan_out under a 750 ps
+      40 ps later against the top's               paths between the lanes and the    slack and clocks in func mode  budget (lane-signoff-12); its top,
+      registers, and the lanes'                   top's ports, once the              and the skew across both       which sets the offset, was not built
+      ``scan_out`` paths to the top's             ``scan_out`` path is fixed at its  levels on the top's closure    (release-top-build-5); release 1.0:
+      ports have about 6 ps of setup              cause. Until then each level's     run (not made)                 skew across both levels 71.8 ps, top
+      slack in func mode, so they miss            spread is closed around its own                                   latest register 593.8 ps
+      by about 34 ps.                             mean (22.5 + 40 + 25 = 87.5 ps).                                  (top-insertion-1)
                                                   The trial found the cause: the
                                                   lane's part is 566 ps from its
                                                   pin, 140 ps of it wire from each
@@ -151,13 +155,13 @@ R15   Setting the top's register mean on high     The offset between the two mea
                                                   ``scan_out`` budget of 500 ps
                                                   (``runs/hyx_top_clock_tree.rst``,
                                                   3.1).
-R16   Hold buffers are 8.58% of the      medium   The plan gives the measured shares project's hold-buffer share at open: lane 9.13% with its
-      lane's cell area (lane-eco-1)               against the specification's 10%,   both levels, and lane and flat delay-cell stage
-      against a plan of 5%, and about             and the lane's port hold at FF is  hold at FF, on the closure     (lane-hold-3), top 9.00%
-      9.1% at 8 bytes with the same               checked against the top's final    runs of both levels            (top-insertion-1), both under
-      buffers. About 30 um2 is left               clock arrival before the lane's                                   10%; the lane signs off
-      under the 10% limit for the hold            views are taken.                                                  with hold +5.95 ps at FF
-      that a new clock offset adds at                                                                               (lane-signoff-7)
+R16   Hold buffers are 8.58% of the      medium   The plan gives the measured shares project's hold-buffer share at open: release 1.1's lane 2.53%
+      lane's cell area (lane-eco-1)               against the specification's 10%,   both levels, and lane and flat (lane-signoff-12), its top not
+      against a plan of 5%, and about             and the lane's port hold at FF is  hold at FF, on the closure     built; release 1.0: lane 9.13%
+      9.1% at 8 bytes with the same               checked against the top's final    runs of both levels            (lane-hold-3), top 9.00%
+      buffers. About 30 um2 is left               clock arrival before the lane's                                   (top-insertion-1), both under
+      under the 10% limit for the hold            views are taken.                                                  10%
+      that a new clock offset adds at
       the lane's input ports.
 R17   A directed test of 9- to 16-byte   low      Each compare looks one byte past   bench workload, blocks 6 to 9  passes
       matches leaves out 8-byte                   its step, so a match of 4 to 8     (exact words, block_cycles)
@@ -169,11 +173,11 @@ R17   A directed test of 9- to 16-byte   low      Each compare looks one byte pa
                                                   and one of long matches.
 R18   The insertion budget (250 ps in    low      The budget is replaced by the      the project's insertion and    closed by measurement: lane
       the lane, 125 ps of margin) no              measured insertion, and the top's  skew figures on the top's      297.0 to 350.1 ps
-      longer matches the build: the               target is set as an offset from    closure run (not made)         (lane-hold-3), top
-      lane's registers sit 260 to 333 ps          the lanes' mean.                                                  registers 531.3 to 593.8 ps
-      after its pin, about 23 ps are                                                                                (top-insertion-1), inside 595
-      left at the top's latest                                                                                      ps by 1.2 ps
-      register, and a top target taken
+      longer matches the build: the               target is set as an offset from    closure run (not made)         (lane-hold-3), 296.3 to 356.4 ps
+      lane's registers sit 260 to 333 ps          the lanes' mean.                                                  in release 1.1 (release-lane-
+      after its pin, about 23 ps are                                                                                build-5), top registers 531.3
+      left at the top's latest                                                                                      to 593.8 ps (top-insertion-1),
+      register, and a top target taken                                                                              inside 595 ps by 1.2 ps
       from the budget falls before the
       lanes' mean.
 ===== ================================== ======== ================================== ============================== ============

@@ -19,7 +19,12 @@ and conflict outcomes are specified in the interface reference
 (``interface.rst``), the function in the specification
 (``specification.rst``) and the budgets in ``timing.rst``.
 
-This is release 1.0. The engine is not signed off. The lane, rebuilt at
+This is release 1.0. Release 1.1's lane is built and signed off
+(``lane-signoff-12``, ``runs/release-1.1.rst``), but its top is not built,
+so no release 1.1 view is handed off and every figure below is release
+1.0's. The IR check, run again with ``signoff`` 1.6d on release 1.0's
+databases built again from a clean clone, reads as at release
+(``top-signoff-14``). The engine is not signed off. The lane, rebuilt at
 ``COMPARE_BYTES`` = 8 with its register tree balanced by group and a
 delay-cell stage on its ports, signs off (``lane-signoff-7``). The top was
 built on that lane's views with the constraints of ``2ae885d``

@@ -112,3 +112,4 @@ release-1.0-rebuild,2026-12-25,6573dee,both,build,20.4,0.0,1.1,,0,,"release 1.0'
 ir-retry-1,2026-12-25,6573dee,hyx_top,signoff,,,,,,,"signoff run --only ir -j 4 on release-1.0-rebuild's top (folder of its own), with no lane run in the clone's build folder: PASS, drop/VDD 0.72443%, drop/VSS 0.67743%, and the note that nothing fails under the pending row hyx_top:ir; the lanes' power was left out without the lane's own run (see top-signoff-13 and top-signoff-14), so this was no pass of the design; the row, removed in 6d89d2c on this reading, is restored"
 top-signoff-13,2026-12-25,6573dee+,hyx_top,signoff,7.2,0.0,1.1,,0,4233,"whole run -j 12 on release-1.0-rebuild's top with the IR row removed, folder of its own and no lane run in the clone's build folder: SIGNOFF FAIL, 27 passed (ir among them, at 0.72% and 0.68%, with the lanes' power left out); failed: levels (hyx_lane: no run of its own has judged this GDS) and record (power_mw 42.657 against 266.62 recorded: the lanes' power comes from the lane's own run); both from the missing lane run, which lane-signoff-13 then made"
 lane-signoff-13,2026-12-25,6573dee+,hyx_lane,signoff,20.4,0.0,6.0,,0,3757,"whole run -j 12 on release-1.0-rebuild's lane (clone of 6573dee, pending emptied as in 6d89d2c), not recorded: SIGNOFF PASS hyx_lane, 28 passed, record 18 of 18 (every figure equals release 1.0's recorded one)"
+top-signoff-14,2026-12-25,6573dee+,hyx_top,signoff,7.2,0.0,1.1,,0,4233,"whole run -j 12 on release-1.0-rebuild's top after lane-signoff-13, with the IR row removed, not recorded: SIGNOFF FAIL hyx_top, 28 passed (levels and record 18 of 18 among them: every figure equals release 1.0's), failed: ir (drop/VDD 4.7279%, 33.1 mV at u_lane3 (277.164, 79.38); drop/VSS 5.2903%, as at release): the IR tool item stands, and its row is restored"

@@ -1,0 +1,551 @@
+.. ============================================================================
+.. release-1.1.rst
+.. Release 1.1: hold-buffer area and insertion margin, fixed at their causes
+.. ============================================================================
+
+============================================
+Release 1.1 Build: Lane Signed Off, Top Open
+============================================
+
+Release 1.0 (commit ``56e3de8``, records at ``c1609e3``,
+``runs/release-1.0.rst``) closed with three figures near their limits: hold
+buffers took 9.13% of the lane's cell area and 9.00% of the top's (limit
+10%, plan 5%); the top's latest register arrived at 593.8 ps against the
+595 ps insertion limit, after the insertion stage had made one clock leaf
+SLVT; and hold at FF at the top was +1.10 ps. Release 1.1 recovers that
+area and margin at their causes, on one lane build and one top build. The
+RTL, the testbench, its inputs and the scan-shift and four-state benches
+are as released (``signoff lock``: LOCK PASS).
+
+Where it stands: the lane of release 1.1 is built from a clean clone at
+``33e27fd`` and signed off (``lane-signoff-12``, SIGNOFF PASS), with hold
+buffers at 2.53% of its cell area. The top of release 1.1 is not built:
+in the same build its global-route stage's hold repair ran for over an
+hour without a progress line (section 7), and it was stopped. Release 1.1
+therefore has no top sign-off, no flat timing across the levels, no idle
+ratio and no hand-off views, and release 1.0 (``56e3de8``) stays the
+design's release.
+
+1. Build
+========
+
+The clone was made at ``d978613`` with an empty build folder, on 8 threads
+(``THREADS`` at its default). Its steps, in order (25 December, UTC):
+
+* ``make signoff SIGNOFF_FLAGS=--record TOP_SIGNOFF_JOBS=12`` at
+  ``d978613`` (16:50): the lane's stages (84 min) and its sign-off run,
+  which failed one pin's slew (``lane-signoff-11``, section 4), beside the
+  top's stages, which were stopped by hand in the top's first ECO round;
+* ``git pull`` to ``2770baa``, which changes ``flow/lib/hold.tcl``, an
+  input of the lane's delay-cell stage and of the top's alone, and
+  ``make signoff`` again (18:45): the lane's stages before the delay-cell
+  stage were current by their checksums, and 5_3_hold, 6_final and the
+  views ran again;
+* that views run appended its figures to those of the first in
+  ``reports/6_final_figures.txt``, which the top's stages read; ``make``
+  was stopped once more, the file and the views removed, and
+  ``git pull`` to ``33e27fd``, whose SS views session starts that file
+  anew (``flow/backend.mk``, no stage input);
+* ``make signoff SIGNOFF_FLAGS=--record TOP_SIGNOFF_JOBS=12`` at
+  ``33e27fd`` (19:04): the views again, the lane's sign-off run
+  (``lane-signoff-12``, 24 min on 4 cores) beside the top's stages from
+  the floorplan on, which stalled in the global-route stage (section 7);
+* ``make figures-lane``, ``make scan-shift-lane`` and ``make
+  hold-classes-lane`` on the lane's final database, each into a folder of
+  its own, since ``make signoff`` runs its checks only after the top.
+
+So every lane stage ran on the inputs of ``33e27fd``: a clean clone of that
+commit runs the same scripts on the same inputs, since ``flow/lib/hold.tcl``
+is an input of no lane stage before 5_3_hold and ``flow/backend.mk`` of
+none.
+
+Stage runtimes (``build/*/reports/runtime.txt``):
+
+=============================  ========  =============================  ========
+Lane stage                     Time (s)  Top stage (stopped)            Time (s)
+=============================  ========  =============================  ========
+1_synth                        38        1_synth                        31
+2_floorplan                    26        2_floorplan                    37
+3_place                        103       3_place                        335
+4_1_tree                       66        4_1_tree                       72
+4_2_repair                     83        4_2_repair                     105
+5_route (global and detailed)  1,861     5_0_tree_route                 14
+5_2_before (extraction)        48        5_1_grt                        stopped
+5_2_eco                        1,620     \-                             \-
+5_2_after (extraction)         44        \-                             \-
+5_3_hold, 5_3_extract          984, 43   \-                             \-
+6_final, 6_gds                 42, 6     \-                             \-
+6_views_SS, TT, FF             26, 25,   \-                             \-
+                               23
+=============================  ========  =============================  ========
+
+The lane's stages up to 5_2_after ran in the first ``make signoff``, the
+rest in the second and third; the top's stage times are those of the
+third, with the lane's sign-off run and the release 1.0 rebuild
+(``release-1.0-rebuild``) beside them.
+
+2. Hold buffers by cause
+========================
+
+``make hold-classes`` (``flow/lib/hold_classes.tcl``) puts each hold
+buffer (the repairs' cells and the delay-cell stage's ``hold_fix_<N>``
+cells) in the class of the endpoint that it protects: it follows each
+buffer's output through buffers and inverters to the register, SRAM or
+port pins that it reaches and back to the register or port that launches
+the path, and names the class by those ends and by the clock groups of the
+tree stage (each clock gate's, each SRAM leaf's and the root's, split at
+their branch buffers) that they hang on. Where a gate lies between, the
+worst hold path through it stands in. At the top, the port-register class
+holds the paths that cross the top's edge: from the lanes' outputs and the
+top's inputs, and into the lanes' inputs. Its totals equal ``report_hold_share`` on every
+database it was run on, and it fails on a missing database, a routed
+database without SPEF, or a total that differs.
+
+Release 1.0's figures come from its databases built again from a clean
+clone of ``6573dee`` (the release commit with one comment moved), whose
+top's insertion stage gave the same latest register (593.84 ps) and whose
+stage lines give the same hold-buffer counts, with the script of
+``f37f4b2`` (``hold-classes-1``); release 1.1's from ``make hold-classes-lane`` on
+the lane's final database of section 1. Area in um2, share in percent of the level's
+standard-cell area (1.0: lane 3,757.4, top 4,233.1 um2; 1.1: lane
+3,506.7 um2). The top of release 1.1 was not built to its final database,
+so it has no class table.
+
+================================  =====================  =====================
+Lane class                        Release 1.0            Release 1.1
+                                  count, area, share     count, area, share
+================================  =====================  =====================
+1 scan input within a group       105, 10.7, 0.29        139, 14.2, 0.40
+2 scan input between groups       1,893, 193.2, 5.14     87, 8.9, 0.25
+3 SRAM input                      569, 58.1, 1.55        24, 2.4, 0.07
+4 port register                   398, 40.6, 1.08        260, 26.5, 0.76
+5 functional between groups       183, 18.7, 0.50        128, 13.1, 0.37
+6 other                           241, 21.7, 0.58        266, 23.6, 0.67
+Total                             3,389, 343.0, 9.13     904, 88.7, 2.53
+================================  =====================  =====================
+
+================================  =====================
+Top class, release 1.0            count, area, share
+================================  =====================
+1 scan input within a group       51, 5.0, 0.12
+2 scan input between groups       2,410, 245.9, 5.81
+3 SRAM input                      368, 37.6, 0.89
+4 port register                   625, 63.7, 1.51
+5 functional between groups       265, 27.0, 0.64
+6 other                           17, 1.7, 0.04
+Total                             3,736, 380.9, 9.00
+================================  =====================
+
+What the top's release 1.1 stages gave before they stopped, against release
+1.0 at the same stage (stage lines of ``release-top-build-3``,
+``release-top-build-4`` and ``release-top-build-5``): after the tree's
+repair 488, 402 and 488 hold buffers (1.28%, 1.07%, 1.28%; 2,230 and 5.61%
+on release 1.0); on ``release-top-build-3``'s routed database after both ECO
+rounds 1,202 (3.09%; 3,728 and 9.00% on release 1.0).
+
+In the lane, class 6 is mostly the lane's own ports: 127 buffers behind
+``link_in_data`` (minimum input delay 0, ``doc/timing.rst`` 4.2), and 113
+in front of ``seq_data``, ``link_out_data`` and ``lane_busy``, 96 of them
+the delay-cell stage's, which the lane's output minimum of -50 ps asks for
+(``doc/timing.rst`` 4.1). Class 4 keeps 256 buffers from ``seg_data``: the -30 ps bound is the derived one,
+and flat timing at FF would check it on a build of both levels, which
+release 1.1 does not have.
+
+2.1 Scan inputs between clock groups
+------------------------------------
+
+On release 1.0, ``flow/lib/scan.tcl`` cut each domain's flops into chains by
+place alone, along a serpentine, so consecutive flops often hung on
+different clock gates. A scan path between two groups sees the difference
+of their arrivals, up to the leaf spread, and 1,893 of the lane's hold
+buffers and 2,410 of the top's sat on such paths. Chains now follow the
+clock gate of each flop first (the gates' groups along a serpentine over
+their centres), and each group's flops along a serpentine of rows
+(``1c0f770``). Run on release 1.0's placements (``lane-scan-1``), links
+between gates fell from 2,125 to 56 of 4,286 in the lane and from 2,690 to
+57 of 5,354 at the top (``clk``). The chain count and the equal cut are
+unchanged (16 lane chains of 268 to 269 flops, 12 top chains on ``clk``
+and 2 on ``hclk``), so a chain still crosses where its cut or its group
+ends.
+
+No lockup latch was added. The crossings left hold 87 buffers in the lane
+(8.9 um2, 0.25% of its area); the top's were not measured on a final
+database of release 1.1; a DLLx1 latch
+(0.219 um2 in the kit's Liberty) on each of the 56 lane links would take
+12.2 um2, more than those buffers, and bring a new cell type into the
+chains, the scan-shift bench's model and the sign-off's list of allowed
+cells.
+
+2.2 SRAM inputs
+---------------
+
+The tree builder balances the SRAM clock pins to the registers' mean, and
+the SRAM views hold every input for 50 ps at every corner, so on release
+1.0 nearly every SRAM input took delay cells (569 buffers in the lane, 368
+at the top). ``make hold-classes`` measured, at FF, the shift of each
+SRAM's clock that would close its input hold, and the output hold room that
+bounds it: 7.5 to 47.8 ps needed and 124 to 188 ps of room in the lane,
+34.4 to 56.6 ps and 136 to 162 ps at the top (``doc/timing.rst``,
+section 3). The SRAM leaves are now balanced ``macro_lead`` ahead of their
+registers: 90 ps in the lane and 100 ps at the top at SS, about 53 and
+59 ps at FF. On the first lane trial (``lane-cts-6``) the SRAM pins
+balanced at 233.9 to 241.8 ps against a register target of 322.7 ps.
+
+2.3 The lane's port registers
+-----------------------------
+
+The lane took ``seg_*`` and ``seq_ready`` with a minimum input delay of
+-60 ps, which put 398 delay cells on those inputs (1.08% of the lane's
+cell area). The bound is now derived in ``doc/timing.rst``, section 4.2,
+from the clock arrival of the earliest top register that drives these
+pins, measured against the lanes' mean register arrival on the release
+1.0 build, with the early derate on that register's clock to QN, OCV on
+the uncommon path and the tap spread's limit: -30 ps leaves 44.6 ps of
+margin at SS and 8.7 ps at FF. Flat timing at FF checks every lane input
+on a build of both levels; release 1.1 has no top, so it was not run. The
+sign-off configuration's port entries follow (``2ec73dc``).
+
+2.4 The delay-cell stage's route
+--------------------------------
+
+On release 1.0 the delay-cell stage routed every signal net again
+(``HOLD_REROUTE=all``), because routing the touched nets alone had stopped
+twice on DRT-1231 (``lane-hold-1``, ``lane-hold-2``) on the SE pin of
+``u_receive/write_data[192]``. No cell near that flop had moved. The
+detailed router cuts a wire where it crosses the edge of its window, on a
+gcell line, and some cuts land on the long M2 pins of the scan flops; a
+later route that reopens such a wire in a window that holds the cut but
+none of the pin's access points stops with DRT-1231. On the release 1.0
+ECO database the scan-enable buffer net ``net2013`` was cut at
+x = 88.92 um, a gcell line on the third iteration's window edge, and 12
+nets were cut in this way, all on scan-flop M2 pins and all on the second
+or third iteration's window edges. ``split_pin_nets`` (``flow/lib/hold.tcl``)
+finds them, and the stage now routes the nets that it touched and those
+(``3cc8a5e``). On release 1.0's ECO database (``lane-hold-5``), 111 nets
+(99 touched, 12 split) routed to 0 violations where the touched nets alone
+stopped, and the figures matched the full reroute (hold at FF +6.0 ps
+against +5.9 ps, setup at SS +20.2 against +20.4 ps). The lane's flow
+routes the touched nets (``HOLD_REROUTE=touched``).
+
+The top's stage keeps the full reroute: routing its touched nets alone left
+12 M6 spacing violations between ``htree_root_net`` and rerouted ``seg_data``
+nets (``top-hold-1``, ``top-signoff-7``), a cause apart from DRT-1231. Its
+hold margin is 8 ps (``d1fea5c``), since the full reroute took 3.9 ps of
+the 5 ps margin at FF on release 1.0. Release 1.1's top did not reach
+that stage, so its hold at FF is not known.
+
+3. Insertion margin and the lanes' scan outputs
+===============================================
+
+On release 1.0 the lane's part of each ``scan_out`` path was 566 ps from
+its clock pin, about 140 ps of it wire from each chain's last flop to the
+pin, under a 500 ps budget. Those paths held the top's registers and the
+lanes apart, and the top's latest register came to 593.8 ps.
+
+* Each chain now ends at the flop nearest its ``scan_out`` pin: 2.1 to
+  12.0 um from the pin in the lane (15 to 24 um at the top), on release
+  1.0's placements (``lane-scan-1``).
+* The lane's ``scan_out`` budget in ``func`` is 750 ps, derived in
+  ``doc/timing.rst``, section 5.3, from what the top's feed-through to the
+  south edge takes.
+* The lane's ``rst_n`` bound counts from its pin (``set_input_delay
+  -clock clk`` without a reference register), as the top's files do.
+* The top's balance reads the lanes' register arrivals from the lane's
+  views session (``6_final_figures.txt``: registers behind a pin that the
+  tree drives, late arrivals at SS), where it read the view's clock-tree
+  paths with the early derate (250.4 ps on release 1.0), and it keeps to
+  targets that leave every register within 580 ps where any does
+  (``508041b``).
+* The insertion stage makes clock leaves SLVT for registers over 580 ps
+  and fails only over 595 ps (``a17ec6f``).
+* ``read_constraints_routed`` (``flow/lib/routed.tcl``) reads the SPEF
+  without ``-corner`` when one corner is loaded, and the top's final report
+  calls it in place of its own copy.
+
+On the lane of release 1.1, ``make figures`` puts its registers 296.3 to
+356.4 ps after its ``clk`` pin at SS (1.0: 297.0 to 350.1 ps), and the
+views session, without a driver on ``clk``, 277.6 to 337.7 ps. The latest,
+``u_match/stage_start[26]``, sits alone behind the buffer that the ECO's
+clock split put in front of it (section 4), about 11 ps after the next
+register; without it the lane's latest register would be at about 326 ps
+in the views session. With the taps at about 225 ps (``release-top-build-5``'s
+tree stage), that flop comes to about 581 ps at the top by ``make
+figures``' measure, which drives ``clk`` through a cell (the measure of the
+README's figures for release 1.0), or about 562 ps by the views session's,
+which has no driver on ``clk``. Only flat timing gives its exact arrival,
+and it was not run on release 1.1; by the first measure this one flop
+would stand over the 580 ps aim, inside the 595 ps limit. The
+top's own registers were never measured on a final database of release
+1.1. The candidates' first ECO balance expected every register within
+580 ps (``release-top-build-3``, ``release-top-build-4``: port slack out
++90.7 and +129.8 ps on the tree stage, where release 1.0's was -32.3 ps).
+
+4. Fixes from the candidate builds
+==================================
+
+The first release 1.1 candidate (``release-lane-build-3``,
+``lane-signoff-10``, ``release-top-build-3``) was a clean clone whose
+``make signoff`` was stopped and restarted on later commits before each
+stage that they changed. It is not a release. Its lane met the hold-buffer
+aim (902 buffers, 2.53%) and its sign-off failed one check::
+
+    SIGNOFF FAIL hyx_lane: 26 passed; failed: clocks
+
+The clock slew at TT was 63.1 ps against 60 ps on ``u_match/stage_start[26]``
+CLK, a flop that the ECO had upsized to SDFHx2 on
+``clkbuf_leaf_66_gclk_regs`` (73.3 ps at SS). The lane's ECO now splits
+each clock net with a register sink over 60 ps at SS, as the top's ECO did
+since release 1.0 (``split_clock_leaves`` in ``flow/lib/tree.tcl``,
+``2ef36ca``). On that build's routed database the split took two nets
+(``lane-eco-4``).
+
+Its top's tree stage left ``clkbuf_3_7_0_core_clk_regs`` out of the
+balance: that buffer drove one register beside nine leaf buffers, so
+``branch_buffers`` took it for a leaf, and its 161 registers arrived 60 to
+90 ps before the other groups. ``is_leaf_buffer`` now takes a buffer that
+drives a register beside leaf buffers as a branch (``2ef36ca``), in both
+levels' tree stages. That top was ended by a machine stop during its
+delay-cell stage.
+
+The second candidate (``release-lane-build-4``, ``lane-signoff-11``), at
+``d978613``, passed the clock checks and failed one pin's slew::
+
+    SIGNOFF FAIL hyx_lane (not signed off): 26 passed; failed: electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    fail slew/func/SS: 1 pins over; worst u_match/match_length[0]$_DFFE_PP_/SI 0.3405 ns (at most 0.32)
+    fail slew/func/TT: 1 pins over; worst u_match/match_length[0]$_DFFE_PP_/SI 0.3224 ns (at most 0.32)
+
+That SI pin ends a 66 um scan link (``u_match/_00021_``) from
+``u_match/align_limit[5]``, one of the 56 links between clock groups. On
+the ECO's wires it read 391 ps at SS; the delay-cell stage made its driver
+SDFHx4, the strongest of its family, and stopped there. The stage now puts
+a buffer halfway between the driver and the load pins that the strongest
+driver leaves over the limit, and its extraction session counts the pins
+still over at each corner (``2770baa``). On the release build it placed
+one BUFx4 at (64.7, 55.5) um, and counted none over::
+
+    5_3_hold SS  hold misses    0, under 6 ps     0   slew over   0   capacitance over   0
+    5_3_hold FF  hold misses    0, under 6 ps     0   slew over   0   capacitance over   0
+
+The clock split of the lane's ECO took two nets on both candidates: seven
+sinks of ``clknet_2_0__leaf_u_match/_05343_`` and the one far sink of
+``clknet_leaf_66_gclk_regs``, ``u_match/stage_start[26]``. Each moved sink
+now arrives one BUFx8 later; the single flop sets the lane's latest
+register and its leaf spread (60.1 ps against 53.1 ps on release 1.0 and
+an aim of about 45 ps, section 3). A split that gives the far sinks a copy
+of the leaf driver on the same input net would keep their arrival; it is
+not done.
+
+5. Lane sign-off
+================
+
+``lane-signoff-12`` ran inside ``make signoff`` with ``--record``, on 4
+cores beside the top's stages. ``lock`` is not applicable in a clone that
+has no lock folder beside it; ``signoff lock`` in the working copy printed
+``LOCK PASS``. Its verdict::
+
+    SIGNOFF PASS hyx_lane: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+    PASS  electrical   13 of 13 items passed, 552 s
+    PASS  slack        36 of 36 items passed, 552 s
+    PASS  clocks       10 of 10 items passed, 681 s
+    PASS  ir           2 of 2 items passed, 869 s
+    PASS  drc          3 of 3 items passed, 1016 s
+    PASS  mutants      2 of 2 items passed, 1460 s
+
+IR drop: ``0.43043 % (at most 1), 3.01 mV at clkbuf_macro_6`` on VDD and
+``0.32143 %`` on VSS. DRC ran on 40 of the lane's 196 windows. The run's
+``--record`` wrote the lane's rows of ``runs/signoff.csv`` in the clone;
+the committed file keeps release 1.0's rows for both levels, since the top
+of release 1.1 has no sign-off run, and the lane's 1.1 figures are in
+section 6.
+
+6. Lane checks and figures against release 1.0
+==============================================
+
+The project's checks on the lane's final database (``make figures-lane``,
+``make scan-shift-lane``, ``make hold-classes-lane``; excerpts in
+``runs/reports/``):
+
+=======================  ===============================================  ======
+Check                    Figures                                          Result
+=======================  ===============================================  ======
+figures, lane            SLVT 10.07%, hold buffers 2.53% (904 buffers,    PASS
+                         88.7 of 3,506.7 um2), utilization 52.39%,
+                         insertion 296.34 to 356.44 ps, leaf spread
+                         60.10 ps
+scan shift, lane         16 chains, longest 269 flops, 1,410 bits,        PASS
+                         0 errors
+hold classes, lane       904 buffers; totals equal ``report_hold_share``  PASS
+=======================  ===============================================  ======
+
+The top's checks, flat timing, the idle ratio, the four-state run (which
+needs no build, and was not run here) and ``make ir-top`` were not run on
+release 1.1.
+
+Release 1.0's figures below come from ``lane-signoff-9`` and its records,
+or, where they hold none, from ``release-1.0-rebuild`` (``signoff run
+--only slack,clocks,placement,size`` on the rebuilt databases, a folder of
+its own); release 1.1's from ``lane-signoff-12`` and the checks above.
+
+=====================================  ======================  ======================
+Lane figure                            Release 1.0             Release 1.1
+=====================================  ======================  ======================
+Hold buffers                           3,389, 343.0 um2,       904, 88.7 um2, 2.53%
+                                       9.13%
+Setup WNS, func, SS / FF               +20.4 / +145.3 ps       +18.0 / +144.8 ps
+Setup WNS, shift, SS / FF              +634.1 / +786.0 ps      +948.7 / +972.2 ps
+Hold WNS, func and shift, SS / FF      +11.0 / +5.95 ps        +13.6 / +5.56 ps
+Registers from ``clk``, SS (figures)   297.0 to 350.1 ps       296.3 to 356.4 ps
+Leaf spread, SS (figures)              53.1 ps                 60.1 ps
+Clock skew (sign-off)                  51.8 ps                 57.6 ps
+Port skew (sign-off)                   18.5 ps                 20.1 ps
+Standard-cell area                     3,757.4 um2             3,506.7 um2
+Utilization, sign-off / figures        54.16% / 53.75%         52.81% / 52.39%
+Placed cells (sign-off)                26,748                  24,291
+Scan chains, longest                   16, 269 flops           16, 269 flops
+Links between clock groups             2,125                   56
+SLVT share                             9.14%                   10.07%
+Power under the workload               55.99 mW                56.03 mW
+IR drop, VDD / VSS                     0.40% / 0.33%           0.43% / 0.32%
+=====================================  ======================  ======================
+
+Every 1.0 figure that the lane met it still meets. Two moved the wrong way
+within their limits: the leaf spread and the latest register, both from
+the one flop behind the ECO's clock split (section 4). The setup slack at
+SS fell by 2.4 ps, and hold at FF by 0.4 ps, against the 6 ps margin of the
+delay-cell stage. Utilization fell with the hold buffers, to 0.39 points
+above the lower bound of 52% by ``make figures``.
+
+The top's figures of release 1.0 (``top-signoff-12``, ``release-1.0-rebuild``),
+for the table that release 1.1's top would complete: setup +7.2 ps at SS,
+hold +10.2 ps at SS and +1.10 ps at FF in both modes, shift setup +801.8 ps
+at SS, clock skew 60.0 ps, port skew 30.2 ps, standard-cell area 4,233.1 um2,
+utilization 79.05% (sign-off), 27,475 placed cells, 14 chains (12 of 433
+flops at most on ``clk``, 2 of 91 on ``hclk``), registers 531.3 to
+593.8 ps, leaf spread 62.6 ps, tap spread 0.46 ps, skew across both levels
+71.8 ps, power 266.6 mW, idle ratio 4.28%.
+
+7. The top of release 1.1
+=========================
+
+The top's stages ran from the floorplan on the release lane's views
+(``release-top-build-5``). The tree stage balanced its registers 515.9 to
+543.4 ps on estimates, +5.7 ps from the lanes, with port slack out of
+92.7 ps, and the repair after it left 488 hold buffers (1.28%). At global
+route the stage read setup -77.1 ps at SS and hold -46.1 ps at FF over 651
+endpoints; its setup repair ended at +0.1 ps, and its hold repair printed
+its first line and then none for over an hour, on one core::
+
+    [INFO RSZ-0046] Found 651 endpoints with hold violations.
+            0 |       0 |       0 |            0 |    +0.0% | -46.094 | -6518.910 | u_blockbuf/cmd_swap$_DFF_P_/D
+
+A backtrace taken with ``gdb`` during the stall shows the repair inserting
+a hold buffer and the global router re-routing its nets before the next:
+``RepairHold::makeHoldDelay``, ``EstimateParasitics::updateParasitics``,
+``GlobalRouter::updateDirtyRoutes``, ``FastRouteCore::mazeRouteMSMD``. The
+same stage of ``release-top-build-4`` (the same flow and RTL, on the lane
+views before ``2770baa``) took 132 s, with 412 hold buffers in release
+1.0's. The stage reported no overflow outside the guided nets. Its cause
+was not found in the session's time, and the build was stopped with it.
+No top database, sign-off run, flat timing, idle ratio or hand-off of
+release 1.1 exists; ``make handoff`` was not run.
+
+8. Failed and partial attempts
+==============================
+
+Every run below is in ``runs/runs.csv``.
+
+* ``lane-hold-1`` and ``lane-hold-2`` (before release 1.0): the delay-cell
+  stage with the touched nets routed alone stopped on DRT-1231 on the SE
+  pin of ``u_receive/write_data[192]``; release 1.0 routed every signal net
+  again instead. The cause and fix are in section 2.4 (``lane-hold-5``).
+* ``lane-cts-5``: chains by clock group, the new port bounds and the SRAM
+  leaves at the registers' mean gave 965 hold buffers (2.80%) after the
+  tree's repair; with the SRAM leaves 90 ps ahead (``lane-cts-6``) 465
+  (1.37%), which the build repeats.
+* ``top-cts-4``: the top's tree stage with chains by clock group and the
+  SRAM leaves 100 ps ahead, on release 1.0's lane views: 431 hold buffers
+  (1.14%) after the tree's repair (2,230, 5.61% on release 1.0). It was
+  routed and stopped in its first ECO round, since those views still
+  carried the lanes' long ``scan_out`` paths.
+* ``top-trial-3``: the ECO's balance on ``top-cts-4``'s routed database with
+  the 580 ps cap: with the 1.0 lane views, port slack out of -7.3 ps held
+  the lanes 32 ps before the register mean, and no target kept every
+  register within 580 ps (latest 595.2 ps).
+* ``top-trial-4``: on the new lane's views, one leaf of
+  ``u_distributor/_2424_`` lay 43 ps after its group's mean, at 589.4 ps,
+  and its group had no pads of its own to lose. The insertion stage now
+  acts on registers over 580 ps and fails only over 595 ps (``a17ec6f``).
+* The first candidate build (``release-lane-build-3``,
+  ``lane-signoff-10``, ``release-top-build-3``), section 4: lane SIGNOFF
+  FAIL on one clock pin's slew; its top was ended by a machine stop in the
+  delay-cell stage.
+* ``lane-eco-4``: the lane's ECO with the clock split on that build's
+  routed database, in a scratch clone; its later stages were not run
+  before the machine stopped, and the release build runs them.
+* The second candidate build (``release-lane-build-4``,
+  ``lane-signoff-11``, ``release-top-build-4``), section 4: lane SIGNOFF
+  FAIL on one scan input's slew; its top was stopped by hand in its first
+  ECO round.
+* The first views run after ``2770baa`` appended its figures to those of
+  the run before in ``reports/6_final_figures.txt``, which the top's stages
+  checksum and read; that run was stopped before the top's tree stage, and
+  the views were made again on ``33e27fd`` (section 1).
+* ``release-top-build-5``: the top of the release build, stalled in its
+  global-route hold repair (section 7).
+
+9. Not done or not checked
+==========================
+
+* The top of release 1.1: its stages from global route on, its sign-off
+  run, flat timing, the idle ratio, ``make ir-top``, its figures and hold
+  classes, the four-state run and ``make handoff``. The cause of the stall
+  in its global-route hold repair.
+* The IR tool item: run again on release 1.0's top databases rebuilt here
+  (section 10), not on a release 1.1 top.
+* ``runs/signoff.csv`` keeps release 1.0's rows: the release 1.1 lane's
+  recorded figures are in sections 5 and 6.
+* The lane's clock split that adds a stage in front of its far sinks
+  (section 4), which sets the lane's leaf spread and latest register.
+* No lockup latch on the 56 remaining links between clock groups (section
+  2.1).
+* DRC is sampled: 40 of the lane's 196 windows.
+
+10. The IR tool item, run again
+===============================
+
+Release 1.0's top was SIGNOFF OPEN on one item, the IR check, whose
+pending row's reason starts with ``tool:``: the check loads each lane's
+power on one row through its centre. It was run again on release 1.0's
+databases built again here (``release-1.0-rebuild``), with ``signoff``
+1.6d:
+
+* ``signoff run --only ir``, in a folder of its own (``ir-retry-1``),
+  passed at 0.72443% on VDD and 0.67743% on VSS, with the note
+  ``nothing fails under the pending row hyx_top:ir in signoff 1.6d:
+  remove the row if its fault is mended``. The row was removed on that
+  reading (``6d89d2c``).
+* The whole run with the row removed (``top-signoff-13``) passed ir as
+  well, and failed ``levels`` (``hyx_lane: no run of its own has judged
+  this GDS``) and ``record`` (``power_mw: 42.657, recorded as 266.62``):
+  with no lane run in the build folder, the lanes' power was left out, and
+  with it their load on the grid.
+* With the lane's own run made first (``lane-signoff-13``: SIGNOFF PASS,
+  28 passed, ``record`` 18 of 18, so every figure equals release 1.0's),
+  the whole top run (``top-signoff-14``) reads the drop as at release::
+
+      FAIL  ir           0 of 2 items passed, 390 s
+              fail drop/VDD: 4.7279 % (at most 2), 33.1 mV at u_lane3 (277.164, 79.38)
+              fail drop/VSS: 5.2903 % (at most 2), 37 mV at u_lane3 (277.356, 79.382)
+
+  and ends, with the row removed and so nothing pending::
+
+      SIGNOFF FAIL hyx_top (not signed off): 28 passed; failed: ir; not applicable: lock, frozen, antenna, rebuilt, faults
+
+  Every other check passed, ``record`` 18 of 18 among them, so the rebuilt
+  top's figures equal release 1.0's, and with the row in place the run
+  would end SIGNOFF OPEN on the IR item, as ``top-signoff-12`` did.
+
+So the tool item stands: the pass was an artefact of the missing lane run.
+The row is restored in ``signoff/pending`` with these runs named, and
+``make ir-top`` stands in as before (0.75% and 0.70% on release 1.0).

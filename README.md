@@ -30,6 +30,21 @@ build of `e6210b0` (`lane-signoff-8`, `top-signoff-11`), and so is every
 figure. `runs/runs.csv` gives the commit of each run; CI ran on the commit
 that carries this README.
 
+**Release 1.1, in progress.** Release 1.1 recovers hold-buffer area and
+insertion margin at their causes (`runs/release-1.1.rst`). Its lane is
+built from a clean clone at commit `33e27fd` (`make signoff
+SIGNOFF_FLAGS=--record`, 8 threads) and signed off: `lane-signoff-12` ends
+SIGNOFF PASS, with hold buffers at 2.53% of the lane's cell area (9.13% on
+release 1.0), setup +18.0 ps at SS and hold +5.56 ps at FF. The top of
+release 1.1 is **not built**: in that build its global-route stage's hold
+repair (OpenROAD `repair_timing -hold`, 651 endpoints) ran for over an
+hour with no progress line, inside the global router's incremental maze
+routing after a hold buffer's insertion (a backtrace), and the build was
+stopped with it (`release-top-build-5`). So release 1.1 has no top, no
+top sign-off, no flat timing, idle ratio or hand-off views; the targets
+table below is release 1.0's, and the lane's release 1.1 figures stand
+beside release 1.0's in the section after it.
+
 ## Targets and results
 
 The targets are the specification's. Each result names the run that made
@@ -62,6 +77,36 @@ it. `make figures` is `scripts/figures.tcl` on each level's final database
 | `signoff` coverage | 90% lines and branches | lane 98.9% and 98.8%, whole design 99.3% and 98.4% | function checks at COMPARE_BYTES 8, CI |
 | SIGNOFF PASS, both levels | pass | lane SIGNOFF PASS (27 checks, lock not applicable in the clean clone; 28 with the release bars); top SIGNOFF OPEN (27 checks pass; open: ir, a 'tool:' item), SIGNOFF FAIL on ir with the release bars | lane-signoff-9, lane-release-3, top-signoff-12, top-release-2 |
 
+## Release 1.1 lane against release 1.0
+
+Each 1.1 figure comes from the clean build of `33e27fd` (`lane-signoff-12`
+and `make figures` and `make hold-classes` on its final database); each 1.0
+figure from release 1.0 (`lane-signoff-9`) or, where 1.0's records hold no
+such figure, from its databases built again from a clean clone of
+`6573dee` (`release-1.0-rebuild`: `signoff run --only slack,clocks,placement,size`
+and `make hold-classes` with the script of `f37f4b2`), which repeat its
+latest register and hold-buffer counts.
+
+| Lane figure | Limit or aim | Release 1.0 | Release 1.1 |
+|---|---|---|---|
+| Hold buffers, share of cell area | under 10%, aim 5% | 3,389, 343.0 um2, 9.13% | 904, 88.7 um2, 2.53% |
+| of which scan inputs between clock groups | \- | 1,893, 5.14% | 87, 0.25% |
+| of which SRAM inputs | \- | 569, 1.55% | 24, 0.07% |
+| of which `seg_*` and `seq_ready` port registers | \- | 398, 1.08% | 260, 0.76% |
+| Setup at SS, func and shift | no negative slack | +20.4 ps, +634.1 ps | +18.0 ps, +948.7 ps |
+| Hold at SS and FF, func (shift the same) | no negative slack | +11.0 ps, +5.95 ps | +13.6 ps, +5.56 ps |
+| Setup at FF, func | no negative slack | +145.3 ps | +144.8 ps |
+| Standard-cell area | \- | 3,757.4 um2 | 3,506.7 um2 |
+| Placed cells (sign-off) | \- | 26,748 | 24,291 |
+| Utilization, sign-off / `make figures` | 52% to 56% | 54.16% / 53.75% | 52.81% / 52.39% |
+| Registers from the lane's `clk` pin, SS | \- | 297.0 to 350.1 ps | 296.3 to 356.4 ps |
+| Leaf spread | 85 ps, aim about 45 ps | 53.1 ps | 60.1 ps (one flop behind the ECO's clock split; without it about 49 ps) |
+| Clock skew, port skew (sign-off) | port skew 50 ps | 51.8 ps, 18.5 ps | 57.6 ps, 20.1 ps |
+| SLVT share | at most 32% | 9.14% | 10.07% |
+| Scan chains, longest | at most 500 flops | 16, 269 flops | 16, 269 flops; 56 links between clock groups (2,125) |
+| Power under the workload (sign-off) | \- | 55.99 mW | 56.03 mW |
+| Static IR drop, VDD | 1% | 0.40% | 0.43% |
+
 ## What is closed and what is open
 
 Closed: the specification, interface reference, physical plan, timing budgets
@@ -91,23 +136,37 @@ on the final databases. `make handoff` collects the hand-off views, and
 Open, with the items in `signoff/pending`:
 
 * The sign-off's IR check loads each lane on one row through its centre.
-  This is a tool item, and `make ir-top` stands in.
-* Hold at FF is thin at the top (+1.10 ps, `top-signoff-12`): the
-  delay-cell stage's full reroute took 3.9 ps of its 5 ps hold margin.
-* The lanes' scan outputs still limit the offset between the two levels'
-  means. The lane's own part of the path is 566 ps from its pin, 140 ps of
-  it wire from each chain's last flop, under a `scan_out` budget of 500 ps;
-  the top's repeaters on the feed-throughs were partly undone by the setup
-  repair after the tree. The balance moved the lanes and the top's
-  registers later together, and the top's latest register stands 1.2 ps
-  inside the 595 ps insertion limit, after one clock leaf was made SLVT by
-  the insertion stage. The fix at its cause (chain ends at their pins, a
-  700 ps budget) needs a lane build.
-* The leaf spreads miss their aims: lane 53.1 ps (about 45 ps aimed), top
-  62.6 ps (about 50 ps aimed); both are within the 85 ps limit.
-* The lane's files still count the `rst_n` bound from the reference
-  register's clock arrival, not from the pin; they are inputs of every lane
-  stage, and change with the lane's next build.
+  This is a tool item, and `make ir-top` stands in. Run again with
+  `signoff` 1.6d on release 1.0's databases built again from a clean clone
+  (`top-signoff-14`, beside the lane's own run `lane-signoff-13`), it reads
+  4.73% and 5.29% as at release; without the lane's run it leaves the
+  lanes' power out and passes (`ir-retry-1`, `top-signoff-13`), which is
+  no pass of the design (`runs/release-1.1.rst`, section 10).
+* Release 1.1's top is not built. In its build (`release-top-build-5`)
+  the global-route stage's hold repair ran for over an hour with no
+  progress line, inside incremental global routing after a hold buffer's
+  insertion, and the build was stopped; its cause is not found. So release 1.1 has no top database,
+  top sign-off, flat timing, idle ratio or hand-off, and its aims at the
+  top (hold buffers at most 5%, every flop within 580 ps at SS, the hold
+  margin at FF) are not yet reached (`runs/release-1.1.rst`).
+* Hold at FF is thin at the release 1.0 top (+1.10 ps, `top-signoff-12`):
+  the delay-cell stage's full reroute took 3.9 ps of its 5 ps hold margin.
+  The flow now gives that stage 8 ps, not yet run on a top.
+* On release 1.0 the lanes' scan outputs limit the offset between the two
+  levels' means, and the top's latest register stands 1.2 ps inside the
+  595 ps insertion limit after one clock leaf was made SLVT. Release 1.1's
+  lane fixes the path at its cause (each chain ends beside its `scan_out`
+  pin, a 750 ps budget, `doc/timing.rst` 5.3); the top that would take the
+  new offset is not built.
+* The leaf spreads miss their aims: release 1.0 lane 53.1 ps and top
+  62.6 ps, release 1.1 lane 60.1 ps (about 45 and 50 ps aimed), all within
+  the 85 ps limit. On release 1.1's lane one flop, `u_match/stage_start[26]`,
+  sits alone behind the buffer that the ECO's clock split put in front of
+  it and sets both that spread and the lane's latest register (356.4 ps by
+  `make figures`); a split that copies the leaf driver would keep its
+  arrival.
+* Release 1.0's lane files count the `rst_n` bound from the reference
+  register's clock arrival; release 1.1's count from the pin.
 * `duplicates --repo flow` still lists 9 pairs at `56e3de8` (25 at
   `4ce40a1`): the opening lines of stage scripts (variables, database,
   views, constraints), the two levels' `clock.tcl` settings (the top's is
@@ -121,7 +180,7 @@ Open, with the items in `signoff/pending`:
   lane, `--seed 1` on the top) pass; the draws may overlap, and windows
   that no draw reached were not checked.
 
-Run records: `runs/release-1.0.rst` (the release build), `runs/hyx_lane_clock_tree.rst`, `runs/hyx_lane_signoff.rst`,
+Run records: `runs/release-1.1.rst` (the release 1.1 lane build and the top's stall), `runs/release-1.0.rst` (the release build), `runs/hyx_lane_clock_tree.rst`, `runs/hyx_lane_signoff.rst`,
 `runs/hyx_top_clock_tree.rst` and `runs/hyx_top_route.rst`.
 
 ## Layout
