@@ -35,7 +35,7 @@ The clone was made at ``d978613`` with an empty build folder, on 8 threads
 * ``make signoff SIGNOFF_FLAGS=--record TOP_SIGNOFF_JOBS=12`` at
   ``d978613`` (16:50): the lane's stages (84 min) and its sign-off run,
   which failed one pin's slew (``lane-signoff-11``, section 4), beside the
-  top's stages, which were stopped by hand in the top's first ECO round;
+  top's stages, which were stopped in the top's first ECO round;
 * ``git pull`` to ``2770baa``, which changes ``flow/lib/hold.tcl``, an
   input of the lane's delay-cell stage and of the top's alone, and
   ``make signoff`` again (18:45): the lane's stages before the delay-cell
@@ -446,7 +446,9 @@ a hold buffer and the global router re-routing its nets before the next:
 same stage of ``release-top-build-4`` (the same flow and RTL, on the lane
 views before ``2770baa``) took 132 s, with 412 hold buffers in release
 1.0's. The stage reported no overflow outside the guided nets. Its cause
-was not found in the session's time, and the build was stopped with it.
+was not found in the session's time. The build was stopped after about
+100 minutes in that repair (the stage started at 19:15 and was stopped at
+20:57), to free the cores for the IR runs of section 10.
 No top database, sign-off run, flat timing, idle ratio or hand-off of
 release 1.1 exists; ``make handoff`` was not run.
 
@@ -485,7 +487,7 @@ Every run below is in ``runs/runs.csv``.
   before the machine stopped, and the release build runs them.
 * The second candidate build (``release-lane-build-4``,
   ``lane-signoff-11``, ``release-top-build-4``), section 4: lane SIGNOFF
-  FAIL on one scan input's slew; its top was stopped by hand in its first
+  FAIL on one scan input's slew; its top was stopped in its first
   ECO round.
 * The first views run after ``2770baa`` appended its figures to those of
   the run before in ``reports/6_final_figures.txt``, which the top's stages

@@ -104,10 +104,10 @@ lane-eco-4,2026-12-25,2ef36ca,hyx_lane,ECO,16.9,0.0,-7.7,,,,"ECO with split_cloc
 top-trial-4,2026-12-25,508041b+,hyx_top,ECO,,,,,,,"the ECO's balance with the 580 ps cap on a trial top of the new lane's views (scratch clone, no database kept): no target kept every register within 580 ps; one leaf of u_distributor/_2424_ lay 43 ps after its group's mean, at 589.4 ps, and that group has no pads of its own to lose; cause of a17ec6f (insertion stage acts over 580 ps, fails only over 595 ps)"
 release-lane-build-4,2026-12-25,d978613,hyx_lane,build,18.9,0.0,5.5,,0,3507,"second release 1.1 candidate: make signoff in a clean clone, 84 min of lane stages on 8 threads (5_route 1,861 s, 5_2_eco 1,620 s, 5_3_hold 1,067 s); ECO split 2 clock nets (7 sinks of clknet_2_0__leaf_u_match/_05343_, 1 of clknet_leaf_66_gclk_regs); delay-cell stage 96 cells, 11 drivers, 142 nets routed (touched), 0 violations; hold buffers 904 (2.53%); views session: registers 277.6 to 337.6 ps at SS (leaf spread 60.0 ps; the latest, u_match/stage_start[26], alone behind the split's BUFx8), SRAM pins 199.1 to 212.3 ps"
 lane-signoff-11,2026-12-25,d978613,hyx_lane,signoff,18.9,0.0,5.5,,0,3507,"whole run inside make signoff on release-lane-build-4, --record, 4 cores: SIGNOFF FAIL hyx_lane, 26 passed, failed: electrical (slew 340.5 ps at SS and 322.4 ps at TT, limit 320, on u_match/match_length[0] SI at the end of the 66 um scan link u_match/_00021_, whose driver the delay-cell stage had made SDFHx4, the strongest of its family; 391 ps on the ECO's wires); clocks passed (clock slew 51.2 ps, skew 57.5 ps, port skew 20.3 ps); utilization 52.81%, power 56.03 mW, IR 0.43%; cause of 2770baa"
-release-top-build-4,2026-12-25,d978613,hyx_top,build,,,,,,,"top stages of the second candidate on release-lane-build-4's views, stopped by hand in the first ECO round when the lane failed sign-off: tree stage and route done; first ECO balance: spread 77.5 ps expected from 128.9 ps, lanes +33.8 ps against the register mean (port slack out 129.8 ps), every register within 580 ps, 55 drivers moved; 657 hold buffers (1.73%) on the routed database"
+release-top-build-4,2026-12-25,d978613,hyx_top,build,,,,,,,"top stages of the second candidate on release-lane-build-4's views, stopped in the first ECO round when the lane failed sign-off: tree stage and route done; first ECO balance: spread 77.5 ps expected from 128.9 ps, lanes +33.8 ps against the register mean (port slack out 129.8 ps), every register within 580 ps, 55 drivers moved; 657 hold buffers (1.73%) on the routed database"
 release-lane-build-5,2026-12-25,33e27fd,hyx_lane,build,18.0,0.0,5.6,,0,3507,"the release 1.1 lane: the clean clone of release-lane-build-4 pulled to 2770baa and 33e27fd (runs/release-1.1.rst, section 1); stages before 5_3_hold current by their checksums; 5_3_hold 96 delay cells, 11 drivers, 1 slew buffer (BUFx4 before u_match/match_length[0] SI), 142 nets routed (touched), 0 violations, no pin over the slew or capacitance limit at SS or FF; hold buffers 904 (2.53%); views session registers 277.6 to 337.7 ps at SS; make figures: SLVT 10.07%, utilization 52.39%, insertion 296.34 to 356.44 ps, leaf spread 60.10 ps; make hold-classes: scan between groups 87, SRAM 24, port registers 260; make scan-shift: 16 chains, longest 269, 0 errors"
 lane-signoff-12,2026-12-25,33e27fd,hyx_lane,signoff,18.0,0.0,5.6,,0,3507,"whole run inside make signoff on release-lane-build-5, --record, 4 cores beside the top's stages: SIGNOFF PASS hyx_lane, 27 passed (lock not applicable in the clone); setup +18.0 ps SS, hold +5.56 ps FF, shift setup +948.7 ps; clock skew 57.6 ps, port skew 20.1 ps, clock slew 51.2 ps; utilization 52.81%; power 56.03 mW; IR 0.43% VDD, 0.32% VSS; drc 40 sampled windows"
-release-top-build-5,2026-12-25,33e27fd,hyx_top,build,,,,,,,"top stages of the release 1.1 build on release-lane-build-5's views, from the floorplan: tree stage registers 515.9 to 543.4 ps estimated, +5.7 ps from the lanes, port slack out 92.7 ps, 488 hold buffers (1.28%) after the tree's repair; global route: setup -77.1 ps SS, hold -46.1 ps FF (651 endpoints); the hold repair (repair_timing -hold) then ran for over an hour on one core inside incremental global routing after each inserted buffer (a gdb backtrace: RepairHold::makeHoldDelay, EstimateParasitics::updateParasitics, FastRouteCore::mazeRouteMSMD) with no progress line after iteration 0; stopped with the session's time"
+release-top-build-5,2026-12-25,33e27fd,hyx_top,build,,,,,,,"top stages of the release 1.1 build on release-lane-build-5's views, from the floorplan: tree stage registers 515.9 to 543.4 ps estimated, +5.7 ps from the lanes, port slack out 92.7 ps, 488 hold buffers (1.28%) after the tree's repair; global route: setup -77.1 ps SS, hold -46.1 ps FF (651 endpoints); the hold repair (repair_timing -hold) then ran for over an hour on one core inside incremental global routing after each inserted buffer (a gdb backtrace: RepairHold::makeHoldDelay, EstimateParasitics::updateParasitics, FastRouteCore::mazeRouteMSMD) with no progress line after iteration 0; stopped after about 100 min (the stage started at 19:15 and was stopped at 20:57) to free the cores for the IR runs"
 release-1.0-rebuild,2026-12-25,6573dee,both,build,20.4,0.0,1.1,,0,,"release 1.0's databases built again from a clean clone of 6573dee (make lane-final lane-views, make top-final, 8 threads, at low priority beside the release 1.1 build), for the before-and-after figures: the top's insertion stage again made one leaf driver SLVT with the latest register at 593.84 ps, hold buffers 3,389 (lane) and 3,736 (top) as release 1.0; make hold-classes with the script of f37f4b2 repeats hold-classes-1 with areas; signoff run --only slack,clocks,placement,size on both levels (folders of their own): lane setup +20.4 ps SS, hold +5.95 ps FF, skew 51.8 ps, port skew 18.5 ps, utilization 54.16%; top setup +7.2 ps, hold +1.10 ps FF, skew 60.0 ps, port skew 30.2 ps"
 ir-retry-1,2026-12-25,6573dee,hyx_top,signoff,,,,,,,"signoff run --only ir -j 4 on release-1.0-rebuild's top (folder of its own), with no lane run in the clone's build folder: PASS, drop/VDD 0.72443%, drop/VSS 0.67743%, and the note that nothing fails under the pending row hyx_top:ir; the lanes' power was left out without the lane's own run (see top-signoff-13 and top-signoff-14), so this was no pass of the design; the row, removed in 6d89d2c on this reading, is restored"
 top-signoff-13,2026-12-25,6573dee+,hyx_top,signoff,7.2,0.0,1.1,,0,4233,"whole run -j 12 on release-1.0-rebuild's top with the IR row removed, folder of its own and no lane run in the clone's build folder: SIGNOFF FAIL, 27 passed (ir among them, at 0.72% and 0.68%, with the lanes' power left out); failed: levels (hyx_lane: no run of its own has judged this GDS) and record (power_mw 42.657 against 266.62 recorded: the lanes' power comes from the lane's own run); both from the missing lane run, which lane-signoff-13 then made"
