@@ -18,6 +18,11 @@ set figures $build_dir/reports/${eco_out}_figures.txt
 # Extraction of the result
 # ----------------------------------------------------------------------------
 
+# HOLD_MARGIN raises the margin where every wire is routed again afterwards
+# (HOLD_REROUTE=all), since a new route moves each endpoint by a few ps. The
+# extraction session counts the endpoints under the same margin.
+set hold_fix_margin  [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 3}]
+
 # The extractor rewrites every wire that it reads, so the result is
 # extracted in a session of its own that writes the SPEF and its figures.
 if {[info exists ::env(HOLD_STEP)] && $::env(HOLD_STEP) eq "extract"} {
@@ -27,15 +32,12 @@ if {[info exists ::env(HOLD_STEP)] && $::env(HOLD_STEP) eq "extract"} {
   read_constraints_routed $build_dir/$eco_out.spef
   report_corner_slack $eco_out $corners $figures
   report_hold_share $eco_out $figures $hold_share_max
-  report_violations $eco_out [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 3}] $figures
+  report_violations $eco_out $hold_fix_margin $figures
   exit
 }
 
 file delete $figures
 
-# HOLD_MARGIN raises the margin where every wire is routed again afterwards
-# (HOLD_REROUTE=all), since a new route moves each endpoint by a few ps.
-set hold_fix_margin  [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 3}]
 set reroute          [expr {[info exists ::env(HOLD_REROUTE)] ? $::env(HOLD_REROUTE) : "touched"}]
 set setup_fix_margin 5
 set hold_fix_cells   $hold_cells
