@@ -113,3 +113,4 @@ ir-retry-1,2026-12-25,6573dee,hyx_top,signoff,,,,,,,"signoff run --only ir -j 4 
 top-signoff-13,2026-12-25,6573dee+,hyx_top,signoff,7.2,0.0,1.1,,0,4233,"whole run -j 12 on release-1.0-rebuild's top with the IR row removed, folder of its own and no lane run in the clone's build folder: SIGNOFF FAIL, 27 passed (ir among them, at 0.72% and 0.68%, with the lanes' power left out); failed: levels (hyx_lane: no run of its own has judged this GDS) and record (power_mw 42.657 against 266.62 recorded: the lanes' power comes from the lane's own run); both from the missing lane run, which lane-signoff-13 then made"
 lane-signoff-13,2026-12-25,6573dee+,hyx_lane,signoff,20.4,0.0,6.0,,0,3757,"whole run -j 12 on release-1.0-rebuild's lane (clone of 6573dee, pending emptied as in 6d89d2c), not recorded: SIGNOFF PASS hyx_lane, 28 passed, record 18 of 18 (every figure equals release 1.0's recorded one)"
 top-signoff-14,2026-12-25,6573dee+,hyx_top,signoff,7.2,0.0,1.1,,0,4233,"whole run -j 12 on release-1.0-rebuild's top after lane-signoff-13, with the IR row removed, not recorded: SIGNOFF FAIL hyx_top, 28 passed (levels and record 18 of 18 among them: every figure equals release 1.0's), failed: ir (drop/VDD 4.7279%, 33.1 mV at u_lane3 (277.164, 79.38); drop/VSS 5.2903%, as at release): the IR tool item stands, and its row is restored"
+lane-hold-7,2026-12-25,82ec5cc,hyx_lane,ECO,16.8,0.0,6.0,,0,3507,"delay-cell stage and its extraction with the hold margin set once (82ec5cc), on a copy of release-lane-build-5's 5_2_eco in a folder of its own, 8 threads: 5_3_hold.odb identical (cmp) to release-lane-build-5's and the same figure lines, so the release 1.1 lane stands for this commit too"
