@@ -70,4 +70,7 @@ set route_adjustment 0.25
 # the design is routed again in full after the repair on global route.
 # Overflow on any net but the tap net stops the run.
 set route_repair     full
+
+# Hold is repaired at global route too: the lane keeps these buffers.
+set route_hold_repair 1
 set overflow_limit   0

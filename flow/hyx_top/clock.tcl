@@ -114,3 +114,7 @@ set route_adjustment 0.25
 set overflow_limit   10
 
 set route_repair     incremental
+
+# The ECO's first round takes every hold buffer out and repairs hold on the
+# extracted wires, so global route repairs setup alone.
+set route_hold_repair 0

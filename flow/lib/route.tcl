@@ -104,12 +104,19 @@ foreach report $slack_reports {
 # With route_repair incremental, the repair runs only where a corner misses,
 # inside an incremental global route, so that the estimate follows every net
 # that it changes. With route_repair full, it always runs, and the design is
-# then routed again in full.
+# then routed again in full. A level whose ECO takes every hold buffer out
+# again sets route_hold_repair to 0: the stage then repairs setup alone,
+# since inside an incremental global route each hold buffer reroutes its
+# nets before the next one, and the top's 651 hold endpoints held that
+# repair for over 100 minutes (release-top-build-5).
 set incremental [expr {$route_repair eq "incremental"}]
 set repair [expr {!$incremental}]
 if {$incremental} {
   foreach corner $corners {
-    if {[sta::worst_slack -scene $corner -max] < 0 || [sta::worst_slack -scene $corner -min] < 0} {
+    if {[sta::worst_slack -scene $corner -max] < 0} {
+      set repair 1
+    }
+    if {$route_hold_repair && [sta::worst_slack -scene $corner -min] < 0} {
       set repair 1
     }
   }
@@ -119,7 +126,9 @@ if {$repair} {
     global_route -start_incremental
   }
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 20
-  repair_hold $hold_margin
+  if {$route_hold_repair} {
+    repair_hold $hold_margin
+  }
   legalize_placement
   if {$incremental} {
     file delete $congestion
