@@ -114,3 +114,6 @@ top-signoff-13,2026-12-25,6573dee+,hyx_top,signoff,7.2,0.0,1.1,,0,4233,"whole ru
 lane-signoff-13,2026-12-25,6573dee+,hyx_lane,signoff,20.4,0.0,6.0,,0,3757,"whole run -j 12 on release-1.0-rebuild's lane (clone of 6573dee, pending emptied as in 6d89d2c), not recorded: SIGNOFF PASS hyx_lane, 28 passed, record 18 of 18 (every figure equals release 1.0's recorded one)"
 top-signoff-14,2026-12-25,6573dee+,hyx_top,signoff,7.2,0.0,1.1,,0,4233,"whole run -j 12 on release-1.0-rebuild's top after lane-signoff-13, with the IR row removed, not recorded: SIGNOFF FAIL hyx_top, 28 passed (levels and record 18 of 18 among them: every figure equals release 1.0's), failed: ir (drop/VDD 4.7279%, 33.1 mV at u_lane3 (277.164, 79.38); drop/VSS 5.2903%, as at release): the IR tool item stands, and its row is restored"
 lane-hold-7,2026-12-25,82ec5cc,hyx_lane,ECO,16.8,0.0,6.0,,0,3507,"delay-cell stage and its extraction with the hold margin set once (82ec5cc), on a copy of release-lane-build-5's 5_2_eco in a folder of its own, 8 threads: 5_3_hold.odb identical (cmp) to release-lane-build-5's and the same figure lines, so the release 1.1 lane stands for this commit too"
+top-grt-3,2026-12-25,33e27fd,hyx_top,global route,-77.1,-174.1,-46.1,0,,,"release-top-build-5's 5_1_grt run again on its 4_cts.odb in a folder of its own (8 threads): the same lines as the build (setup -77.1 ps SS, hold -46.1 ps FF, 651 hold endpoints, first line of the hold repair only); two gdb backtraces 5 s apart both in RepairHold::makeHoldDelay, EstimateParasitics::updateParasitics, GlobalRouter::updateDirtyRoutes, FastRouteCore::run, mazeRouteMSMD; stopped about 4 minutes into the hold repair"
+top-grt-4,2026-12-25,33e27fd,hyx_top,global route,-77.1,-174.1,-46.1,0,,,"probe on release-top-build-5's 4_cts.odb (4 threads, folder of its own): global route, global-route parasitics, hold paths read at FF and SS, no repair. Worst FF hold path u_rescan/read_word[0] to u_blockbuf/cmd_swap: clock at the launch flop 275.4 ps, at the capture flop 370.3 ps, data 50.0 ps; the 651 FF hold endpoints by unit pair: u_stitch to u_stitch 446, u_stats to u_regs 46, u_rescan to u_rescan 24, u_stitch to u_outq 20, the rest 115; the tree stage's placement estimate had read hold -3.0 ps at FF after its repair. The global-route stage's hold buffers are all taken out by the ECO's first round (flow/hyx_top/eco.tcl), so the stage need not repair hold"
+top-trial-5,2026-12-25,73973de,hyx_top,ECO,26.6,0.0,1.7,,,,"top stages from 5_1_grt on release-top-build-5's 4_cts.odb (release 1.1 lane views of 33e27fd), 6 threads, folder of its own: 5_1_grt 87 s (setup repair alone, SS setup +0.1 ps after it), 5_2_route 784 s and 0 violations, first ECO round 986 hold buffers (2.55%), second 1,091 (2.81%; SS setup -12.8 ps, hold -13.7 SS / -14.3 FF ps on its extraction), 5_5_hold 971 s; 5_7_insertion failed: 9 registers over 580 ps at SS, latest u_distributor/in_last 602.2 ps, all behind the ECO's clock-split buffers clkbuf_split_0 (8 far sinks of a port-register leaf) and clkbuf_split_3 (1); with both made SLVT the latest stayed at 595.07 ps, over 595 ps; setup +26.6 ps SS, hold +7.4 SS / +1.7 FF ps"

@@ -103,7 +103,34 @@ global_route -start_incremental
 # comes ahead of the balance, which then sees the new arrivals: split after
 # it, the far sinks of the port registers' leaves arrived 25 to 30 ps after
 # the rest (top-trial-1).
+set split_before [lmap inst [$block getInsts] {expr {[string match clkbuf_split_* [$inst getName]] ? [$inst getName] : [continue]}}]
 puts "clock leaves split: [split_clock_leaves $clock_slew_eco $clock_split_buffer]"
+
+# A split buffer behind the leaf's driver adds a stage: on the release 1.1
+# lanes the eight far sinks of one port-register leaf then arrived at up
+# to 602.2 ps at SS after the hold stage, over the 595 ps limit, since the
+# balance reads the new net without wires (top-trial-5). Where the leaf's
+# driver is a buffer, the split buffer takes its input from that buffer's
+# input instead, in parallel with it, so that the far sinks keep the
+# leaf's number of stages. Behind a gate or an inverter the split stays a
+# stage.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match clkbuf_split_* $name] || $name in $split_before} {
+    continue
+  }
+  set input [$inst findITerm A]
+  set leaf_driver [net_driver [$input getNet]]
+  set driver_master [[$leaf_driver getMaster] getName]
+  if {![string match BUF* $driver_master]} {
+    puts "split $name stays behind $driver_master [$leaf_driver getName]"
+    continue
+  }
+  set upstream [[$leaf_driver findITerm A] getNet]
+  $input disconnect
+  $input connect $upstream
+  puts "split $name in parallel with [$leaf_driver getName], from [$upstream getName]"
+}
 
 # ----------------------------------------------------------------------------
 # Register groups and lanes balanced on the extracted wires
