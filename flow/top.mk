@@ -67,8 +67,10 @@ $(TOP)/5_3_eco.odb: $(TOP)/5_2_eco.sum
 # own count did not; the ECO rounds' full reroute had left none. The margins
 # cover the amount by which the full reroute moves each endpoint: the worst
 # setup endpoint by 11.1 ps in top-hold-2, and hold at FF by 3.9 ps in the
-# release 1.0 build, which left +1.10 ps of a 5 ps margin.
-TOP_HOLD := $(TOP_ENV) HOLD_MARGIN=8 SETUP_MARGIN=15 HOLD_REROUTE=all ECO_IN=5_3_eco ECO_OUT=5_5_hold
+# release 1.0 build, which left +1.10 ps of a 5 ps margin. SLEW_FIX_PORTS
+# buffers the long nets from the top's input pins, which the full reroute
+# moved most (flow/lib/hold.tcl).
+TOP_HOLD := $(TOP_ENV) HOLD_MARGIN=8 SETUP_MARGIN=15 HOLD_REROUTE=all SLEW_FIX_PORTS=1 ECO_IN=5_3_eco ECO_OUT=5_5_hold
 
 $(TOP)/5_5_hold.sum: $(TOP)/5_3_eco.odb FORCE
 	$(call checksum,$< $(TOP_TIMING) $(LANE_FIGURES) $(TOP_SDC) flow/lib/hold.tcl $(TOP_BACKEND),$(TOP_HOLD))

@@ -117,3 +117,4 @@ lane-hold-7,2026-12-25,82ec5cc,hyx_lane,ECO,16.8,0.0,6.0,,0,3507,"delay-cell sta
 top-grt-3,2026-12-25,33e27fd,hyx_top,global route,-77.1,-174.1,-46.1,0,,,"release-top-build-5's 5_1_grt run again on its 4_cts.odb in a folder of its own (8 threads): the same lines as the build (setup -77.1 ps SS, hold -46.1 ps FF, 651 hold endpoints, first line of the hold repair only); two gdb backtraces 5 s apart both in RepairHold::makeHoldDelay, EstimateParasitics::updateParasitics, GlobalRouter::updateDirtyRoutes, FastRouteCore::run, mazeRouteMSMD; stopped about 4 minutes into the hold repair"
 top-grt-4,2026-12-25,33e27fd,hyx_top,global route,-77.1,-174.1,-46.1,0,,,"probe on release-top-build-5's 4_cts.odb (4 threads, folder of its own): global route, global-route parasitics, hold paths read at FF and SS, no repair. Worst FF hold path u_rescan/read_word[0] to u_blockbuf/cmd_swap: clock at the launch flop 275.4 ps, at the capture flop 370.3 ps, data 50.0 ps; the 651 FF hold endpoints by unit pair: u_stitch to u_stitch 446, u_stats to u_regs 46, u_rescan to u_rescan 24, u_stitch to u_outq 20, the rest 115; the tree stage's placement estimate had read hold -3.0 ps at FF after its repair. The global-route stage's hold buffers are all taken out by the ECO's first round (flow/hyx_top/eco.tcl), so the stage need not repair hold"
 top-trial-5,2026-12-25,73973de,hyx_top,ECO,26.6,0.0,1.7,,,,"top stages from 5_1_grt on release-top-build-5's 4_cts.odb (release 1.1 lane views of 33e27fd), 6 threads, folder of its own: 5_1_grt 87 s (setup repair alone, SS setup +0.1 ps after it), 5_2_route 784 s and 0 violations, first ECO round 986 hold buffers (2.55%), second 1,091 (2.81%; SS setup -12.8 ps, hold -13.7 SS / -14.3 FF ps on its extraction), 5_5_hold 971 s; 5_7_insertion failed: 9 registers over 580 ps at SS, latest u_distributor/in_last 602.2 ps, all behind the ECO's clock-split buffers clkbuf_split_0 (8 far sinks of a port-register leaf) and clkbuf_split_3 (1); with both made SLVT the latest stayed at 595.07 ps, over 595 ps; setup +26.6 ps SS, hold +7.4 SS / +1.7 FF ps"
+top-trial-6,2026-12-26,ad34393,hyx_top,insertion,14.5,0.0,-1.0,,,,"top-trial-5's folder from its routed database on with ad34393's ECO (clock-split buffer in parallel with a buffer leaf driver), 6 threads: first ECO round split 4 leaves, all 4 put in parallel with their drivers, 915 hold buffers (2.37%); second round 1,049 (2.71%), setup -160.0 ps at SS on its extraction on s_axis_tlast to u_power/s_axis_tready through 4 of the round's delay cells; 5_5_hold setup +14.5 ps SS, hold +7.4 SS / -1.0 FF ps (its full reroute), 1,315 hold buffers (3.11%); 5_7_insertion: 1 register over 580 ps (580.04 ps), one split buffer made SLVT and kept, latest register 579.65 ps, hold at FF -1.0 ps as before it"

@@ -219,6 +219,70 @@ set resized 0
 set buffered 0
 set slew_fix_buffer BUFx4_ASAP7_75t_L
 set dbu [$block getDbUnitsPerMicron]
+
+# A wire that the strongest driver leaves over the limit takes a buffer
+# halfway between the driver at (dx, dy) and the load pins over: on the
+# second release 1.1 lane build, the 66 um scan link u_match/_00021_ read
+# 391 ps at SS on the ECO's wires and 340 ps behind SDFHx4, the strongest of
+# its family (lane-signoff-11).
+proc buffer_slew_loads {pin_name over dx dy} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach load $over {
+    lassign [[sta::sta_to_db_pin [get_pins $load]] getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set location [list [expr {($dx + $sum_x / [llength $over]) / 2.0 / $::dbu}] \
+    [expr {($dy + $sum_y / [llength $over]) / 2.0 / $::dbu}]]
+  set buffer_name slew_fix_$::buffered
+  insert_buffer -buffer_cell [lindex [get_lib_cells */$::slew_fix_buffer] 0] -load_pins [get_pins $over] \
+    -location $location -buffer_name $buffer_name -net_name ${buffer_name}_net
+  incr ::buffered
+  set line [format "slew fix %-48s buffer %s at (%.1f, %.1f) um for %d pins" $pin_name $::slew_fix_buffer \
+    {*}$location [llength $over]]
+  puts $line
+  lappend ::lines $line
+}
+
+# With SLEW_FIX_PORTS=1 the load pins of a net that an input port drives
+# take that buffer, from the port's pin, where they read over half the
+# limit at SS: no cell in the stage drives them, and the full reroute
+# after the stage moved the top's scan_in[39], 186 um from its pin on the
+# south edge to its first buffer, from 231.1 to 334.5 ps at SS
+# (top-signoff-15), while its other port nets moved by 16 ps at most. The
+# lane's release 1.1 build ran without it.
+set slew_fix_ports [expr {[info exists ::env(SLEW_FIX_PORTS)] && $::env(SLEW_FIX_PORTS)}]
+set port_slew_limit [expr {0.5 * 320}]
+if {$slew_fix_ports} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  foreach port [get_ports -filter "direction==input"] {
+    set port_name [get_full_name $port]
+    set net [get_nets -quiet $port_name]
+    if {$port_name in $clock_ports || [llength $net] != 1} {
+      continue
+    }
+    set over {}
+    foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+      foreach property {slew_max_rise slew_max_fall} {
+        set slew [get_property $load $property]
+        if {$slew ne "" && $slew > $port_slew_limit && [get_full_name $load] ni $over} {
+          lappend over [get_full_name $load]
+        }
+      }
+    }
+    if {[llength $over] > 0} {
+      lassign [[$block findBTerm $port_name] getFirstPinLocation] found dx dy
+      buffer_slew_loads $port_name $over $dx $dy
+    }
+  }
+}
+
 foreach pin_name [slew_violators] {
   set pin [get_pins -quiet $pin_name]
   if {[llength $pin] == 0} {
@@ -253,33 +317,12 @@ foreach pin_name [slew_violators] {
   puts $line
   lappend lines $line
 
-  # A wire that the strongest driver leaves over the limit takes a buffer
-  # halfway between the driver and the load pins still over: on the second
-  # release 1.1 lane build, the 66 um scan link u_match/_00021_ read 391 ps
-  # at SS on the ECO's wires and 340 ps behind SDFHx4, the strongest of its
-  # family (lane-signoff-11).
   set over [lmap load [slew_violators] {
     expr {$load in $net_pins && [get_property [get_pins $load] direction] eq "input" ? $load : [continue]}
   }]
   if {[llength $over] > 0} {
     lassign [[sta::sta_to_db_pin [lindex $driver 0]] getAvgXY] found dx dy
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach load $over {
-      lassign [[sta::sta_to_db_pin [get_pins $load]] getAvgXY] found x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-    }
-    set location [list [expr {($dx + $sum_x / [llength $over]) / 2.0 / $dbu}] \
-      [expr {($dy + $sum_y / [llength $over]) / 2.0 / $dbu}]]
-    set buffer_name slew_fix_$buffered
-    insert_buffer -buffer_cell [lindex [get_lib_cells */$slew_fix_buffer] 0] -load_pins [get_pins $over] \
-      -location $location -buffer_name $buffer_name -net_name ${buffer_name}_net
-    incr buffered
-    set line [format "slew fix %-48s buffer %s at (%.1f, %.1f) um for %d pins" $pin_name $slew_fix_buffer \
-      {*}$location [llength $over]]
-    puts $line
-    lappend lines $line
+    buffer_slew_loads $pin_name $over $dx $dy
   }
 }
 # The tighter limit stays in this session only; the figures are taken in
