@@ -95,15 +95,32 @@ $(TOP)/5_7_insertion.sum: $(TOP)/5_5_hold.odb FORCE
 $(TOP)/5_7_insertion.odb: $(TOP)/5_7_insertion.sum
 	$(call timed,5_7_insertion,$(TOP_INSERTION) openroad -no_init -exit flow/hyx_top/insertion.tcl)
 
+# Delay cells on the hold misses that the delay-cell stage's full reroute
+# leaves, with the nets that they touch routed alone. On release 1.1 that
+# reroute took one scan input from over 8 ps to -0.23 ps at SS in sign-off
+# (top-signoff-16). The insertion stage's database is extracted first,
+# since the stage reads the SPEF of its input, and the clocks and the
+# cells on them stay as that stage left them.
+TOP_HOLD_LAST := $(TOP_ENV) HOLD_MARGIN=3 HOLD_REROUTE=touched ECO_IN=5_7_insertion ECO_OUT=5_8_hold
+
+$(TOP)/5_8_hold.sum: $(TOP)/5_7_insertion.odb FORCE
+	$(call checksum,$< $(TOP_TIMING) $(LANE_FIGURES) $(TOP_SDC) flow/lib/hold.tcl $(TOP_BACKEND),$(TOP_HOLD_LAST))
+
+$(TOP)/5_8_hold.odb: $(TOP)/5_8_hold.sum
+	$(call timed,5_7_extract,$(TOP_ENV) HOLD_STEP=extract ECO_IN=5_7_insertion ECO_OUT=5_7_insertion \
+	  openroad -no_init -exit flow/lib/hold.tcl)
+	$(call timed,5_8_hold,$(TOP_HOLD_LAST) openroad -no_init -exit flow/lib/hold.tcl)
+	$(call timed,5_9_extract,$(TOP_HOLD_LAST) HOLD_STEP=extract openroad -no_init -exit flow/lib/hold.tcl)
+
 # ----------------------------------------------------------------------------
 # Top finish and GDS
 # ----------------------------------------------------------------------------
 
-$(TOP)/6_final.sum: $(TOP)/5_7_insertion.odb FORCE
+$(TOP)/6_final.sum: $(TOP)/5_8_hold.odb FORCE
 	$(call checksum,$< flow/lib/finish.tcl flow/hyx_top/setup.tcl,)
 
 $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v &: $(TOP)/6_final.sum
-	$(call timed,6_final,$(TOP_ENV) ROUTED_DB=5_7_insertion.odb openroad -no_init -exit flow/lib/finish.tcl)
+	$(call timed,6_final,$(TOP_ENV) ROUTED_DB=5_8_hold.odb openroad -no_init -exit flow/lib/finish.tcl)
 
 # The lane's LEF and GDS are merged into the stream in place of its abstract.
 $(TOP)/6_final.gds: $(TOP)/6_final.def $(LANE)/hyx_lane.lef $(LANE)/6_final.gds flow/lib/stream.py
@@ -124,10 +141,11 @@ top-route:   $(TOP)/5_route.odb
 top-eco:     $(TOP)/5_3_eco.odb
 top-hold:    $(TOP)/5_5_hold.odb
 top-insertion: $(TOP)/5_7_insertion.odb
+top-hold-last: $(TOP)/5_8_hold.odb
 top-final:   $(TOP)/6_final.odb $(TOP)/6_final.gds
 top-figures: $(TOP)/reports/6_final_figures.txt
 
-.PHONY: top-cts top-grt top-route top-eco top-hold top-insertion top-final top-figures
+.PHONY: top-cts top-grt top-route top-eco top-hold top-insertion top-hold-last top-final top-figures
 
 
 # ----------------------------------------------------------------------------

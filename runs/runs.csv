@@ -118,3 +118,10 @@ top-grt-3,2026-12-25,33e27fd,hyx_top,global route,-77.1,-174.1,-46.1,0,,,"releas
 top-grt-4,2026-12-25,33e27fd,hyx_top,global route,-77.1,-174.1,-46.1,0,,,"probe on release-top-build-5's 4_cts.odb (4 threads, folder of its own): global route, global-route parasitics, hold paths read at FF and SS, no repair. Worst FF hold path u_rescan/read_word[0] to u_blockbuf/cmd_swap: clock at the launch flop 275.4 ps, at the capture flop 370.3 ps, data 50.0 ps; the 651 FF hold endpoints by unit pair: u_stitch to u_stitch 446, u_stats to u_regs 46, u_rescan to u_rescan 24, u_stitch to u_outq 20, the rest 115; the tree stage's placement estimate had read hold -3.0 ps at FF after its repair. The global-route stage's hold buffers are all taken out by the ECO's first round (flow/hyx_top/eco.tcl), so the stage need not repair hold"
 top-trial-5,2026-12-25,73973de,hyx_top,ECO,26.6,0.0,1.7,,,,"top stages from 5_1_grt on release-top-build-5's 4_cts.odb (release 1.1 lane views of 33e27fd), 6 threads, folder of its own: 5_1_grt 87 s (setup repair alone, SS setup +0.1 ps after it), 5_2_route 784 s and 0 violations, first ECO round 986 hold buffers (2.55%), second 1,091 (2.81%; SS setup -12.8 ps, hold -13.7 SS / -14.3 FF ps on its extraction), 5_5_hold 971 s; 5_7_insertion failed: 9 registers over 580 ps at SS, latest u_distributor/in_last 602.2 ps, all behind the ECO's clock-split buffers clkbuf_split_0 (8 far sinks of a port-register leaf) and clkbuf_split_3 (1); with both made SLVT the latest stayed at 595.07 ps, over 595 ps; setup +26.6 ps SS, hold +7.4 SS / +1.7 FF ps"
 top-trial-6,2026-12-26,ad34393,hyx_top,insertion,14.5,0.0,-1.0,,,,"top-trial-5's folder from its routed database on with ad34393's ECO (clock-split buffer in parallel with a buffer leaf driver), 6 threads: first ECO round split 4 leaves, all 4 put in parallel with their drivers, 915 hold buffers (2.37%); second round 1,049 (2.71%), setup -160.0 ps at SS on its extraction on s_axis_tlast to u_power/s_axis_tready through 4 of the round's delay cells; 5_5_hold setup +14.5 ps SS, hold +7.4 SS / -1.0 FF ps (its full reroute), 1,315 hold buffers (3.11%); 5_7_insertion: 1 register over 580 ps (580.04 ps), one split buffer made SLVT and kept, latest register 579.65 ps, hold at FF -1.0 ps as before it"
+release-lane-build-6,2026-12-25,73973de,hyx_lane,build,18.0,0.0,5.56,,0,3507,"release 1.1 build from a clean clone of 73973de with an empty build folder, make signoff SIGNOFF_FLAGS=--record TOP_SIGNOFF_JOBS=12 on 8 threads (22:44): lane stages to its views, the same figures as release-lane-build-5 (lane-signoff-14)"
+lane-signoff-14,2026-12-26,73973de,hyx_lane,signoff,18.0,0.0,5.56,,0,3507,"inside make signoff with --record, 4 cores beside the top's stages: SIGNOFF PASS hyx_lane, 27 passed; setup_slack_ns 0.018006, hold_slack_ns 0.005559, power 56.035 mW, cell area 3,506.7 um2, as lane-signoff-12"
+release-top-build-6,2026-12-26,ad34393,hyx_top,build,17.6,0.0,3.7,0,,3988,"top stages of the same build: through 5_1_grt at 73973de (global route 95 s, setup repair alone: SS setup -66.7 -> +14.5 ps), then git pull to ad34393 (flow/hyx_top/eco.tcl, an input of the ECO rounds and later only) before the ECO: split buffers put in parallel with their buffer drivers (4 in the first round, 1 in the second, which has no balance), hold buffers 1,152 (2.97%) and 1,193 (3.07%) after the rounds, 1,406 (3.37%) after 5_5_hold; 5_5_hold SS setup +17.6, hold +8.9 SS / +3.7 FF ps, one pin over the slew limit on its extraction; 5_7_insertion: 2 registers over 580 ps (582.05 ps) behind the second round's split buffer, made SLVT, latest register 572.46 ps"
+top-signoff-15,2026-12-26,ad34393,hyx_top,signoff,17.6,0.0,3.72,,0,3988,"inside make signoff, -j 12, --record, on release-top-build-6: SIGNOFF FAIL hyx_top (not signed off): 26 passed; failed: electrical; open: ir. slew/func/SS and slew/shift/SS: 1 pin over, wire2822/A 0.3345 ns (at most 0.32): the net from input port scan_in[39] at (182.5, 0.2) um to its first buffer at (216.4, 152.1) um, 231.1 ps at SS on 5_3_eco's extraction and 334.5 ps after the delay-cell stage's full reroute; ir open as before (4.7316% VDD, 5.2944% VSS at u_lane3); power 266.78 mW; make was stopped after the run, before its checks"
+release-top-build-7,2026-12-26,2ca7f7c,hyx_top,build,17.0,0.0,0.1,0,,3988,"the same build after git pull to 2ca7f7c (flow/lib/hold.tcl and flow/top.mk: SLEW_FIX_PORTS): the lane's 5_3_hold ran again and gave its database byte for byte, so no later lane stage and no top stage before 5_5_hold ran; 5_5_hold put BUFx4 buffers on scan_in[39], [61], [47] and [45] from their pins, 1,406 hold buffers (3.37%); on its extraction setup +17.0 ps SS, hold +0.1 SS / +0.7 FF ps, no pin over the slew limit; 5_7_insertion: 4 registers over 580 ps (584.06 ps) behind the second ECO round's split buffer, made SLVT, latest register 573.43 ps"
+lane-signoff-15,2026-12-26,2ca7f7c,hyx_lane,signoff,18.0,0.0,5.56,,0,3507,"inside make signoff with --record, 4 cores: SIGNOFF PASS hyx_lane, 27 passed, the same figures as lane-signoff-14"
+top-signoff-16,2026-12-26,2ca7f7c,hyx_top,signoff,17.0,0.0,-0.23,,0,3988,"inside make signoff, -j 12, --record, on release-top-build-7: SIGNOFF FAIL hyx_top (not signed off): 26 passed; failed: slack; open: ir. electrical passed (13 of 13); hold/func/SS and hold/shift/SS -0.000234 ns, scan_in[73] to u_stitch/fetch_offset[0] SI, 1 of 12,345 endpoints; make was stopped after the run, before its checks"
