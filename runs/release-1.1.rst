@@ -428,29 +428,111 @@ flops at most on ``clk``, 2 of 91 on ``hclk``), registers 531.3 to
 7. The top of release 1.1
 =========================
 
-The top's stages ran from the floorplan on the release lane's views
-(``release-top-build-5``). The tree stage balanced its registers 515.9 to
-543.4 ps on estimates, +5.7 ps from the lanes, with port slack out of
-92.7 ps, and the repair after it left 488 hold buffers (1.28%). At global
-route the stage read setup -77.1 ps at SS and hold -46.1 ps at FF over 651
-endpoints; its setup repair ended at +0.1 ps, and its hold repair printed
-its first line and then none for over an hour, on one core::
+Four changes to the top's flow came out of the top's builds on the
+release lane's views. Each is a cause read from the build's own lines, and
+each went into the release build before the stage that it changes
+(section 1).
+
+7.1 The global-route stage's hold repair
+----------------------------------------
+
+In the first release build (``release-top-build-5``, ``33e27fd``) the
+global-route stage read setup -77.1 ps at SS and hold -46.1 ps at FF over
+651 endpoints, repaired setup to +0.1 ps, and then printed the first line
+of its hold repair and none after it for about 100 minutes, on one core::
 
     [INFO RSZ-0046] Found 651 endpoints with hold violations.
             0 |       0 |       0 |            0 |    +0.0% | -46.094 | -6518.910 | u_blockbuf/cmd_swap$_DFF_P_/D
 
-A backtrace taken with ``gdb`` during the stall shows the repair inserting
-a hold buffer and the global router re-routing its nets before the next:
-``RepairHold::makeHoldDelay``, ``EstimateParasitics::updateParasitics``,
-``GlobalRouter::updateDirtyRoutes``, ``FastRouteCore::mazeRouteMSMD``. The
-same stage of ``release-top-build-4`` (the same flow and RTL, on the lane
-views before ``2770baa``) took 132 s, with 412 hold buffers in release
-1.0's. The stage reported no overflow outside the guided nets. Its cause
-was not found in the session's time. The build was stopped after about
-100 minutes in that repair (the stage started at 19:15 and was stopped at
-20:57), to free the cores for the IR runs of section 10.
-No top database, sign-off run, flat timing, idle ratio or hand-off of
-release 1.1 exists; ``make handoff`` was not run.
+The stage run again on that build's ``4_cts.odb`` in a folder of its own
+(``top-grt-3``) gave the same lines, and two ``gdb`` backtraces 5 s apart
+both stood in ``RepairHold::makeHoldDelay``,
+``EstimateParasitics::updateParasitics``,
+``GlobalRouter::updateDirtyRoutes``, ``FastRouteCore::run`` and
+``mazeRouteMSMD``: inside ``global_route -start_incremental`` every hold
+buffer reroutes its nets before the next one is chosen. A probe on the
+same database (``top-grt-4``: global route and its parasitics, no repair)
+read where the misses lie. The worst path at FF, from
+``u_rescan/read_word[0]`` to ``u_blockbuf/cmd_swap``, has 50.0 ps of data
+between clock arrivals of 275.4 and 370.3 ps; by units, 446 of the 651
+endpoints lie within ``u_stitch``, 46 between ``u_stats`` and ``u_regs``,
+24 within ``u_rescan`` and 20 from ``u_stitch`` to ``u_outq``. The tree
+stage's placement estimate had read hold -3.0 ps at FF after its own
+repair, so these misses come from the clock tree's global-route wires
+against its estimate, which the ECO's balance on the extracted wires
+addresses.
+
+The first ECO round takes every hold buffer of the tree and route stages
+out and repairs hold again on the extracted wires
+(``flow/hyx_top/eco.tcl``), so the global-route stage's hold buffers were
+never kept. The top's global-route stage now repairs setup alone
+(``route_hold_repair`` 0 in ``flow/hyx_top/clock.tcl``; the lane keeps its
+repair, ``73973de``). On the same database (``top-trial-5``) the stage
+took 87 s, and in the release build 95 s.
+
+7.2 The ECO's clock split
+-------------------------
+
+``top-trial-5`` then ran the top's later stages on that database. Its
+insertion stage failed::
+
+    insertion: 9 registers over 580 ps at SS
+    5_7_insertion insertion: 2 leaf drivers made SLVT, latest register 595.07 ps at SS against 595 ps
+    Error: insertion.tcl, 135 insertion: 1 registers stay over 595 ps
+
+All nine registers (``u_distributor/in_last`` at 602.2 ps the latest) sat
+behind the buffers that the first ECO round's clock split
+(``split_clock_leaves``) put in front of the far sinks of two leaves. Each
+such buffer adds a stage, and the balance that follows the split reads the
+new nets without wires until the reroute, so it saw them early. Where a
+leaf's driver is a buffer, the split buffer now takes that driver's input
+instead, in parallel with it, so that the far sinks keep the leaf's
+number of stages; behind a gate or an inverter the split stays a stage
+(``ad34393``, ``flow/hyx_top/eco.tcl``). In the release build the first
+round split four nets and put all four in parallel with their drivers.
+The second round, which has no balance, split one more net, behind the
+first round's split buffer, and its four registers came to 580.99 to
+584.06 ps; the insertion stage made that one buffer SLVT and left the
+latest register at 573.43 ps. That is why the insertion stage still acts.
+
+7.3 Slew on the top's input pins
+--------------------------------
+
+The first top sign-off of the release build (``top-signoff-15``) failed one
+pin's slew::
+
+    fail slew/func/SS: 1 pins over; worst wire2822/A 0.3345 ns (at most 0.32)
+
+``wire2822`` is the first buffer on ``scan_in[39]``, 186 um from its pin at
+(182.5, 0.2) um on the south edge. On the second ECO round's extraction
+that load read 231.1 ps; the delay-cell stage's full reroute took it to
+334.5 ps, while no other input pin's load moved by more than 16 ps. The
+stage's slew step changes drivers, and a net from an input port has none
+in the design. With ``SLEW_FIX_PORTS=1`` (the top's delay-cell stage) the
+loads of an input port's net that read over half the limit, 160 ps, at SS
+take a BUFx4 halfway from the pin (``2ca7f7c``, ``flow/lib/hold.tcl``): in
+the release build ``scan_in[39]``, ``[61]``, ``[47]`` and ``[45]``
+(231.1, 203.7, 189.7 and 171.9 ps on the second round's extraction). The
+lane's release build ran without it, and its delay-cell stage gave its
+database byte for byte again after the change.
+
+7.4 Hold after the full reroute
+-------------------------------
+
+With those buffers the delay-cell stage ended at setup +17.0 ps at SS and
+hold +0.1 ps at SS and +0.7 ps at FF on its extraction, having repaired to
+an 8 ps margin: the full reroute took the rest. The second top sign-off
+(``top-signoff-16``) then failed hold by 0.23 ps on one scan input::
+
+    fail hold/func/SS: -0.000234 ns (at least 0), scan_in[73] to u_stitch/fetch_offset[0]$_DFFE_PP_/SI; 1 of 12345 endpoints miss, by 0.000234 ns in all
+
+The top now runs the delay-cell stage once more on the insertion stage's
+database, with a 3 ps margin and only the nets that it touches routed
+again (``5_8_hold``, ``32be5d5``, ``flow/top.mk``), as the lane's stage
+does; the insertion stage's database is extracted first, since the stage
+reads the SPEF of its input. The full reroute stays in the first pass,
+since routing the touched nets alone there left 12 M6 spacing violations
+beside the H-tree's root (``top-hold-1``).
 
 8. Failed and partial attempts
 ==============================

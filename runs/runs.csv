@@ -125,3 +125,4 @@ top-signoff-15,2026-12-26,ad34393,hyx_top,signoff,17.6,0.0,3.72,,0,3988,"inside 
 release-top-build-7,2026-12-26,2ca7f7c,hyx_top,build,17.0,0.0,0.1,0,,3988,"the same build after git pull to 2ca7f7c (flow/lib/hold.tcl and flow/top.mk: SLEW_FIX_PORTS): the lane's 5_3_hold ran again and gave its database byte for byte, so no later lane stage and no top stage before 5_5_hold ran; 5_5_hold put BUFx4 buffers on scan_in[39], [61], [47] and [45] from their pins, 1,406 hold buffers (3.37%); on its extraction setup +17.0 ps SS, hold +0.1 SS / +0.7 FF ps, no pin over the slew limit; 5_7_insertion: 4 registers over 580 ps (584.06 ps) behind the second ECO round's split buffer, made SLVT, latest register 573.43 ps"
 lane-signoff-15,2026-12-26,2ca7f7c,hyx_lane,signoff,18.0,0.0,5.56,,0,3507,"inside make signoff with --record, 4 cores: SIGNOFF PASS hyx_lane, 27 passed, the same figures as lane-signoff-14"
 top-signoff-16,2026-12-26,2ca7f7c,hyx_top,signoff,17.0,0.0,-0.23,,0,3988,"inside make signoff, -j 12, --record, on release-top-build-7: SIGNOFF FAIL hyx_top (not signed off): 26 passed; failed: slack; open: ir. electrical passed (13 of 13); hold/func/SS and hold/shift/SS -0.000234 ns, scan_in[73] to u_stitch/fetch_offset[0] SI, 1 of 12,345 endpoints; make was stopped after the run, before its checks"
+release-top-build-8,2026-12-26,32be5d5,hyx_top,build,16.8,0.0,3.7,0,,3989,"the same build after git pull to 32be5d5 (flow/top.mk: 5_8_hold, the last delay-cell stage, touched nets routed alone): 5_7_extract 54 s, 5_8_hold 450 s (2 delay cells, 46 nets routed, 0 violations), setup +16.8 ps SS, hold +10.3 SS / +3.7 FF ps on its extraction, 1,408 hold buffers (3.37%); one pin over the slew limit: slew_fix_07550/Y 321.4 ps at SS, the stage's second BUFx4 (then BUFx5) behind the TIELO on u_lane0's 129 link_in pins, which the slew step had buffered in 5_5_hold and again here; make stopped before the top's sign-off run"

@@ -296,6 +296,14 @@ foreach pin_name [slew_violators] {
   if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
     continue
   }
+  # A tie cell's net holds a constant and is left as it is: at the top the
+  # step put buffers behind the TIELO on u_lane0's 129 link_in pins, and the
+  # last delay-cell stage's second buffer there drove them at 321.4 ps
+  # (release-top-build-8). The tie cell has no arc, and sign-off passed
+  # the net unbuffered on release 1.0.
+  if {[string match TIE* [[$inst getMaster] getName]]} {
+    continue
+  }
   # A driver already made stronger for another pin of its net is stepped
   # up only while a pin of the net stays over.
   set net_pins [lmap load [get_pins -of_objects [get_nets -of_objects $pin]] {get_full_name $load}]
