@@ -19,10 +19,13 @@ and conflict outcomes are specified in the interface reference
 (``interface.rst``), the function in the specification
 (``specification.rst``) and the budgets in ``timing.rst``.
 
-This is release 1.0. Release 1.1's lane is built and signed off
-(``lane-signoff-12``, ``runs/release-1.1.rst``), but its top is not built,
-so no release 1.1 view is handed off and every figure below is release
-1.0's. The IR check, run again with ``signoff`` 1.6d on release 1.0's
+This is release 1.0. Release 1.1 is built from one clean clone
+(``runs/release-1.1.rst``: ``lane-signoff-16`` SIGNOFF PASS,
+``top-signoff-17`` SIGNOFF OPEN on the IR tool item alone), but three of
+the project's checks fail on that build (the latest flop of both levels
+at 598.41 ps against the 595 ps limit, flat timing at SS in ``func`` at
+-12.89 ps, the top's scan shift), so it is not released, no release 1.1
+view is handed off, and every figure below is release 1.0's. The IR check, run again with ``signoff`` 1.6d on release 1.0's
 databases built again from a clean clone, reads as at release
 (``top-signoff-14``). The engine is not signed off. The lane, rebuilt at
 ``COMPARE_BYTES`` = 8 with its register tree balanced by group and a

@@ -142,9 +142,15 @@ on a separate branch of the root. After its groups are balanced, that
 branch is padded against the lanes' mean register arrival, as far as the
 setup slack of the paths between the lanes and the ports allows (their
 budgets count from the top's register mean). The first ECO round corrects
-the offset again on the extracted wires by whole delay buffers, and a last
-scripted stage puts delay cells on the few hold misses that the ECO rounds
-leave. Trunk and branch wires use twice the default spacing and three
+the offset again on the extracted wires by whole delay buffers; where a
+clock leaf is over the slew limit it moves the far sinks to a buffer in
+parallel with the leaf's driver, so that they keep the leaf's number of
+stages. A scripted delay-cell stage then puts delay cells on the few hold
+misses that the ECO rounds leave and routes every signal net again; a
+stage makes clock leaves over 580 ps SLVT, and a last delay-cell stage
+mends the hold misses of that reroute with the nets that it touches
+routed alone (``flow/top.mk``). The top's global-route stage repairs setup
+alone, since the first ECO round takes every earlier hold buffer out. Trunk and branch wires use twice the default spacing and three
 times the minimum width, since the deck bars even multiples of the minimum
 width on M6 and M7 (``M6.W.3``). The insertion and skew budget is derived
 in the timing budgets (``timing.rst``, section 3).

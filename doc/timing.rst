@@ -199,7 +199,8 @@ the flat check applies once more. The top's registers are placed by the
 top's balance, so flat timing at FF (section 9) confirms every lane input
 on each build, and a launching register that comes out earlier is padded
 by the top's hold repair, which reads the lane's input hold arcs from its
-view. Until release 1.0 the lane took these inputs at -60 ps, which put
+view. On release 1.1's build (``runs/release-1.1.rst``, ``release-checks-4``)
+flat timing at FF reads +58.66 ps of hold on these inputs in both modes. Until release 1.0 the lane took these inputs at -60 ps, which put
 about 400 delay cells on them (1.1% of the lane's cell area).
 
 ``link_in_*`` comes from the preceding lane's ``link_out_*`` and is covered by

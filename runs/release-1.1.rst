@@ -3,9 +3,9 @@
 .. Release 1.1: hold-buffer area and insertion margin, fixed at their causes
 .. ============================================================================
 
-============================================
-Release 1.1 Build: Lane Signed Off, Top Open
-============================================
+==================================================================================
+Release 1.1 Build: Lane Signed Off, Top Open on the IR Item, Three Own Checks Fail
+==================================================================================
 
 Release 1.0 (commit ``56e3de8``, records at ``c1609e3``,
 ``runs/release-1.0.rst``) closed with three figures near their limits: hold
@@ -17,72 +17,93 @@ area and margin at their causes, on one lane build and one top build. The
 RTL, the testbench, its inputs and the scan-shift and four-state benches
 are as released (``signoff lock``: LOCK PASS).
 
-Where it stands: the lane of release 1.1 is built from a clean clone at
-``33e27fd`` and signed off (``lane-signoff-12``, SIGNOFF PASS), with hold
-buffers at 2.53% of its cell area. The top of release 1.1 is not built:
-in the same build its global-route stage's hold repair ran for over an
-hour without a progress line (section 7), and it was stopped. Release 1.1
-therefore has no top sign-off, no flat timing across the levels, no idle
-ratio and no hand-off views, and release 1.0 (``56e3de8``) stays the
-design's release.
+Where it stands: one clean clone built both levels (section 1), every
+stage on the inputs of ``9b86eb4``. ``hyx_lane`` is SIGNOFF PASS
+(``lane-signoff-16``), and ``hyx_top`` is SIGNOFF OPEN with only the IR
+item whose reason starts with ``tool:`` (``top-signoff-17``). Hold buffers
+take 2.53% of the lane's cell area and 3.37% of the top's; the top's own
+registers lie within 519.5 to 576.8 ps at SS; hold at FF is +5.56 ps in
+the lane and +3.73 ps at the top. Three of the project's own checks fail
+on this build, so it is not a release, and release 1.0 (``56e3de8``) stays
+the design's release:
+
+* ``make figures`` at the top: the latest flop of both levels, a lane
+  register behind the H-tree, arrives at 598.41 ps at SS, over the 595 ps
+  limit (release 1.0: 593.8 ps); section 3;
+* ``make flat-timing``: setup at SS in ``func`` is -12.89 ps on one path
+  from ``scan_in[56]`` into ``u_lane3``; section 6;
+* ``make scan-shift`` at the top: chain 65 does not shift its pattern
+  back (36 of its bits wrong); section 6.
+
+``make handoff`` was not run.
 
 1. Build
 ========
 
-The clone was made at ``d978613`` with an empty build folder, on 8 threads
-(``THREADS`` at its default). Its steps, in order (25 December, UTC):
+The release build is one clone of ``73973de`` with an empty build folder,
+on 8 threads (``THREADS`` at its default), in which ``make signoff
+SIGNOFF_FLAGS=--record TOP_SIGNOFF_JOBS=12`` ran four times; between runs
+the clone was brought forward (``git pull``) to the commits of section 7,
+each before the first stage whose inputs it changes. Its steps, in order
+(UTC):
 
-* ``make signoff SIGNOFF_FLAGS=--record TOP_SIGNOFF_JOBS=12`` at
-  ``d978613`` (16:50): the lane's stages (84 min) and its sign-off run,
-  which failed one pin's slew (``lane-signoff-11``, section 4), beside the
-  top's stages, which were stopped in the top's first ECO round;
-* ``git pull`` to ``2770baa``, which changes ``flow/lib/hold.tcl``, an
-  input of the lane's delay-cell stage and of the top's alone, and
-  ``make signoff`` again (18:45): the lane's stages before the delay-cell
-  stage were current by their checksums, and 5_3_hold, 6_final and the
-  views ran again;
-* that views run appended its figures to those of the first in
-  ``reports/6_final_figures.txt``, which the top's stages read; ``make``
-  was stopped once more, the file and the views removed, and
-  ``git pull`` to ``33e27fd``, whose SS views session starts that file
-  anew (``flow/backend.mk``, no stage input);
-* ``make signoff SIGNOFF_FLAGS=--record TOP_SIGNOFF_JOBS=12`` at
-  ``33e27fd`` (19:04): the views again, the lane's sign-off run
-  (``lane-signoff-12``, 24 min on 4 cores) beside the top's stages from
-  the floorplan on, which stalled in the global-route stage (section 7);
-* ``make figures-lane``, ``make scan-shift-lane`` and ``make
-  hold-classes-lane`` on the lane's final database, each into a folder of
-  its own, since ``make signoff`` runs its checks only after the top.
+* 25 December 22:44, ``73973de``: the lane's stages to its views, the
+  lane's sign-off run (``lane-signoff-14``, SIGNOFF PASS) beside the top's
+  stages, and the top through global route (``release-lane-build-6``,
+  ``release-top-build-6``);
+* 26 December 00:11, ``git pull`` to ``ad34393`` while the top's detailed
+  route ran: ``flow/hyx_top/eco.tcl`` is an input of the ECO rounds and of
+  no earlier stage, so the same ``make`` went on through the ECO rounds,
+  the delay-cell and insertion stages and the GDS, and the top's sign-off
+  run (``top-signoff-15``) failed one pin's slew (section 7.3); ``make``
+  was stopped before its checks;
+* 01:24, ``git pull`` to ``2ca7f7c`` (``flow/lib/hold.tcl``,
+  ``flow/top.mk``) and ``make signoff`` again: the lane's delay-cell stage
+  ran again and gave its database byte for byte, so no later lane stage
+  ran; the top from its delay-cell stage on (``release-top-build-7``); the
+  lane's run ``lane-signoff-15`` passed and the top's ``top-signoff-16``
+  failed hold by 0.23 ps on one scan input (section 7.4); ``make`` was
+  stopped in its checks;
+* 02:09, ``git pull`` to ``32be5d5`` (``flow/top.mk``: the last delay-cell
+  stage) and ``make signoff`` again: the top from that stage on
+  (``release-top-build-8``), which left one pin over the slew limit behind
+  a tie cell (section 7.5); ``make`` was stopped before the top's sign-off
+  run, and the lane's run beside it with it;
+* 02:22, ``git pull`` to ``9b86eb4`` (``flow/lib/hold.tcl``) and ``make
+  signoff`` again: the lane's delay-cell stage once more (byte for byte
+  again), the top from its first delay-cell stage on
+  (``release-top-build-9``), the lane's run ``lane-signoff-16``, the top's
+  ``top-signoff-17`` and the project's checks (``release-checks-3``);
+* then ``make handoff``.
 
-So every lane stage ran on the inputs of ``33e27fd``: a clean clone of that
-commit runs the same scripts on the same inputs, since ``flow/lib/hold.tcl``
-is an input of no lane stage before 5_3_hold and ``flow/backend.mk`` of
-none.
+So every stage ran on the inputs of ``9b86eb4``: the lane's stages and the
+top's stages up to the second ECO round have the same inputs there as
+when they ran, and each later stage ran after the pull that last changed
+its inputs. The stage checksums are taken over the inputs' content, and
+each ``make`` ran only the stages whose checksums had changed.
 
-Stage runtimes (``build/*/reports/runtime.txt``):
+Stage runtimes (``build/*/reports/runtime.txt``; a stage that ran in more
+than one ``make`` gives its last time):
 
-=============================  ========  =============================  ========
-Lane stage                     Time (s)  Top stage (stopped)            Time (s)
-=============================  ========  =============================  ========
-1_synth                        38        1_synth                        31
-2_floorplan                    26        2_floorplan                    37
-3_place                        103       3_place                        335
-4_1_tree                       66        4_1_tree                       72
-4_2_repair                     83        4_2_repair                     105
-5_route (global and detailed)  1,861     5_0_tree_route                 14
-5_2_before (extraction)        48        5_1_grt                        stopped
-5_2_eco                        1,620     \-                             \-
-5_2_after (extraction)         44        \-                             \-
-5_3_hold, 5_3_extract          984, 43   \-                             \-
-6_final, 6_gds                 42, 6     \-                             \-
-6_views_SS, TT, FF             26, 25,   \-                             \-
-                               23
-=============================  ========  =============================  ========
-
-The lane's stages up to 5_2_after ran in the first ``make signoff``, the
-rest in the second and third; the top's stage times are those of the
-third, with the lane's sign-off run and the release 1.0 rebuild
-(``release-1.0-rebuild``) beside them.
+==============================  ==========  ============================  ==========
+Lane stage                      Time (s)    Top stage                     Time (s)
+==============================  ==========  ============================  ==========
+1_synth                         34          1_synth                       36
+2_floorplan                     22          2_floorplan                   29
+3_place                         101         3_place                       146
+4_1_tree                        56          4_1_tree                      69
+4_2_repair                      58          4_2_repair                    88
+5_route (global and detailed)   1,548       5_0_tree_route                13
+5_2_before (extraction)         43          5_1_grt                       95
+5_2_eco                         1,563       5_2_route                     824
+5_2_after (extraction)          43          5_2_extract, 5_2_eco          52, 761
+5_3_hold, 5_3_extract           1,002, 42   5_3_extract, 5_3_eco          51, 781
+6_final, 6_gds                  38, 6       5_4_extract                   57
+6_views_SS, TT, FF              27, 25, 25  5_5_hold, 5_6_extract         740, 47
+\-                              \-          5_7_insertion, 5_7_extract    38, 46
+\-                              \-          5_8_hold, 5_9_extract         397, 49
+\-                              \-          6_final, 6_gds                52, 11
+==============================  ==========  ============================  ==========
 
 2. Hold buffers by cause
 ========================
@@ -105,11 +126,11 @@ Release 1.0's figures come from its databases built again from a clean
 clone of ``6573dee`` (the release commit with one comment moved), whose
 top's insertion stage gave the same latest register (593.84 ps) and whose
 stage lines give the same hold-buffer counts, with the script of
-``f37f4b2`` (``hold-classes-1``); release 1.1's from ``make hold-classes-lane`` on
-the lane's final database of section 1. Area in um2, share in percent of the level's
+``f37f4b2`` (``hold-classes-1``); release 1.1's from ``make hold-classes``
+on the final databases of section 1 (the lane's equal to those of
+``release-lane-build-5``). Area in um2, share in percent of the level's
 standard-cell area (1.0: lane 3,757.4, top 4,233.1 um2; 1.1: lane
-3,506.7 um2). The top of release 1.1 was not built to its final database,
-so it has no class table.
+3,506.7, top 3,988.9 um2).
 
 ================================  =====================  =====================
 Lane class                        Release 1.0            Release 1.1
@@ -124,32 +145,38 @@ Lane class                        Release 1.0            Release 1.1
 Total                             3,389, 343.0, 9.13     904, 88.7, 2.53
 ================================  =====================  =====================
 
-================================  =====================
-Top class, release 1.0            count, area, share
-================================  =====================
-1 scan input within a group       51, 5.0, 0.12
-2 scan input between groups       2,410, 245.9, 5.81
-3 SRAM input                      368, 37.6, 0.89
-4 port register                   625, 63.7, 1.51
-5 functional between groups       265, 27.0, 0.64
-6 other                           17, 1.7, 0.04
-Total                             3,736, 380.9, 9.00
-================================  =====================
+At the top of release 1.1 (``release-top-build-6`` to ``-9``): 487 hold
+buffers after the tree's repair (1.28%; 2,230 and 5.61% on release 1.0),
+1,152 after the first ECO round (2.97%), 1,193 after the second (3.07%;
+3,728 and 9.00% on release 1.0) and 1,406 after the delay-cell stages
+(3.37%, 134.4 um2 of 3,988.9 um2). The class table of ``make hold-classes``
+on the top's final database:
 
-What the top's release 1.1 stages gave before they stopped, against release
-1.0 at the same stage (stage lines of ``release-top-build-3``,
-``release-top-build-4`` and ``release-top-build-5``): after the tree's
-repair 488, 402 and 488 hold buffers (1.28%, 1.07%, 1.28%; 2,230 and 5.61%
-on release 1.0); on ``release-top-build-3``'s routed database after both ECO
-rounds 1,202 (3.09%; 3,728 and 9.00% on release 1.0).
+================================  =====================  =====================
+Top class                         Release 1.0            Release 1.1
+                                  count, area, share     count, area, share
+================================  =====================  =====================
+1 scan input within a group       51, 5.0, 0.12          229, 17.3, 0.43
+2 scan input between groups       2,410, 245.9, 5.81     107, 10.4, 0.26
+3 SRAM input                      368, 37.6, 0.89        0, 0.0, 0.00
+4 port register                   625, 63.7, 1.51        554, 55.8, 1.40
+5 functional between groups       265, 27.0, 0.64        493, 48.8, 1.22
+6 other                           17, 1.7, 0.04          23, 2.1, 0.05
+Total                             3,736, 380.9, 9.00     1,406, 134.4, 3.37
+================================  =====================  =====================
+
+At the top, class 4 holds 364 buffers behind the top's stream inputs
+(``s_axis_tdata`` 213, ``s_axis_tuser`` 149) and 189 behind the lanes'
+outputs; class 5 holds 186 buffers from the core branch's registers to
+``u_regs``' gated group and 60 to one ``u_stitch`` group.
 
 In the lane, class 6 is mostly the lane's own ports: 127 buffers behind
 ``link_in_data`` (minimum input delay 0, ``doc/timing.rst`` 4.2), and 113
 in front of ``seq_data``, ``link_out_data`` and ``lane_busy``, 96 of them
 the delay-cell stage's, which the lane's output minimum of -50 ps asks for
 (``doc/timing.rst`` 4.1). Class 4 keeps 256 buffers from ``seg_data``: the -30 ps bound is the derived one,
-and flat timing at FF would check it on a build of both levels, which
-release 1.1 does not have.
+and flat timing at FF reads +58.66 ps of hold on the segment inputs on
+release 1.1's build (section 6).
 
 2.1 Scan inputs between clock groups
 ------------------------------------
@@ -169,8 +196,7 @@ and 2 on ``hclk``), so a chain still crosses where its cut or its group
 ends.
 
 No lockup latch was added. The crossings left hold 87 buffers in the lane
-(8.9 um2, 0.25% of its area); the top's were not measured on a final
-database of release 1.1; a DLLx1 latch
+(8.9 um2, 0.25% of its area) and 107 (10.4 um2, 0.26%) at the top; a DLLx1 latch
 (0.219 um2 in the kit's Liberty) on each of the 56 lane links would take
 12.2 um2, more than those buffers, and bring a new cell type into the
 chains, the scan-shift bench's model and the sign-off's list of allowed
@@ -202,7 +228,8 @@ pins, measured against the lanes' mean register arrival on the release
 1.0 build, with the early derate on that register's clock to QN, OCV on
 the uncommon path and the tap spread's limit: -30 ps leaves 44.6 ps of
 margin at SS and 8.7 ps at FF. Flat timing at FF checks every lane input
-on a build of both levels; release 1.1 has no top, so it was not run. The
+on a build of both levels; on release 1.1's build the segment inputs read
++58.66 ps of hold at FF in both modes (``release-checks-4``, section 6). The
 sign-off configuration's port entries follow (``2ec73dc``).
 
 2.4 The delay-cell stage's route
@@ -231,8 +258,11 @@ The top's stage keeps the full reroute: routing its touched nets alone left
 12 M6 spacing violations between ``htree_root_net`` and rerouted ``seg_data``
 nets (``top-hold-1``, ``top-signoff-7``), a cause apart from DRT-1231. Its
 hold margin is 8 ps (``d1fea5c``), since the full reroute took 3.9 ps of
-the 5 ps margin at FF on release 1.0. Release 1.1's top did not reach
-that stage, so its hold at FF is not known.
+the 5 ps margin at FF on release 1.0. On release 1.1 the full reroute
+took up to 7.9 ps of that margin at SS on one build (section 7.4), and a
+last delay-cell stage with the touched nets routed alone now follows the
+insertion stage; the release build ends at +7.76 ps at SS and +3.73 ps at
+FF in sign-off.
 
 3. Insertion margin and the lanes' scan outputs
 ===============================================
@@ -265,20 +295,45 @@ lanes apart, and the top's latest register came to 593.8 ps.
 On the lane of release 1.1, ``make figures`` puts its registers 296.3 to
 356.4 ps after its ``clk`` pin at SS (1.0: 297.0 to 350.1 ps), and the
 views session, without a driver on ``clk``, 277.6 to 337.7 ps. The latest,
-``u_match/stage_start[26]``, sits alone behind the buffer that the ECO's
-clock split put in front of it (section 4), about 11 ps after the next
-register; without it the lane's latest register would be at about 326 ps
-in the views session. With the taps at about 225 ps (``release-top-build-5``'s
-tree stage), that flop comes to about 581 ps at the top by ``make
-figures``' measure, which drives ``clk`` through a cell (the measure of the
-README's figures for release 1.0), or about 562 ps by the views session's,
-which has no driver on ``clk``. Only flat timing gives its exact arrival,
-and it was not run on release 1.1; by the first measure this one flop
-would stand over the 580 ps aim, inside the 595 ps limit. The
-top's own registers were never measured on a final database of release
-1.1. The candidates' first ECO balance expected every register within
-580 ps (``release-top-build-3``, ``release-top-build-4``: port slack out
-+90.7 and +129.8 ps on the tree stage, where release 1.0's was -32.3 ps).
+``u_match/stage_start[26]``, sits alone behind the buffer that the lane
+ECO's clock split put in front of it (section 4), about 11 ps after the
+next register.
+
+At the top of the release build, the tree stage balanced the top's
+registers to +5.7 ps from the lanes' mean, where the paths between the
+lanes and the ports allowed it (port slack out 85.3 ps, in 1,007.3 ps;
+release 1.0: about 30 ps after the lanes, held by the lanes' ``scan_out``
+paths). The first ECO round then moved the lanes on the extracted wires::
+
+    balance: lanes' latest flop 508.7 ps, so they may move at most +52.3 ps
+    balance  SS  spread 61.0 ps (top registers 44.6 ps) expected from 117.7 ps, lanes +39.4 ps against the register mean (port slack out 113.4, in 985.9 ps), every register within 580 ps, 30 drivers moved
+
+The insertion stage found 4 registers over 580 ps (section 7.2) and left
+the latest top register at 576.81 ps. On the final database ``make
+figures`` reads the top's registers at 519.54 to 576.78 ps, within 580 ps,
+and fails on the lanes' registers behind the H-tree::
+
+    FIGURE insertion_max 576.78 ps
+    FIGURE insertion_min 519.54 ps
+    FIGURE insertion_max_both_levels 598.41 ps
+    figures: insertion_max_both_levels 598.41 ps is above its limit of 595.0 ps
+
+The balance takes the lanes' latest flop from the lane's views session
+(337.7 ps behind an ideal edge on the lane's ``clk`` pin, 508.7 ps with the
+taps), and limits the lanes' move so that it stays within 595 - 15 - 19 =
+561 ps. ``make figures`` measures the same flops through the tap buffer
+that drives each lane's ``clk`` pin, as the lane's own figures do through
+a driving cell (356.4 ps, 18.7 ps more than the views session's), and the
+flop behind the lane ECO's split adds its 11 ps to both. So the balance's
+bound is short by the difference between an ideal and a driven edge at the
+lane's pin, about 19 ps, which the 15 ps margin does not cover: on
+release 1.0 the top's registers stood 46.9 ps after the lanes' mean
+(``make top-figures``), and its latest flop of both levels was a top
+register. The fix
+is to bound the lanes' move by the driven measure (the lane's ``make
+figures`` arrivals, or the views session with the tap's driver on
+``clk``), and to give the lane's far sinks a split that keeps their stage
+count; neither is built.
 
 4. Fixes from the candidate builds
 ==================================
@@ -331,61 +386,122 @@ sinks of ``clknet_2_0__leaf_u_match/_05343_`` and the one far sink of
 ``clknet_leaf_66_gclk_regs``, ``u_match/stage_start[26]``. Each moved sink
 now arrives one BUFx8 later; the single flop sets the lane's latest
 register and its leaf spread (60.1 ps against 53.1 ps on release 1.0 and
-an aim of about 45 ps, section 3). A split that gives the far sinks a copy
-of the leaf driver on the same input net would keep their arrival; it is
-not done.
+an aim of about 45 ps, section 3). A split that gives the far sinks a buffer
+in parallel with the leaf driver keeps their arrival; the top's ECO now
+does this (section 7.2), the lane's does not.
 
-5. Lane sign-off
+5. Sign-off runs
 ================
 
-``lane-signoff-12`` ran inside ``make signoff`` with ``--record``, on 4
-cores beside the top's stages. ``lock`` is not applicable in a clone that
-has no lock folder beside it; ``signoff lock`` in the working copy printed
-``LOCK PASS``. Its verdict::
+Both runs of the last ``make signoff`` ran with ``--record``: the lane's
+(``lane-signoff-16``) on 4 cores beside the top's stages, the top's
+(``top-signoff-17``) on 12 after them. ``lock`` is not applicable in a
+clone that has no lock folder beside it; ``signoff lock`` in the working
+copy printed ``LOCK PASS``. Each check's line is in
+``runs/reports/release-1.1/signoff_verdicts.txt``. The verdicts::
 
     SIGNOFF PASS hyx_lane: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN hyx_top (not signed off): 27 passed; open: ir; not applicable: lock, frozen, antenna, rebuilt, faults, record
 
-    PASS  electrical   13 of 13 items passed, 552 s
-    PASS  slack        36 of 36 items passed, 552 s
-    PASS  clocks       10 of 10 items passed, 681 s
-    PASS  ir           2 of 2 items passed, 869 s
-    PASS  drc          3 of 3 items passed, 1016 s
-    PASS  mutants      2 of 2 items passed, 1460 s
+The lane's run gives release 1.0's checks the same figures as
+``lane-signoff-12`` (setup +18.0 ps at SS, hold +5.56 ps at FF, power
+56.035 mW, IR drop 0.43043% on VDD and 0.32143% on VSS). The top's::
 
-IR drop: ``0.43043 % (at most 1), 3.01 mV at clkbuf_macro_6`` on VDD and
-``0.32143 %`` on VSS. DRC ran on 40 of the lane's 196 windows. The run's
-``--record`` wrote the lane's rows of ``runs/signoff.csv`` in the clone;
-the committed file keeps release 1.0's rows for both levels, since the top
-of release 1.1 has no sign-off run, and the lane's 1.1 figures are in
-section 6.
+    PASS  electrical   13 of 13 items passed, 76 s
+    PASS  slack        36 of 36 items passed, 76 s
+    PASS  clocks       16 of 16 items passed, 225 s
+    PASS  routing      6 of 6 items passed, 254 s
+    OPEN  ir           0 of 2 items passed, 357 s
+    PASS  lvs          7 of 7 items passed, 400 s
+    PASS  mutants      2 of 2 items passed, 632 s
+    PASS  drc          3 of 3 items passed, 999 s
 
-6. Lane checks and figures against release 1.0
-==============================================
+Setup +16.6 ps at SS (``u_lane0/lane_busy`` to ``u_rescan/_11092_/ENA``)
+and +204.1 ps at FF in ``func``, +817.9 ps at SS in ``shift``; hold
++7.76 ps at SS (``scan_in[73]`` to ``u_stitch/fetch_offset[0]`` SI, the
+path of section 7.4) and +3.73 ps at FF (``u_stats/snap_sequences[9]`` to
+``u_regs/hold_sequences[9]``) in both modes; clock skew 55.1 ps, port skew
+35.1 ps at FF (limit 50 ps), clock slew 46.0 ps at TT (limit 60 ps); power
+266.78 mW. DRC ran on 224 of the top's 1,116 windows. The IR item is the
+tool item of section 10, with the same reading as on release 1.0.
 
-The project's checks on the lane's final database (``make figures-lane``,
-``make scan-shift-lane``, ``make hold-classes-lane``; excerpts in
-``runs/reports/``):
+The runs' ``--record`` wrote both levels' rows of ``runs/signoff.csv`` in
+the clone. The committed file keeps release 1.0's rows, since this build
+is not a release (three of the project's checks fail, section 6).
+
+6. Checks and figures against release 1.0
+=========================================
+
+The project's checks in the last ``make signoff`` (``release-checks-3``;
+excerpts in ``runs/reports/release-1.1/``):
 
 =======================  ===============================================  ======
 Check                    Figures                                          Result
 =======================  ===============================================  ======
-figures, lane            SLVT 10.07%, hold buffers 2.53% (904 buffers,    PASS
-                         88.7 of 3,506.7 um2), utilization 52.39%,
-                         insertion 296.34 to 356.44 ps, leaf spread
-                         60.10 ps
+four-state               the locked bench                                 PASS
 scan shift, lane         16 chains, longest 269 flops, 1,410 bits,        PASS
                          0 errors
-hold classes, lane       904 buffers; totals equal ``report_hold_share``  PASS
+scan shift, top          14 chains (12 of 432 or 433 flops on ``clk``,    FAIL
+                         2 of 91 on ``hclk``), 2,794 bits, 36 errors,
+                         all on chain 65
+figures, lane            SLVT 10.07%, hold buffers 2.53%, utilization     PASS
+                         52.39%, insertion 296.34 to 356.44 ps, leaf
+                         spread 60.10 ps
+figures, top             SLVT 9.14%, hold buffers 3.37% (1,406, 134.4     FAIL
+                         of 3,988.9 um2), utilization 78.74%, top
+                         registers 519.54 to 576.78 ps, leaf spread
+                         57.24 ps, tap spread 0.48 ps, skew across both
+                         levels 78.86 ps, latest flop of both levels
+                         598.41 ps (limit 595 ps)
+flat timing              func at SS: setup -12.89 ps (one path, from      FAIL
+                         ``scan_in[56]`` into ``u_lane3``), hold
+                         +8.39 ps; run afterwards on their own
+                         (``release-checks-4``): func and shift at FF,
+                         hold +3.61 ps, segment inputs +58.66 ps;
+                         shift at SS, setup +716.26 ps; each PASS
+idle ratio               4.296% (standard cells 1.209 mW idle against     PASS
+                         28.152 mW under the workload)
+``make ir-top``          0.75% on VDD, 0.84% on VSS (limit 2%)            PASS
+``make top-figures``     taps 241.5 to 242.0 ps, top registers 519.5 to   \-
+                         576.8 ps, +7.4 ps from the lanes' mean at SS
+hold classes             both levels; totals equal ``report_hold_share``  PASS  
 =======================  ===============================================  ======
 
-The top's checks, flat timing, the idle ratio, the four-state run (which
-needs no build, and was not run here) and ``make ir-top`` were not run on
-release 1.1.
+Scan shift at the top. Chain 65 (432 flops on ``clk``) comes back with 36
+bits wrong, alternately 1 for 0 and 0 for 1 from its first bit out, which
+is what a chain that is one flop longer or shorter than the pattern gives.
+The check traced the same 432 flops in the netlist as in the chain report
+and passed the other 13 chains. Chain 65 holds 22 of the flops that the
+ECO's clock splits moved, now behind split buffers in parallel with their
+leaf drivers (section 7.2): ``u_power/lane_en[1]`` to ``[3]``,
+``u_power/s_axis_tready``, ``u_regs/u_cmd_req`` and others, next to flops
+of the same leaves that stayed. The bench simulates the netlist without
+delays, so a flop whose clock passes through a different number of cells
+than its neighbour's can capture in the wrong order; whether that is what
+happens here was not checked. Sign-off times the shift mode and passes its
+hold (+7.76 ps at SS, +3.73 ps at FF). The cause is not found.
 
-Release 1.0's figures below come from ``lane-signoff-9`` and its records,
-or, where they hold none, from ``release-1.0-rebuild`` (``signoff run
---only slack,clocks,placement,size`` on the rebuilt databases, a folder of
-its own); release 1.1's from ``lane-signoff-12`` and the checks above.
+Flat timing. The failing path runs from ``scan_in[56]`` (input delay
+500 ps after the reference register, ``u_outq/stage[0][22]`` at 544.9 ps)
+through ``wire1261``, the delay-cell stage's port buffer ``slew_fix_97542``
+(94.2 ps, 84.8 ps of slew into a 29.9 fF wire) and the lane's own delay
+cell ``u_lane3/hold2574`` (HB4xp67, 183.9 ps) to
+``u_lane3/u_match/align_position[6]`` SI, captured at 1,475.4 ps: -12.89
+ps. Sign-off, which times the lane by its view, reads +147.7 ps at TT and
++204.1 ps at FF on the same path and more than +16.6 ps at SS. The lanes
+now stand later against the top's registers than on release 1.0, which
+helps this path; the port buffer of section 7.3 and the slew that it
+gives the lane's delay cell cost it. ``make`` stopped the check at that
+session; the other three, run on their own afterwards
+(``release-checks-4``), pass: hold at FF +3.61 ps in both modes, with the
+lanes' segment inputs at +58.66 ps, the sequence links at +23.25 ps and
+the lane links at +68.15 ps, and setup in ``shift`` at SS +716.26 ps.
+
+Release 1.0's figures below come from ``lane-signoff-9`` and
+``top-signoff-12`` and their records, or, where they hold none, from
+``release-1.0-rebuild`` (``signoff run --only slack,clocks,placement,size``
+on the rebuilt databases, a folder of its own); release 1.1's from
+``lane-signoff-16``, ``top-signoff-17`` and the checks above.
 
 =====================================  ======================  ======================
 Lane figure                            Release 1.0             Release 1.1
@@ -409,21 +525,44 @@ Power under the workload               55.99 mW                56.03 mW
 IR drop, VDD / VSS                     0.40% / 0.33%           0.43% / 0.32%
 =====================================  ======================  ======================
 
-Every 1.0 figure that the lane met it still meets. Two moved the wrong way
-within their limits: the leaf spread and the latest register, both from
-the one flop behind the ECO's clock split (section 4). The setup slack at
-SS fell by 2.4 ps, and hold at FF by 0.4 ps, against the 6 ps margin of the
-delay-cell stage. Utilization fell with the hold buffers, to 0.39 points
-above the lower bound of 52% by ``make figures``.
+=====================================  ======================  ======================
+Top figure                             Release 1.0             Release 1.1
+=====================================  ======================  ======================
+Hold buffers                           3,736, 380.9 um2,       1,406, 134.4 um2,
+                                       9.00%                   3.37%
+Setup WNS, func, SS / FF               +7.2 / +149.9 ps        +16.6 / +204.1 ps
+Setup WNS, shift, SS                   +801.8 ps               +817.9 ps
+Hold WNS, func and shift, SS / FF      +10.2 / +1.10 ps        +7.76 / +3.73 ps
+Top registers, SS (figures)            531.3 to 593.8 ps       519.5 to 576.8 ps
+Latest flop of both levels (figures)   593.8 ps                598.41 ps (over 595)
+Leaf spread, SS (figures)              62.6 ps                 57.2 ps
+Tap spread (figures)                   0.46 ps                 0.48 ps
+Skew across both levels (figures)      71.8 ps                 78.9 ps
+Clock skew (sign-off)                  60.0 ps                 55.1 ps
+Port skew (sign-off)                   30.2 ps                 35.1 ps
+Flat timing, func SS setup / hold      +7.20 / +10.17 ps       -12.89 / +8.39 ps
+Flat timing, FF hold                   +1.10 (func), +1.12     +3.61 ps (func and
+                                       (shift) ps              shift)
+Standard-cell area                     4,233.1 um2             3,988.9 um2
+Utilization, sign-off / figures        79.05% / not kept       78.82% / 78.74%
+Placed cells (sign-off)                27,475                  25,206
+Scan chains, longest                   14: 12 of 433 on        14: 12 of 433 on
+                                       ``clk``, 2 of 91 on     ``clk``, 2 of 91 on
+                                       ``hclk``                ``hclk``
+SLVT share                             8.83%                   9.14%
+Power under the workload (sign-off)    266.6 mW                266.8 mW
+Idle ratio, whole design               4.28%                   4.30%
+IR drop, ``make ir-top``, VDD / VSS    0.75% / 0.70%           0.75% / 0.84%
+=====================================  ======================  ======================
 
-The top's figures of release 1.0 (``top-signoff-12``, ``release-1.0-rebuild``),
-for the table that release 1.1's top would complete: setup +7.2 ps at SS,
-hold +10.2 ps at SS and +1.10 ps at FF in both modes, shift setup +801.8 ps
-at SS, clock skew 60.0 ps, port skew 30.2 ps, standard-cell area 4,233.1 um2,
-utilization 79.05% (sign-off), 27,475 placed cells, 14 chains (12 of 433
-flops at most on ``clk``, 2 of 91 on ``hclk``), registers 531.3 to
-593.8 ps, leaf spread 62.6 ps, tap spread 0.46 ps, skew across both levels
-71.8 ps, power 266.6 mW, idle ratio 4.28%.
+Against release 1.0 the build meets the hold-buffer aim at both levels
+(2.53% and 3.37% against 5%), keeps every top register within 580 ps,
+raises hold at FF at the top from +1.10 to +3.73 ps, and lowers the top's
+leaf spread and clock skew. It loses three figures that release 1.0 met:
+the latest flop of both levels (598.41 against 593.8 ps, limit 595 ps),
+flat timing at SS in ``func`` and the top's scan shift. The skew across
+both levels (78.9 ps) stays within 100 ps with 21 ps in hand, and the port
+skew (35.1 ps) within 50 ps.
 
 7. The top of release 1.1
 =========================
@@ -532,7 +671,30 @@ again (``5_8_hold``, ``32be5d5``, ``flow/top.mk``), as the lane's stage
 does; the insertion stage's database is extracted first, since the stage
 reads the SPEF of its input. The full reroute stays in the first pass,
 since routing the touched nets alone there left 12 M6 spacing violations
-beside the H-tree's root (``top-hold-1``).
+beside the H-tree's root (``top-hold-1``). In the release build
+(``release-top-build-8``) the last stage put two delay cells in, routed 46
+nets (2 touched by the delay cells, the rest by the slew step and the nets
+split on a pin) to 0 violations in 450 s, and ended at setup +16.8 ps at SS
+and hold +10.3 ps at SS and +3.7 ps at FF on its extraction.
+
+7.5 Constant nets in the slew step
+----------------------------------
+
+That extraction still counted one pin over the slew limit at SS, the
+output of a buffer that the slew step had put on a constant net::
+
+    5_8_hold SS  hold misses    0, under 3 ps     0   slew over   1   capacitance over   0
+    slew_fix_07550/Y                      320.00  321.41   -1.41 (VIOLATED)
+
+``u_lane0``'s 129 ``link_in`` pins are tied low by one TIELO, since the
+first lane has no neighbour to its west. The first delay-cell stage read
+them over the step's 288 ps and, with no stronger tie cell, put a BUFx4
+behind the TIELO for all 129; the last stage read them over again, upsized
+that buffer to BUFx24 and put a second one behind it, which drove them at
+321.4 ps. A tie cell has no arc, and release 1.0 signed the net off
+unbuffered. The slew step now leaves a tie cell's net alone
+(``9b86eb4``, ``flow/lib/hold.tcl``); the lane's delay-cell stage had
+never acted on one, and gave its database byte for byte again.
 
 8. Failed and partial attempts
 ==============================
@@ -575,25 +737,57 @@ Every run below is in ``runs/runs.csv``.
   the run before in ``reports/6_final_figures.txt``, which the top's stages
   checksum and read; that run was stopped before the top's tree stage, and
   the views were made again on ``33e27fd`` (section 1).
-* ``release-top-build-5``: the top of the release build, stalled in its
-  global-route hold repair (section 7).
+* ``release-top-build-5``: the top of the first release build, at
+  ``33e27fd``, stalled in its global-route hold repair (section 7.1).
+* ``top-grt-3`` and ``top-grt-4``: that stage run again and probed on its
+  database (section 7.1).
+* ``top-trial-5``: the top from global route on that database with the
+  setup-only repair (``73973de``), 6 threads: its insertion stage failed
+  with 9 registers over 580 ps and one over 595 ps behind the ECO's clock
+  split buffers (section 7.2).
+* ``top-trial-6``: the same from the routed database with ``ad34393``'s
+  split: the second ECO round read setup -160.0 ps at SS on its
+  extraction, on ``s_axis_tlast`` to ``u_power/s_axis_tready`` through four
+  of the round's delay cells, which the delay-cell stage mended (setup
+  +14.5 ps); that stage's full reroute left hold at FF at -1.0 ps, and its
+  insertion stage left the latest register at 579.65 ps.
+* ``release-top-build-6`` and ``top-signoff-15``: SIGNOFF FAIL on one
+  input pin's slew (section 7.3).
+* ``release-top-build-7`` and ``top-signoff-16``: SIGNOFF FAIL on one scan
+  input's hold at SS, -0.23 ps (section 7.4).
+* ``release-top-build-8``: one pin over the slew limit behind a tie cell
+  on its last stage's extraction; stopped before its sign-off run
+  (section 7.5).
+* ``release-top-build-9`` with ``lane-signoff-16`` and ``top-signoff-17``:
+  the build of sections 5 and 6, whose three own checks fail.
 
 9. Not done or not checked
 ==========================
 
-* The top of release 1.1: its stages from global route on, its sign-off
-  run, flat timing, the idle ratio, ``make ir-top``, its figures and hold
-  classes, the four-state run and ``make handoff``. The cause of the stall
-  in its global-route hold repair.
-* The IR tool item: run again on release 1.0's top databases rebuilt here
-  (section 10), not on a release 1.1 top.
-* ``runs/signoff.csv`` keeps release 1.0's rows: the release 1.1 lane's
-  recorded figures are in sections 5 and 6.
+* Release 1.1 is not released: the latest flop of both levels is over
+  the 595 ps limit, flat timing at SS in ``func`` misses by 12.89 ps, and
+  the top's scan shift fails on chain 65 (section 6). The fixes proposed
+  in sections 3 and 6 are not built; the scan-shift failure's cause is not
+  found.
+* ``make handoff`` was not run on this build, and no release 1.1 view is
+  handed off.
+* Flat timing's other three sessions ran only after ``make signoff``, on
+  their own (``release-checks-4``), since ``make`` stops the check at its
+  first failing session.
+* ``runs/signoff.csv`` keeps release 1.0's rows.
 * The lane's clock split that adds a stage in front of its far sinks
-  (section 4), which sets the lane's leaf spread and latest register.
-* No lockup latch on the 56 remaining links between clock groups (section
-  2.1).
-* DRC is sampled: 40 of the lane's 196 windows.
+  (section 4): the top's ECO now splits in parallel with a buffer driver,
+  the lane's does not.
+* The top's second ECO round splits behind the first round's split buffer
+  with no balance after it, and the insertion stage acts on those
+  registers (section 7.2).
+* The delay-cell stage's slew step still resizes drivers and adds
+  buffers on nets that the full reroute moves; the last stage mends what
+  that reroute leaves, and no stage fails on a pin still over the limit.
+* No lockup latch on the 56 remaining lane links between clock groups
+  (section 2.1).
+* DRC is sampled: 40 of the lane's 196 windows and 224 of the top's
+  1,116.
 
 10. The IR tool item, run again
 ===============================
@@ -629,6 +823,16 @@ databases built again here (``release-1.0-rebuild``), with ``signoff``
   Every other check passed, ``record`` 18 of 18 among them, so the rebuilt
   top's figures equal release 1.0's, and with the row in place the run
   would end SIGNOFF OPEN on the IR item, as ``top-signoff-12`` did.
+
+On release 1.1 (``top-signoff-17``, with the lane's run ``lane-signoff-16``
+beside it and the row in place) the check reads as before::
+
+    OPEN  ir           0 of 2 items passed, 357 s
+            fail drop/VDD: 4.7316 % (at most 2), 33.1 mV at u_lane3 (277.164, 79.38) [open: tool: ...]
+            fail drop/VSS: 5.2944 % (at most 2), 37.1 mV at u_lane3 (277.356, 79.382) [open: tool: ...]
+
+and ``make ir-top`` reads 0.75% on VDD and 0.84% on VSS on the same
+build.
 
 So the tool item stands: the pass was an artefact of the missing lane run.
 The row is restored in ``signoff/pending`` with these runs named, and

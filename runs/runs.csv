@@ -126,3 +126,8 @@ release-top-build-7,2026-12-26,2ca7f7c,hyx_top,build,17.0,0.0,0.1,0,,3988,"the s
 lane-signoff-15,2026-12-26,2ca7f7c,hyx_lane,signoff,18.0,0.0,5.56,,0,3507,"inside make signoff with --record, 4 cores: SIGNOFF PASS hyx_lane, 27 passed, the same figures as lane-signoff-14"
 top-signoff-16,2026-12-26,2ca7f7c,hyx_top,signoff,17.0,0.0,-0.23,,0,3988,"inside make signoff, -j 12, --record, on release-top-build-7: SIGNOFF FAIL hyx_top (not signed off): 26 passed; failed: slack; open: ir. electrical passed (13 of 13); hold/func/SS and hold/shift/SS -0.000234 ns, scan_in[73] to u_stitch/fetch_offset[0] SI, 1 of 12,345 endpoints; make was stopped after the run, before its checks"
 release-top-build-8,2026-12-26,32be5d5,hyx_top,build,16.8,0.0,3.7,0,,3989,"the same build after git pull to 32be5d5 (flow/top.mk: 5_8_hold, the last delay-cell stage, touched nets routed alone): 5_7_extract 54 s, 5_8_hold 450 s (2 delay cells, 46 nets routed, 0 violations), setup +16.8 ps SS, hold +10.3 SS / +3.7 FF ps on its extraction, 1,408 hold buffers (3.37%); one pin over the slew limit: slew_fix_07550/Y 321.4 ps at SS, the stage's second BUFx4 (then BUFx5) behind the TIELO on u_lane0's 129 link_in pins, which the slew step had buffered in 5_5_hold and again here; make stopped before the top's sign-off run"
+release-top-build-9,2026-12-26,9b86eb4,hyx_top,build,16.6,0.0,3.7,0,,3989,"the same build after git pull to 9b86eb4 (flow/lib/hold.tcl: the slew step leaves a tie cell's net alone): the lane's 5_3_hold byte for byte again; the top from 5_5_hold (740 s): setup +16.8 ps SS, hold +8.9 SS / +3.7 FF ps, no pin over the slew limit; 5_7_insertion: 4 registers over 580 ps (585.57 ps) behind the second ECO round's split buffer, made SLVT, latest register 576.81 ps; 5_8_hold (397 s): no hold endpoint under 3 ps, 10 drivers resized and 1 buffer by the slew step, 45 nets routed (touched and split on a pin), setup +16.6 ps SS, hold +7.5 SS / +3.7 FF ps, no pin over slew or capacitance; 1,406 hold buffers, 134.4 um2 of 3,988.9 um2 (3.37%)"
+lane-signoff-16,2026-12-26,9b86eb4,hyx_lane,signoff,18.0,0.0,5.56,,0,3507,"release 1.1 lane sign-off, inside make signoff with --record, 4 cores beside the top's stages: SIGNOFF PASS hyx_lane, 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record; the same figures as lane-signoff-12"
+top-signoff-17,2026-12-26,9b86eb4,hyx_top,signoff,16.6,0.0,3.73,,0,3989,"release 1.1 top sign-off, inside make signoff, -j 12, --record, on release-top-build-9: SIGNOFF OPEN hyx_top (not signed off): 27 passed; open: ir; setup +16.6 ps SS / +204.1 FF func, +817.9 ps SS shift; hold +7.76 ps SS, +3.73 ps FF; clock skew 55.1 ps, port skew 35.1 ps, clock slew 46.0 ps TT; power 266.78 mW; ir 4.7316% VDD, 5.2944% VSS at u_lane3 (tool item); drc 224 of 1,116 windows"
+release-checks-3,2026-12-26,9b86eb4,both,checks,,,,,,,"the project's checks in the same make signoff on release-lane-build-6 and release-top-build-9: four-state PASS; scan-shift lane PASS (16 chains, 1,410 bits), top FAIL (chain 65, 36 of 2,794 bits wrong); figures lane PASS (SLVT 10.07%, hold buffers 2.53%, utilization 52.39%, 296.34 to 356.44 ps, leaf spread 60.10 ps), top FAIL (insertion_max_both_levels 598.41 ps over 595; top registers 519.54 to 576.78 ps, leaf spread 57.24 ps, tap spread 0.48 ps, skew both levels 78.86 ps, hold buffers 3.37%, SLVT 9.14%, utilization 78.74%); flat-timing func-SS FAIL (setup -12.89 ps on scan_in[56] into u_lane3, hold +8.39 ps), the other three sessions not run; idle-ratio PASS 4.296%; ir-top PASS 0.75% VDD, 0.84% VSS; top-figures written; hold-classes PASS at both levels"
+release-checks-4,2026-12-26,9b86eb4,both,checks,,,3.61,,,,"make flat-timing-func-FF, flat-timing-shift-SS and flat-timing-shift-FF on the same build after make signoff, which had stopped the flat-timing check at its failing func-SS session: all three PASS; hold at FF +3.61 ps in func and shift (links +68.15, sequences +23.25, segment inputs into the lanes +58.66, control +18.64, scan +51.27 ps); shift setup at SS +716.26 ps, hold +8.39 ps"

@@ -8,42 +8,52 @@ true history across the lanes in the top (`hyx_top`), and sends Zstandard
 sequences to the entropy coder on a 64-bit valid/ready link. Registers are
 reached over AHB-Lite on a 250 MHz fabric clock.
 
-![Floorplan of the top, release 1.0 build (final database): four lanes around the central cross, SRAMs, the top's cells and the H-tree](runs/hyx_top_layout.png)
+![Floorplan of the top, release 1.1 build (final database of release-top-build-9): four lanes around the central cross, SRAMs, the top's cells and the H-tree](runs/hyx_top_layout.png)
 
-**Release 1.0.** The figures below come from one build from a clean clone
-with an empty build folder (`runs/release-1.0.rst`): `make lane-final
-lane-views` at commit `e54a809`, then, at commit `56e3de8`, `make signoff
-SIGNOFF_FLAGS=--record` and `make handoff`, on 8 threads. The lane partition
-(`hyx_lane`) is signed off: its sign-off run `lane-signoff-9` ends SIGNOFF
-PASS, and its run with the release bars (`lane-release-3`) also ends
-SIGNOFF PASS. The top (`hyx_top`), and so the design, is **not signed
-off**: its sign-off run `top-signoff-12` ends SIGNOFF OPEN, with 27 checks
-passed and one item open, the IR check, whose reason starts with 'tool:'
-(the check loads each lane on one row through its centre; `make ir-top`
-stands in and passes). With the release bars (`top-release-2`) that open
-item fails the run: SIGNOFF FAIL, 28 passed, failed: ir. Flat timing
-across both levels, the figures, the scan shift, the four-state run and
-the idle ratio pass on this build, and `make handoff` writes all 24 views.
-This build runs on the flow whose two levels share one file for each
-procedure; every stage's database is byte for byte that of the earlier
-build of `e6210b0` (`lane-signoff-8`, `top-signoff-11`), and so is every
-figure. `runs/runs.csv` gives the commit of each run; CI ran on the commit
-that carries this README.
+**Release 1.0 is the design's release.** Its figures, in the targets table
+below, come from one build from a clean clone with an empty build folder
+(`runs/release-1.0.rst`): `make lane-final lane-views` at commit `e54a809`,
+then, at commit `56e3de8`, `make signoff SIGNOFF_FLAGS=--record` and `make
+handoff`, on 8 threads. The lane partition (`hyx_lane`) is signed off: its
+sign-off run `lane-signoff-9` ends SIGNOFF PASS, and its run with the
+release bars (`lane-release-3`) also ends SIGNOFF PASS. The top
+(`hyx_top`), and so the design, is **not signed off**: its sign-off run
+`top-signoff-12` ends SIGNOFF OPEN, with 27 checks passed and one item
+open, the IR check, whose reason starts with 'tool:' (the check loads each
+lane on one row through its centre; `make ir-top` stands in and passes).
+With the release bars (`top-release-2`) that open item fails the run:
+SIGNOFF FAIL, 28 passed, failed: ir. Flat timing across both levels, the
+figures, the scan shift, the four-state run and the idle ratio pass on
+that build, and `make handoff` writes all 24 views. `runs/runs.csv` gives
+the commit of each run; CI ran on the commit that carries this README.
 
-**Release 1.1, in progress.** Release 1.1 recovers hold-buffer area and
-insertion margin at their causes (`runs/release-1.1.rst`). Its lane is
-built from a clean clone at commit `33e27fd` (`make signoff
-SIGNOFF_FLAGS=--record`, 8 threads) and signed off: `lane-signoff-12` ends
-SIGNOFF PASS, with hold buffers at 2.53% of the lane's cell area (9.13% on
-release 1.0), setup +18.0 ps at SS and hold +5.56 ps at FF. The top of
-release 1.1 is **not built**: in that build its global-route stage's hold
-repair (OpenROAD `repair_timing -hold`, 651 endpoints) ran for over an
-hour with no progress line, inside the global router's incremental maze
-routing after a hold buffer's insertion (a backtrace), and the build was
-stopped with it (`release-top-build-5`). So release 1.1 has no top, no
-top sign-off, no flat timing, idle ratio or hand-off views; the targets
-table below is release 1.0's, and the lane's release 1.1 figures stand
-beside release 1.0's in the section after it.
+**Release 1.1 is built and not released.** Release 1.1 recovers
+hold-buffer area and insertion margin at their causes
+(`runs/release-1.1.rst`). One clean clone built both levels on 8 threads
+with `make signoff SIGNOFF_FLAGS=--record TOP_SIGNOFF_JOBS=12`, run four
+times as the clone was brought forward to the fixes that the build's own
+failures called for, so that every stage ran on the inputs of commit
+`9b86eb4` (`release-lane-build-6`, `release-top-build-9`). `hyx_lane` is
+SIGNOFF PASS (`lane-signoff-16`), and `hyx_top` is SIGNOFF OPEN with only
+the IR tool item (`top-signoff-17`, 27 passed). Hold buffers take 2.53% of
+the lane's cell area and 3.37% of the top's (9.13% and 9.00% on release
+1.0, aim 5%), every top register lies within 580 ps at SS (519.5 to
+576.8 ps), and hold at FF at the top is +3.73 ps (+1.10 ps on release
+1.0). Three of the project's own checks fail on that build, each a figure
+that release 1.0 met, so it is not a release, and `make handoff` was not
+run:
+
+* `make figures`: the latest flop of both levels, a lane register behind
+  the H-tree, arrives at 598.41 ps at SS, over the 595 ps limit (593.8 ps
+  on release 1.0): the first ECO round bounds the lanes' move by the
+  lane's arrivals behind an ideal clock edge, about 19 ps earlier than
+  behind the tap buffer that drives each lane;
+* `make flat-timing`: setup at SS in `func` is -12.89 ps on one path from
+  `scan_in[56]` through a port buffer and the lane's delay cell into
+  `u_lane3`; the other three flat sessions, run on their own afterwards,
+  pass (hold at FF +3.61 ps, `release-checks-4`);
+* `make scan-shift` at the top: chain 65 returns 36 bits wrong; its cause
+  is not found.
 
 ## Targets and results
 
@@ -77,35 +87,38 @@ it. `make figures` is `scripts/figures.tcl` on each level's final database
 | `signoff` coverage | 90% lines and branches | lane 98.9% and 98.8%, whole design 99.3% and 98.4% | function checks at COMPARE_BYTES 8, CI |
 | SIGNOFF PASS, both levels | pass | lane SIGNOFF PASS (27 checks, lock not applicable in the clean clone; 28 with the release bars); top SIGNOFF OPEN (27 checks pass; open: ir, a 'tool:' item), SIGNOFF FAIL on ir with the release bars | lane-signoff-9, lane-release-3, top-signoff-12, top-release-2 |
 
-## Release 1.1 lane against release 1.0
+## Release 1.1 build against release 1.0
 
-Each 1.1 figure comes from the clean build of `33e27fd` (`lane-signoff-12`
-and `make figures` and `make hold-classes` on its final database); each 1.0
-figure from release 1.0 (`lane-signoff-9`) or, where 1.0's records hold no
-such figure, from its databases built again from a clean clone of
-`6573dee` (`release-1.0-rebuild`: `signoff run --only slack,clocks,placement,size`
-and `make hold-classes` with the script of `f37f4b2`), which repeat its
-latest register and hold-buffer counts.
+Each 1.1 figure comes from the build of `9b86eb4` (`lane-signoff-16`,
+`top-signoff-17` and the project's checks in the same `make signoff`,
+`release-checks-3`, with the flat sessions that it did not reach,
+`release-checks-4`; excerpts in `runs/reports/release-1.1/`); each 1.0
+figure from release 1.0 or, where its records hold none, from its
+databases built again from a clean clone of `6573dee`
+(`release-1.0-rebuild`). `runs/release-1.1.rst`, section 6, has the full
+tables.
 
-| Lane figure | Limit or aim | Release 1.0 | Release 1.1 |
+| Figure | Limit or aim | Release 1.0 | Release 1.1 |
 |---|---|---|---|
-| Hold buffers, share of cell area | under 10%, aim 5% | 3,389, 343.0 um2, 9.13% | 904, 88.7 um2, 2.53% |
-| of which scan inputs between clock groups | \- | 1,893, 5.14% | 87, 0.25% |
-| of which SRAM inputs | \- | 569, 1.55% | 24, 0.07% |
-| of which `seg_*` and `seq_ready` port registers | \- | 398, 1.08% | 260, 0.76% |
-| Setup at SS, func and shift | no negative slack | +20.4 ps, +634.1 ps | +18.0 ps, +948.7 ps |
-| Hold at SS and FF, func (shift the same) | no negative slack | +11.0 ps, +5.95 ps | +13.6 ps, +5.56 ps |
-| Setup at FF, func | no negative slack | +145.3 ps | +144.8 ps |
-| Standard-cell area | \- | 3,757.4 um2 | 3,506.7 um2 |
-| Placed cells (sign-off) | \- | 26,748 | 24,291 |
-| Utilization, sign-off / `make figures` | 52% to 56% | 54.16% / 53.75% | 52.81% / 52.39% |
-| Registers from the lane's `clk` pin, SS | \- | 297.0 to 350.1 ps | 296.3 to 356.4 ps |
-| Leaf spread | 85 ps, aim about 45 ps | 53.1 ps | 60.1 ps (one flop behind the ECO's clock split; without it about 49 ps) |
-| Clock skew, port skew (sign-off) | port skew 50 ps | 51.8 ps, 18.5 ps | 57.6 ps, 20.1 ps |
-| SLVT share | at most 32% | 9.14% | 10.07% |
-| Scan chains, longest | at most 500 flops | 16, 269 flops | 16, 269 flops; 56 links between clock groups (2,125) |
-| Power under the workload (sign-off) | \- | 55.99 mW | 56.03 mW |
-| Static IR drop, VDD | 1% | 0.40% | 0.43% |
+| Hold buffers, lane | under 10%, aim 5% | 3,389, 9.13% | 904, 2.53% |
+| Hold buffers, top | under 10%, aim 5% | 3,736, 9.00% | 1,406, 3.37% |
+| Setup at SS, lane / top (sign-off) | no negative slack | +20.4 / +7.2 ps | +18.0 / +16.6 ps |
+| Hold at FF, lane / top (sign-off) | no negative slack | +5.95 / +1.10 ps | +5.56 / +3.73 ps |
+| Flat timing, func at SS, setup / hold | closes | +7.20 / +10.17 ps | **-12.89** / +8.39 ps |
+| Flat timing, hold at FF, func / shift | closes | +1.10 / +1.12 ps | +3.61 / +3.61 ps |
+| Top registers at SS (`make figures`) | aim 580 ps | 531.3 to 593.8 ps | 519.5 to 576.8 ps |
+| Latest flop of both levels (`make figures`) | 595 ps | 593.8 ps | **598.41 ps** |
+| Leaf spread, lane / top | 85 ps, aims 45 and 50 ps | 53.1 / 62.6 ps | 60.1 / 57.2 ps |
+| Tap spread | 15 ps | 0.46 ps | 0.48 ps |
+| Skew across both levels | 100 ps | 71.8 ps | 78.9 ps |
+| Port skew, top (sign-off) | 50 ps | 30.2 ps | 35.1 ps |
+| Standard-cell area, lane / top | \- | 3,757.4 / 4,233.1 um2 | 3,506.7 / 3,988.9 um2 |
+| Utilization, lane (`make figures`) | 52% to 56% | 53.75% | 52.39% |
+| Scan chains, longest (lane / top) | 500 flops | 269 / 433 | 269 / 433 |
+| Scan shift, lane / top | passes | passes / passes | passes / **fails (chain 65)** |
+| Idle ratio | 15% | 4.28% | 4.30% |
+| IR drop, top by `make ir-top`, VDD / VSS | 2% | 0.75% / 0.70% | 0.75% / 0.84% |
+| Sign-off verdicts, lane / top | pass | PASS / OPEN (ir, tool item) | PASS / OPEN (ir, tool item) |
 
 ## What is closed and what is open
 
@@ -118,8 +131,9 @@ constraints for both levels and modes, and CI with coverage. The lane is
 built by `make` to GDS at a fixed outline, with its LEF and its SS, TT and
 FF views, and is signed off (`lane-signoff-9`). The top is built by `make`
 on those views to GDS with its H-tree, register tree, two ECO rounds, the
-delay-cell stage and a stage that makes clock leaves over the insertion
-limit SLVT. Both levels run shared stage scripts (`flow/lib`), among
+delay-cell stage, a stage that makes clock leaves over the insertion
+limit SLVT and, since release 1.1's build, a last delay-cell stage that
+routes only the nets that it touches. Both levels run shared stage scripts (`flow/lib`), among
 them a balance of the register groups after the tree builder and the
 delay-cell stage (`flow/lib/hold.tcl`). Every stage after placement sources
 `flow/lib/stage.tcl`, which loads the level's settings and one file for
@@ -142,29 +156,26 @@ Open, with the items in `signoff/pending`:
   4.73% and 5.29% as at release; without the lane's run it leaves the
   lanes' power out and passes (`ir-retry-1`, `top-signoff-13`), which is
   no pass of the design (`runs/release-1.1.rst`, section 10).
-* Release 1.1's top is not built. In its build (`release-top-build-5`)
-  the global-route stage's hold repair ran for over an hour with no
-  progress line, inside incremental global routing after a hold buffer's
-  insertion, and the build was stopped; its cause is not found. So release 1.1 has no top database,
-  top sign-off, flat timing, idle ratio or hand-off, and its aims at the
-  top (hold buffers at most 5%, every flop within 580 ps at SS, the hold
-  margin at FF) are not yet reached (`runs/release-1.1.rst`).
-* Hold at FF is thin at the release 1.0 top (+1.10 ps, `top-signoff-12`):
-  the delay-cell stage's full reroute took 3.9 ps of its 5 ps hold margin.
-  The flow now gives that stage 8 ps, not yet run on a top.
-* On release 1.0 the lanes' scan outputs limit the offset between the two
-  levels' means, and the top's latest register stands 1.2 ps inside the
-  595 ps insertion limit after one clock leaf was made SLVT. Release 1.1's
-  lane fixes the path at its cause (each chain ends beside its `scan_out`
-  pin, a 750 ps budget, `doc/timing.rst` 5.3); the top that would take the
-  new offset is not built.
+* Release 1.1 is not released: on its build the latest flop of both
+  levels is at 598.41 ps (limit 595 ps), flat timing at SS in `func`
+  misses by 12.89 ps, and the top's scan shift fails on chain 65
+  (`runs/release-1.1.rst`, sections 3 and 6). The proposed fixes are not
+  built: the first ECO round should bound the lanes' move by their
+  arrivals behind a driven clock pin, and the port buffer and the lane's
+  delay cell on `scan_in[56]` need setup room in flat timing. The
+  scan-shift failure's cause is not found. No release 1.1 view is handed
+  off.
+* The release 1.1 top's IR item, run again (`top-signoff-17`), reads
+  4.7316% and 5.2944% as on release 1.0; `make ir-top` reads 0.75% and
+  0.84%.
 * The leaf spreads miss their aims: release 1.0 lane 53.1 ps and top
-  62.6 ps, release 1.1 lane 60.1 ps (about 45 and 50 ps aimed), all within
-  the 85 ps limit. On release 1.1's lane one flop, `u_match/stage_start[26]`,
-  sits alone behind the buffer that the ECO's clock split put in front of
-  it and sets both that spread and the lane's latest register (356.4 ps by
-  `make figures`); a split that copies the leaf driver would keep its
-  arrival.
+  62.6 ps, release 1.1 lane 60.1 ps and top 57.2 ps (about 45 and 50 ps
+  aimed), all within the 85 ps limit. On release 1.1's lane one flop,
+  `u_match/stage_start[26]`, sits alone behind the buffer that the lane
+  ECO's clock split put in front of it and sets both that spread and the
+  lane's latest register (356.4 ps by `make figures`); the top's ECO now
+  puts such a buffer in parallel with the leaf's driver, the lane's does
+  not.
 * Release 1.0's lane files count the `rst_n` bound from the reference
   register's clock arrival; release 1.1's count from the pin.
 * `duplicates --repo flow` still lists 9 pairs at `56e3de8` (25 at
@@ -180,7 +191,7 @@ Open, with the items in `signoff/pending`:
   lane, `--seed 1` on the top) pass; the draws may overlap, and windows
   that no draw reached were not checked.
 
-Run records: `runs/release-1.1.rst` (the release 1.1 lane build and the top's stall), `runs/release-1.0.rst` (the release build), `runs/hyx_lane_clock_tree.rst`, `runs/hyx_lane_signoff.rst`,
+Run records: `runs/release-1.1.rst` (the release 1.1 build), `runs/release-1.0.rst` (the release build), `runs/hyx_lane_clock_tree.rst`, `runs/hyx_lane_signoff.rst`,
 `runs/hyx_top_clock_tree.rst` and `runs/hyx_top_route.rst`.
 
 ## Layout
