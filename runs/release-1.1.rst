@@ -483,15 +483,18 @@ hold (+7.76 ps at SS, +3.73 ps at FF). The cause is not found.
 
 Flat timing. The failing path runs from ``scan_in[56]`` (input delay
 500 ps after the reference register, ``u_outq/stage[0][22]`` at 544.9 ps)
-through ``wire1261``, the delay-cell stage's port buffer ``slew_fix_97542``
-(94.2 ps, 84.8 ps of slew into a 29.9 fF wire) and the lane's own delay
+through ``wire1261`` (BUFx24), the buffer ``slew_fix_97542`` that the
+delay-cell stage's slew step put in front of ``u_lane3/scan_in[8]`` once
+``wire1261`` was at its strongest (94.2 ps, 84.8 ps of slew into a
+29.9 fF wire) and the lane's own delay
 cell ``u_lane3/hold2574`` (HB4xp67, 183.9 ps) to
 ``u_lane3/u_match/align_position[6]`` SI, captured at 1,475.4 ps: -12.89
 ps. Sign-off, which times the lane by its view, reads +147.7 ps at TT and
 +204.1 ps at FF on the same path and more than +16.6 ps at SS. The lanes
 now stand later against the top's registers than on release 1.0, which
-helps this path; the port buffer of section 7.3 and the slew that it
-gives the lane's delay cell cost it. ``make`` stopped the check at that
+helps this path; the slew step's buffer, a BUFx4 on a 30 fF wire, and
+the slew that it gives the lane's delay cell cost it, and the lane's view
+does not see that slew. ``make`` stopped the check at that
 session; the other three, run on their own afterwards
 (``release-checks-4``), pass: hold at FF +3.61 ps in both modes, with the
 lanes' segment inputs at +58.66 ps, the sequence links at +23.25 ps and

@@ -49,7 +49,8 @@ run:
   lane's arrivals behind an ideal clock edge, about 19 ps earlier than
   behind the tap buffer that drives each lane;
 * `make flat-timing`: setup at SS in `func` is -12.89 ps on one path from
-  `scan_in[56]` through a port buffer and the lane's delay cell into
+  `scan_in[56]` through the delay-cell stage's slew buffer and the lane's
+  delay cell into
   `u_lane3`; the other three flat sessions, run on their own afterwards,
   pass (hold at FF +3.61 ps, `release-checks-4`);
 * `make scan-shift` at the top: chain 65 returns 36 bits wrong; its cause
@@ -161,7 +162,7 @@ Open, with the items in `signoff/pending`:
   misses by 12.89 ps, and the top's scan shift fails on chain 65
   (`runs/release-1.1.rst`, sections 3 and 6). The proposed fixes are not
   built: the first ECO round should bound the lanes' move by their
-  arrivals behind a driven clock pin, and the port buffer and the lane's
+  arrivals behind a driven clock pin, and the slew buffer and the lane's
   delay cell on `scan_in[56]` need setup room in flat timing. The
   scan-shift failure's cause is not found. No release 1.1 view is handed
   off.
