@@ -33,7 +33,8 @@ the design's release:
 * ``make flat-timing``: setup at SS in ``func`` is -12.89 ps on one path
   from ``scan_in[56]`` into ``u_lane3``; section 6;
 * ``make scan-shift`` at the top: chain 65 does not shift its pattern
-  back (36 of its bits wrong); section 6.
+  back (36 of its bits wrong), a race of the check's zero-delay
+  simulation on one link between clock branches 8 cells apart; section 6.
 
 ``make handoff`` was not run.
 
@@ -469,17 +470,24 @@ hold classes             both levels; totals equal ``report_hold_share``  PASS
 
 Scan shift at the top. Chain 65 (432 flops on ``clk``) comes back with 36
 bits wrong, alternately 1 for 0 and 0 for 1 from its first bit out, which
-is what a chain that is one flop longer or shorter than the pattern gives.
-The check traced the same 432 flops in the netlist as in the chain report
-and passed the other 13 chains. Chain 65 holds 22 of the flops that the
-ECO's clock splits moved, now behind split buffers in parallel with their
-leaf drivers (section 7.2): ``u_power/lane_en[1]`` to ``[3]``,
-``u_power/s_axis_tready``, ``u_regs/u_cmd_req`` and others, next to flops
-of the same leaves that stayed. The bench simulates the netlist without
-delays, so a flop whose clock passes through a different number of cells
-than its neighbour's can capture in the wrong order; whether that is what
-happens here was not checked. Sign-off times the shift mode and passes its
-hold (+7.76 ps at SS, +3.73 ps at FF). The cause is not found.
+is what a chain that loses or gains one flop's worth of shift gives. The
+check traced the same 432 flops in the netlist as in the chain report and
+passed the other 13 chains. The bench simulates the netlist in Icarus with
+the kit's models, in which every cell is without delay, so a flop clocked
+through more cells than the flop before it on the chain can take that
+flop's new value in the same edge. Counting the cells from ``clk`` to each
+flop's clock pin in the final netlist, chain 65 links
+``u_rescan/current[88]`` (10 cells) to ``u_power/lane_en[1]`` (18 cells,
+behind the core branch's pads and the second ECO round's split buffer);
+no other link of the top's chains has a capture flop more than 3 cells
+deeper than its launch flop. The bench's netlist, compiled again by hand
+with the stock models, repeats the 36 errors; with the kit's flop model
+given 1 ns from clock to ``QN`` and nothing else changed, all 14 chains
+shift back with 0 errors (``scan-shift-probe-1``). So chain 65 fails on a
+race of the simulation, and sign-off times that link in ``shift`` with
+positive hold (+7.76 ps at SS, +3.73 ps at FF). The check's models are
+not changed here: a clock-to-output delay in its flop model would be a
+change to a project check, which needs its own bad-input test.
 
 Flat timing. The failing path runs from ``scan_in[56]`` (input delay
 500 ps after the reference register, ``u_outq/stage[0][22]`` at 544.9 ps)
@@ -769,9 +777,9 @@ Every run below is in ``runs/runs.csv``.
 
 * Release 1.1 is not released: the latest flop of both levels is over
   the 595 ps limit, flat timing at SS in ``func`` misses by 12.89 ps, and
-  the top's scan shift fails on chain 65 (section 6). The fixes proposed
-  in sections 3 and 6 are not built; the scan-shift failure's cause is not
-  found.
+  the top's scan shift fails on chain 65, a race of its zero-delay
+  simulation (section 6). The fixes proposed in sections 3 and 6 are not
+  built, and the scan-shift check's flop model is not changed.
 * ``make handoff`` was not run on this build, and no release 1.1 view is
   handed off.
 * Flat timing's other three sessions ran only after ``make signoff``, on

@@ -131,3 +131,4 @@ lane-signoff-16,2026-12-26,9b86eb4,hyx_lane,signoff,18.0,0.0,5.56,,0,3507,"relea
 top-signoff-17,2026-12-26,9b86eb4,hyx_top,signoff,16.6,0.0,3.73,,0,3989,"release 1.1 top sign-off, inside make signoff, -j 12, --record, on release-top-build-9: SIGNOFF OPEN hyx_top (not signed off): 27 passed; open: ir; setup +16.6 ps SS / +204.1 FF func, +817.9 ps SS shift; hold +7.76 ps SS, +3.73 ps FF; clock skew 55.1 ps, port skew 35.1 ps, clock slew 46.0 ps TT; power 266.78 mW; ir 4.7316% VDD, 5.2944% VSS at u_lane3 (tool item); drc 224 of 1,116 windows"
 release-checks-3,2026-12-26,9b86eb4,both,checks,,,,,,,"the project's checks in the same make signoff on release-lane-build-6 and release-top-build-9: four-state PASS; scan-shift lane PASS (16 chains, 1,410 bits), top FAIL (chain 65, 36 of 2,794 bits wrong); figures lane PASS (SLVT 10.07%, hold buffers 2.53%, utilization 52.39%, 296.34 to 356.44 ps, leaf spread 60.10 ps), top FAIL (insertion_max_both_levels 598.41 ps over 595; top registers 519.54 to 576.78 ps, leaf spread 57.24 ps, tap spread 0.48 ps, skew both levels 78.86 ps, hold buffers 3.37%, SLVT 9.14%, utilization 78.74%); flat-timing func-SS FAIL (setup -12.89 ps on scan_in[56] into u_lane3, hold +8.39 ps), the other three sessions not run; idle-ratio PASS 4.296%; ir-top PASS 0.75% VDD, 0.84% VSS; top-figures written; hold-classes PASS at both levels"
 release-checks-4,2026-12-26,9b86eb4,both,checks,,,3.61,,,,"make flat-timing-func-FF, flat-timing-shift-SS and flat-timing-shift-FF on the same build after make signoff, which had stopped the flat-timing check at its failing func-SS session: all three PASS; hold at FF +3.61 ps in func and shift (links +68.15, sequences +23.25, segment inputs into the lanes +58.66, control +18.64, scan +51.27 ps); shift setup at SS +716.26 ps, hold +8.39 ps"
+scan-shift-probe-1,2026-12-26,9b86eb4,hyx_top,checks,,,,,,,"the top's scan-shift bench compiled again by hand from release-checks-3's files (build/checks/scan_hyx_top: the stitched netlist, the lane stub and chains.hex) with iverilog and vvp: with the stock kit models 36 errors on chain 65, as the check; with the kit's SEQ model changed in a copy under /tmp so that QN follows the flop by 1 ns (buf #1), nothing else changed, 14 chains and 2,794 bits with 0 errors. Clock-path depth in cells from clk: chain 65 links u_rescan/current[88] (10) to u_power/lane_en[1] (18); no other top chain link has its capture flop more than 3 cells deeper"

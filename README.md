@@ -53,8 +53,12 @@ run:
   delay cell into
   `u_lane3`; the other three flat sessions, run on their own afterwards,
   pass (hold at FF +3.61 ps, `release-checks-4`);
-* `make scan-shift` at the top: chain 65 returns 36 bits wrong; its cause
-  is not found.
+* `make scan-shift` at the top: chain 65 returns 36 bits wrong. Its link
+  from `u_rescan/current[88]` to `u_power/lane_en[1]` crosses between
+  clock branches 8 cells apart, and the check simulates the kit's cells
+  without delay; with 1 ns from clock to `QN` in the flop model every
+  chain shifts back (`scan-shift-probe-1`), and sign-off passes that
+  link's hold. The check's model is not changed.
 
 ## Targets and results
 
@@ -164,8 +168,8 @@ Open, with the items in `signoff/pending`:
   built: the first ECO round should bound the lanes' move by their
   arrivals behind a driven clock pin, and the slew buffer and the lane's
   delay cell on `scan_in[56]` need setup room in flat timing. The
-  scan-shift failure's cause is not found. No release 1.1 view is handed
-  off.
+  scan-shift failure is a race of the check's zero-delay simulation. No
+  release 1.1 view is handed off.
 * The release 1.1 top's IR item, run again (`top-signoff-17`), reads
   4.7316% and 5.2944% as on release 1.0; `make ir-top` reads 0.75% and
   0.84%.
