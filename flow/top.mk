@@ -69,8 +69,12 @@ $(TOP)/5_3_eco.odb: $(TOP)/5_2_eco.sum
 # setup endpoint by 11.1 ps in top-hold-2, and hold at FF by 3.9 ps in the
 # release 1.0 build, which left +1.10 ps of a 5 ps margin. SLEW_FIX_PORTS
 # buffers the long nets from the top's input pins, which the full reroute
-# moved most (flow/lib/hold.tcl).
-TOP_HOLD := $(TOP_ENV) HOLD_MARGIN=8 SETUP_MARGIN=15 HOLD_REROUTE=all SLEW_FIX_PORTS=1 ECO_IN=5_3_eco ECO_OUT=5_5_hold
+# moved most (flow/lib/hold.tcl). The top's slew buffers drive wires of
+# up to 30 fF towards the lanes' pins, where a BUFx4 cost a scan input's
+# setup in flat timing (first release 1.1 build), so they are BUFx12f.
+TOP_SLEW_FIX := SLEW_FIX_BUFFER=BUFx12f_ASAP7_75t_L
+TOP_HOLD := $(TOP_ENV) HOLD_MARGIN=8 SETUP_MARGIN=15 HOLD_REROUTE=all SLEW_FIX_PORTS=1 $(TOP_SLEW_FIX) \
+  ECO_IN=5_3_eco ECO_OUT=5_5_hold
 
 $(TOP)/5_5_hold.sum: $(TOP)/5_3_eco.odb FORCE
 	$(call checksum,$< $(TOP_TIMING) $(LANE_FIGURES) $(TOP_SDC) flow/lib/hold.tcl $(TOP_BACKEND),$(TOP_HOLD))
@@ -101,7 +105,7 @@ $(TOP)/5_7_insertion.odb: $(TOP)/5_7_insertion.sum
 # (top-signoff-16). The insertion stage's database is extracted first,
 # since the stage reads the SPEF of its input, and the clocks and the
 # cells on them stay as that stage left them.
-TOP_HOLD_LAST := $(TOP_ENV) HOLD_MARGIN=3 HOLD_REROUTE=touched ECO_IN=5_7_insertion ECO_OUT=5_8_hold
+TOP_HOLD_LAST := $(TOP_ENV) HOLD_MARGIN=3 HOLD_REROUTE=touched $(TOP_SLEW_FIX) ECO_IN=5_7_insertion ECO_OUT=5_8_hold
 
 $(TOP)/5_8_hold.sum: $(TOP)/5_7_insertion.odb FORCE
 	$(call checksum,$< $(TOP_TIMING) $(LANE_FIGURES) $(TOP_SDC) flow/lib/hold.tcl $(TOP_BACKEND),$(TOP_HOLD_LAST))

@@ -152,11 +152,15 @@ set pad_prefix  htree_pad_$eco_out
 if {$eco_in eq "5_route"} {
   set pad_cells $eco_pad_cells
   set port_margin [expr {$port_margin + $root_pad_extra}]
-  lassign [lane_arrivals SS] tap_low tap_high tap_mean insertion_low insertion_high
+  # The bound counts the lanes' latest register behind a driven clk pin:
+  # on the ideal edge's figure the first release 1.1 build moved the lanes
+  # to the bound and left a lane register at 598.4 ps (make figures).
+  lassign [lane_arrivals SS] tap_low tap_high tap_mean insertion_low insertion_high insertion_mean \
+    driven_low driven_high
   set lane_shift_max [expr {max(0.0, min($lane_shift_max,
-    $insertion_limit - $insertion_margin - $root_pad_extra - $tap_high - $insertion_high))}]
-  puts [format "balance: lanes' latest flop %.1f ps, so they may move at most %+.1f ps" \
-    [expr {$tap_high + $insertion_high}] $lane_shift_max]
+    $insertion_limit - $insertion_margin - $root_pad_extra - $tap_high - $driven_high))}]
+  puts [format "balance: lanes' latest flop %.1f ps driven (%.1f ps on an ideal edge), so they may move at most %+.1f ps" \
+    [expr {$tap_high + $driven_high}] [expr {$tap_high + $insertion_high}] $lane_shift_max]
   lassign [split_groups [list $core] $split_limit] groups split
   balance_tree $groups $split $figures
 }

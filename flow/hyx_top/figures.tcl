@@ -26,16 +26,40 @@ proc lane_insertion {corner} {
   return [list $low $high $mean]
 }
 
+# The lane's register arrivals from its clk pin at a corner behind the
+# SDC's driving cell on that pin, as its views session reports them after
+# writing the view, and as make figures measures the lane: earliest and
+# latest. The tap buffer's slew reaches the lane's first clock cells, and
+# the ideal edge of the view read 18.7 ps early on the release 1.1 lane.
+proc lane_driven_insertion {corner} {
+  set report $::lane_views/reports/6_final_figures.txt
+  if {![file exists $report]} {
+    error "figures: no lane figures $report"
+  }
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set pattern [format {driven\s+%s\s+clock arrival mean\s+([-0-9.]+),\s+([-0-9.]+) to\s+([-0-9.]+) ps} $corner]
+  set found [regexp -all -inline $pattern $text]
+  if {[llength $found] == 0} {
+    error "figures: no driven $corner register arrivals in $report"
+  }
+  lassign [lrange $found end-3 end] match mean low high
+  return [list $low $high]
+}
+
 # Late rising arrivals at the lane taps, and the lane's own register
 # arrivals: earliest, latest and mean tap, then earliest, latest and mean
-# register behind its tap.
+# register behind its tap, then earliest and latest register behind its
+# tap with the pin driven.
 proc lane_arrivals {corner} {
   set taps {}
   foreach pin [get_pins -of_objects [get_cells -filter "ref_name == hyx_lane" *] -filter "name == clk"] {
     lappend taps [get_property $pin arrival_max_rise]
   }
   return [list [tcl::mathfunc::min {*}$taps] [tcl::mathfunc::max {*}$taps] \
-    [expr {[tcl::mathop::+ {*}$taps] / double([llength $taps])}] {*}[lane_insertion $corner]]
+    [expr {[tcl::mathop::+ {*}$taps] / double([llength $taps])}] {*}[lane_insertion $corner] \
+    {*}[lane_driven_insertion $corner]]
 }
 
 # Late rising arrivals at the lane taps and at the top's own register clock

@@ -88,9 +88,12 @@ proc balance_tree {groups fixed report} {
   }
   set total_weight [tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 4}]]
 
-  lassign [lane_arrivals SS] tap_low tap_high tap_mean insertion_low insertion_high
-  set lane_low  [expr {$tap_low + $insertion_low}]
-  set lane_high [expr {$tap_high + $insertion_high}]
+  # The lanes' registers are placed behind their taps as the views session
+  # measures them with the lane's clk pin driven, which make figures checks.
+  lassign [lane_arrivals SS] tap_low tap_high tap_mean insertion_low insertion_high insertion_mean \
+    driven_low driven_high
+  set lane_low  [expr {$tap_low + $driven_low}]
+  set lane_high [expr {$tap_high + $driven_high}]
   set root_removable [tcl::mathop::+ 0.0 {*}[lmap pad [own_pads $::root] {pad_nominal $pad}]]
   lassign [lane_port_slack] output_slack input_slack
   set output_room [expr {$output_slack - $::port_margin}]

@@ -217,7 +217,15 @@ set design_transition [expr {$slew_fix_ratio * 320}]
 set_max_transition $design_transition [current_design]
 set resized 0
 set buffered 0
-set slew_fix_buffer BUFx4_ASAP7_75t_L
+# The slew step's buffer, BUFx4 unless SLEW_FIX_BUFFER names another. At
+# the top a BUFx4 halfway along the 30 fF wire from scan_in[56] to
+# u_lane3/scan_in[8] gave 94 ps at 85 ps slew, the lane's delay cell behind
+# that pin 184 ps, and flat timing at SS missed setup by 12.89 ps on that
+# path (first release 1.1 build).
+set slew_fix_buffer [expr {[info exists ::env(SLEW_FIX_BUFFER)] ? $::env(SLEW_FIX_BUFFER) : "BUFx4_ASAP7_75t_L"}]
+if {[llength [get_lib_cells -quiet */$slew_fix_buffer]] == 0} {
+  error "hold: no library cell $slew_fix_buffer for the slew step"
+}
 set dbu [$block getDbUnitsPerMicron]
 
 # A wire that the strongest driver leaves over the limit takes a buffer

@@ -29,7 +29,9 @@ read_spef $build_dir/6_final_$corner.spef
 
 # write_timing_model adds the clock port's driving cell to every arc, which
 # the top's own tree then counts a second time. The SDC's drivers are kept
-# on every other input.
+# on every other input, and those of the clock ports are set after the
+# model is written, for the driven register arrivals below.
+set clock_drivers {}
 rename set_driving_cell sdc_set_driving_cell
 proc set_driving_cell {args} {
   set clock_ports {}
@@ -39,12 +41,18 @@ proc set_driving_cell {args} {
     }
   }
   set kept {}
+  set dropped {}
   foreach port [lindex $args end] {
     if {[get_full_name $port] ni $clock_ports} {
       lappend kept $port
+    } else {
+      lappend dropped $port
     }
   }
   sdc_set_driving_cell {*}[lrange $args 0 end-1] $kept
+  if {[llength $dropped] > 0} {
+    lappend ::clock_drivers [list {*}[lrange $args 0 end-1] $dropped]
+  }
 }
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
@@ -61,3 +69,16 @@ write_timing_model -library_name ${design}_$corner -cell_name $design $build_dir
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
 }
+
+# The register arrivals once more, behind the SDC's driving cell on the
+# clock port ("driven"), as the project's figures measure them: on the
+# release 1.1 lane the latest register read 337.7 ps behind an ideal edge
+# and 356.4 ps behind the SDC's BUFx4, and the top's balance, which bounded
+# the lanes' move by the first, left a lane register at 598.4 ps.
+if {[llength $clock_drivers] == 0} {
+  error "views: the SDC sets no driving cell on a clock port"
+}
+foreach driver $clock_drivers {
+  set_driving_cell {*}$driver
+}
+report_register_arrivals driven $corner $build_dir/reports/6_final_figures.txt
