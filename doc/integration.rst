@@ -530,7 +530,11 @@ every clock gate through its SE pin, and ``clk`` and ``hclk`` are pulsed at up
 to 100 MHz (mode ``shift``). The resets may stay asserted, as in the
 project's shift simulation (``make scan-shift``), which holds ``rst_n``,
 ``hresetn`` and every ``clk_en`` low and shifts both clocks from one source.
-That simulation shifted all 14 of the top's own chains (2,794 bits, 0 errors)
+It simulates the kit's cell models without SDF, with each flop's and
+latch's output 10 ps after its clock edge (``scripts/scan_models.py``), so
+that a link between clock branches of different depth does not race in
+the zero-delay clock tree; the hold of those links is sign-off's. That
+simulation shifted all 14 of the top's own chains (2,794 bits, 0 errors)
 on the placed database of the top's last build (``top-run-9``), and the
 lane's 16 chains (longest 269 flops, 1,410 bits, 0 errors) on the placed
 database of ``lane-place-2``.

@@ -139,10 +139,16 @@ runs east and west from the root to a branch buffer in the horizontal arm
 under each column of lanes, and M7 runs north and south from each branch
 buffer to the ``clk`` pin at each lane's centre. The top's own registers hang
 on a separate branch of the root. After its groups are balanced, that
-branch is padded against the lanes' mean register arrival, as far as the
+branch is padded against the lanes' register arrivals, as far as the
 setup slack of the paths between the lanes and the ports allows (their
-budgets count from the top's register mean). The first ECO round corrects
-the offset again on the extracted wires by whole delay buffers; where a
+budgets count from the top's register mean). The lanes' registers are
+placed behind their taps as the lane's views session reports them with
+the lane's SDC driver on ``clk`` (the "driven" lines of
+``6_final_figures.txt``), which is how ``make figures`` measures them; an
+ideal edge on the pin reads them about 19 ps early. The first ECO round
+corrects the offset again on the extracted wires by whole delay buffers,
+and moves the lanes no further than keeps their latest driven register
+within 580 ps at SS; where a
 clock leaf is over the slew limit it moves the far sinks to a buffer in
 parallel with the leaf's driver, so that they keep the leaf's number of
 stages. A scripted delay-cell stage then puts delay cells on the few hold

@@ -178,7 +178,10 @@ clock arrival of the earliest top register that drives these pins,
 measured against the lanes' mean register arrival on the release 1.0
 build (late arrivals on the extracted wires: taps at 225.3 ps at SS and
 153.2 ps at FF, and the lane's registers 297.3 and 178.7 ps on average
-behind a pin that the tree drives, from the lane's views session). It
+behind an ideal edge on the lane's ``clk`` pin, from the lane's views
+session; behind the SDC's driver on that pin they arrive later, by 18.8 ps
+at SS on release 1.1's lane, which leaves these paths less hold room and
+which flat timing includes). It
 credits that register's clock to QN with the early derate.
 
 ===================================================== ========= =========

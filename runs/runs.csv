@@ -132,3 +132,6 @@ top-signoff-17,2026-12-26,9b86eb4,hyx_top,signoff,16.6,0.0,3.73,,0,3989,"release
 release-checks-3,2026-12-26,9b86eb4,both,checks,,,,,,,"the project's checks in the same make signoff on release-lane-build-6 and release-top-build-9: four-state PASS; scan-shift lane PASS (16 chains, 1,410 bits), top FAIL (chain 65, 36 of 2,794 bits wrong); figures lane PASS (SLVT 10.07%, hold buffers 2.53%, utilization 52.39%, 296.34 to 356.44 ps, leaf spread 60.10 ps), top FAIL (insertion_max_both_levels 598.41 ps over 595; top registers 519.54 to 576.78 ps, leaf spread 57.24 ps, tap spread 0.48 ps, skew both levels 78.86 ps, hold buffers 3.37%, SLVT 9.14%, utilization 78.74%); flat-timing func-SS FAIL (setup -12.89 ps on scan_in[56] into u_lane3, hold +8.39 ps), the other three sessions not run; idle-ratio PASS 4.296%; ir-top PASS 0.75% VDD, 0.84% VSS; top-figures written; hold-classes PASS at both levels"
 release-checks-4,2026-12-26,9b86eb4,both,checks,,,3.61,,,,"make flat-timing-func-FF, flat-timing-shift-SS and flat-timing-shift-FF on the same build after make signoff, which had stopped the flat-timing check at its failing func-SS session: all three PASS; hold at FF +3.61 ps in func and shift (links +68.15, sequences +23.25, segment inputs into the lanes +58.66, control +18.64, scan +51.27 ps); shift setup at SS +716.26 ps, hold +8.39 ps"
 scan-shift-probe-1,2026-12-26,9b86eb4,hyx_top,checks,,,,,,,"the top's scan-shift bench compiled again by hand from release-checks-3's files (build/checks/scan_hyx_top: the stitched netlist, the lane stub and chains.hex) with iverilog and vvp: with the stock kit models 36 errors on chain 65, as the check; with the kit's SEQ model changed in a copy under /tmp so that QN follows the flop by 1 ns (buf #1), nothing else changed, 14 chains and 2,794 bits with 0 errors. Clock-path depth in cells from clk: chain 65 links u_rescan/current[88] (10) to u_power/lane_en[1] (18); no other top chain link has its capture flop more than 3 cells deeper"
+flat-probe-1,2026-12-26,01f04b2,hyx_top,checks,,,,,,,"the func-SS flat-timing session of scripts/flat_timing.tcl in a copy under /tmp with one added query, on release-checks-3's sign-off runs: the 80 worst setup paths through the lanes' scan_in pins; -12.89 (scan_in[56], behind slew_fix_97542), +7.42 (scan_in[52], slew_fix_107543), +22.40 (scan_in[59], slew_fix_87541), +23.19 (scan_in[23]), +27.56 (scan_in[35]), +35.47 ps (scan_in[44]); the next at +42.72 ps; 7 of the 30 worst pass a slew-step buffer, all BUFx4"
+lane-views-probe-1,2026-12-26,ca37d83,hyx_lane,views,,,,,,,"flow/lib/views.tcl of ca37d83, CORNER=SS, on release-lane-build-6's 6_final.odb in a scratch folder: final SS registers 277.6 to 337.7 ps (mean 295.9) as before, driven SS (the SDC's BUFx4 on clk, set after the view is written) 296.3 to 356.4 ps (mean 314.7), the figures of make figures on that lane; the top's figures.tcl read both lines back and failed on a corner with no driven line"
+scan-shift-probe-2,2026-12-26,ca37d83,both,checks,,,,,,,"scripts/scan_shift.py with the wrappers of ca37d83 (flop and latch outputs 0.01 ns after the kit model) on release-checks-3's final databases: hyx_top PASS (14 chains, 2,794 bits, 0 errors; chain 65 failed there with the zero-delay wrappers), hyx_lane PASS (16 chains, 1,410 bits); on a copy of the top's stitched netlist with u_power/lane_en[1]'s SI moved to u_rescan/current[88]'s SI net (--netlist), FAIL: chain 65: net u_rescan/_00467_ after 67 flops reaches two flops"
