@@ -87,6 +87,11 @@ set hold_margin    0
 set lane_output_buffer BUFx6f_ASAP7_75t_L
 set edge_reach         10.0
 
+# Buffer beside each lane scan input pin whose driver lies more than
+# edge_reach um away: the driving cell of the lane's SDC, at which the
+# lane's views are timed
+set lane_input_buffer  BUFx4_ASAP7_75t_L
+
 # Repeaters on the buffer chains in front of the output ports, one each
 # port_repeat_step um along a two-pin net
 set port_repeater      BUFx6f_ASAP7_75t_L

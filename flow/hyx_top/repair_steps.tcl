@@ -1,6 +1,6 @@
 # ============================================================================
 # repair_steps.tcl
-# Top buffers beside the lane output pins
+# Top buffers beside the lane pins and repeaters in front of the ports
 # ============================================================================
 
 # The placer puts a lane output's first buffer anywhere in the box of its
@@ -62,6 +62,54 @@ foreach inst [$block getInsts] {
   }
 }
 puts "lane output buffers beside the pins: $edge_count"
+
+# ----------------------------------------------------------------------------
+# Buffers beside the lane scan input pins
+# ----------------------------------------------------------------------------
+
+# The lane's views are written with its SDC's driving cell, a BUFx4, at
+# every input, so they time each input at that cell's slew. Right behind
+# the lane's scan inputs stand the delay cells of the lane's own hold
+# repair, whose delay grows with the slew at the pin. On the first release
+# 1.1 build every lane scan input was driven from 30 to 222 um away in the
+# top (median 170 um), u_lane3/scan_in[8] read 188 ps of slew at SS, and
+# flat timing gave the path from scan_in[56] through it 62 ps less setup
+# slack than the top's sign-off through the view (-12.89 against +49.6 ps).
+# Each lane scan input whose driver lies more than edge_reach um away
+# therefore gets the lane SDC's driving cell on the row point nearest to
+# its pin, so that the view's slew holds, and the top times the wire in
+# front of that cell.
+set lane_input_cell [lindex [get_lib_cells */$lane_input_buffer] 0]
+set lane_input_count 0
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == hyx_lane" *] -filter "direction == input"] {
+  if {![string match */scan_in* [get_full_name $pin]]} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set driver [driver_pin $net]
+  if {$driver ne "NULL"} {
+    lassign [$driver getAvgXY] found x y
+  } elseif {[llength [$net getBTerms]] > 0} {
+    lassign [[lindex [$net getBTerms] 0] getFirstPinLocation] found x y
+  } else {
+    continue
+  }
+  if {abs($x - $pin_x) + abs($y - $pin_y) < $edge_reach * $dbu} {
+    continue
+  }
+  lassign [nearest_row_point $pin_x $pin_y] x y
+  set name [format "lane_in_%d" $lane_input_count]
+  insert_buffer -buffer_cell $lane_input_cell -load_pins $pin \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name $name -net_name ${name}_net
+  incr lane_input_count
+}
+puts "lane scan input buffers beside the pins: $lane_input_count"
 
 # ----------------------------------------------------------------------------
 # Repeaters in front of the output ports
