@@ -26,6 +26,10 @@ set figures $build_dir/reports/5_2_eco_figures.txt
 set hold_margin_eco  5
 set setup_margin_eco 5
 set clock_slew_eco   60
+# Setup uncertainty of clk in the SDCs, and what the setup repair adds to
+# it at the lanes' clk pins (see the repair below)
+set clock_uncertainty_setup 30
+set lane_capture_margin     20
 set clock_split_buffer BUFx8_ASAP7_75t_L
 
 # The pads' delays in pad_cells were taken on placement estimates in front
@@ -199,7 +203,17 @@ repair_design -slew_margin 20 -cap_margin 20
 # swap select into the rescan compare (top-route-2), with the register
 # tree's extracted skew against it. Setup is repaired first, so that the
 # hold repair then keeps it.
+#
+# The lane's views leave out the OCV on the lane's own clock and data paths
+# behind its pins, which flat timing counts: on the first release 1.1 build
+# the path from scan_in[44] into u_lane2, with a sharp slew at the pin,
+# read +50.5 ps in the top's sign-off and +35.47 ps flat. The repair
+# therefore takes paths captured in the lanes with lane_capture_margin ps
+# more setup uncertainty at the lanes' clk pins.
+set lane_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == hyx_lane" *] -filter "name == clk"]
+set_clock_uncertainty -setup [expr {$clock_uncertainty_setup + $lane_capture_margin}] $lane_clock_pins
 repair_timing -setup -setup_margin $setup_margin_eco -repair_tns 100 -max_passes 20
+unset_clock_uncertainty -setup $lane_clock_pins
 
 # ----------------------------------------------------------------------------
 # Hold at SS and FF
