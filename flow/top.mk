@@ -116,15 +116,29 @@ $(TOP)/5_8_hold.odb: $(TOP)/5_8_hold.sum
 	$(call timed,5_8_hold,$(TOP_HOLD_LAST) openroad -no_init -exit flow/lib/hold.tcl)
 	$(call timed,5_9_extract,$(TOP_HOLD_LAST) HOLD_STEP=extract openroad -no_init -exit flow/lib/hold.tcl)
 
+# Setup into the lanes' scan inputs, on the last delay-cell stage's
+# database (flow/hyx_top/lane_inputs.tcl): that stage left the paths from
+# the top's scan inputs into the lanes at -2.6 ps at SS on the second
+# release 1.1 build, and flat timing reads them lower still.
+TOP_LANE_INPUTS := $(TOP_ENV) ECO_IN=5_8_hold ECO_OUT=5_10_inputs
+
+$(TOP)/5_10_inputs.sum: $(TOP)/5_8_hold.odb FORCE
+	$(call checksum,$< $(TOP)/5_8_hold.spef $(TOP_TIMING) $(LANE_FIGURES) $(TOP_SDC) flow/hyx_top/lane_inputs.tcl \
+	  $(TOP_BACKEND),$(TOP_LANE_INPUTS))
+
+$(TOP)/5_10_inputs.odb: $(TOP)/5_10_inputs.sum
+	$(call timed,5_10_inputs,$(TOP_LANE_INPUTS) openroad -no_init -exit flow/hyx_top/lane_inputs.tcl)
+	$(call timed,5_11_extract,$(TOP_LANE_INPUTS) ECO_STEP=extract openroad -no_init -exit flow/hyx_top/lane_inputs.tcl)
+
 # ----------------------------------------------------------------------------
 # Top finish and GDS
 # ----------------------------------------------------------------------------
 
-$(TOP)/6_final.sum: $(TOP)/5_8_hold.odb FORCE
+$(TOP)/6_final.sum: $(TOP)/5_10_inputs.odb FORCE
 	$(call checksum,$< flow/lib/finish.tcl flow/hyx_top/setup.tcl,)
 
 $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v &: $(TOP)/6_final.sum
-	$(call timed,6_final,$(TOP_ENV) ROUTED_DB=5_8_hold.odb openroad -no_init -exit flow/lib/finish.tcl)
+	$(call timed,6_final,$(TOP_ENV) ROUTED_DB=5_10_inputs.odb openroad -no_init -exit flow/lib/finish.tcl)
 
 # The lane's LEF and GDS are merged into the stream in place of its abstract.
 $(TOP)/6_final.gds: $(TOP)/6_final.def $(LANE)/hyx_lane.lef $(LANE)/6_final.gds flow/lib/stream.py
@@ -146,10 +160,11 @@ top-eco:     $(TOP)/5_3_eco.odb
 top-hold:    $(TOP)/5_5_hold.odb
 top-insertion: $(TOP)/5_7_insertion.odb
 top-hold-last: $(TOP)/5_8_hold.odb
+top-inputs:  $(TOP)/5_10_inputs.odb
 top-final:   $(TOP)/6_final.odb $(TOP)/6_final.gds
 top-figures: $(TOP)/reports/6_final_figures.txt
 
-.PHONY: top-cts top-grt top-route top-eco top-hold top-insertion top-hold-last top-final top-figures
+.PHONY: top-cts top-grt top-route top-eco top-hold top-insertion top-hold-last top-inputs top-final top-figures
 
 
 # ----------------------------------------------------------------------------
