@@ -540,7 +540,11 @@ lane's 16 chains (longest 269 flops, 1,410 bits, 0 errors) on the placed
 database of ``lane-place-2``.
 
 Top port ``scan_in[16k+i]`` reaches pin ``scan_in[i]`` of ``u_lanek``
-through the buffer that the top places at each input and any repair buffers.
+through the buffer that the top places at each input, any repair buffers
+and, where the last driver stands more than 10 um from the pin, the lane
+SDC's driving cell (BUFx4) beside the pin, at whose slew the lane's views
+time that input; a repeater may stand halfway along a long wire in front
+of it.
 Pin ``scan_out[i]`` reaches port ``scan_out[16k+i]`` in the same way, with a
 buffer at the arm's edge where the lane output's nearest load in the top lies
 more than 10 um away. A lane chain therefore crosses the top without any top

@@ -155,7 +155,12 @@ stages. A scripted delay-cell stage then puts delay cells on the few hold
 misses that the ECO rounds leave and routes every signal net again; a
 stage makes clock leaves over 580 ps SLVT, and a last delay-cell stage
 mends the hold misses of that reroute with the nets that it touches
-routed alone (``flow/top.mk``). The top's global-route stage repairs setup
+routed alone (``flow/top.mk``). A last ECO stage then speeds the paths
+from the top's scan inputs into the lanes' scan inputs, which the lanes'
+position against the top's registers leaves as the top's worst: it takes
+out the cell beside a lane pin where the wire's own driver already stands
+near it, puts a repeater halfway along the longer wires, and resizes the
+cells of those paths (``flow/hyx_top/lane_inputs.tcl``). The top's global-route stage repairs setup
 alone, since the first ECO round takes every earlier hold buffer out. Trunk and branch wires use twice the default spacing and three
 times the minimum width, since the deck bars even multiples of the minimum
 width on M6 and M7 (``M6.W.3``). The insertion and skew budget is derived

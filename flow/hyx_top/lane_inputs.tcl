@@ -21,9 +21,12 @@ set figures $build_dir/reports/${eco_out}_figures.txt
 # second release 1.1 build the last delay-cell stage left them at -2.6 ps
 # at SS through the lanes' views, and flat timing, which counts the OCV on
 # the lanes' own paths behind their pins, reads those paths about 15 ps
-# lower (section 3 of the release record). This stage, on the last
+# lower (section 4.2 of the release record). This stage, on the last
 # delay-cell stage's database:
 #
+# - puts the lane SDC's driving cell beside each lane scan input that no
+#   lane_in cell drives and that reads over lane_in_slew ps of slew, so
+#   that the view holds there (see below);
 # - takes out each lane_in cell on such a path whose input already reads
 #   under lane_in_slew ps at SS: the wire's own driver then stands near
 #   the pin (the repairs after the lane_in cell placed one there), the
@@ -100,10 +103,42 @@ proc slew_at {pin} {
 set lines {}
 set bypassed 0
 set repeated 0
+set added 0
 set bypassed_nets {}
 set dbu [$block getDbUnitsPerMicron]
+
+# A lane scan input that no lane_in cell drives and that reads over
+# lane_in_slew ps of slew at SS gets one beside its pin: the rounds' setup
+# repairs take buffers off critical paths, and on the second release 1.1
+# build scan_in[35] reached u_lane2's pin straight from a BUFx16f 28 fF
+# of wire away, where the lane's delay cell then took 232 ps, and flat
+# timing read -1.31 ps on a path that the view passed.
+set lane_input_cell [lindex [get_lib_cells */$lane_input_buffer] 0]
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == hyx_lane" *] -filter "direction == input"] {
+  set pin_name [get_full_name $pin]
+  if {![string match */scan_in* $pin_name]} {
+    continue
+  }
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  set driver [driver_pin $net]
+  if {$driver ne "NULL" && [regexp {^lane_in_} [[$driver getInst] getName]]} {
+    continue
+  }
+  set slew [slew_at $pin]
+  if {$slew < $lane_in_slew} {
+    continue
+  }
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  set name lane_in_eco_$added
+  insert_buffer -buffer_cell $lane_input_cell -load_pins $pin \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $name -net_name ${name}_net
+  incr added
+  set line [format "lane input %-22s slew %5.1f ps: %s beside the pin" $pin_name $slew $lane_input_buffer]
+  puts $line
+  lappend lines $line
+}
 foreach inst [$block getInsts] {
-  if {![regexp {^lane_in_\d+$} [$inst getName]]} {
+  if {![regexp {^lane_in_(eco_)?\d+$} [$inst getName]]} {
     continue
   }
   set name [$inst getName]
@@ -176,7 +211,7 @@ set channel [open $figures a]
 foreach line $lines {
   puts $channel $line
 }
-puts $channel [format "%-8s lane inputs: %d lane_in cells taken out, %d repeaters, %d nets routed again" \
-  $eco_out $bypassed $repeated $touched]
+puts $channel [format "%-8s lane inputs: %d lane_in cells added, %d taken out, %d repeaters, %d nets routed again" \
+  $eco_out $added $bypassed $repeated $touched]
 close $channel
 write_db $build_dir/$eco_out.odb
