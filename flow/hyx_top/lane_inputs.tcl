@@ -26,7 +26,8 @@ set figures $build_dir/reports/${eco_out}_figures.txt
 #
 # - puts the lane SDC's driving cell beside each lane scan input that no
 #   lane_in cell drives and that reads over lane_in_slew ps of slew, so
-#   that the view holds there (see below);
+#   that the view holds there, with a repeater halfway along the wire in
+#   front of it where the pin read over lane_repeat_slew ps (see below);
 # - takes out each lane_in cell on such a path whose input already reads
 #   under lane_in_slew ps at SS: the wire's own driver then stands near
 #   the pin (the repairs after the lane_in cell placed one there), the
@@ -41,6 +42,7 @@ set figures $build_dir/reports/${eco_out}_figures.txt
 #   does.
 set lane_in_slew        60.0
 set lane_repeater       BUFx12f_ASAP7_75t_L
+set lane_repeat_slew   150.0
 set clock_uncertainty_setup 30
 set lane_capture_margin     20
 set setup_margin_lanes       5
@@ -113,6 +115,31 @@ set dbu [$block getDbUnitsPerMicron]
 # build scan_in[35] reached u_lane2's pin straight from a BUFx16f 28 fF
 # of wire away, where the lane's delay cell then took 232 ps, and flat
 # timing read -1.31 ps on a path that the view passed.
+# A repeater halfway along the wire in front of a lane_in cell; returns
+# its place in um.
+set repeated_cells {}
+proc repeat_in_front {inst} {
+  set input_net [[$inst findITerm A] getNet]
+  set driver [driver_pin $input_net]
+  lassign [$driver getAvgXY] found dx dy
+  lassign [[$inst findITerm A] getAvgXY] found lx ly
+  set location [list [expr {($dx + $lx) / 2.0 / $::dbu}] [expr {($dy + $ly) / 2.0 / $::dbu}]]
+  set repeater lane_repeat_$::repeated
+  insert_buffer -buffer_cell [lindex [get_lib_cells */$::lane_repeater] 0] \
+    -load_pins [get_pins [$inst getName]/A] -location $location -buffer_name $repeater -net_name ${repeater}_net
+  lappend ::bypassed_nets $input_net
+  lappend ::repeated_cells [$inst getName]
+  incr ::repeated
+  return $location
+}
+
+# Where the pin read over lane_repeat_slew ps, the wire in front of the new
+# cell is long, and the cell would take that slew itself: on the same
+# build, a BUFx4 put alone beside u_lane2/scan_in[3] (285.4 ps) took
+# 195.9 ps from a BUFx16f 33.5 fF of wire away, and the path read -26.9 ps
+# through the view (release-top-build-12). Such a cell gets a repeater
+# halfway along that wire at once, since the session's estimate of the
+# changed net does not show it.
 set lane_input_cell [lindex [get_lib_cells */$lane_input_buffer] 0]
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name == hyx_lane" *] -filter "direction == input"] {
   set pin_name [get_full_name $pin]
@@ -134,11 +161,15 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name == hyx_lane" *] -
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $name -net_name ${name}_net
   incr added
   set line [format "lane input %-22s slew %5.1f ps: %s beside the pin" $pin_name $slew $lane_input_buffer]
+  if {$slew >= $lane_repeat_slew} {
+    set cell [[driver_pin [[sta::sta_to_db_pin $pin] getNet]] getInst]
+    append line [format ", %s at (%.1f, %.1f) um" $lane_repeater {*}[repeat_in_front $cell]]
+  }
   puts $line
   lappend lines $line
 }
 foreach inst [$block getInsts] {
-  if {![regexp {^lane_in_(eco_)?\d+$} [$inst getName]]} {
+  if {![regexp {^lane_in_(eco_)?\d+$} [$inst getName]] || [$inst getName] in $repeated_cells} {
     continue
   }
   set name [$inst getName]
@@ -149,19 +180,8 @@ foreach inst [$block getInsts] {
   }
   set slew [slew_at [get_pins $name/A]]
   if {$slew >= $lane_in_slew} {
-    # The wire in front of the cell is long: a repeater halfway along it
-    set input_net [[$inst findITerm A] getNet]
-    set driver [driver_pin $input_net]
-    lassign [$driver getAvgXY] found dx dy
-    lassign [[$inst findITerm A] getAvgXY] found lx ly
-    set location [list [expr {($dx + $lx) / 2.0 / $dbu}] [expr {($dy + $ly) / 2.0 / $dbu}]]
-    set repeater lane_repeat_$repeated
-    insert_buffer -buffer_cell [lindex [get_lib_cells */$lane_repeater] 0] -load_pins [get_pins $name/A] \
-      -location $location -buffer_name $repeater -net_name ${repeater}_net
-    lappend bypassed_nets $input_net
-    incr repeated
     set line [format "lane input %-16s slack %6.1f ps, input slew %5.1f ps: %s at (%.1f, %.1f) um" \
-      $name $slack $slew $lane_repeater {*}$location]
+      $name $slack $slew $lane_repeater {*}[repeat_in_front $inst]]
   } else {
     lappend bypassed_nets [[$inst findITerm A] getNet]
     bypass_buffer $inst
