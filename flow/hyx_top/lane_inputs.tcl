@@ -43,6 +43,7 @@ set figures $build_dir/reports/${eco_out}_figures.txt
 set lane_in_slew        60.0
 set lane_repeater       BUFx12f_ASAP7_75t_L
 set lane_repeat_slew   150.0
+set lane_input_max_layer M5
 set clock_uncertainty_setup 30
 set lane_capture_margin     20
 set setup_margin_lanes       5
@@ -74,7 +75,11 @@ read_top_views $corners
 set_estimate_rc
 read_constraints_routed $build_dir/$eco_in.spef
 set_dont_use $dont_use_cells
-set_routing_layers -signal $min_layer-$max_layer -clock [join $clock_layers -]
+# The nets that the stage routes alone stay below the H-tree's M6 and M7
+# spine: on release-top-build-13 a repeater's net routed on M6 beside
+# htree_root_net broke its spacing five times in sign-off (top-signoff-19),
+# as the touched nets of the first delay-cell stage once did (top-hold-1).
+set_routing_layers -signal $min_layer-$lane_input_max_layer -clock [join $clock_layers -]
 set block [ord::get_db_block]
 set cells_before [cell_places]
 global_route -start_incremental
