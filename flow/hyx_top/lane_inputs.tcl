@@ -75,11 +75,7 @@ read_top_views $corners
 set_estimate_rc
 read_constraints_routed $build_dir/$eco_in.spef
 set_dont_use $dont_use_cells
-# The nets that the stage routes alone stay below the H-tree's M6 and M7
-# spine: on release-top-build-13 a repeater's net routed on M6 beside
-# htree_root_net broke its spacing five times in sign-off (top-signoff-19),
-# as the touched nets of the first delay-cell stage once did (top-hold-1).
-set_routing_layers -signal $min_layer-$lane_input_max_layer -clock [join $clock_layers -]
+set_routing_layers -signal $min_layer-$max_layer -clock [join $clock_layers -]
 set block [ord::get_db_block]
 set cells_before [cell_places]
 global_route -start_incremental
@@ -229,7 +225,16 @@ foreach net [$block getNets] {
     }
   }
 }
+# The nets that the stage routes alone take their guides below the
+# H-tree's M6 and M7 spine: on release-top-build-13 a repeater's net
+# routed on M6 beside htree_root_net broke its spacing five times in
+# sign-off (top-signoff-19), as the touched nets of the first delay-cell
+# stage once did (top-hold-1). The detailed router keeps every layer, since
+# the lanes' pins on M5 are reached from M6 (DRT-0073 on u_lane*/clk with
+# M5 as its top layer, release-top-build-14).
+set_routing_layers -signal $min_layer-$lane_input_max_layer -clock [join $clock_layers -]
 global_route -end_incremental
+set_routing_layers -signal $min_layer-$max_layer -clock [join $clock_layers -]
 detailed_route -output_drc $build_dir/reports/${eco_out}_drc.rpt -verbose 1
 
 set channel [open $figures a]
