@@ -131,40 +131,40 @@ clone with the same figures (``lane-signoff-8`` and ``top-signoff-11``;
 the release build ``lane-signoff-9`` and ``top-signoff-12``, whose
 databases are byte for byte those of the first, ``runs/release-1.0.rst``),
 so the statuses below hold for them. Release 1.1 (``runs/release-1.1.rst``)
-built both levels from one clean clone (every stage on the inputs of
-``9b86eb4``): the lane is SIGNOFF PASS (``lane-signoff-16``) and the top
-SIGNOFF OPEN on the IR tool item alone (``top-signoff-17``), but three of
-the project's checks fail on it (``release-checks-3``: the latest flop of
-both levels at 598.41 ps, flat timing at SS, the top's scan shift), so it
-is not a release, and the statuses that rest on a release rest on release
-1.0.
+built both levels twice from a clean clone. The second build (every stage
+on the inputs of ``370008e``) passes the project's checks
+(``release-checks-6``) and its lane is SIGNOFF PASS (``lane-signoff-20``),
+but the top's run is SIGNOFF FAIL on one routing item, four M6 spacings
+beside the H-tree's root (``top-signoff-20``), so it is not a release, and
+the statuses that rest on a release rest on release 1.0. The first build
+(``9b86eb4``) failed three of the project's checks.
 
 ===== ================================== ======== ================================== ============================== ============
 ID    Failing case                       Severity Fix                                Covered by                     Status
 ===== ================================== ======== ================================== ============================== ============
-R15   Setting the top's register mean on high     The offset between the two means   ``top-trial-1`` (tree stage    open: release 1.1's build (9b86eb4)
-      the lanes' moves the lanes about            follows from the slack of the      and figures); top sign-off     set the offset from the paths between
-      40 ps later against the top's               paths between the lanes and the    slack and clocks in func mode  the lanes and the ports; its top
-      registers, and the lanes'                   top's ports, once the              and the skew across both       registers lie within 519.5 to 576.8
-      ``scan_out`` paths to the top's             ``scan_out`` path is fixed at its  levels on the top's closure    ps, but the first ECO round moved the
-      ports have about 6 ps of setup              cause. Until then each level's     run (not made)                 lanes so far that their latest flop
-      slack in func mode, so they miss            spread is closed around its own                                   arrives at 598.41 ps (make figures,
-      by about 34 ps.                             mean (22.5 + 40 + 25 = 87.5 ps).                                  limit 595 ps), and flat timing at SS
-                                                  The trial found the cause: the                                    misses by 12.89 ps on one scan input
-                                                  lane's part is 566 ps from its                                    into a lane (release-checks-3);
-                                                  pin, 140 ps of it wire from each                                  release 1.0: 593.8 ps
-                                                  chain's last flop, and the top's                                  (top-insertion-1)
+R15   Setting the top's register mean on high     The offset between the two means   ``top-trial-1`` (tree stage    open: release 1.1's second build
+      the lanes' moves the lanes about            follows from the slack of the      and figures); top sign-off     (370008e) keeps every flop within
+      40 ps later against the top's               paths between the lanes and the    slack and clocks in func mode  579.73 ps at SS (make figures) and
+      registers, and the lanes'                   top's ports, once the              and the skew across both       passes flat timing
+      ``scan_out`` paths to the top's             ``scan_out`` path is fixed at its  levels on the top's closure    (release-checks-6), but its top
+      ports have about 6 ps of setup              cause. Until then each level's     run (not made)                 fails one routing item
+      slack in func mode, so they miss            spread is closed around its own                                   (top-signoff-20) and it is not a
+      by about 34 ps.                             mean (22.5 + 40 + 25 = 87.5 ps).                                  release; release 1.0: 593.8 ps
+                                                  The trial found the cause: the                                    (top-insertion-1)
+                                                  lane's part is 566 ps from its
+                                                  pin, 140 ps of it wire from each
+                                                  chain's last flop, and the top's
                                                   feed-through 220 ps, under a
                                                   ``scan_out`` budget of 500 ps
                                                   (``runs/hyx_top_clock_tree.rst``,
                                                   3.1).
-R16   Hold buffers are 8.58% of the      medium   The plan gives the measured shares project's hold-buffer share at open: release 1.1's build has hold
-      lane's cell area (lane-eco-1)               against the specification's 10%,   both levels, and lane and flat buffers at 2.53% in the lane
-      against a plan of 5%, and about             and the lane's port hold at FF is  hold at FF, on the closure     (lane-signoff-16) and 3.37% at the top
-      9.1% at 8 bytes with the same               checked against the top's final    runs of both levels            (top-signoff-17), under the plan's 5%,
-      buffers. About 30 um2 is left               clock arrival before the lane's                                   but three of its own checks fail and
-      under the 10% limit for the hold            views are taken.                                                  it is not a release; release 1.0: lane
-      that a new clock offset adds at                                                                               9.13%, top 9.00%
+R16   Hold buffers are 8.58% of the      medium   The plan gives the measured shares project's hold-buffer share at open: release 1.1's second build has
+      lane's cell area (lane-eco-1)               against the specification's 10%,   both levels, and lane and flat hold buffers at 2.53% in the lane
+      against a plan of 5%, and about             and the lane's port hold at FF is  hold at FF, on the closure     (lane-signoff-20) and 3.48% at the
+      9.1% at 8 bytes with the same               checked against the top's final    runs of both levels            top (release-checks-6), under the
+      buffers. About 30 um2 is left               clock arrival before the lane's                                   plan's 5%, but it is not a release;
+      under the 10% limit for the hold            views are taken.                                                  release 1.0: lane 9.13%, top 9.00%
+      that a new clock offset adds at
       the lane's input ports.
 R17   A directed test of 9- to 16-byte   low      Each compare looks one byte past   bench workload, blocks 6 to 9  passes
       matches leaves out 8-byte                   its step, so a match of 4 to 8     (exact words, block_cycles)
@@ -175,12 +175,12 @@ R17   A directed test of 9- to 16-byte   low      Each compare looks one byte pa
                                                   of 8-, 15- and 16-byte matches
                                                   and one of long matches.
 R18   The insertion budget (250 ps in    low      The budget is replaced by the      the project's insertion and    closed by measurement: lane 297.0 to
-      the lane, 125 ps of margin) no              measured insertion, and the top's  skew figures on the top's      350.1 ps (lane-hold-3), 296.3 to 356.4
-      longer matches the build: the               target is set as an offset from    closure run (not made)         ps in release 1.1; top registers 531.3
-      lane's registers sit 260 to 333 ps          the lanes' mean.                                                  to 593.8 ps on release 1.0 and 519.5
-      after its pin, about 23 ps are                                                                                to 576.8 ps in release 1.1's build,
-      left at the top's latest                                                                                      whose latest lane flop is at 598.41
-      register, and a top target taken                                                                              ps, over 595 ps (release-checks-3)
-      from the budget falls before the
+      the lane, 125 ps of margin) no              measured insertion, and the top's  skew figures on the top's      350.1 ps (lane-hold-3), 296.3 to
+      longer matches the build: the               target is set as an offset from    closure run (not made)         356.4 ps in release 1.1; top
+      lane's registers sit 260 to 333 ps          the lanes' mean.                                                  registers 531.3 to 593.8 ps on
+      after its pin, about 23 ps are                                                                                release 1.0 and 521.84 to 579.73 ps
+      left at the top's latest                                                                                      on release 1.1's second build, whose
+      register, and a top target taken                                                                              latest flop of both levels is at
+      from the budget falls before the                                                                              579.73 ps (release-checks-6)
       lanes' mean.
 ===== ================================== ======== ================================== ============================== ============

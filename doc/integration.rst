@@ -19,13 +19,14 @@ and conflict outcomes are specified in the interface reference
 (``interface.rst``), the function in the specification
 (``specification.rst``) and the budgets in ``timing.rst``.
 
-This is release 1.0. Release 1.1 is built from one clean clone
-(``runs/release-1.1.rst``: ``lane-signoff-16`` SIGNOFF PASS,
-``top-signoff-17`` SIGNOFF OPEN on the IR tool item alone), but three of
-the project's checks fail on that build (the latest flop of both levels
-at 598.41 ps against the 595 ps limit, flat timing at SS in ``func`` at
--12.89 ps, the top's scan shift), so it is not released, no release 1.1
-view is handed off, and every figure below is release 1.0's. The IR check, run again with ``signoff`` 1.6d on release 1.0's
+This is release 1.0. Release 1.1 (``runs/release-1.1.rst``) was built
+twice from a clean clone. On its second build the lane is SIGNOFF PASS
+(``lane-signoff-20``) and the project's checks pass (``release-checks-6``),
+but the top's run is SIGNOFF FAIL on one routing item, four M6 spacings
+between the H-tree's root net and one net of the top's last stage
+(``top-signoff-20``), so it is not released, no release 1.1 view is
+handed off, and every figure below is release 1.0's. The first build
+failed three of the project's checks. The IR check, run again with ``signoff`` 1.6d on release 1.0's
 databases built again from a clean clone, reads as at release
 (``top-signoff-14``). The engine is not signed off. The lane, rebuilt at
 ``COMPARE_BYTES`` = 8 with its register tree balanced by group and a

@@ -582,6 +582,39 @@ The following is left out.
 * The lane's timing views are compared with the flat netlist on the one
   path above only.
 
+
+On release 1.1 the paths from the top's scan inputs into the lanes set
+the flat setup figure. The lanes' views time each input at the slew of
+the lane SDC's driving cell and leave out the OCV of the lanes' own paths
+behind their pins, and the lanes' delay cells stand right behind their
+scan inputs. On the first release 1.1 build the path from ``scan_in[56]``
+into ``u_lane3`` read +49.6 ps in the top's sign-off and -12.89 ps flat,
+behind 188 ps of slew at the pin, and a path with a sharp slew at the pin
+(``scan_in[44]`` into ``u_lane2``) +50.5 against +35.47 ps. The top
+therefore drives each lane scan input from the lane SDC's cell beside the
+pin, repairs the paths captured in the lanes with 20 ps more setup
+uncertainty at their ``clk`` pins, and ends with the lane-input stage
+(``flow/hyx_top/lane_inputs.tcl``, ``runs/release-1.1.rst`` section 4).
+On the release build (``release-checks-6``, on ``lane-signoff-20`` and
+``top-signoff-20``):
+
+================= ========== ============
+Check             Flat       Top sign-off
+================= ========== ============
+func, SS setup    5.92       13.68
+func, SS hold     5.69       5.69
+func, FF hold     4.43       5.48
+shift, SS setup   714.73     803.84
+shift, SS hold    5.69       5.69
+shift, FF hold    4.43       5.48
+================= ========== ============
+
+The flat setup figure at SS is the path from a scan input into a lane,
+about 8 ps under the top's own worst path through the views, which is a
+lane output into a clock gate's enable. The flat hold figure at FF is a
+lane ``clk_en`` or ``lane_busy`` path (control group), which the top's
+sign-off times through the lane's view.
+
 10. Idle power
 ==============
 

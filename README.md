@@ -8,7 +8,7 @@ true history across the lanes in the top (`hyx_top`), and sends Zstandard
 sequences to the entropy coder on a 64-bit valid/ready link. Registers are
 reached over AHB-Lite on a 250 MHz fabric clock.
 
-![Floorplan of the top, release 1.1 build (final database of release-top-build-9): four lanes around the central cross, SRAMs, the top's cells and the H-tree](runs/hyx_top_layout.png)
+![Floorplan of the top, second release 1.1 build (final database of release-top-build-15): four lanes around the central cross, SRAMs, the top's cells and the H-tree](runs/hyx_top_layout.png)
 
 **Release 1.0 is the design's release.** Its figures, in the targets table
 below, come from one build from a clean clone with an empty build folder
@@ -29,36 +29,28 @@ the commit of each run; CI ran on the commit that carries this README.
 
 **Release 1.1 is built and not released.** Release 1.1 recovers
 hold-buffer area and insertion margin at their causes
-(`runs/release-1.1.rst`). One clean clone built both levels on 8 threads
-with `make signoff SIGNOFF_FLAGS=--record TOP_SIGNOFF_JOBS=12`, run four
-times as the clone was brought forward to the fixes that the build's own
-failures called for, so that every stage ran on the inputs of commit
-`9b86eb4` (`release-lane-build-6`, `release-top-build-9`). `hyx_lane` is
-SIGNOFF PASS (`lane-signoff-16`), and `hyx_top` is SIGNOFF OPEN with only
-the IR tool item (`top-signoff-17`, 27 passed). Hold buffers take 2.53% of
-the lane's cell area and 3.37% of the top's (9.13% and 9.00% on release
-1.0, aim 5%), every top register lies within 580 ps at SS (519.5 to
-576.8 ps), and hold at FF at the top is +3.73 ps (+1.10 ps on release
-1.0). Three of the project's own checks fail on that build, each a figure
-that release 1.0 met, so it is not a release, and `make handoff` was not
-run:
-
-* `make figures`: the latest flop of both levels, a lane register behind
-  the H-tree, arrives at 598.41 ps at SS, over the 595 ps limit (593.8 ps
-  on release 1.0): the first ECO round bounds the lanes' move by the
-  lane's arrivals behind an ideal clock edge, about 19 ps earlier than
-  behind the tap buffer that drives each lane;
-* `make flat-timing`: setup at SS in `func` is -12.89 ps on one path from
-  `scan_in[56]` through the delay-cell stage's slew buffer and the lane's
-  delay cell into
-  `u_lane3`; the other three flat sessions, run on their own afterwards,
-  pass (hold at FF +3.61 ps, `release-checks-4`);
-* `make scan-shift` at the top: chain 65 returns 36 bits wrong. Its link
-  from `u_rescan/current[88]` to `u_power/lane_en[1]` crosses between
-  clock branches 8 cells apart, and the check simulates the kit's cells
-  without delay; with 1 ns from clock to `QN` in the flop model every
-  chain shifts back (`scan-shift-probe-1`), and sign-off passes that
-  link's hold. The check's model is not changed.
+(`runs/release-1.1.rst`). Its second build, one clean clone with an empty
+build folder on 8 threads, ran `make lane-final lane-views` at commit
+`ca37d83` and then `make signoff SIGNOFF_FLAGS=--record`, run again as
+the clone was brought forward to the fixes that the build's own lines
+called for, so that every stage ran on the inputs of commit `370008e`
+(`release-lane-build-7`, `release-top-build-15`). `hyx_lane` is SIGNOFF
+PASS (`lane-signoff-20`). `hyx_top` is SIGNOFF FAIL on one routing item:
+four M6 spacings between the H-tree's `htree_root_net` and one net that
+the last stage, which speeds the paths into the lanes' scan inputs,
+routed beside it, with the IR tool item open (`top-signoff-20`). The
+project's own checks all pass on that build (`release-checks-6`): flat
+timing (setup +5.92 ps and hold +5.69 ps at SS in ``func``, hold +4.43 ps at FF in both modes), the figures, the scan shift, the four-state run, the
+idle ratio and `make ir-top`. Hold buffers take 2.53% of the lane's cell
+area and 3.48% of the top's (9.13% and 9.00% on release 1.0, aim
+5%), the latest flop of both levels arrives at 579.73 ps at SS (593.8 ps
+on release 1.0, aim 580 ps), and hold at FF at the top is +5.47 ps
+(+1.10 ps on release 1.0). `make handoff` was not run, and no release 1.1
+view is handed off. The fix of the routing item, which is not built:
+keep the stage's nets off M6 over the H-tree's spine in the detailed route
+as well, and run `make signoff` again. The first release 1.1 build
+(`9b86eb4`) failed three of the project's checks (`runs/release-1.1.rst`,
+section 4.1).
 
 ## Targets and results
 
@@ -94,36 +86,35 @@ it. `make figures` is `scripts/figures.tcl` on each level's final database
 
 ## Release 1.1 build against release 1.0
 
-Each 1.1 figure comes from the build of `9b86eb4` (`lane-signoff-16`,
-`top-signoff-17` and the project's checks in the same `make signoff`,
-`release-checks-3`, with the flat sessions that it did not reach,
-`release-checks-4`; excerpts in `runs/reports/release-1.1/`); each 1.0
+Each 1.1 figure comes from the second release 1.1 build (`lane-signoff-20`,
+`top-signoff-20` and the project's checks in the same `make signoff`,
+`release-checks-6`; excerpts in `runs/reports/release-1.1/`); each 1.0
 figure from release 1.0 or, where its records hold none, from its
 databases built again from a clean clone of `6573dee`
 (`release-1.0-rebuild`). `runs/release-1.1.rst`, section 6, has the full
-tables.
+tables, and section 4.1 the first 1.1 build.
 
 | Figure | Limit or aim | Release 1.0 | Release 1.1 |
 |---|---|---|---|
 | Hold buffers, lane | under 10%, aim 5% | 3,389, 9.13% | 904, 2.53% |
-| Hold buffers, top | under 10%, aim 5% | 3,736, 9.00% | 1,406, 3.37% |
-| Setup at SS, lane / top (sign-off) | no negative slack | +20.4 / +7.2 ps | +18.0 / +16.6 ps |
-| Hold at FF, lane / top (sign-off) | no negative slack | +5.95 / +1.10 ps | +5.56 / +3.73 ps |
-| Flat timing, func at SS, setup / hold | closes | +7.20 / +10.17 ps | **-12.89** / +8.39 ps |
-| Flat timing, hold at FF, func / shift | closes | +1.10 / +1.12 ps | +3.61 / +3.61 ps |
-| Top registers at SS (`make figures`) | aim 580 ps | 531.3 to 593.8 ps | 519.5 to 576.8 ps |
-| Latest flop of both levels (`make figures`) | 595 ps | 593.8 ps | **598.41 ps** |
-| Leaf spread, lane / top | 85 ps, aims 45 and 50 ps | 53.1 / 62.6 ps | 60.1 / 57.2 ps |
-| Tap spread | 15 ps | 0.46 ps | 0.48 ps |
-| Skew across both levels | 100 ps | 71.8 ps | 78.9 ps |
-| Port skew, top (sign-off) | 50 ps | 30.2 ps | 35.1 ps |
-| Standard-cell area, lane / top | \- | 3,757.4 / 4,233.1 um2 | 3,506.7 / 3,988.9 um2 |
+| Hold buffers, top | under 10%, aim 5% | 3,736, 9.00% | 1,477, 3.48% |
+| Setup at SS, lane / top (sign-off) | no negative slack | +20.4 / +7.2 ps | +18.0 / +13.7 ps |
+| Hold at FF, lane / top (sign-off) | no negative slack | +5.95 / +1.10 ps | +5.56 / +5.47 ps |
+| Flat timing, func at SS, setup / hold | closes | +7.20 / +10.17 ps | +5.92 / +5.69 ps |
+| Flat timing, hold at FF, func / shift | closes | +1.10 / +1.12 ps | +4.43 / +4.43 ps |
+| Top registers at SS (`make figures`) | aim 580 ps | 531.3 to 593.8 ps | 521.84 to 579.73 ps |
+| Latest flop of both levels (`make figures`) | 595 ps, aim 580 ps | 593.8 ps | 579.73 ps |
+| Leaf spread, lane / top | 85 ps, aims 45 and 50 ps | 53.1 / 62.6 ps | 60.1 / 57.9 ps |
+| Tap spread | 15 ps | 0.46 ps | 0.68 ps |
+| Skew across both levels | 100 ps | 71.8 ps | 71.85 ps |
+| Port skew, top (sign-off) | 50 ps | 30.2 ps | 32.0 ps |
+| Standard-cell area, lane / top | \- | 3,757.4 / 4,233.1 um2 | 3,506.7 / 4,006.5 um2 |
 | Utilization, lane (`make figures`) | 52% to 56% | 53.75% | 52.39% |
 | Scan chains, longest (lane / top) | 500 flops | 269 / 433 | 269 / 433 |
-| Scan shift, lane / top | passes | passes / passes | passes / **fails (chain 65)** |
-| Idle ratio | 15% | 4.28% | 4.30% |
-| IR drop, top by `make ir-top`, VDD / VSS | 2% | 0.75% / 0.70% | 0.75% / 0.84% |
-| Sign-off verdicts, lane / top | pass | PASS / OPEN (ir, tool item) | PASS / OPEN (ir, tool item) |
+| Scan shift, lane / top | passes | passes / passes | passes / passes |
+| Idle ratio | 15% | 4.28% | 4.25% |
+| IR drop, top by `make ir-top`, VDD / VSS | 2% | 0.75% / 0.70% | 0.75% / 0.79% |
+| Sign-off verdicts, lane / top | pass | PASS / OPEN (ir, tool item) | PASS / **FAIL** (routing: 4 M6 spacings; ir open, tool item) |
 
 ## What is closed and what is open
 
@@ -138,7 +129,9 @@ FF views, and is signed off (`lane-signoff-9`). The top is built by `make`
 on those views to GDS with its H-tree, register tree, two ECO rounds, the
 delay-cell stage, a stage that makes clock leaves over the insertion
 limit SLVT and, since release 1.1's build, a last delay-cell stage that
-routes only the nets that it touches. Both levels run shared stage scripts (`flow/lib`), among
+routes only the nets that it touches, and, since release 1.1's second
+build, a last ECO stage for the paths into the lanes' scan inputs
+(`flow/hyx_top/lane_inputs.tcl`). Both levels run shared stage scripts (`flow/lib`), among
 them a balance of the register groups after the tree builder and the
 delay-cell stage (`flow/lib/hold.tcl`). Every stage after placement sources
 `flow/lib/stage.tcl`, which loads the level's settings and one file for
@@ -160,27 +153,27 @@ Open, with the items in `signoff/pending`:
   (`top-signoff-14`, beside the lane's own run `lane-signoff-13`), it reads
   4.73% and 5.29% as at release; without the lane's run it leaves the
   lanes' power out and passes (`ir-retry-1`, `top-signoff-13`), which is
-  no pass of the design (`runs/release-1.1.rst`, section 10).
-* Release 1.1 is not released: on its build the latest flop of both
-  levels is at 598.41 ps (limit 595 ps), flat timing at SS in `func`
-  misses by 12.89 ps, and the top's scan shift fails on chain 65
-  (`runs/release-1.1.rst`, sections 3 and 6). The proposed fixes are not
-  built: the first ECO round should bound the lanes' move by their
-  arrivals behind a driven clock pin, and the slew buffer and the lane's
-  delay cell on `scan_in[56]` need setup room in flat timing. The
-  scan-shift failure is a race of the check's zero-delay simulation. No
-  release 1.1 view is handed off.
-* The release 1.1 top's IR item, run again (`top-signoff-17`), reads
-  4.7316% and 5.2944% as on release 1.0; `make ir-top` reads 0.75% and
-  0.84%.
-* The leaf spreads miss their aims: release 1.0 lane 53.1 ps and top
-  62.6 ps, release 1.1 lane 60.1 ps and top 57.2 ps (about 45 and 50 ps
-  aimed), all within the 85 ps limit. On release 1.1's lane one flop,
+  no pass of the design (`runs/release-1.1.rst`, section 10). On release
+  1.1 (`top-signoff-20`) it reads 4.7316% and 5.2944%; `make ir-top`
+  reads 0.75% / 0.79%.
+* The leaf spreads miss their aims: release 1.1 lane 60.1 ps and top
+  57.9 ps (about 45 and 50 ps aimed), release 1.0 53.1 and 62.6 ps, all
+  within the 85 ps limit. On the lane one flop,
   `u_match/stage_start[26]`, sits alone behind the buffer that the lane
   ECO's clock split put in front of it and sets both that spread and the
-  lane's latest register (356.4 ps by `make figures`); the top's ECO now
-  puts such a buffer in parallel with the leaf's driver, the lane's does
-  not.
+  lane's latest register (356.4 ps by `make figures`); the top's ECO puts
+  such a buffer in parallel with the leaf's driver, the lane's does not.
+* The top's balance reads the slack of the paths between the lanes and
+  the ports with `lane_port_slack` (`flow/hyx_top/tree.tcl`), which takes
+  the first path group's path and not the worst: its input figure has
+  been the `rst_n` max-delay path (about 1,000 ps), not the scan inputs
+  into the lanes (`port-slack-probe-1`). The lanes' offset on release 1.1
+  comes from the insertion bound and the spread, and the top's setup
+  repairs and the lane-input stage close those paths.
+* The lanes' views leave out the OCV of the lanes' own paths behind their
+  pins and time each input at the lane SDC driver's slew; flat timing is
+  the check that sees the paths into the lanes whole, and the lane-input
+  stage judges the nets it changes on estimates.
 * Release 1.0's lane files count the `rst_n` bound from the reference
   register's clock arrival; release 1.1's count from the pin.
 * `duplicates --repo flow` still lists 9 pairs at `56e3de8` (25 at
@@ -191,12 +184,14 @@ Open, with the items in `signoff/pending`:
   files each hold `top_mean_arrival`; each SDC is handed off whole, so
   neither sources the other. The delay-cell stage's setup step still
   recomputes its floors with a full timing query for each candidate swap.
+  The `duplicates` run was not repeated on release 1.1; read by hand, the
+  lane-input stage repeats the delay-cell stage's loop that frees the
+  wires of the nets it touched (`flow/hyx_top/lane_inputs.tcl`,
+  `flow/lib/hold.tcl`), since `flow/lib` is an input of the lane's stages.
 * DRC is sampled: 40 of the lane's 196 windows and 224 of the top's 1,116
-  in each sign-off run. Further draws (`--seed 1` and `--seed 2` on the
-  lane, `--seed 1` on the top) pass; the draws may overlap, and windows
-  that no draw reached were not checked.
+  in each sign-off run.
 
-Run records: `runs/release-1.1.rst` (the release 1.1 build), `runs/release-1.0.rst` (the release build), `runs/hyx_lane_clock_tree.rst`, `runs/hyx_lane_signoff.rst`,
+Run records: `runs/release-1.1.rst` (the release 1.1 builds), `runs/release-1.0.rst` (the release build), `runs/hyx_lane_clock_tree.rst`, `runs/hyx_lane_signoff.rst`,
 `runs/hyx_top_clock_tree.rst` and `runs/hyx_top_route.rst`.
 
 ## Layout
