@@ -124,11 +124,20 @@ TOP_LANE_INPUTS := $(TOP_ENV) ECO_IN=5_8_hold ECO_OUT=5_10_inputs
 
 $(TOP)/5_10_inputs.sum: $(TOP)/5_8_hold.odb FORCE
 	$(call checksum,$< $(TOP)/5_8_hold.spef $(TOP_TIMING) $(LANE_FIGURES) $(TOP_SDC) flow/hyx_top/lane_inputs.tcl \
-	  $(TOP_BACKEND),$(TOP_LANE_INPUTS))
+	  flow/hyx_top/tree_spacing.tcl $(TOP_BACKEND),$(TOP_LANE_INPUTS))
 
 $(TOP)/5_10_inputs.odb: $(TOP)/5_10_inputs.sum
 	$(call timed,5_10_inputs,$(TOP_LANE_INPUTS) openroad -no_init -exit flow/hyx_top/lane_inputs.tcl)
 	$(call timed,5_11_extract,$(TOP_LANE_INPUTS) ECO_STEP=extract openroad -no_init -exit flow/hyx_top/lane_inputs.tcl)
+
+# The lane-input stage's check of the room beside the H-tree, alone, on a
+# routed top database (flow/hyx_top/tree_spacing.tcl); it fails on a wire
+# that runs beside the tree's M6 or M7 wires nearer than the tech's
+# spacing table allows.
+TREE_SPACING_DB ?= 5_10_inputs
+
+top-tree-spacing:
+	$(TOP_LANE_INPUTS) ECO_OUT=$(TREE_SPACING_DB) ECO_STEP=tree_spacing openroad -no_init -exit flow/hyx_top/lane_inputs.tcl
 
 # ----------------------------------------------------------------------------
 # Top finish and GDS
@@ -164,7 +173,8 @@ top-inputs:  $(TOP)/5_10_inputs.odb
 top-final:   $(TOP)/6_final.odb $(TOP)/6_final.gds
 top-figures: $(TOP)/reports/6_final_figures.txt
 
-.PHONY: top-cts top-grt top-route top-eco top-hold top-insertion top-hold-last top-inputs top-final top-figures
+.PHONY: top-cts top-grt top-route top-eco top-hold top-insertion top-hold-last top-inputs top-final top-figures \
+  top-tree-spacing
 
 
 # ----------------------------------------------------------------------------

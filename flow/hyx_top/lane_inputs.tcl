@@ -11,6 +11,7 @@ set eco_out   $::env(ECO_OUT)
 set corners   {SS FF}
 
 source $flow_dir/lib/stage.tcl
+source $flow_dir/hyx_top/tree_spacing.tcl
 
 set figures $build_dir/reports/${eco_out}_figures.txt
 
@@ -47,6 +48,31 @@ set lane_input_max_layer M5
 set clock_uncertainty_setup 30
 set lane_capture_margin     20
 set setup_margin_lanes       5
+
+# ----------------------------------------------------------------------------
+# Room beside the H-tree on a database (tree_spacing.tcl)
+# ----------------------------------------------------------------------------
+
+# ECO_STEP=tree_spacing reads ECO_OUT's database and fails on every wire
+# that runs beside the H-tree's M6 or M7 wires nearer than the table's
+# spacing. The stage runs the same check on its own result before it
+# writes it.
+proc check_tree_spacing {where} {
+  set lines [tree_spacing_violations]
+  foreach line $lines {
+    puts "tree spacing: $line"
+  }
+  if {[llength $lines] > 0} {
+    error "tree spacing: $where has [llength $lines] wires beside the H-tree nearer than the table's spacing"
+  }
+  puts "tree spacing: $where has no wire beside the H-tree nearer than the table's spacing"
+}
+
+if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "tree_spacing"} {
+  read_db $build_dir/$eco_out.odb
+  check_tree_spacing $eco_out
+  exit
+}
 
 # ----------------------------------------------------------------------------
 # Extraction of the result
@@ -232,10 +258,20 @@ foreach net [$block getNets] {
 # stage once did (top-hold-1). The detailed router keeps every layer, since
 # the lanes' pins on M5 are reached from M6 (DRT-0073 on u_lane*/clk with
 # M5 as its top layer, release-top-build-14).
+# The guides alone did not keep a net off M6 beside the spine: on
+# release-top-build-15 the repeater net lane_repeat_5_net7708 ran on M6
+# 64 nm below htree_root_net, where the tech's spacing table asks 72 nm
+# beside its 96 nm wire (top-signoff-20). The detailed router reads the
+# H-tree rule's 64 nm there, so the stage bars that track with thin
+# obstructions along the tree's M6 and M7 wires while it routes, and
+# checks the result (tree_spacing.tcl).
 set_routing_layers -signal $min_layer-$lane_input_max_layer -clock [join $clock_layers -]
 global_route -end_incremental
 set_routing_layers -signal $min_layer-$max_layer -clock [join $clock_layers -]
+set keepout [tree_keepout_create]
 detailed_route -output_drc $build_dir/reports/${eco_out}_drc.rpt -verbose 1
+tree_keepout_destroy $keepout
+check_tree_spacing $eco_out
 
 set channel [open $figures a]
 foreach line $lines {
