@@ -63,11 +63,14 @@ R9    Framing never recovers after an    medium   End at tlast or beat 1,024, ze
 R10   The sequence output budget looked  none     Not a fault. Port budgets count    signoff sdc and slack items at passes for
       used up by the clock insertion.             from the mean clock arrival at the the top (top-signoff-6)        the sequence
                                                   registers.                                                        outputs
-R11   Skew over-committed, with SRAM     medium   Ungated registers on a padded      project skew, insertion and    open, skew
-      clocks early and little hold                leaf, SRAM clocks at the register  hold-buffer figures            122.2 ps
-      margin at FF.                               arrival, delay cells at SRAM       (top-eco-7)                    (insertion
-                                                  inputs.                                                           and hold
-                                                                                                                    buffers pass)
+R11   Skew over-committed, with SRAM     medium   Ungated registers on a padded      project skew, insertion and    passes on release 1.1: skew across
+      clocks early and little hold                leaf, SRAM clocks at the register  hold-buffer figures            both levels 71.88 ps, hold at FF
+      margin at FF.                               arrival, delay cells at SRAM       (top-eco-7, release-checks-8)  +5.47 ps, hold buffers 2.53% and
+                                                  inputs.                                                           3.48% (release-checks-8,
+                                                                                                                    top-signoff-22); release 1.1 sets
+                                                                                                                    the SRAM leaves ahead of the
+                                                                                                                    registers from the paths into the
+                                                                                                                    SRAMs (top: 102.8 ps at SS)
 R12   The outline at 54% of the          medium   Outline set from the expected      project utilization figure on  passes, 55.3%
       synthesized area overshoots 56%             routed area (physical.rst 1.1).    the routed lane
       once scan and repair add.                                                      (lane-signoff-5)
@@ -131,38 +134,38 @@ clone with the same figures (``lane-signoff-8`` and ``top-signoff-11``;
 the release build ``lane-signoff-9`` and ``top-signoff-12``, whose
 databases are byte for byte those of the first, ``runs/release-1.0.rst``),
 so the statuses below hold for them. Release 1.1 (``runs/release-1.1.rst``)
-built both levels twice from a clean clone. The second build (every stage
-on the inputs of ``370008e``) passes the project's checks
-(``release-checks-6``) and its lane is SIGNOFF PASS (``lane-signoff-20``),
-but the top's run is SIGNOFF FAIL on one routing item, four M6 spacings
-beside the H-tree's root (``top-signoff-20``), so it is not a release, and
-the statuses that rest on a release rest on release 1.0. The first build
-(``9b86eb4``) failed three of the project's checks.
+is the design's release: its build, a clean clone of ``e406ca5`` with an
+empty build folder, ends with the lane SIGNOFF PASS (``lane-signoff-22``),
+the top SIGNOFF OPEN on the IR tool item alone (``top-signoff-22``), and
+every project check passing (``release-checks-8``). Two earlier release 1.1
+builds failed: the first (``9b86eb4``) three of the project's checks, the
+second, until ``e406ca5``, the top's routing check on four M6 spacings
+beside the H-tree's root (``top-signoff-20``).
 
 ===== ================================== ======== ================================== ============================== ============
 ID    Failing case                       Severity Fix                                Covered by                     Status
 ===== ================================== ======== ================================== ============================== ============
-R15   Setting the top's register mean on high     The offset between the two means   ``top-trial-1`` (tree stage    open: release 1.1's second build
-      the lanes' moves the lanes about            follows from the slack of the      and figures); top sign-off     (370008e) keeps every flop within
-      40 ps later against the top's               paths between the lanes and the    slack and clocks in func mode  579.73 ps at SS (make figures) and
-      registers, and the lanes'                   top's ports, once the              and the skew across both       passes flat timing
-      ``scan_out`` paths to the top's             ``scan_out`` path is fixed at its  levels on the top's closure    (release-checks-6), but its top
-      ports have about 6 ps of setup              cause. Until then each level's     run (not made)                 fails one routing item
-      slack in func mode, so they miss            spread is closed around its own                                   (top-signoff-20) and it is not a
-      by about 34 ps.                             mean (22.5 + 40 + 25 = 87.5 ps).                                  release; release 1.0: 593.8 ps
-                                                  The trial found the cause: the                                    (top-insertion-1)
-                                                  lane's part is 566 ps from its
-                                                  pin, 140 ps of it wire from each
-                                                  chain's last flop, and the top's
+R15   Setting the top's register mean on high     The offset between the two means   ``top-trial-1`` (tree stage    passes on release 1.1: every flop
+      the lanes' moves the lanes about            follows from the slack of the      and figures); top sign-off     of both levels within 579.73 ps at
+      40 ps later against the top's               paths between the lanes and the    slack and clocks in func mode  SS (make figures), the top's slack
+      registers, and the lanes'                   top's ports, once the              and the skew across both       and clock checks pass
+      ``scan_out`` paths to the top's             ``scan_out`` path is fixed at its  levels on the top's closure    (top-signoff-22), and flat timing
+      ports have about 6 ps of setup              cause. Until then each level's     run (top-signoff-22,           passes (release-checks-8); the
+      slack in func mode, so they miss            spread is closed around its own    release-checks-8)              balance read its input room from
+      by about 34 ps.                             mean (22.5 + 40 + 25 = 87.5 ps).                                  the wrong path group
+                                                  The trial found the cause: the                                    (port-slack-probe-1), so the
+                                                  lane's part is 566 ps from its                                    offset came from the insertion
+                                                  pin, 140 ps of it wire from each                                  bound; release 1.0: 593.8 ps
+                                                  chain's last flop, and the top's                                  (top-insertion-1)
                                                   feed-through 220 ps, under a
                                                   ``scan_out`` budget of 500 ps
                                                   (``runs/hyx_top_clock_tree.rst``,
                                                   3.1).
-R16   Hold buffers are 8.58% of the      medium   The plan gives the measured shares project's hold-buffer share at open: release 1.1's second build has
-      lane's cell area (lane-eco-1)               against the specification's 10%,   both levels, and lane and flat hold buffers at 2.53% in the lane
-      against a plan of 5%, and about             and the lane's port hold at FF is  hold at FF, on the closure     (lane-signoff-20) and 3.48% at the
-      9.1% at 8 bytes with the same               checked against the top's final    runs of both levels            top (release-checks-6), under the
-      buffers. About 30 um2 is left               clock arrival before the lane's                                   plan's 5%, but it is not a release;
+R16   Hold buffers are 8.58% of the      medium   The plan gives the measured shares project's hold-buffer share at passes on release 1.1: hold
+      lane's cell area (lane-eco-1)               against the specification's 10%,   both levels, and lane and flat buffers 2.53% in the lane and
+      against a plan of 5%, and about             and the lane's port hold at FF is  hold at FF, on the closure     3.48% at the top, under the plan's
+      9.1% at 8 bytes with the same               checked against the top's final    runs of both levels            5% (release-checks-8); flat hold
+      buffers. About 30 um2 is left               clock arrival before the lane's                                   at FF +4.15 ps in both modes;
       under the 10% limit for the hold            views are taken.                                                  release 1.0: lane 9.13%, top 9.00%
       that a new clock offset adds at
       the lane's input ports.
@@ -176,11 +179,11 @@ R17   A directed test of 9- to 16-byte   low      Each compare looks one byte pa
                                                   and one of long matches.
 R18   The insertion budget (250 ps in    low      The budget is replaced by the      the project's insertion and    closed by measurement: lane 297.0 to
       the lane, 125 ps of margin) no              measured insertion, and the top's  skew figures on the top's      350.1 ps (lane-hold-3), 296.3 to
-      longer matches the build: the               target is set as an offset from    closure run (not made)         356.4 ps in release 1.1; top
+      longer matches the build: the               target is set as an offset from    closure run (release-checks-8) 356.4 ps in release 1.1; top
       lane's registers sit 260 to 333 ps          the lanes' mean.                                                  registers 531.3 to 593.8 ps on
       after its pin, about 23 ps are                                                                                release 1.0 and 521.84 to 579.73 ps
-      left at the top's latest                                                                                      on release 1.1's second build, whose
-      register, and a top target taken                                                                              latest flop of both levels is at
-      from the budget falls before the                                                                              579.73 ps (release-checks-6)
+      left at the top's latest                                                                                      on release 1.1, whose latest flop
+      register, and a top target taken                                                                              of both levels is at 579.73 ps
+      from the budget falls before the                                                                              (release-checks-8)
       lanes' mean.
 ===== ================================== ======== ================================== ============================== ============

@@ -19,37 +19,25 @@ and conflict outcomes are specified in the interface reference
 (``interface.rst``), the function in the specification
 (``specification.rst``) and the budgets in ``timing.rst``.
 
-This is release 1.0. Release 1.1 (``runs/release-1.1.rst``) was built
-twice from a clean clone. On its second build the lane is SIGNOFF PASS
-(``lane-signoff-20``) and the project's checks pass (``release-checks-6``),
-but the top's run is SIGNOFF FAIL on one routing item, four M6 spacings
-between the H-tree's root net and one net of the top's last stage
-(``top-signoff-20``), so it is not released, no release 1.1 view is
-handed off, and every figure below is release 1.0's. The first build
-failed three of the project's checks. The IR check, run again with ``signoff`` 1.6d on release 1.0's
-databases built again from a clean clone, reads as at release
-(``top-signoff-14``). The engine is not signed off. The lane, rebuilt at
-``COMPARE_BYTES`` = 8 with its register tree balanced by group and a
-delay-cell stage on its ports, signs off (``lane-signoff-7``). The top was
-built on that lane's views with the constraints of ``2ae885d``
-(``top-run-9``, ``top-hold-3`` and ``top-insertion-1``); its sign-off run
-``top-signoff-10`` ends SIGNOFF OPEN, with the IR check open as a tool
-item. The release build (``runs/release-1.0.rst``: commits ``e54a809``
-and ``56e3de8`` from a clean clone with an empty build folder) repeated
-both levels and their checks: ``lane-signoff-9`` ends SIGNOFF PASS,
-``top-signoff-12`` SIGNOFF OPEN on the same IR item, every stage's database
-is byte for byte that of the earlier clean build (``lane-signoff-8``,
-``top-signoff-11``), and every figure that the sign-off runs recorded and
-that the project's checks measured is the same as in the runs named below,
-so the figures that name ``lane-hold-3``, ``top-insertion-1``,
-``lane-signoff-7`` or ``top-signoff-10`` hold for the release views in
-``build/handoff``.
-Figures below that name ``top-eco-7``, ``top-signoff-5`` or
+This is release 1.1 (``runs/release-1.1.rst``), built from a clean clone of
+``e406ca5`` with an empty build folder (``release-lane-build-8``,
+``release-top-build-17``). The lane signs off: its run ``lane-signoff-22``
+ends SIGNOFF PASS. The top's run ``top-signoff-22`` ends SIGNOFF OPEN, with
+27 checks passed and the IR check open as a tool item (section 10.1), so
+the engine is not signed off. The project's own checks pass on that build
+(``release-checks-8``: flat timing across both levels, the figures, the
+scan shift, the four-state run, the idle ratio and ``make ir-top``), and
+``make handoff`` wrote the views of section 9 from it. Release 1.0
+(``runs/release-1.0.rst``, commit ``56e3de8``) ended the same way
+(``lane-signoff-9`` SIGNOFF PASS, ``top-signoff-12`` SIGNOFF OPEN on the
+IR item); release 1.1 takes its hold-buffer area and insertion margin back
+(section 10.1). Every measured figure below names the run that made it, on
+the release 1.1 build unless it names an earlier one, and
+``runs/runs.csv`` gives the commit of each run. Figures that name
+``top-eco-7``, ``top-signoff-3``, ``top-signoff-4``, ``top-signoff-5`` or
 ``top-signoff-6`` are of an earlier build, on the lane at 16 bytes a
-compare, and are kept where the later builds have not measured them.
-Every measured figure below names the run that made it, and
-``runs/runs.csv`` gives the commit of each run. A figure that no run has
-measured is marked as such.
+compare, and are kept where the later builds have not measured them. A
+figure that no run has measured is marked as such.
 
 2. Outline and placement
 ========================
@@ -233,19 +221,24 @@ buffers. Every input is driven by a ``BUFx4_ASAP7_75t_L``.
 =============================== ===================== ====== ====== ======= ======= ======
 Port                            Far end               In max In min Out max Out min Load
 =============================== ===================== ====== ====== ======= ======= ======
-``seg_*``                       distributor register  450    -60
-``seq_ready``                   stitch channel        450    -60
+``seg_*``                       distributor register  450    -30
+``seq_ready``                   stitch channel        450    -30
 ``link_in_*``                   preceding lane        450    0
 ``clk_en``                      power control         450    0
 ``link_out_*``                  next lane                           700     -50     20 fF
 ``seq_valid``, ``seq_data``     stitch channel                      700     -50     10 fF
 ``lane_busy``                   power control                       700     -50     10 fF
-``scan_in``, ``scan_out``       top scan ports        500    0      500     0       10 fF
+``scan_in``                     top scan port         500    0
+``scan_out``                    top scan port                       750     0       10 fF
 ``rst_n``                       top pin               0      0
 =============================== ===================== ====== ====== ======= ======= ======
 
-In mode ``shift`` every maximum is 4,500 ps and the minimum delays stay as
-above. The 500 ps between the lane's 4,500 ps and the top's 4,000 ps is left
+The minimum delays of ``seg_*`` and ``seq_ready`` and the ``scan_out``
+maximum are derived in ``timing.rst``, sections 4.2 and 5.3, from the
+top's measured arrivals and feed-through; ``rst_n`` is bounded to 1,000 ps from the lane's
+pin to its synchronizer (``set_max_delay -ignore_clock_latency``), as in the
+top's files. In mode ``shift`` every maximum is 4,500 ps and the minimum
+delays stay as above. The 500 ps between the lane's 4,500 ps and the top's 4,000 ps is left
 for the top's wiring between a scan port and the lane pin.
 
 4. Clocks
@@ -293,35 +286,42 @@ arrive together.
 -------------------------------
 
 The figures below are late arrivals at SS, from ``make figures`` on the
-extracted final databases (``runs/reports/figures_hyx_lane.txt`` and
-``figures_hyx_top.txt``) and from the sign-off clock checks. None has been
-measured at FF.
+extracted final databases (``runs/reports/release-1.1/figures.txt``), from
+``make top-figures`` (``build/hyx_top/reports/6_final_figures.txt``, in
+``runs/reports/release-1.1/checks.txt``) and from the sign-off clock
+checks, all on the release 1.1 build.
 
 =========================================== ================ ========= =====================
 Figure                                      Value            Limit     Run
 =========================================== ================ ========= =====================
-Tap arrival spread                          0.46 ps          15 ps     top-insertion-1
-Tap arrival from ``clk``                    224.4 to 224.9   \-        top-eco-8, after the
-                                            ps                         first round
-Lane registers from the lane's ``clk`` pin  297.0 to 350.1   \-        lane-hold-3
+Tap arrival spread                          0.33 ps          15 ps     release-checks-8
+Tap arrival from ``clk``                    211.5 to 211.8   \-        release-checks-8
+                                            ps                         (top-figures)
+Lane registers from the lane's ``clk`` pin  296.3 to 356.4   \-        release-checks-8
                                             ps
-Lane leaf spread                            53.1 ps          85 ps     lane-hold-3
-Top's own registers from ``clk``            531.3 to 593.8   595 ps    top-insertion-1
-                                            ps
-Top's own registers, mean                   555.2 ps         \-        top-insertion-1
-Top leaf spread                             62.6 ps          85 ps     top-insertion-1
-Latest register from ``clk``                593.8 ps         595 ps    top-insertion-1
-Skew over both levels                       71.8 ps          100 ps    top-insertion-1
-Port register skew                          within 50 ps     50 ps     top-signoff-10
+Lane leaf spread                            60.1 ps          85 ps     release-checks-8
+Top's own registers from ``clk``            521.84 to        595 ps    release-checks-8
+                                            579.73 ps
+Top's own registers, mean                   543.83 ps        \-        release-checks-8
+Top leaf spread                             57.9 ps          85 ps     release-checks-8
+Latest register from ``clk``                579.73 ps        595 ps    release-checks-8
+Skew over both levels                       71.88 ps         100 ps    release-checks-8
+Port register skew, top / lane              32.0 / 20.1 ps   50 ps     top-signoff-22,
+                                                                       lane-signoff-22
 =========================================== ================ ========= =====================
 
 The lane figures of ``make figures`` are measured from the lane's ``clk``
-pin on the lane alone and added to the tap arrival, so the lane registers
-arrive from about 521 to 575 ps after ``clk``. Only flat timing
-(``make flat-timing``) sees a lane register at its exact arrival. The
-latest register stands 0.2 ps inside the insertion limit: the top's ECO
-moved both levels later together, since the lanes' scan outputs allow the
-lanes little offset against the top's registers (section 10).
+pin on the lane alone, with the lane SDC's driving cell on that pin, and
+added to the tap arrival, so the lane registers arrive from about 508 to
+568 ps after ``clk``. Only flat timing (``make flat-timing``) sees a lane
+register at its exact arrival. The latest register stands 15.3 ps inside
+the insertion limit: the lanes' ``scan_out`` paths now end at the flop
+nearest each pin under a 750 ps budget (section 3.3), and the top's
+balance keeps every register of both levels within 580 ps. At FF,
+``make top-figures`` reads the taps at 147.8 to 148.2 ps and the top's
+registers at 311.6 to 368.3 ps, and the lanes' views put the lane
+registers 163.2 to 206.1 ps behind their pins (at SS 277.6 to 337.7 ps;
+the views session has no driving cell on the lanes' ``clk`` pins).
 
 4.3 Balance point for neighbouring blocks
 -----------------------------------------
@@ -332,15 +332,16 @@ the entropy coder's sequence registers must therefore be clocked at that
 arrival. A controller tree that balances the engine's ``clk`` pin as a sink
 must count the mean as insertion behind the pin at each corner, so that the
 pin's clock leads the neighbouring registers by the mean. The means of
-``top-signoff-10`` (``clock_arrival_*_func_*_ns`` in its report, midway
+``top-signoff-22`` (``clock_arrival_*_func_*_ns`` in its report, midway
 between early and late arrivals, the same in mode ``shift``) are listed
-below in ps after the pin.
+below in ps after the pin (release 1.0, ``top-signoff-10``: ``clk`` 520.2,
+389.7 and 315.5 ps).
 
 ========= ======= ======= =======
 Clock     SS      TT      FF
 ========= ======= ======= =======
-``clk``   520.2   389.7   315.5
-``hclk``  88.0    64.8    51.6
+``clk``   509.7   383.2   311.9
+``hclk``  88.8    65.3    52.0
 ========= ======= ======= =======
 
 The AHB-Lite budgets count from the mean arrival of the ``hclk`` registers in
@@ -468,13 +469,13 @@ are listed below.
 ============= ======== ======================== ======================== ====================
 Level         Share    Measured VDD             Measured VSS             Run
 ============= ======== ======================== ======================== ====================
-Lane          1%       0.40%                    0.33%                    lane-signoff-7
-Top           2%       0.75%                    0.70%                    ``make ir-top`` on
-                                                                         top-signoff-10
+Lane          1%       0.43%                    0.32%                    lane-signoff-22
+Top           2%       0.75%                    0.79%                    ``make ir-top`` on
+                                                                         top-signoff-22
 Top, own      \-       at most 0.77%            at most 0.88%            top-signoff-3,
 cells and                                                                top-signoff-5
 macros
-Top, sign-off 2%       4.73% (33.1 mV)          5.29% (37.0 mV)          top-signoff-10 (open,
+Top, sign-off 2%       4.73% (33.1 mV)          5.29% (37.1 mV)          top-signoff-22 (open,
 check                                                                    tool)
 ============= ======== ======================== ======================== ====================
 
@@ -494,15 +495,17 @@ typical-only views and are estimates.
 ======================================= ============= =========================
 Figure                                  Value         Run
 ======================================= ============= =========================
-Engine, workload (``test=workload``)    266.6 mW      top-signoff-10
-Each lane, workload                     56.0 mW       lane-signoff-7
-Top's standard cells, workload          6.204 mW      top-signoff-10
-Top's standard cells, idle              0.528 mW      idle run on top-insertion-1
-Lane standard cells, idle over workload 3.08%         lane-signoff-7 and its
+Engine, workload (``test=workload``)    266.8 mW      top-signoff-22
+Each lane, workload                     56.0 mW       lane-signoff-22
+Top's standard cells, workload          6.216 mW      top-signoff-22
+Top's standard cells, idle              0.531 mW      idle run on the release
+                                                      build (release-checks-8)
+Lane standard cells, idle over workload 3.04%         lane-signoff-22 and its
                                                       idle run
-Engine standard cells, idle over        4.28%         ``make idle-ratio`` on
+Engine standard cells, idle over        4.25%         ``make idle-ratio`` on
 workload (limit 15%)                                  those runs
-Engine, idle total                      252.9 mW      idle run on top-insertion-1
+Engine, idle total                      253.1 mW      idle run on the release
+                                                      build (release-checks-8)
 ======================================= ============= =========================
 
 Most of either total is
@@ -521,9 +524,9 @@ so every chain inverts at each stage. The chains are listed below.
 ======== ====================== ======== ======= ============================ ==================
 Level    Top ports              Chains   Clock   Flops a chain                Run
 ======== ====================== ======== ======= ============================ ==================
-lane k   ``scan_*[16k+15:16k]`` 16 each  clk     269 at most                  lane-place-2
-top      ``scan_*[75:64]``      12       clk     433 at most                  top-insertion-1
-top      ``scan_*[77:76]``      2        hclk    91                           top-place-2
+lane k   ``scan_*[16k+15:16k]`` 16 each  clk     269 at most                  release-checks-8
+top      ``scan_*[75:64]``      12       clk     432 or 433                   release-checks-8
+top      ``scan_*[77:76]``      2        hclk    91                           release-checks-8
 ======== ====================== ======== ======= ============================ ==================
 
 For shift, ``scan_en`` is held at 1, which selects every scan input and opens
@@ -536,9 +539,9 @@ latch's output 10 ps after its clock edge (``scripts/scan_models.py``), so
 that a link between clock branches of different depth does not race in
 the zero-delay clock tree; the hold of those links is sign-off's. That
 simulation shifted all 14 of the top's own chains (2,794 bits, 0 errors)
-on the placed database of the top's last build (``top-run-9``), and the
-lane's 16 chains (longest 269 flops, 1,410 bits, 0 errors) on the placed
-database of ``lane-place-2``.
+and the lane's 16 chains (longest 269 flops, 1,410 bits, 0 errors) on the
+final databases of the release 1.1 build (``release-checks-8``,
+``runs/reports/release-1.1/scan_shift.txt``).
 
 Top port ``scan_in[16k+i]`` reaches pin ``scan_in[i]`` of ``u_lanek``
 through the buffer that the top places at each input, any repair buffers
@@ -655,27 +658,40 @@ level are expected to be equal, which the manifest's checksums show.
 10.1 Open items
 ---------------
 
-The items below are open or thin on the build of the signed-off lane. The
-IR drop stands in ``signoff/pending`` with its figures. Flat timing closes
-on ``top-signoff-10``'s and ``lane-signoff-7``'s files: setup +7.20 ps at SS
-(func), hold +10.17 ps at SS and +1.10 ps at FF in both modes.
+The items below are open or thin on the release 1.1 build. The IR drop
+stands in ``signoff/pending`` with its figures. Flat timing closes on
+``top-signoff-22``'s and ``lane-signoff-22``'s files: setup +5.90 ps at SS
+(func, on a scan input into a lane), hold +5.72 ps at SS and +4.15 ps at
+FF in both modes (``release-checks-8``).
 
 ================================ =================== ========== =======================================
 Item                             Figure              Limit      Reason and run
 ================================ =================== ========== =======================================
-Hold at FF, top                  +1.10 ps            0 ps       met, with little margin; the delay-cell
-                                                                stage's full reroute took 3.9 ps of its
-                                                                5 ps margin (top-signoff-10; flat
-                                                                timing +1.10 ps)
 Static IR drop, sign-off check   4.73% VDD,          2%         a tool item, since the check puts each
                                  5.29% VSS                      lane's load on one row. ``make ir-top``
-                                                                gives 0.75% and 0.70% (top-signoff-10)
-Latest top register              593.8 ps            595 ps     met after one clock leaf was made SLVT
-                                                                (top-insertion-1); the lanes'
-                                                                ``scan_out`` paths hold the offset
-                                                                between the levels (section 4.2)
-Leaf spreads                     lane 53.1 ps, top   85 ps      within the limit, over the aims of
-                                 62.6 ps                        about 45 and 50 ps (figures)
+                                                                gives 0.75% and 0.79% (top-signoff-22,
+                                                                release-checks-8)
+Setup at SS, paths into the      +5.90 ps (flat),    0 ps       met; the lanes' views time these inputs
+lanes' scan inputs               +13.7 ps (top's                at the lane SDC driver's slew without the
+                                 own run)                       lane's OCV behind the pin, and flat
+                                                                timing, which sees them whole, reads
+                                                                them lower (release-checks-8)
+Hold at FF, top                  +5.47 ps (+4.15 ps  0 ps       met, about at the delay-cell stages'
+                                 flat)                          5 ps margin (top-signoff-22; release
+                                                                1.0: +1.10 ps)
+Latest top register              579.73 ps           595 ps     met, 15.3 ps inside; the insertion
+                                                                stage made one leaf SLVT for 7 registers
+                                                                behind the second ECO round's clock
+                                                                split (up to 585.98 ps before it)
+Leaf spreads                     lane 60.1 ps, top   85 ps      within the limit, over the aims of
+                                 57.9 ps                        about 45 and 50 ps (release-checks-8)
+H-tree wire rule                 64 nm spacing on    72 nm      the rule ``htree_3w2s`` spaces its
+                                 M6 and M7           (tech      96 nm wires under the tech's table for
+                                                     table)     that width; the routes keep the tracks
+                                                                beside the tree free, the top's routing
+                                                                check passes (top-signoff-22), and the
+                                                                last ECO stage checks the room
+                                                                (``runs/release-1.1.rst``, 4.4)
 ================================ =================== ========== =======================================
 
 The synthesized sizes are also above the planned ones. The lane has 22,675
@@ -697,9 +713,11 @@ its own against about 14,000 (``top-synth-2``).
   (``make flat-timing``) times the lanes as netlists and is the reference.
 * Coupling between the top's M6 and M7 wires and the lane wires below them is
   extracted at neither level, and flat timing does not run the TT corner.
-* The DRC run of the top samples 224 of 1,116 windows (``top-signoff-6``).
+* The DRC run of the top samples 224 of 1,116 windows (``top-signoff-22``),
+  and the lane's 40 of 196 (``lane-signoff-22``).
 * The idle ratio counts lanes 1 to 3 as drawing what lane 0 draws, holds no
   glitch power, and averages the workload over reset and the register reads
   between blocks, so it errs high.
-* Insertion at FF, the ``hclk`` tree and the mean clock arrival at TT and FF
-  have never been recorded.
+* Insertion at FF is recorded by ``make top-figures`` only (section 4.2),
+  and no insertion or skew figure of the ``hclk`` tree is recorded beyond
+  the sign-off's port skew and mean arrivals (section 4.3).

@@ -160,10 +160,18 @@ from the top's scan inputs into the lanes' scan inputs, which the lanes'
 position against the top's registers leaves as the top's worst: it takes
 out the cell beside a lane pin where the wire's own driver already stands
 near it, puts a repeater halfway along the longer wires, and resizes the
-cells of those paths (``flow/hyx_top/lane_inputs.tcl``). The top's global-route stage repairs setup
+cells of those paths (``flow/hyx_top/lane_inputs.tcl``). It routes the
+nets that it touched alone, with thin obstructions along both sides of
+the H-tree's M6 and M7 wires, and then checks that no wire runs beside
+the tree nearer than the tech's spacing table allows
+(``flow/hyx_top/tree_spacing.tcl``). The top's global-route stage repairs setup
 alone, since the first ECO round takes every earlier hold buffer out. Trunk and branch wires use twice the default spacing and three
 times the minimum width, since the deck bars even multiples of the minimum
-width on M6 and M7 (``M6.W.3``). The insertion and skew budget is derived
+width on M6 and M7 (``M6.W.3``). Twice the default spacing is 64 nm,
+under the 72 nm that the tech's spacing table asks beside a 96 nm wire;
+the full routes leave the tracks beside the tree free, the lane-input
+stage bars them, and the rule was not changed, since that changes every
+top stage from the H-tree on (``runs/release-1.1.rst``, section 4.4). The insertion and skew budget is derived
 in the timing budgets (``timing.rst``, section 3).
 
 3. Power grid and IR drop

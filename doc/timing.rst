@@ -202,8 +202,10 @@ the flat check applies once more. The top's registers are placed by the
 top's balance, so flat timing at FF (section 9) confirms every lane input
 on each build, and a launching register that comes out earlier is padded
 by the top's hold repair, which reads the lane's input hold arcs from its
-view. On release 1.1's build (``runs/release-1.1.rst``, ``release-checks-4``)
-flat timing at FF reads +58.66 ps of hold on these inputs in both modes. Until release 1.0 the lane took these inputs at -60 ps, which put
+view. On the release 1.1 build (``runs/release-1.1.rst``, ``release-checks-8``)
+flat timing at FF reads +80.22 ps of hold on the segment inputs in both
+modes (+58.66 ps on the first release 1.1 build, ``release-checks-4``),
+and +28.67 ps on the sequence group, which holds ``seq_ready``. Until release 1.0 the lane took these inputs at -60 ps, which put
 about 400 delay cells on them (1.1% of the lane's cell area).
 
 ``link_in_*`` comes from the preceding lane's ``link_out_*`` and is covered by
@@ -595,18 +597,18 @@ therefore drives each lane scan input from the lane SDC's cell beside the
 pin, repairs the paths captured in the lanes with 20 ps more setup
 uncertainty at their ``clk`` pins, and ends with the lane-input stage
 (``flow/hyx_top/lane_inputs.tcl``, ``runs/release-1.1.rst`` section 4).
-On the release build (``release-checks-6``, on ``lane-signoff-20`` and
-``top-signoff-20``):
+On the release 1.1 build (``release-checks-8``, on ``lane-signoff-22`` and
+``top-signoff-22``):
 
 ================= ========== ============
 Check             Flat       Top sign-off
 ================= ========== ============
-func, SS setup    5.92       13.68
-func, SS hold     5.69       5.69
-func, FF hold     4.43       5.48
+func, SS setup    5.90       13.70
+func, SS hold     5.72       5.72
+func, FF hold     4.15       5.47
 shift, SS setup   714.73     803.84
-shift, SS hold    5.69       5.69
-shift, FF hold    4.43       5.48
+shift, SS hold    5.72       5.72
+shift, FF hold    4.15       5.47
 ================= ========== ============
 
 The flat setup figure at SS is the path from a scan input into a lane,
