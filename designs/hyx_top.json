@@ -71,7 +71,8 @@
       "+test=idle",
       "+test=core_reset",
       "+test=host_reset",
-      "+test=reset_sweep"
+      "+test=reset_sweep",
+      "+test=races"
     ]
   },
   "spec": "doc/specification.rst",

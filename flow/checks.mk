@@ -16,6 +16,18 @@ four-state:
 	python3 scripts/four_state.py --build $(CHECKS)/four_state
 
 # ----------------------------------------------------------------------------
+# hresetn alone with a split arrival at the core's synchronizers
+# ----------------------------------------------------------------------------
+
+# The RTL simulation of tests/host_split_tb.sv, which holds one synchronizer
+# stage for a clk edge and so reaches inside the design; the sign-off bench
+# cannot. HOST_SPLIT_RTL names another checkout's root to run it on that RTL.
+HOST_SPLIT_RTL ?= .
+
+host-split:
+	bash scripts/host_split.sh $(CHECKS)/host_split $(HOST_SPLIT_RTL)
+
+# ----------------------------------------------------------------------------
 # Scan shift
 # ----------------------------------------------------------------------------
 
@@ -169,5 +181,5 @@ hold-classes-top:
 
 .PHONY: hold-classes hold-classes-lane hold-classes-top
 
-.PHONY: four-state scan-shift scan-shift-lane scan-shift-top scan-models figures figures-lane figures-top
+.PHONY: four-state host-split scan-shift scan-shift-lane scan-shift-top scan-models figures figures-lane figures-top
 .PHONY: flat-timing flat-timing-lane $(FLAT_TOP_RUNS) $(FLAT_LANE_RUNS) idle-ratio ir-top

@@ -37,6 +37,9 @@ step top_function   signoff run signoff/hyx_top.toml  --only lock,design,bench,m
 # Four-state reset simulation of the RTL
 step four_state     make four-state
 
+# hresetn alone with one core-side synchronizer stage held for a clk edge
+step host_split     make host-split
+
 # Constraints on the placed lane and the synthesized top
 step lane_early     signoff run signoff/hyx_lane.toml --early build/hyx_lane/3_1_gplace.odb --out build/signoff/ci_lane_early
 step top_early      signoff run signoff/hyx_top.toml  --early build/hyx_top/1_synth.v       --out build/signoff/ci_top_early
