@@ -52,9 +52,9 @@ module hyx_power (
   // captured and then taken by the distributor.
   //
   // s_axis_tvalid and s_axis_tlast are used from the pins to drop tready
-  // after a last beat, so that the next block's first beat is not accepted
-  // before the current block ends. This is the only input port path that
-  // meets logic ahead of its first register.
+  // after a last beat that transfers, so that the next block's first beat is
+  // not accepted before the current block ends. This is the only input port
+  // path that meets logic ahead of its first register.
   always_ff @(posedge clk) begin
     if (core_rst) begin
       tvalid_q      <= 1'b0;
@@ -63,7 +63,7 @@ module hyx_power (
     end else begin
       tvalid_q      <= s_axis_tvalid;
       s_axis_tready <= core_en && core_en_next && stream_open
-                    && !(s_axis_tvalid && s_axis_tlast);
+                    && !(s_axis_tvalid && s_axis_tlast && s_axis_tready);
       tready_q      <= s_axis_tready;
     end
   end
