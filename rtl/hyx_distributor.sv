@@ -76,14 +76,18 @@ module hyx_distributor (
   logic [9:0]  beat_count;
   logic        error_next;
   logic        beat_avail;
+  logic        start_free;
   logic        start_ok;
   logic        take;
   logic        send;
   logic        last_index;
   logic [127:0] send_data;
 
+  // ENABLE decides only whether tready is raised from IDLE; a beat that has
+  // transferred in IDLE starts its block.
   assign beat_avail = held | beat_accepted;
-  assign start_ok   = (state == IDLE) && !discard && ctrl_enable && (lane_busy == 4'b0000);
+  assign start_free = (state == IDLE) && !discard && (lane_busy == 4'b0000);
+  assign start_ok   = start_free && ctrl_enable;
   assign last_index = (beat_count == 10'd1023);
 
   always_comb begin
@@ -106,7 +110,7 @@ module hyx_distributor (
 
     case (state)
       IDLE: begin
-        if (beat_avail && start_ok) begin
+        if (beat_avail && start_free) begin
           take        = 1'b1;
           send        = 1'b1;
           block_start = 1'b1;
