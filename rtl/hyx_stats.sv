@@ -35,22 +35,26 @@ module hyx_stats (
   // Running totals
   // --------------------------------------------------------------------------
 
-  // A clear keeps a block that ends in the same cycle
+  logic [31:0] base_blocks;
+  logic [31:0] base_frame_errors;
+
+  // A clear goes ahead of a block that ends in the same cycle: the block is
+  // counted after it, in the counters and in the snapshot alike.
+  assign base_blocks       = clear ? 32'd0 : blocks;
+  assign base_frame_errors = clear ? 32'd0 : frame_errors;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       blocks       <= '0;
       frame_errors <= '0;
-    end else if (clear) begin
-      blocks       <= 32'(block_end);
-      frame_errors <= 32'(block_end && frame_error);
-    end else if (block_end) begin
-      blocks       <= snap_blocks;
-      frame_errors <= snap_frame_errors;
+    end else if (clear || block_end) begin
+      blocks       <= block_end ? snap_blocks : 32'd0;
+      frame_errors <= block_end ? snap_frame_errors : 32'd0;
     end
   end
 
-  assign snap_blocks       = blocks + 32'd1;
-  assign snap_frame_errors = frame_errors + 32'(frame_error);
+  assign snap_blocks       = base_blocks + 32'd1;
+  assign snap_frame_errors = base_frame_errors + 32'(frame_error);
 
   // --------------------------------------------------------------------------
   // Per-block figures
