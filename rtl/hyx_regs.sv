@@ -69,12 +69,20 @@ module hyx_regs (
   logic        cmd_req;
   logic        cmd_ack_h;
   logic        hreset_q;
+  logic        hreset_cross;
 
   // The core samples a registered copy of hresetn, so the crossing starts at
   // an hclk register rather than at the pin, whose AHB budget would use up
-  // the crossing's bound.
+  // the crossing's bound. The toggle ends of this side hold their values at
+  // the first edge of the reset and are cleared from the next (hreset_q), and
+  // the copy sent to the core (hreset_cross) rises at that first edge and
+  // falls one edge after hreset_q. Each change of a toggle end made by the
+  // reset thus reaches the core at least one hclk cycle (4 ns, against the
+  // crossing's 1 ns bound) after the core has been put in reset and before it
+  // is let out, so the core end never reads it as a request.
   always_ff @(posedge hclk) begin
-    hreset_q <= !hresetn;
+    hreset_q     <= !hresetn;
+    hreset_cross <= !hresetn || hreset_q;
   end
   logic        cmd_pending;
   logic        snap_req_h;
@@ -140,16 +148,16 @@ module hyx_regs (
   assign cmd_raise = cmd_write && !cmd_pending && !core_rst_h;
 
   always_ff @(posedge hclk) begin
-    if (!hresetn || core_rst_h)
+    if (hreset_q || core_rst_h)
       cmd_req <= 1'b0;
-    else if (cmd_raise)
+    else if (cmd_raise && hresetn)
       cmd_req <= !cmd_req;
   end
 
   always_ff @(posedge hclk) begin
-    if (!hresetn || core_rst_h)
+    if (hreset_q || core_rst_h)
       snap_ack <= 1'b0;
-    else if (snap_load)
+    else if (snap_load && hresetn)
       snap_ack <= snap_req_h;
   end
 
@@ -222,7 +230,7 @@ module hyx_regs (
 
   hyx_sync u_enable   (.clk(clk), .d(ctrl[0]),  .q(ctrl_enable));
   hyx_sync u_gate     (.clk(clk), .d(ctrl[1]),  .q(gate_enable));
-  hyx_sync u_hrst_c   (.clk(clk), .d(hreset_q), .q(hrst_c));
+  hyx_sync u_hrst_c   (.clk(clk), .d(hreset_cross), .q(hrst_c));
   hyx_sync u_cmd_req  (.clk(clk), .d(cmd_req),  .q(cmd_req_c));
   hyx_sync u_snap_ack (.clk(clk), .d(snap_ack), .q(snap_ack_c));
 

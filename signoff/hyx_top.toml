@@ -78,7 +78,7 @@ reason = "toggle handshakes of the command and snapshot transfers, and the two c
 
 [[crossing]]
 scheme = "reset"
-from   = ["u_regs.hreset_q"]
+from   = ["u_regs.hreset_cross"]
 modes  = ["func"]
 reason = "the registered host reset enters the core domain only through the two-flop u_hrst_c"
 
