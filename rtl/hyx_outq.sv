@@ -150,13 +150,18 @@ module hyx_outq (
   // --------------------------------------------------------------------------
 
   logic [WIDTH-1:0] port_data;
+  logic             port_valid;
 
   always_ff @(posedge clk) begin
     if (rst)
-      m_seq_valid <= 1'b0;
+      port_valid <= 1'b0;
     else if (port_free)
-      m_seq_valid <= stage_pop;
+      port_valid <= stage_pop;
   end
+
+  // The reset holds the port low from the edge at which it asserts, one edge
+  // before the register's own reset.
+  assign m_seq_valid = port_valid && !rst;
 
   always_ff @(posedge clk) begin
     if (stage_pop)

@@ -27,6 +27,7 @@ module hyx_power (
 );
 
   logic tvalid_q;
+  logic tready_reg;
   logic tready_q;
   logic core_en_next;
 
@@ -57,16 +58,20 @@ module hyx_power (
   // path that meets logic ahead of its first register.
   always_ff @(posedge clk) begin
     if (core_rst) begin
-      tvalid_q      <= 1'b0;
-      s_axis_tready <= 1'b0;
-      tready_q      <= 1'b0;
+      tvalid_q   <= 1'b0;
+      tready_reg <= 1'b0;
+      tready_q   <= 1'b0;
     end else begin
-      tvalid_q      <= s_axis_tvalid;
-      s_axis_tready <= core_en && core_en_next && stream_open
-                    && !(s_axis_tvalid && s_axis_tlast && s_axis_tready);
-      tready_q      <= s_axis_tready;
+      tvalid_q   <= s_axis_tvalid;
+      tready_reg <= core_en && core_en_next && stream_open
+                 && !(s_axis_tvalid && s_axis_tlast && s_axis_tready);
+      tready_q   <= s_axis_tready;
     end
   end
+
+  // The synchronized core reset holds the port low from the edge at which
+  // it asserts, one edge before the register's own reset.
+  assign s_axis_tready = tready_reg && !core_rst;
 
   assign beat_accepted = tvalid_q && tready_q;
 
