@@ -384,8 +384,10 @@ at any time. Each domain samples the other's reset, and no crossing raises a
 request until its far side is out of reset. After ``rst_n`` is released, each
 lane clears its hash table (128 cycles), and ``s_axis_tready`` rises once every
 lane is idle and the core clock branch has been open for a cycle. The DMA
-must wait for ``s_axis_tready``. An AHB-Lite transfer whose address phase is in
-the first ``hclk`` cycle after ``hresetn`` rises is accepted. ``CTRL`` resets
+must wait for ``s_axis_tready``. A block cut by ``rst_n`` gets no block-end
+word, so the entropy coder's sequence input must be reset with ``rst_n``. An
+AHB-Lite transfer whose address phase is in the first ``hclk`` cycle after
+``hresetn`` rises is accepted. ``CTRL`` resets
 to 0x3 (``ENABLE`` and ``GATE_EN`` set), so the engine takes blocks and gates
 its idle clocks without any register write.
 

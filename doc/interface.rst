@@ -144,6 +144,8 @@ Offset  Name              Access Reset        Function
 0x024   LAST_CYCLES       RO     0x00000000   cycles of the last block
 ======= ================= ====== ============ =================================
 
+Bits that the map does not name read 0 and ignore writes.
+
 ``CTRL.ENABLE`` lets the engine accept a new block. Clearing it stops new
 blocks only, and a block in flight completes. ``CTRL.GATE_EN`` lets the power
 control stop the lane and core clock branches while idle. Both bits reach the
@@ -154,14 +156,19 @@ Registers 0x010 to 0x024 are a snapshot, taken by the core when a block's
 block-end word enters the output queue and passed to the ``hclk`` domain with
 a toggle handshake. All six are loaded at one ``hclk`` edge, and at that edge
 ``SNAP_VALID`` is set and ``SNAP_COUNT`` goes up by one (modulo 256). Polling
-these registers never wakes the core. ``BLOCKS`` and ``FRAME_ERRORS`` count
-from the last ``rst_n`` or ``CLEAR_STATS``. ``LAST_CYCLES`` counts from the
-block's first beat accepted to its block-end word entering the output queue.
+these registers never wakes the core. The six registers are loaded within 4
+``hclk`` cycles after the block-end word enters the output queue. ``BLOCKS``
+and ``FRAME_ERRORS`` count from the last ``rst_n`` or ``CLEAR_STATS``.
+``LAST_CYCLES`` counts from the block's first beat accepted to its block-end
+word entering the output queue. With ``m_seq_ready`` high from the block's
+first beat on, ``LAST_CYCLES`` is 2 less than the number of ``clk`` cycles
+from the first beat's transfer to the block-end word's transfer.
 
 Writing 1 to ``CMD.CLEAR_STATS`` sends a pulse to the core with a toggle
-handshake, which sets ``CMD_PENDING`` until the core acknowledges. The core
-clears ``BLOCKS`` and ``FRAME_ERRORS`` on receipt, opening its clock gate if
-needed. The cleared counts are seen in the next snapshot.
+handshake, which sets ``CMD_PENDING`` until the core acknowledges.
+``CMD_PENDING`` clears within 5 ``hclk`` cycles after the write's data phase.
+The core clears ``BLOCKS`` and ``FRAME_ERRORS`` on receipt, opening its clock
+gate if needed. The cleared counts are seen in the next snapshot.
 
 5. Outcomes of conflicts
 ========================
@@ -186,6 +193,8 @@ not empty                                       stalls
 Output queue push while the macro is empty and  the word bypasses the macro
 the output register is free
 ``CMD`` write while ``CMD_PENDING`` is 1        ignored
+``STATUS`` read in the data phase of a ``CMD``  ``CMD_PENDING`` reads 1
+write that raises a command
 ``CMD`` write while the core is in reset        ignored (no request is raised
                                                 until the core is out of reset)
 AHB transfer while ``hresetn`` is low           ignored, ``hrdata`` reads 0
@@ -202,6 +211,9 @@ load                                            compares ``SNAP_COUNT`` before
 ``hresetn`` during a snapshot transfer          the transfer is dropped, the
                                                 cleared snapshot stays until
                                                 the next block end
+Block end while ``hresetn`` is low, or in the   no snapshot; the cleared
+two ``hclk`` cycles after it rises              snapshot stays until the next
+                                                block end
 ``hresetn`` during a ``CMD`` transfer           the command may or may not
                                                 take effect; it is never
                                                 repeated

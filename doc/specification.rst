@@ -346,7 +346,9 @@ the macro is empty again.
 
 The next block's first beat is accepted once the previous block's block-end
 word has entered the output queue, every lane's ``lane_busy`` is low, and
-``CTRL.ENABLE`` is set.
+``CTRL.ENABLE`` is set. With a beat waiting, the next block's first beat is
+accepted within 128 ``clk`` cycles after the previous block-end word enters
+the output queue.
 
 4.3 Size
 --------
@@ -412,8 +414,9 @@ reset.
 address phase is in the first ``hclk`` cycle after release is accepted.
 
 Each domain samples the other's reset through a two-flop synchronizer. Both
-ends of every crossing are held clear while either reset is active, and no
-new request is raised until the far side is out of reset.
+ends of every handshake crossing are held clear while either reset is active,
+and no new request is raised until the far side is out of reset. While
+``hresetn`` is low the core sees ``CTRL`` at its reset value, 0x3.
 
 The effect of each reset is given below.
 
@@ -449,7 +452,8 @@ Reset       Minimum length                   Reason
 
 After ``rst_n`` is released, each lane clears its hash table (128 cycles).
 ``s_axis_tready`` rises once every lane is idle and the core clock branch has
-been open for a cycle.
+been open for a cycle. With a beat waiting, the first beat is accepted within
+135 ``clk`` cycles after ``rst_n`` rises.
 
 5.3 Idle clock gating
 ---------------------
