@@ -137,8 +137,10 @@ share an x origin.
 
 The pins of ``hyx_top`` are listed below by interface. Every output is
 driven from a register and every data input is captured in a port register
-placed at its pin, with the one exception that ``s_axis_tvalid`` and
-``s_axis_tlast`` also drop ``s_axis_tready`` after a last beat. Every input is
+placed at its pin, with two exceptions: ``s_axis_tvalid`` and
+``s_axis_tlast`` also drop ``s_axis_tready`` after a last beat that
+transfers, and ``s_axis_tready`` and ``m_seq_valid`` are each their port
+register gated by the synchronized core reset. Every input is
 timed with a ``BUFx4_ASAP7_75t_L`` driver.
 
 =============== =========================================== ===== ===== ====== =======

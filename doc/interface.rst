@@ -11,8 +11,9 @@ Hyrax-ZSP Interface Reference
 ==================
 
 The ports of ``hyx_top`` are listed below by interface. Every output is driven
-from a register, and every data input is captured in a port register placed
-at its pin.
+from a register, except that ``s_axis_tready`` and ``m_seq_valid`` are each
+their port register gated by the synchronized core reset, and every data
+input is captured in a port register placed at its pin.
 
 =================== ===== ====== ======= ========================================
 Port                Dir   Width  Clock   Function
@@ -147,7 +148,8 @@ Offset  Name              Access Reset        Function
 Bits that the map does not name read 0 and ignore writes.
 
 ``CTRL.ENABLE`` lets the engine accept a new block. Clearing it stops new
-blocks only, and a block in flight completes. ``CTRL.GATE_EN`` lets the power
+blocks only, and a block in flight completes, as does a block whose first beat
+is accepted before the change takes effect. ``CTRL.GATE_EN`` lets the power
 control stop the lane and core clock branches while idle. Both bits reach the
 core through two-flop synchronizers, so a change takes effect within three
 ``clk`` cycles after the write's data phase and two synchronizer stages.
@@ -193,6 +195,9 @@ not empty                                       stalls
 Output queue push while the macro is empty and  the word bypasses the macro
 the output register is free
 ``CMD`` write while ``CMD_PENDING`` is 1        ignored
+``CLEAR_STATS`` reaching the core in the cycle  the clear goes first: the
+in which a block-end word enters the output     block's snapshot and the counts
+queue                                           after it include the block
 ``STATUS`` read in the data phase of a ``CMD``  ``CMD_PENDING`` reads 1
 write that raises a command
 ``CMD`` write while the core is in reset        ignored (no request is raised

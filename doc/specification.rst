@@ -416,7 +416,12 @@ address phase is in the first ``hclk`` cycle after release is accepted.
 Each domain samples the other's reset through a two-flop synchronizer. Both
 ends of every handshake crossing are held clear while either reset is active,
 and no new request is raised until the far side is out of reset. While
-``hresetn`` is low the core sees ``CTRL`` at its reset value, 0x3.
+``hresetn`` is low the core sees ``CTRL`` at its reset value, 0x3. The
+``hclk`` ends of the handshakes keep their values at the first ``hclk`` edge
+of ``hresetn`` and are cleared from the next, and the copy of ``hresetn``
+that the core samples falls one ``hclk`` edge after the registered reset, so
+the core is in reset before any change that ``hresetn`` makes to a handshake
+reaches it and stays so until after.
 
 The effect of each reset is given below.
 
@@ -426,8 +431,12 @@ Reset            Effect
 ``rst_n`` alone  Clears the core, both lanes' state and the core side of every
                  crossing, and drops any block in flight and any sequence not
                  yet transferred. ``s_axis_tready`` and ``m_seq_valid`` are low
-                 while it is asserted. The register file and the last status
-                 snapshot are kept. The core counters restart at 0.
+                 from the second rising ``clk`` edge after ``rst_n`` falls,
+                 where the synchronized reset asserts, for as long as it is
+                 asserted; a transfer at the first or second edge belongs to
+                 the block that the reset drops. The register file and the
+                 last status snapshot are kept. The core counters restart at
+                 0.
 ``hresetn``      Clears the register file, the status snapshot and the
 alone            ``hclk`` side of every crossing. The core goes on with its
                  block, and a snapshot in transfer is dropped.

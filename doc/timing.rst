@@ -387,7 +387,11 @@ their reference register until release 1.1, so the lane's bound counted
 from that register's clock arrival (the lane's mean is 294 ps after the pin
 at SS in ``lane-signoff-7``); since release 1.1 they count from the pin as
 well. ``hresetn`` is released synchronously to ``hclk`` and takes the
-AHB-Lite budget.
+AHB-Lite budget. The ``hclk`` to ``clk`` bound also orders the host reset
+against the handshake ends that it clears: each end changes at least one ``hclk``
+cycle (4 ns) after the core's copy of the reset rises and at least one before it
+falls, more than the 1,000 ps bound and a synchronizer edge, so the two
+arrivals at ``clk`` never swap.
 
 Note that OpenSTA passes no clock edge through an ICG cell whose SE pin is
 held at 1. In the shift files every register behind a clock gate is then
@@ -423,7 +427,7 @@ Synthesized top, func                           OpenROAD   ``hclk`` to ``clk`` b
 
 The core's ``hresetn`` synchronizer sampled the pin directly, and the pin's
 1,600 ps AHB-Lite input delay counted toward the 1,000 ps crossing bound. It
-now samples a registered copy from the ``hclk`` domain (``hreset_q`` in
+now samples a registered copy from the ``hclk`` domain (``hreset_cross`` in
 ``rtl/hyx_regs.sv``). The following points remain.
 
 * In the flat top, lane 0's tied-off link input holds part of its link skid
