@@ -4,7 +4,8 @@
 # hresetn alone with a split arrival at the core's synchronizers
 # ============================================================================
 # Builds tests/host_split_tb.sv (hyx_tb inside, with the RTL of
-# designs/hyx_top.json and the macro models) with Verilator and runs hyx_tb's
+# designs/hyx_top.json and rtl/models, both from RTL_ROOT) with Verilator,
+# its C++ unoptimized since the runs are short, and runs hyx_tb's
 # host_split test once for each held synchronizer stage. Each run must end
 # in BENCH PASS and print its SPLIT HELD line; a missing tool, a failed
 # build, a missing line or any other last line fails the check.
@@ -22,12 +23,12 @@ files=$(python3 -c 'import json; print(" ".join(json.load(open("designs/hyx_top.
   || { echo "host-split: FAIL, designs/hyx_top.json unread"; exit 1; }
 rtl=()
 for f in $files; do rtl+=("$root/$f"); done
-models=(rtl/models/fakeram_256x128.v rtl/models/fakeregfile_128x64.v rtl/models/fakeram7_256x256.v
-        rtl/models/fakeram_256x64.v)
+models=("$root"/rtl/models/*.v)
+[ -e "${models[0]}" ] || { echo "host-split: FAIL, no models in $root/rtl/models"; exit 1; }
 
 if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module host_split_tb \
        "${rtl[@]}" "${models[@]}" tb/hyx_tb_pkg.sv tb/hyx_tb.sv tests/host_split_tb.sv \
-       -Mdir "$out/obj" -j 4 > "$out/build.log" 2>&1; then
+       -Mdir "$out/obj" -j 8 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" > "$out/build.log" 2>&1; then
   tail -20 "$out/build.log"
   echo "host-split: FAIL, the bench does not build (log in $out/build.log)"
   exit 1
