@@ -130,11 +130,25 @@ $(TOP)/5_10_inputs.odb: $(TOP)/5_10_inputs.sum
 	$(call timed,5_10_inputs,$(TOP_LANE_INPUTS) openroad -no_init -exit flow/hyx_top/lane_inputs.tcl)
 	$(call timed,5_11_extract,$(TOP_LANE_INPUTS) ECO_STEP=extract openroad -no_init -exit flow/hyx_top/lane_inputs.tcl)
 
+# Last cell swaps for clock pin slew and setup on the lane-input stage's
+# extracted database (flow/hyx_top/last.tcl): on the release 1.2 build that
+# stage left setup at -4.2 ps at SS on a lane scan input and two register
+# clock pins over the sign-off's 60 ps clock slew at TT.
+TOP_LAST := $(TOP_ENV) ECO_IN=5_10_inputs ECO_OUT=5_12_last
+
+$(TOP)/5_12_last.sum: $(TOP)/5_10_inputs.odb FORCE
+	$(call checksum,$< $(TOP)/5_10_inputs.spef $(TOP_TIMING) $(LANE_FIGURES) $(TOP_SDC) flow/hyx_top/last.tcl \
+	  flow/hyx_top/tree_spacing.tcl $(TOP_BACKEND),$(TOP_LAST))
+
+$(TOP)/5_12_last.odb: $(TOP)/5_12_last.sum
+	$(call timed,5_12_last,$(TOP_LAST) openroad -no_init -exit flow/hyx_top/last.tcl)
+	$(call timed,5_13_extract,$(TOP_LAST) ECO_STEP=extract openroad -no_init -exit flow/hyx_top/last.tcl)
+
 # The lane-input stage's check of the room beside the H-tree, alone, on a
 # routed top database (flow/hyx_top/tree_spacing.tcl); it fails on a wire
 # that runs beside the tree's M6 or M7 wires nearer than the tech's
 # spacing table allows.
-TREE_SPACING_DB ?= 5_10_inputs
+TREE_SPACING_DB ?= 5_12_last
 
 top-tree-spacing:
 	$(TOP_LANE_INPUTS) ECO_OUT=$(TREE_SPACING_DB) ECO_STEP=tree_spacing openroad -no_init -exit flow/hyx_top/lane_inputs.tcl
@@ -143,11 +157,11 @@ top-tree-spacing:
 # Top finish and GDS
 # ----------------------------------------------------------------------------
 
-$(TOP)/6_final.sum: $(TOP)/5_10_inputs.odb FORCE
+$(TOP)/6_final.sum: $(TOP)/5_12_last.odb FORCE
 	$(call checksum,$< flow/lib/finish.tcl flow/hyx_top/setup.tcl,)
 
 $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/6_final.v &: $(TOP)/6_final.sum
-	$(call timed,6_final,$(TOP_ENV) ROUTED_DB=5_10_inputs.odb openroad -no_init -exit flow/lib/finish.tcl)
+	$(call timed,6_final,$(TOP_ENV) ROUTED_DB=5_12_last.odb openroad -no_init -exit flow/lib/finish.tcl)
 
 # The lane's LEF and GDS are merged into the stream in place of its abstract.
 $(TOP)/6_final.gds: $(TOP)/6_final.def $(LANE)/hyx_lane.lef $(LANE)/6_final.gds flow/lib/stream.py
@@ -170,10 +184,11 @@ top-hold:    $(TOP)/5_5_hold.odb
 top-insertion: $(TOP)/5_7_insertion.odb
 top-hold-last: $(TOP)/5_8_hold.odb
 top-inputs:  $(TOP)/5_10_inputs.odb
+top-last:    $(TOP)/5_12_last.odb
 top-final:   $(TOP)/6_final.odb $(TOP)/6_final.gds
 top-figures: $(TOP)/reports/6_final_figures.txt
 
-.PHONY: top-cts top-grt top-route top-eco top-hold top-insertion top-hold-last top-inputs top-final top-figures \
+.PHONY: top-cts top-grt top-route top-eco top-hold top-insertion top-hold-last top-inputs top-last top-final top-figures \
   top-tree-spacing
 
 

@@ -1,0 +1,303 @@
+# ============================================================================
+# last.tcl
+# Last cell swaps on the routed top: clock pin slew and setup, an ECO
+# ============================================================================
+
+set flow_dir  [file dirname [file dirname [file normalize [info script]]]]
+set build_dir $::env(BUILD_DIR)
+set level     $::env(LEVEL)
+set eco_in    $::env(ECO_IN)
+set eco_out   $::env(ECO_OUT)
+set corners   {SS FF}
+
+source $flow_dir/lib/stage.tcl
+source $flow_dir/hyx_top/tree_spacing.tcl
+
+set figures $build_dir/reports/${eco_out}_figures.txt
+
+# On the release 1.2 build the lane-input stage's database read, on its
+# own extraction, setup -4.2 ps at SS on scan_in[62] to u_lane3/scan_in[14]
+# (the sign-off run read -3.56 ps) and 9.2 to 12.1 ps on four more lane
+# scan inputs, and the sign-off's clock slew check read 65.31 ps at TT
+# (limit 60) on u_distributor/in_last and in_data[127], the far two of
+# five registers behind the ECO's clock-split buffer clkbuf_split_0 (74.1
+# and 73.3 ps at SS). This stage, on the lane-input stage's extracted
+# database, mends both by cell swaps alone:
+#
+# - the driver of a register clock pin over clock_slew_ss ps at SS, when it
+#   is a buffer, takes its SLVT twin and then stronger cells of its family,
+#   until the pin is under that figure;
+# - each endpoint under setup_margin ps at SS has the cells of its worst
+#   path swapped, from the endpoint back, for their SLVT twins and then the
+#   next two stronger cells of their family.
+#
+# A swap stays only where it helps (a clock pin's slew falls, or the
+# endpoint's slack rises by 0.5 ps or more) and leaves setup at SS at or
+# above min(setup_margin, the worst before) on every other endpoint and
+# hold at SS and FF at or above min(hold_margin, the worst before). The
+# cells that changed size are legalized, the nets on their pins routed
+# again alone, with the H-tree kept clear as in the lane-input stage.
+set clock_slew_ss  62.0
+set setup_margin   12.0
+set hold_margin     3.0
+set input_max_layer M5
+
+proc check_tree_spacing {where} {
+  set lines [tree_spacing_violations]
+  foreach line $lines {
+    puts "tree spacing: $line"
+  }
+  if {[llength $lines] > 0} {
+    error "tree spacing: $where has [llength $lines] wires beside the H-tree nearer than the table's spacing"
+  }
+  puts "tree spacing: $where has no wire beside the H-tree nearer than the table's spacing"
+}
+
+# ----------------------------------------------------------------------------
+# Extraction of the result
+# ----------------------------------------------------------------------------
+
+if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "extract"} {
+  read_db $build_dir/$eco_out.odb
+  extract_routed $build_dir/$eco_out.spef
+  read_top_views $corners
+  read_constraints_routed $build_dir/$eco_out.spef
+  report_corner_slack $eco_out $corners $figures
+  report_link_hold $eco_out $corners $figures
+  report_hold_share $eco_out $figures $hold_share_max
+  report_violations $eco_out 3 $figures
+  exit
+}
+
+file delete $figures
+
+# ----------------------------------------------------------------------------
+# Routed database
+# ----------------------------------------------------------------------------
+
+read_db $build_dir/$eco_in.odb
+read_top_views $corners
+set_estimate_rc
+read_constraints_routed $build_dir/$eco_in.spef
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_layer-$max_layer -clock [join $clock_layers -]
+set block [ord::get_db_block]
+set cells_before [cell_places]
+global_route -start_incremental
+
+proc worst_slack {kind corner {except ""}} {
+  foreach path [find_timing_paths -path_delay $kind -group_path_count 2 -endpoint_path_count 1 \
+      -sort_by_slack -scenes $corner] {
+    if {[get_full_name [get_property $path endpoint]] ne $except} {
+      return [get_property $path slack]
+    }
+  }
+  return 1e9
+}
+
+proc hold_worst {} {
+  return [expr {min([worst_slack min SS], [worst_slack min FF])}]
+}
+
+proc endpoint_setup {pin} {
+  set paths [find_timing_paths -path_delay max -to $pin -scenes SS]
+  if {[llength $paths] == 0} {
+    return 1e9
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+proc pin_slew {pin} {
+  set slew 0.0
+  foreach property {slew_max_rise slew_max_fall} {
+    set value [get_property $pin $property]
+    if {$value ne "" && $value > $slew} {
+      set slew $value
+    }
+  }
+  return $slew
+}
+
+# Stronger cells of a master's family with the same Vt, smallest first
+proc stronger_masters {master} {
+  if {![regexp {^(.*x)(\d+)[a-z]*(_ASAP7_75t_[A-Z]+)$} $master -> head size tail]} {
+    return {}
+  }
+  set found {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      set name [$candidate getName]
+      if {[string first $head $name] != 0 || ![regexp "^(\\d+)\[a-z\]*$tail\$" \
+          [string range $name [string length $head] end] -> other] || $other <= $size} {
+        continue
+      }
+      set avoided 0
+      foreach pattern $::dont_use_cells {
+        if {[string match $pattern $name]} {
+          set avoided 1
+        }
+      }
+      if {!$avoided} {
+        lappend found [list $other $name]
+      }
+    }
+  }
+  return [lmap item [lsort -integer -index 0 $found] {lindex $item 1}]
+}
+
+# The SLVT twin first, then the next two stronger cells of its family
+proc swap_candidates {master} {
+  set candidates {}
+  if {[regexp {^(.*)_ASAP7_75t_L$} $master -> head]} {
+    set twin ${head}_ASAP7_75t_SL
+    if {[[ord::get_db] findMaster $twin] ne "NULL"} {
+      lappend candidates $twin
+      set master $twin
+    }
+  }
+  return [concat $candidates [lrange [stronger_masters $master] 0 1]]
+}
+
+set lines {}
+set swaps 0
+
+# ----------------------------------------------------------------------------
+# Clock pin slew
+# ----------------------------------------------------------------------------
+
+set slow_drivers {}
+foreach pin [get_pins -hierarchical */CLK] {
+  set db_pin [sta::sta_to_db_pin $pin]
+  if {$db_pin eq "NULL" || [[[$db_pin getInst] getMaster] isBlock] || [pin_slew $pin] <= $clock_slew_ss} {
+    continue
+  }
+  set driver [driver_pin [$db_pin getNet]]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    puts [format "clock slew %-44s %5.1f ps at SS: no buffer drives it" [get_full_name $pin] [pin_slew $pin]]
+    continue
+  }
+  dict lappend slow_drivers [[$driver getInst] getName] [get_full_name $pin]
+}
+dict for {name pins} $slow_drivers {
+  set inst [$block findInst $name]
+  set worst_pin [lindex [lsort -real -decreasing [lmap pin $pins {pin_slew [get_pins $pin]}]] 0]
+  set setup_floor [expr {min($setup_margin, [worst_slack max SS])}]
+  set hold_floor [expr {min($hold_margin, [hold_worst])}]
+  set before [[$inst getMaster] getName]
+  set kept $before
+  set slew $worst_pin
+  foreach master [swap_candidates $before] {
+    if {$slew <= $clock_slew_ss} {
+      break
+    }
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    set new_slew [lindex [lsort -real -decreasing [lmap pin $pins {pin_slew [get_pins $pin]}]] 0]
+    if {$new_slew >= $slew || [worst_slack max SS] < $setup_floor || [hold_worst] < $hold_floor} {
+      $inst swapMaster [[ord::get_db] findMaster $kept]
+      break
+    }
+    set kept $master
+    set slew $new_slew
+  }
+  if {$kept ne $before} {
+    incr swaps
+  }
+  set line [format "clock slew %-24s %d pins, worst %5.1f -> %5.1f ps at SS: %s -> %s" $name [llength $pins] \
+    $worst_pin $slew $before $kept]
+  puts $line
+  lappend lines $line
+}
+
+# ----------------------------------------------------------------------------
+# Setup
+# ----------------------------------------------------------------------------
+
+set setup_endpoints {}
+foreach path [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 10000 \
+    -endpoint_path_count 1 -scenes SS] {
+  lappend setup_endpoints [get_full_name [get_property $path endpoint]]
+}
+foreach name $setup_endpoints {
+  set port [get_ports -quiet $name]
+  set pin [expr {[llength $port] ? $port : [get_pins $name]}]
+  set setup_before [endpoint_setup $pin]
+  set path [lindex [find_timing_paths -path_delay max -to $pin -scenes SS] 0]
+  set drivers {}
+  foreach point [get_property $path points] {
+    set point_pin [get_property $point pin]
+    if {[get_property $point_pin direction] ne "output" || [llength [get_ports -quiet [get_full_name $point_pin]]]} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $point_pin]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [$inst isDoNotTouch] ||
+        [[[sta::sta_to_db_pin $point_pin] getNet] getSigType] eq "CLOCK"} {
+      continue
+    }
+    set drivers [linsert $drivers 0 $inst]
+  }
+  set changed {}
+  foreach inst $drivers {
+    set slack [endpoint_setup $pin]
+    if {$slack >= $setup_margin} {
+      break
+    }
+    set other_floor [expr {min($setup_margin, [worst_slack max SS $name])}]
+    set hold_floor [expr {min($hold_margin, [hold_worst])}]
+    set before [[$inst getMaster] getName]
+    set kept $before
+    foreach master [swap_candidates $before] {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      set new_slack [endpoint_setup $pin]
+      if {$new_slack < $slack + 0.5 || [worst_slack max SS $name] < $other_floor || [hold_worst] < $hold_floor} {
+        $inst swapMaster [[ord::get_db] findMaster $kept]
+        break
+      }
+      set kept $master
+      set slack $new_slack
+    }
+    if {$kept ne $before} {
+      lappend changed "[$inst getName] $before -> $kept"
+      incr swaps
+    }
+  }
+  set line [format "setup %-44s %6.1f -> %6.1f ps at SS, hold worst %5.1f ps: %s" $name $setup_before \
+    [endpoint_setup $pin] [hold_worst] [expr {[llength $changed] ? [join $changed ", "] : "no swap kept"}]]
+  puts $line
+  lappend lines $line
+}
+
+# ----------------------------------------------------------------------------
+# Legalization and routing of the touched nets
+# ----------------------------------------------------------------------------
+
+legalize_changed $cells_before
+
+set touched 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set name [[$iterm getInst] getName]
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [cell_place [$iterm getInst]]} {
+      odb::dbWire_destroy [$net getWire]
+      incr touched
+      break
+    }
+  }
+}
+set_routing_layers -signal $min_layer-$input_max_layer -clock [join $clock_layers -]
+global_route -end_incremental
+set_routing_layers -signal $min_layer-$max_layer -clock [join $clock_layers -]
+set keepout [tree_keepout_create]
+detailed_route -output_drc $build_dir/reports/${eco_out}_drc.rpt -verbose 1
+tree_keepout_destroy $keepout
+check_tree_spacing $eco_out
+
+set channel [open $figures a]
+foreach line $lines {
+  puts $channel $line
+}
+puts $channel [format "%-8s last swaps: %d cells swapped, %d nets routed again" $eco_out $swaps $touched]
+close $channel
+write_db $build_dir/$eco_out.odb
