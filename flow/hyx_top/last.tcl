@@ -18,29 +18,35 @@ set figures $build_dir/reports/${eco_out}_figures.txt
 # On the release 1.2 build the lane-input stage's database read, on its
 # own extraction, setup -4.2 ps at SS on scan_in[62] to u_lane3/scan_in[14]
 # (the sign-off run read -3.56 ps) and 9.2 to 12.1 ps on four more lane
-# scan inputs, and the sign-off's clock slew check read 65.31 ps at TT
-# (limit 60) on u_distributor/in_last and in_data[127], the far two of
-# five registers behind the ECO's clock-split buffer clkbuf_split_0 (74.1
-# and 73.3 ps at SS). This stage, on the lane-input stage's extracted
-# database, mends both by cell swaps alone:
+# scan inputs, which flat timing read 11 to 15 ps lower still; and the
+# sign-off's clock slew check read 65.31 ps at TT (limit 60) on
+# u_distributor/in_last and in_data[127], the far two of five registers
+# that the ECO's clock split hung on clkbuf_split_0 (74.1 and 73.3 ps at
+# SS). This stage, on the lane-input stage's extracted database:
 #
-# - the driver of a register clock pin over clock_slew_ss ps at SS, when it
-#   is a buffer, takes its SLVT twin and then stronger cells of its family,
-#   until the pin is under that figure;
-# - each endpoint under setup_margin ps at SS has the cells of its worst
-#   path swapped, from the endpoint back, for their SLVT twins and then the
+# - swaps the buffer driving a register clock pin over clock_slew_ss ps at
+#   SS for its SLVT twin and then stronger cells of its family, until the
+#   pin is under that figure;
+# - on each path into a lane scan input under 0 ps with the ECO rounds'
+#   extra uncertainty at the lanes' clk pins, takes out buffers that stand
+#   right behind another buffer and puts a repeater on the path's longest
+#   wire (below);
+# - swaps the cells of each endpoint's worst path under 0 ps with that
+#   uncertainty, from the endpoint back, for their SLVT twins and then the
 #   next two stronger cells of their family.
 #
 # A swap stays only where it helps (a clock pin's slew falls, or the
 # endpoint's slack rises by 0.5 ps or more) and leaves setup at SS at or
 # above min(setup_margin, the worst before) on every other endpoint and
 # hold at SS and FF at or above min(hold_margin, the worst before). The
-# cells that changed size are legalized, the nets on their pins routed
-# again alone, with the H-tree kept clear as in the lane-input stage.
+# cells that changed are legalized, the nets on their pins routed again
+# alone, with the H-tree kept clear as in the lane-input stage.
 set clock_slew_ss  62.0
-set setup_margin   12.0
+set setup_margin    0.0
 set hold_margin     3.0
 set input_max_layer M5
+set clock_uncertainty_setup 30
+set lane_capture_margin     20
 
 proc check_tree_spacing {where} {
   set lines [tree_spacing_violations]
@@ -84,6 +90,8 @@ set_routing_layers -signal $min_layer-$max_layer -clock [join $clock_layers -]
 set block [ord::get_db_block]
 set cells_before [cell_places]
 global_route -start_incremental
+set lane_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == hyx_lane" *] -filter "name == clk"]
+set_clock_uncertainty -setup [expr {$clock_uncertainty_setup + $lane_capture_margin}] $lane_clock_pins
 
 proc worst_slack {kind corner {except ""}} {
   foreach path [find_timing_paths -path_delay $kind -group_path_count 2 -endpoint_path_count 1 \
@@ -160,6 +168,100 @@ proc swap_candidates {master} {
 
 set lines {}
 set swaps 0
+
+# ----------------------------------------------------------------------------
+# Paths into the lanes' scan inputs
+# ----------------------------------------------------------------------------
+
+# Flat timing of the first sign-off run of that build read these paths 11 to
+# 15 ps under the views (scan_in[62] to u_lane3: -14.56 ps flat, -3.56 ps in
+# the view; scan_in[57]: -6.15 flat, +9.2 in the view), since the views leave
+# out the OCV on the lanes' own paths behind their pins. They are timed here
+# with the ECO rounds' extra uncertainty at the lanes' clk pins
+# (lane_capture_margin, as eco.tcl and lane_inputs.tcl do), and each such
+# path under 0 ps:
+# - takes out each buffer that a buffer drives across a wire of under
+#   bypass_wire_ps ps, so that the one before drives on (the lane-input
+#   stage's repeaters stand right in front of lane_in cells on four of
+#   them, and the repair stages left pairs of buffers 2 to 3 ps apart);
+# - puts a repeater halfway along the wire of over repeat_wire_ps ps from a
+#   buffer, the path's longest (71.4 ps in front of wire2805 on
+#   scan_in[57]).
+# The swaps below then work on the same paths with the same uncertainty.
+set bypass_wire_ps  5.0
+set repeat_wire_ps 40.0
+set lane_repeater  BUFx12f_ASAP7_75t_SL
+
+set bypassed_nets {}
+set bypassed 0
+set repeated 0
+set dbu [$block getDbUnitsPerMicron]
+proc is_buffer {inst} {
+  return [expr {$inst ne "NULL" && [string match BUF* [[$inst getMaster] getName]]}]
+}
+set lane_endpoints {}
+foreach path [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 10000 \
+    -endpoint_path_count 1 -scenes SS] {
+  set name [get_full_name [get_property $path endpoint]]
+  if {[string match u_lane*/scan_in* $name]} {
+    lappend lane_endpoints $name
+  }
+}
+foreach name $lane_endpoints {
+  set pin [get_pins $name]
+  set before [endpoint_setup $pin]
+  set path [lindex [find_timing_paths -path_delay max -to $pin -scenes SS] 0]
+  set previous ""
+  set previous_inst NULL
+  set bypass {}
+  set longest 0.0
+  set long_load ""
+  foreach point [get_property $path points] {
+    set point_pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    set db_pin [sta::sta_to_db_pin $point_pin]
+    set inst [expr {$db_pin eq "NULL" ? "NULL" : [$db_pin getInst]}]
+    if {[get_property $point_pin direction] eq "input" && $previous ne "" && [is_buffer $previous_inst]} {
+      set wire [expr {$arrival - $previous}]
+      if {$wire < $bypass_wire_ps && [is_buffer $inst]} {
+        lappend bypass $inst
+      } elseif {$wire > $longest} {
+        set longest $wire
+        set long_load $db_pin
+      }
+    }
+    if {[get_property $point_pin direction] eq "output"} {
+      set previous_inst $inst
+    }
+    set previous $arrival
+  }
+  set changes {}
+  foreach inst $bypass {
+    lappend bypassed_nets [[$inst findITerm A] getNet]
+    lappend changes "[$inst getName] taken out"
+    bypass_buffer $inst
+    incr bypassed
+  }
+  if {$longest > $repeat_wire_ps && $long_load ne ""} {
+    set net [$long_load getNet]
+    lassign [[driver_pin $net] getAvgXY] found dx dy
+    lassign [$long_load getAvgXY] found lx ly
+    set x [expr {($dx + $lx) / 2.0 / $dbu}]
+    set y [expr {($dy + $ly) / 2.0 / $dbu}]
+    set repeater last_repeat_$repeated
+    insert_buffer -buffer_cell [lindex [get_lib_cells */$lane_repeater] 0] \
+      -load_pins [get_pins [[$long_load getInst] getName]/[[$long_load getMTerm] getName]] \
+      -location [list $x $y] -buffer_name $repeater -net_name ${repeater}_net
+    lappend bypassed_nets $net
+    lappend changes [format "%s at (%.1f, %.1f) um in front of %s (%.1f ps of wire)" $repeater $x $y \
+      [[$long_load getInst] getName] $longest]
+    incr repeated
+  }
+  set line [format "lane path %-28s %6.1f -> %6.1f ps at SS with %d ps at the lanes' clk: %s" $name $before \
+    [endpoint_setup $pin] $lane_capture_margin [expr {[llength $changes] ? [join $changes ", "] : "no change"}]]
+  puts $line
+  lappend lines $line
+}
 
 # ----------------------------------------------------------------------------
 # Clock pin slew
@@ -270,9 +372,16 @@ foreach name $setup_endpoints {
 # Legalization and routing of the touched nets
 # ----------------------------------------------------------------------------
 
+unset_clock_uncertainty -setup $lane_clock_pins
 legalize_changed $cells_before
 
 set touched 0
+foreach net $bypassed_nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr touched
+  }
+}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} {
     continue
@@ -298,6 +407,7 @@ set channel [open $figures a]
 foreach line $lines {
   puts $channel $line
 }
-puts $channel [format "%-8s last swaps: %d cells swapped, %d nets routed again" $eco_out $swaps $touched]
+puts $channel [format "%-8s last swaps: %d cells swapped, %d buffers taken out, %d repeaters, %d nets routed again" \
+  $eco_out $swaps $bypassed $repeated $touched]
 close $channel
 write_db $build_dir/$eco_out.odb
