@@ -372,6 +372,77 @@ foreach name $setup_endpoints {
 # Legalization and routing of the touched nets
 # ----------------------------------------------------------------------------
 
+# ----------------------------------------------------------------------------
+# Hold on the paths out of the lanes
+# ----------------------------------------------------------------------------
+
+# Flat timing of the sign-off run on the first version of this stage
+# (top-signoff-24, flat-2) read hold from the lanes' outputs into the top's
+# registers 36 ps (FF) to 67 ps (SS) under the views: -6.03 ps at FF and
+# -6.16 ps at SS on the lanes' sequence outputs into u_stitch's stage1
+# registers (the views read +30.2 and +60.9 ps there), and -3.20 ps at FF on
+# u_lane0/lane_busy into u_power/lane_wake[0]. In flat timing the lane's
+# clock tree behind its clk pin runs early under OCV, which the views'
+# clock-to-output arcs leave out. Each top endpoint whose hold path from a
+# lane reads under lane_out_hold_ff ps at FF or lane_out_hold_ss ps at SS in
+# the views gets a delay cell in front of it, stepped up through hold_cells
+# while it is under, as long as its setup at SS keeps lane_out_setup ps.
+set lane_out_hold_ff 45.0
+set lane_out_hold_ss 75.0
+set lane_out_setup   50.0
+
+proc lane_hold {pin corner} {
+  set paths [find_timing_paths -path_delay min -from [get_cells u_lane*] -to $pin -scenes $corner]
+  if {[llength $paths] == 0} {
+    return 1e9
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+proc lane_hold_short {pin} {
+  return [expr {[lane_hold $pin FF] < $::lane_out_hold_ff || [lane_hold $pin SS] < $::lane_out_hold_ss}]
+}
+
+unset_dont_use $hold_cells
+set lane_hold_endpoints {}
+foreach corner {FF SS} {
+  set margin [expr {$corner eq "FF" ? $lane_out_hold_ff : $lane_out_hold_ss}]
+  foreach path [find_timing_paths -path_delay min -from [get_cells u_lane*] -slack_max $margin \
+      -group_path_count 100000 -endpoint_path_count 1 -scenes $corner] {
+    dict set lane_hold_endpoints [get_full_name [get_property $path endpoint]] 1
+  }
+}
+set delayed 0
+foreach name [dict keys $lane_hold_endpoints] {
+  set pin [get_pins $name]
+  set db_pin [sta::sta_to_db_pin $pin]
+  set before_ff [lane_hold $pin FF]
+  set before_ss [lane_hold $pin SS]
+  lassign [$db_pin getAvgXY] found x y
+  set cell last_hold_$delayed
+  insert_buffer -buffer_cell [lindex [get_lib_cells */[lindex $hold_cells 0]] 0] -load_pins $pin \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $cell -net_name ${cell}_net
+  incr delayed
+  # insert_buffer appends a number to the name that it is given
+  set inst [[driver_pin [[sta::sta_to_db_pin $pin] getNet]] getInst]
+  set kept [lindex $hold_cells 0]
+  foreach master [lrange $hold_cells 1 end] {
+    if {![lane_hold_short $pin]} {
+      break
+    }
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    if {[endpoint_setup $pin] < $lane_out_setup} {
+      $inst swapMaster [[ord::get_db] findMaster $kept]
+      break
+    }
+    set kept $master
+  }
+  set line [format "lane hold %-44s FF %5.1f -> %5.1f, SS %5.1f -> %5.1f ps, setup %6.1f ps at SS: %s" $name \
+    $before_ff [lane_hold $pin FF] $before_ss [lane_hold $pin SS] [endpoint_setup $pin] $kept]
+  puts $line
+  lappend lines $line
+}
+set_dont_use $hold_cells
+
 unset_clock_uncertainty -setup $lane_clock_pins
 legalize_changed $cells_before
 
@@ -407,7 +478,7 @@ set channel [open $figures a]
 foreach line $lines {
   puts $channel $line
 }
-puts $channel [format "%-8s last swaps: %d cells swapped, %d buffers taken out, %d repeaters, %d nets routed again" \
-  $eco_out $swaps $bypassed $repeated $touched]
+puts $channel [format "%-8s last swaps: %d cells swapped, %d buffers taken out, %d repeaters, %d lane-output delay cells, %d nets routed again" \
+  $eco_out $swaps $bypassed $repeated $delayed $touched]
 close $channel
 write_db $build_dir/$eco_out.odb
