@@ -102,9 +102,10 @@ foreach inst [$block getInsts] {
   }
 
   # The resizer names the buffers and delay cells of hold repair hold<N>,
-  # behind the module path when it places them inside a module, and the
-  # delay-cell stage (flow/lib/hold.tcl) names its cells hold_fix_<N>.
-  if {[regexp {(^|/)(hold|hold_fix_)\d+$} [$inst getName]] && [regexp {^(BUF|HB)} [$master getName]]} {
+  # behind the module path when it places them inside a module, the
+  # delay-cell stage (flow/lib/hold.tcl) names its cells hold_fix_<N>, and
+  # the top's last stage (flow/hyx_top/last.tcl) its cells last_hold_<N>.
+  if {[regexp {(^|/)(hold|hold_fix_|last_hold_)\d+$} [$inst getName]] && [regexp {^(BUF|HB)} [$master getName]]} {
     incr hold_count
     set hold_area [expr {$hold_area + $area}]
   }
