@@ -133,8 +133,16 @@ balanced by group (``lane-cts-4`` to ``lane-hold-3``) and signs off
 clone with the same figures (``lane-signoff-8`` and ``top-signoff-11``;
 the release build ``lane-signoff-9`` and ``top-signoff-12``, whose
 databases are byte for byte those of the first, ``runs/release-1.0.rst``),
-so the statuses below hold for them. Release 1.1 (``runs/release-1.1.rst``)
-is the design's release: its build, a clean clone of ``e406ca5`` with an
+so the statuses below hold for them. Release 1.2 (``runs/release-1.2.rst``,
+commit ``6a99598``) is the design's release: the top's RTL mended for five
+faults at its ports and crossings, laid out again on the same lane, ends
+with the lane SIGNOFF PASS (``lane-signoff-23``), the top SIGNOFF OPEN on
+the IR tool item alone (``top-signoff-25``) and every project check
+passing (``release-checks-9``); where its figures differ from the release
+1.1 figures in the table below, the top's hold at FF is +4.75 ps and its
+hold buffers 3.28%, its latest register 552.95 ps, its leaf spread
+84.39 ps and the skew across both levels 86.46 ps. Release 1.1
+(``runs/release-1.1.rst``): its build, a clean clone of ``e406ca5`` with an
 empty build folder, ends with the lane SIGNOFF PASS (``lane-signoff-22``),
 the top SIGNOFF OPEN on the IR tool item alone (``top-signoff-22``), and
 every project check passing (``release-checks-8``). Two earlier release 1.1

@@ -19,20 +19,18 @@ and conflict outcomes are specified in the interface reference
 (``interface.rst``), the function in the specification
 (``specification.rst``) and the budgets in ``timing.rst``.
 
-This is release 1.1 (``runs/release-1.1.rst``), built from a clean clone of
-``e406ca5`` with an empty build folder (``release-lane-build-8``,
-``release-top-build-17``). The lane signs off: its run ``lane-signoff-22``
-ends SIGNOFF PASS. The top's run ``top-signoff-22`` ends SIGNOFF OPEN, with
+This is release 1.2 (``runs/release-1.2.rst``, commit ``6a99598``), built
+from one clean clone with an empty build folder (``release-lane-build-9``,
+``release-top-build-21``). The lane signs off: its run ``lane-signoff-23``
+ends SIGNOFF PASS. The top's run ``top-signoff-25`` ends SIGNOFF OPEN, with
 27 checks passed and the IR check open as a tool item (section 10.1), so
 the engine is not signed off. The project's own checks pass on that build
-(``release-checks-8``: flat timing across both levels, the figures, the
+(``release-checks-9``: flat timing across both levels, the figures, the
 scan shift, the four-state run, the idle ratio and ``make ir-top``), and
-``make handoff`` wrote the views of section 9 from it. Release 1.0
-(``runs/release-1.0.rst``, commit ``56e3de8``) ended the same way
-(``lane-signoff-9`` SIGNOFF PASS, ``top-signoff-12`` SIGNOFF OPEN on the
-IR item); release 1.1 takes its hold-buffer area and insertion margin back
-(section 10.1). Every measured figure below names the run that made it, on
-the release 1.1 build unless it names an earlier one, and
+``make handoff`` wrote the views of section 9 from it (``handoff-1.2``).
+Releases 1.0 (``56e3de8``) and 1.1 (``e406ca5``) ended the same way on the
+same lane. Every measured figure below names the run that made it, on
+the release 1.2 build unless it names an earlier one, and
 ``runs/runs.csv`` gives the commit of each run. Figures that name
 ``top-eco-7``, ``top-signoff-3``, ``top-signoff-4``, ``top-signoff-5`` or
 ``top-signoff-6`` are of an earlier build, on the lane at 16 bytes a
@@ -288,40 +286,39 @@ arrive together.
 -------------------------------
 
 The figures below are late arrivals at SS, from ``make figures`` on the
-extracted final databases (``runs/reports/release-1.1/figures.txt``), from
-``make top-figures`` (``build/hyx_top/reports/6_final_figures.txt``, in
-``runs/reports/release-1.1/checks.txt``) and from the sign-off clock
-checks, all on the release 1.1 build.
+extracted final databases (``runs/reports/release-1.2/figures.txt``), from
+``make top-figures`` (``build/hyx_top/reports/6_final_figures.txt``) and
+from the sign-off clock checks, all on the release 1.2 build.
 
 =========================================== ================ ========= =====================
 Figure                                      Value            Limit     Run
 =========================================== ================ ========= =====================
-Tap arrival spread                          0.33 ps          15 ps     release-checks-8
-Tap arrival from ``clk``                    211.5 to 211.8   \-        release-checks-8
+Tap arrival spread                          0.41 ps          15 ps     release-checks-9
+Tap arrival from ``clk``                    170.1 to 170.6   \-        release-checks-9
                                             ps                         (top-figures)
-Lane registers from the lane's ``clk`` pin  296.3 to 356.4   \-        release-checks-8
+Lane registers from the lane's ``clk`` pin  296.3 to 356.4   \-        release-checks-9
                                             ps
-Lane leaf spread                            60.1 ps          85 ps     release-checks-8
-Top's own registers from ``clk``            521.84 to        595 ps    release-checks-8
-                                            579.73 ps
-Top's own registers, mean                   543.83 ps        \-        release-checks-8
-Top leaf spread                             57.9 ps          85 ps     release-checks-8
-Latest register from ``clk``                579.73 ps        595 ps    release-checks-8
-Skew over both levels                       71.88 ps         100 ps    release-checks-8
-Port register skew, top / lane              32.0 / 20.1 ps   50 ps     top-signoff-22,
-                                                                       lane-signoff-22
+Lane leaf spread                            60.1 ps          85 ps     release-checks-9
+Top's own registers from ``clk``            468.56 to        595 ps    release-checks-9
+                                            552.95 ps
+Top's own registers, mean                   518.07 ps        \-        release-checks-9
+Top leaf spread                             84.39 ps         85 ps     release-checks-9
+Latest register from ``clk``                552.95 ps        595 ps    release-checks-9
+Skew over both levels                       86.46 ps         100 ps    release-checks-9
+Port register skew, top / lane              28.4 / 20.1 ps   50 ps     top-signoff-25,
+                                                                       lane-signoff-23
 =========================================== ================ ========= =====================
 
 The lane figures of ``make figures`` are measured from the lane's ``clk``
 pin on the lane alone, with the lane SDC's driving cell on that pin, and
-added to the tap arrival, so the lane registers arrive from about 508 to
-568 ps after ``clk``. Only flat timing (``make flat-timing``) sees a lane
-register at its exact arrival. The latest register stands 15.3 ps inside
+added to the tap arrival, so the lane registers arrive from about 466 to
+527 ps after ``clk``. Only flat timing (``make flat-timing``) sees a lane
+register at its exact arrival. The latest register stands 42.05 ps inside
 the insertion limit: the lanes' ``scan_out`` paths now end at the flop
 nearest each pin under a 750 ps budget (section 3.3), and the top's
 balance keeps every register of both levels within 580 ps. At FF,
-``make top-figures`` reads the taps at 147.8 to 148.2 ps and the top's
-registers at 311.6 to 368.3 ps, and the lanes' views put the lane
+``make top-figures`` reads the taps at 120.9 to 121.2 ps and the top's
+registers at 285.6 to 348.3 ps, and the lanes' views put the lane
 registers 163.2 to 206.1 ps behind their pins (at SS 277.6 to 337.7 ps;
 the views session has no driving cell on the lanes' ``clk`` pins).
 
@@ -334,16 +331,17 @@ the entropy coder's sequence registers must therefore be clocked at that
 arrival. A controller tree that balances the engine's ``clk`` pin as a sink
 must count the mean as insertion behind the pin at each corner, so that the
 pin's clock leads the neighbouring registers by the mean. The means of
-``top-signoff-22`` (``clock_arrival_*_func_*_ns`` in its report, midway
+``top-signoff-25`` (``clock_arrival_*_func_*_ns`` in its report, midway
 between early and late arrivals, the same in mode ``shift``) are listed
-below in ps after the pin (release 1.0, ``top-signoff-10``: ``clk`` 520.2,
-389.7 and 315.5 ps).
+below in ps after the pin (release 1.1, ``top-signoff-22``: ``clk`` 509.7,
+383.2 and 311.9 ps; release 1.0, ``top-signoff-10``: 520.2, 389.7 and
+315.5 ps).
 
 ========= ======= ======= =======
 Clock     SS      TT      FF
 ========= ======= ======= =======
-``clk``   509.7   383.2   311.9
-``hclk``  88.8    65.3    52.0
+``clk``   485.0   363.9   295.9
+``hclk``  89.2    66.0    52.9
 ========= ======= ======= =======
 
 The AHB-Lite budgets count from the mean arrival of the ``hclk`` registers in
@@ -473,13 +471,13 @@ are listed below.
 ============= ======== ======================== ======================== ====================
 Level         Share    Measured VDD             Measured VSS             Run
 ============= ======== ======================== ======================== ====================
-Lane          1%       0.43%                    0.32%                    lane-signoff-22
-Top           2%       0.75%                    0.79%                    ``make ir-top`` on
-                                                                         top-signoff-22
+Lane          1%       0.43%                    0.32%                    lane-signoff-23
+Top           2%       0.75%                    0.71%                    ``make ir-top`` on
+                                                                         top-signoff-25
 Top, own      \-       at most 0.77%            at most 0.88%            top-signoff-3,
 cells and                                                                top-signoff-5
 macros
-Top, sign-off 2%       4.73% (33.1 mV)          5.29% (37.1 mV)          top-signoff-22 (open,
+Top, sign-off 2%       4.73% (33.1 mV)          5.29% (37.1 mV)          top-signoff-25 (open,
 check                                                                    tool)
 ============= ======== ======================== ======================== ====================
 
@@ -499,17 +497,17 @@ typical-only views and are estimates.
 ======================================= ============= =========================
 Figure                                  Value         Run
 ======================================= ============= =========================
-Engine, workload (``test=workload``)    266.8 mW      top-signoff-22
-Each lane, workload                     56.0 mW       lane-signoff-22
-Top's standard cells, workload          6.216 mW      top-signoff-22
-Top's standard cells, idle              0.531 mW      idle run on the release
-                                                      build (release-checks-8)
-Lane standard cells, idle over workload 3.04%         lane-signoff-22 and its
+Engine, workload (``test=workload``)    266.7 mW      top-signoff-25
+Each lane, workload                     56.0 mW       lane-signoff-23
+Top's standard cells, workload          6.093 mW      top-signoff-25
+Top's standard cells, idle              0.523 mW      idle run on the release
+                                                      build (release-checks-9)
+Lane standard cells, idle over workload 3.04%         lane-signoff-23 and its
                                                       idle run
-Engine standard cells, idle over        4.25%         ``make idle-ratio`` on
+Engine standard cells, idle over        4.24%         ``make idle-ratio`` on
 workload (limit 15%)                                  those runs
-Engine, idle total                      253.1 mW      idle run on the release
-                                                      build (release-checks-8)
+Engine, idle total                      253.0 mW      idle run on the release
+                                                      build (release-checks-9)
 ======================================= ============= =========================
 
 Most of either total is
@@ -528,9 +526,9 @@ so every chain inverts at each stage. The chains are listed below.
 ======== ====================== ======== ======= ============================ ==================
 Level    Top ports              Chains   Clock   Flops a chain                Run
 ======== ====================== ======== ======= ============================ ==================
-lane k   ``scan_*[16k+15:16k]`` 16 each  clk     269 at most                  release-checks-8
-top      ``scan_*[75:64]``      12       clk     432 or 433                   release-checks-8
-top      ``scan_*[77:76]``      2        hclk    91                           release-checks-8
+lane k   ``scan_*[16k+15:16k]`` 16 each  clk     269 at most                  release-checks-9
+top      ``scan_*[75:64]``      12       clk     432 or 433                   release-checks-9
+top      ``scan_*[77:76]``      2        hclk    91                           release-checks-9
 ======== ====================== ======== ======= ============================ ==================
 
 For shift, ``scan_en`` is held at 1, which selects every scan input and opens
@@ -544,8 +542,8 @@ that a link between clock branches of different depth does not race in
 the zero-delay clock tree; the hold of those links is sign-off's. That
 simulation shifted all 14 of the top's own chains (2,794 bits, 0 errors)
 and the lane's 16 chains (longest 269 flops, 1,410 bits, 0 errors) on the
-final databases of the release 1.1 build (``release-checks-8``,
-``runs/reports/release-1.1/scan_shift.txt``).
+final databases of the release 1.2 build (``release-checks-9``,
+``runs/reports/release-1.2/checks.txt``).
 
 Top port ``scan_in[16k+i]`` reaches pin ``scan_in[i]`` of ``u_lanek``
 through the buffer that the top places at each input, any repair buffers
@@ -662,45 +660,50 @@ level are expected to be equal, which the manifest's checksums show.
 10.1 Open items
 ---------------
 
-The items below are open or thin on the release 1.1 build. The IR drop
+The items below are open or thin on the release 1.2 build. The IR drop
 stands in ``signoff/pending`` with its figures. Flat timing closes on
-``top-signoff-22``'s and ``lane-signoff-22``'s files: setup +5.90 ps at SS
-(func, on a scan input into a lane), hold +5.72 ps at SS and +4.15 ps at
-FF in both modes (``release-checks-8``).
+``top-signoff-25``'s and ``lane-signoff-23``'s files: setup +7.66 ps at SS
+(func, on a scan input into a lane), hold +7.61 ps at SS and +4.75 ps at
+FF in both modes (``release-checks-9``).
 
 ================================ =================== ========== =======================================
 Item                             Figure              Limit      Reason and run
 ================================ =================== ========== =======================================
 Static IR drop, sign-off check   4.73% VDD,          2%         a tool item, since the check puts each
                                  5.29% VSS                      lane's load on one row. ``make ir-top``
-                                                                gives 0.75% and 0.79% (top-signoff-22,
-                                                                release-checks-8)
-Setup at SS, paths into the      +5.90 ps (flat),    0 ps       met; the lanes' views time these inputs
-lanes' scan inputs               +13.7 ps (top's                at the lane SDC driver's slew without the
+                                                                gives 0.75% and 0.71% (top-signoff-25,
+                                                                release-checks-9)
+Setup at SS, paths into the      +7.66 ps (flat),    0 ps       met; the lanes' views time these inputs
+lanes' scan inputs               +20.3 ps (top's                at the lane SDC driver's slew without the
                                  own run)                       lane's OCV behind the pin, and flat
                                                                 timing, which sees them whole, reads
-                                                                them lower (release-checks-8)
-Hold at FF, top                  +5.47 ps (+4.15 ps  0 ps       met, about at the delay-cell stages'
-                                 flat)                          5 ps margin (top-signoff-22; release
-                                                                1.0: +1.10 ps)
-Latest top register              579.73 ps           595 ps     met, 15.3 ps inside; the insertion
-                                                                stage made one leaf SLVT for 7 registers
-                                                                behind the second ECO round's clock
-                                                                split (up to 585.98 ps before it)
-Leaf spreads                     lane 60.1 ps, top   85 ps      within the limit, over the aims of
-                                 57.9 ps                        about 45 and 50 ps (release-checks-8)
+                                                                them lower (release-checks-9)
+Hold on paths out of the lanes   +9.41 ps at FF,     0 ps       met by the top's last stage with delay
+                                 +21.11 ps at SS                cells; the lanes' views read these paths
+                                 (flat sequence                 36 to 67 ps higher than flat timing, for
+                                 hold)                          reasons not worked out
+                                                                (``runs/release-1.2.rst``, 3.2)
+Hold at FF, top                  +4.75 ps (+4.75 ps  0 ps       met, under the delay-cell stages' 5 ps
+                                 flat)                          margin (top-signoff-25; release 1.1:
+                                                                +5.47 ps)
+Clock slew at TT, top            58.96 ps            60 ps      met, 1.04 ps under, after the last stage
+                                                                put stronger drivers on three clock
+                                                                nets (top-signoff-25)
+Leaf spreads                     lane 60.1 ps, top   85 ps      within the limit, the top's 0.61 ps
+                                 84.39 ps                       under it, over the aims of about 45
+                                                                and 50 ps (release-checks-9)
 H-tree wire rule                 64 nm spacing on    72 nm      the rule ``htree_3w2s`` spaces its
                                  M6 and M7           (tech      96 nm wires under the tech's table for
                                                      table)     that width; the routes keep the tracks
                                                                 beside the tree free, the top's routing
-                                                                check passes (top-signoff-22), and the
-                                                                last ECO stage checks the room
+                                                                check passes (top-signoff-25), and the
+                                                                last two stages check the room
                                                                 (``runs/release-1.1.rst``, 4.4)
 ================================ =================== ========== =======================================
 
 The synthesized sizes are also above the planned ones. The lane has 22,675
-standard cells against about 22,000 (``lane-synth-2``) and the top 21,329 of
-its own against about 14,000 (``top-synth-2``).
+standard cells against about 22,000 (``lane-synth-2``) and the top 21,374 of
+its own against about 14,000 (``top-signoff-25``).
 
 10.2 Limits of the views and figures
 ------------------------------------
@@ -717,8 +720,8 @@ its own against about 14,000 (``top-synth-2``).
   (``make flat-timing``) times the lanes as netlists and is the reference.
 * Coupling between the top's M6 and M7 wires and the lane wires below them is
   extracted at neither level, and flat timing does not run the TT corner.
-* The DRC run of the top samples 224 of 1,116 windows (``top-signoff-22``),
-  and the lane's 40 of 196 (``lane-signoff-22``).
+* The DRC run of the top samples 224 of 1,116 windows (``top-signoff-25``),
+  and the lane's 40 of 196 (``lane-signoff-23``).
 * The idle ratio counts lanes 1 to 3 as drawing what lane 0 draws, holds no
   glitch power, and averages the workload over reset and the register reads
   between blocks, so it errs high.
