@@ -130,10 +130,14 @@ $(TOP)/5_10_inputs.odb: $(TOP)/5_10_inputs.sum
 	$(call timed,5_10_inputs,$(TOP_LANE_INPUTS) openroad -no_init -exit flow/hyx_top/lane_inputs.tcl)
 	$(call timed,5_11_extract,$(TOP_LANE_INPUTS) ECO_STEP=extract openroad -no_init -exit flow/hyx_top/lane_inputs.tcl)
 
-# Last cell swaps for clock pin slew and setup on the lane-input stage's
-# extracted database (flow/hyx_top/last.tcl): on the release 1.2 build that
-# stage left setup at -4.2 ps at SS on a lane scan input and two register
-# clock pins over the sign-off's 60 ps clock slew at TT.
+# The top's last stage, on the lane-input stage's extracted database
+# (flow/hyx_top/last.tcl): stronger drivers for register clock pins over
+# the clock slew figure, buffers taken out and repeaters on the paths into
+# the lanes' scan inputs, cell swaps on setup, and delay cells on the top's
+# endpoints of paths out of the lanes. On the release 1.2 build the
+# lane-input stage left setup at -4.2 ps at SS on a lane scan input and two
+# register clock pins over the sign-off's 60 ps clock slew at TT, and flat
+# timing read hold -6.2 ps on the lanes' sequence outputs.
 TOP_LAST := $(TOP_ENV) ECO_IN=5_10_inputs ECO_OUT=5_12_last
 
 $(TOP)/5_12_last.sum: $(TOP)/5_10_inputs.odb FORCE

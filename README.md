@@ -37,7 +37,7 @@ stage (`flow/hyx_top/last.tcl`): on this build the earlier stages left
 setup -3.56 ps into a lane scan input, two register clock pins over the
 60 ps clock slew limit, and, in flat timing, hold -6.16 ps on the lanes'
 sequence outputs into the stitch (`runs/release-1.2.rst`, section 3). The
-commits after `6a99598` change run records and docs only.
+commits after `6a99598` change run records, docs and a comment in `flow/top.mk` only.
 
 **Release 1.1 is at commit `e406ca5`** (`runs/release-1.1.rst`:
 `lane-signoff-22` SIGNOFF PASS, `top-signoff-22` SIGNOFF OPEN on the same
