@@ -219,6 +219,8 @@ load                                            compares ``SNAP_COUNT`` before
 Block end while ``hresetn`` is low, or in the   no snapshot; the cleared
 two ``hclk`` cycles after it rises              snapshot stays until the next
                                                 block end
+Block end in the third ``hclk`` cycle after     a snapshot may or may not be
+``hresetn`` rises                               taken
 ``hresetn`` during a ``CMD`` transfer           the command may or may not
                                                 take effect; it is never
                                                 repeated

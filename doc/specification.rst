@@ -566,21 +566,13 @@ from the freeze on.
 After the freeze ``COMPARE_BYTES`` was set to 8 in ``hyx_lane`` and
 ``hyx_lane_match``, since the first full pass synthesized the lane at 24,625
 standard cells against the planned 22,000 (4.3, and change C1 of the design
-review). With the change every bench run passes at both levels. The bench
-covers 98.9% of the lane's lines and 98.8% of its branches, and 99.3% of the
-lines and 98.4% of the branches of the whole design, and the mutant runs
-catch 26 of 30 and 17 of 20 in the lane and 29 of 30 and 18 of 20 at the
-top (function checks at ``COMPARE_BYTES`` 8). The branch of the match unit
-that shortens a step when a read holds too few bytes past its start is not
-reached at 8, since the 9 bytes of a compare always fit in a read.
+review). The branch of the match unit that shortens a step when a read holds
+too few bytes past its start is not reached at 8, since the 9 bytes of a
+compare always fit in a read.
 
-After release 1.1 the top's distributor, statistics, register file, power
-control and output queue were changed for five faults at the top's ports
-and crossings, each commit with the failing test that calls for it (the
-bench's ``races`` run and ``make host-split``). With the change every bench
-run passes at both levels. The bench covers 98.9% of the lane's lines and
-98.8% of its branches, and 99.4% of the lines and 98.6% of the branches of
-the whole design, and the mutant runs catch 26 of 30 and 17 of 20 in the
-lane and 30 of 30 and 18 of 20 at the top (runs ``func-lane-1`` and
-``func-top-1``, ``signoff run --only lock,design,bench,mutants,coverage``
-at ``756b7c9``).
+On the RTL of release 1.2 every bench run passes at both levels. The bench
+covers 98.9% of the lane's lines and 98.8% of its branches, and 99.4% of the
+lines and 98.6% of the branches of the whole design, and the mutant runs
+catch 26 of 30 and 17 of 20 in the lane and 30 of 30 and 18 of 20 at the top
+(runs ``func-lane-1`` and ``func-top-1``, ``signoff run --only
+lock,design,bench,mutants,coverage`` at ``756b7c9``).
