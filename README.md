@@ -191,11 +191,24 @@ Open, with the items in `signoff/pending`:
   where no driver stands beside the pin would do that at the cause; it
   was not built.
 * The lanes' views read hold on the paths out of the lanes 36 ps (FF) to
-  67 ps (SS) higher than flat timing on the release 1.2 build; why was not
-  worked out. The last stage meets flat timing with delay cells placed on
-  the views' figures with margins taken from that build (45 ps at FF,
-  75 ps at SS), and its comment names the lanes' clock-tree OCV as the
-  cause, which was not checked (`runs/release-1.2.rst`, section 3.2). The
+  67 ps (SS) higher than flat timing on the release 1.2 build. A probe of
+  the lane's views (`views-probe-1`) finds most of it: `write_timing_model`
+  keeps the lane SDC's output loads (`set_load` 10 fF on the sequence,
+  `lane_busy` and scan outputs, 20 fF on the link outputs) inside every
+  clock-to-output arc, beneath the load axis of its table, so the top adds
+  its own load to 10 or 20 fF. At SS every output's arcs at the table's
+  least load lie 21 to 78 ps above those written without the loads; for
+  `seq_data[58]` the fall arc is 438.57 ps with the loads and 377.77 ps
+  without (FF: 248.72 and 216.53 ps), 61 and 32 ps of the gap. The same
+  arcs make the views' setup on those paths pessimistic by as much.
+  Writing the views from
+  the SDC without its output loads, as `flow/lib/views.tcl` already does
+  for the clock port's driving cell, is the mend at the cause; it changes
+  the lane's views and with them every top stage and sign-off, and was not
+  built. The last stage meets flat timing with delay cells placed on the
+  views' figures with margins taken from that build (45 ps at FF, 75 ps at
+  SS); its comment names the lanes' clock-tree OCV as the cause, which the
+  probe does not bear out (`runs/release-1.2.rst`, section 3.2). The
   lane-input stage and the last stage both work the paths into the lanes'
   scan inputs, the last taking out repeaters and `lane_in` cells that the
   first put in; one stage doing it once would be the mend at the cause.
