@@ -201,11 +201,14 @@ Open, with the items in `signoff/pending`:
   `seq_data[58]` the fall arc is 438.57 ps with the loads and 377.77 ps
   without (FF: 248.72 and 216.53 ps), 61 and 32 ps of the gap. The same
   arcs make the views' setup on those paths pessimistic by as much.
-  Writing the views from
-  the SDC without its output loads, as `flow/lib/views.tcl` already does
-  for the clock port's driving cell, is the mend at the cause; it changes
-  the lane's views and with them every top stage and sign-off, and was not
-  built. The last stage meets flat timing with delay cells placed on the
+  Views written without the loads read the release 1.2 top's worst hold
+  through the lanes' `seq_data` pins at +29.97 ps (SS) and +14.61 ps (FF),
+  against flat sequence hold of +21.11 and +9.41 ps (`views-probe-2`), and
+  the top's sign-off slack check passes with them at the release's figures
+  (`views-signoff-1`). Writing the views from the SDC without its output
+  loads, as `flow/lib/views.tcl` already does for the clock port's driving
+  cell, is the mend at the cause; it changes the lane's views and with them
+  every top stage and sign-off, and was not built. The last stage meets flat timing with delay cells placed on the
   views' figures with margins taken from that build (45 ps at FF, 75 ps at
   SS); its comment names the lanes' clock-tree OCV as the cause, which the
   probe does not bear out (`runs/release-1.2.rst`, section 3.2). The
