@@ -208,9 +208,9 @@ Open, with the items in `signoff/pending`:
   (`views-signoff-1`). Writing the views from the SDC without its output
   loads, as `flow/lib/views.tcl` already does for the clock port's driving
   cell, is the mend at the cause; it changes the lane's views and with them
-  every top stage and sign-off, and was not built. The last stage meets flat timing with delay cells placed on the
-  views' figures with margins taken from that build (45 ps at FF, 75 ps at
-  SS); its comment names the lanes' clock-tree OCV as the cause, which the
+  every top stage and sign-off, and was not built. The last stage meets
+  flat timing with delay cells placed on the views' figures with margins
+  taken from that build (45 ps at FF, 75 ps at SS); its comment names the lanes' clock-tree OCV as the cause, which the
   probe does not bear out (`runs/release-1.2.rst`, section 3.2). The
   lane-input stage and the last stage both work the paths into the lanes'
   scan inputs, the last taking out repeaters and `lane_in` cells that the
