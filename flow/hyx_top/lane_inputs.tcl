@@ -55,18 +55,8 @@ set setup_margin_lanes       5
 
 # ECO_STEP=tree_spacing reads ECO_OUT's database and fails on every wire
 # that runs beside the H-tree's M6 or M7 wires nearer than the table's
-# spacing. The stage runs the same check on its own result before it
-# writes it.
-proc check_tree_spacing {where} {
-  set lines [tree_spacing_violations]
-  foreach line $lines {
-    puts "tree spacing: $line"
-  }
-  if {[llength $lines] > 0} {
-    error "tree spacing: $where has [llength $lines] wires beside the H-tree nearer than the table's spacing"
-  }
-  puts "tree spacing: $where has no wire beside the H-tree nearer than the table's spacing"
-}
+# spacing (check_tree_spacing, tree_spacing.tcl). The stage runs the same
+# check on its own result before it writes it.
 
 if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "tree_spacing"} {
   read_db $build_dir/$eco_out.odb

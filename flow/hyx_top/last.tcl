@@ -1,6 +1,7 @@
 # ============================================================================
 # last.tcl
-# Last cell swaps on the routed top: clock pin slew and setup, an ECO
+# Last cell swaps and delay cells on the routed top: clock pin slew, lane scan
+# paths, setup and hold out of the lanes, an ECO
 # ============================================================================
 
 set flow_dir  [file dirname [file dirname [file normalize [info script]]]]
@@ -33,7 +34,10 @@ set figures $build_dir/reports/${eco_out}_figures.txt
 #   wire (below);
 # - swaps the cells of each endpoint's worst path under 0 ps with that
 #   uncertainty, from the endpoint back, for their SLVT twins and then the
-#   next two stronger cells of their family.
+#   next two stronger cells of their family;
+# - puts a delay cell in front of each top endpoint of a hold path from a
+#   lane that reads under lane_out_hold_ff ps at FF or lane_out_hold_ss ps
+#   at SS in the views (below).
 #
 # A swap stays only where it helps (a clock pin's slew falls, or the
 # endpoint's slack rises by 0.5 ps or more) and leaves setup at SS at or
@@ -47,17 +51,6 @@ set hold_margin     3.0
 set input_max_layer M5
 set clock_uncertainty_setup 30
 set lane_capture_margin     20
-
-proc check_tree_spacing {where} {
-  set lines [tree_spacing_violations]
-  foreach line $lines {
-    puts "tree spacing: $line"
-  }
-  if {[llength $lines] > 0} {
-    error "tree spacing: $where has [llength $lines] wires beside the H-tree nearer than the table's spacing"
-  }
-  puts "tree spacing: $where has no wire beside the H-tree nearer than the table's spacing"
-}
 
 # ----------------------------------------------------------------------------
 # Extraction of the result
@@ -369,10 +362,6 @@ foreach name $setup_endpoints {
 }
 
 # ----------------------------------------------------------------------------
-# Legalization and routing of the touched nets
-# ----------------------------------------------------------------------------
-
-# ----------------------------------------------------------------------------
 # Hold on the paths out of the lanes
 # ----------------------------------------------------------------------------
 
@@ -381,9 +370,11 @@ foreach name $setup_endpoints {
 # registers 36 ps (FF) to 67 ps (SS) under the views: -6.03 ps at FF and
 # -6.16 ps at SS on the lanes' sequence outputs into u_stitch's stage1
 # registers (the views read +30.2 and +60.9 ps there), and -3.20 ps at FF on
-# u_lane0/lane_busy into u_power/lane_wake[0]. In flat timing the lane's
-# clock tree behind its clk pin runs early under OCV, which the views'
-# clock-to-output arcs leave out. Each top endpoint whose hold path from a
+# u_lane0/lane_busy into u_power/lane_wake[0]. The views' clock-to-output
+# arcs carry the lane SDC's output loads (set_load, 10 fF on these pins)
+# beneath their load axis, so the top adds its own load to 10 fF: written
+# without those loads, the arc of seq_data[58] at SS is 61 ps earlier
+# (views-probe-1 in runs/runs.csv). Each top endpoint whose hold path from a
 # lane reads under lane_out_hold_ff ps at FF or lane_out_hold_ss ps at SS in
 # the views gets a delay cell in front of it, stepped up through hold_cells
 # while it is under, as long as its setup at SS keeps lane_out_setup ps.
@@ -442,6 +433,10 @@ foreach name [dict keys $lane_hold_endpoints] {
   lappend lines $line
 }
 set_dont_use $hold_cells
+
+# ----------------------------------------------------------------------------
+# Legalization and routing of the touched nets
+# ----------------------------------------------------------------------------
 
 unset_clock_uncertainty -setup $lane_clock_pins
 legalize_changed $cells_before

@@ -212,3 +212,16 @@ proc tree_spacing_violations {} {
   puts "tree spacing: $checked wires of other nets on $::horizontal_layer and $::vertical_layer read beside [llength $wires] H-tree wires"
   return $lines
 }
+
+# Prints each wire that tree_spacing_violations lists and stops the stage on
+# any; the lane-input and last stages run it on their result before writing.
+proc check_tree_spacing {where} {
+  set lines [tree_spacing_violations]
+  foreach line $lines {
+    puts "tree spacing: $line"
+  }
+  if {[llength $lines] > 0} {
+    error "tree spacing: $where has [llength $lines] wires beside the H-tree nearer than the table's spacing"
+  }
+  puts "tree spacing: $where has no wire beside the H-tree nearer than the table's spacing"
+}

@@ -37,7 +37,12 @@ stage (`flow/hyx_top/last.tcl`): on this build the earlier stages left
 setup -3.56 ps into a lane scan input, two register clock pins over the
 60 ps clock slew limit, and, in flat timing, hold -6.16 ps on the lanes'
 sequence outputs into the stitch (`runs/release-1.2.rst`, section 3). The
-commits after `6a99598` change run records, docs and a comment in `flow/top.mk` only.
+commits after `6a99598` change run records, docs and a comment in
+`flow/top.mk`, and move `check_tree_spacing` from the two top stages that
+defined it into `flow/hyx_top/tree_spacing.tcl`, with comments of
+`flow/hyx_top/last.tcl`; on the release 1.2 build those stages, run again
+with the change, wrote byte-identical databases and figures
+(`refactor-check-1`).
 
 **Release 1.1 is at commit `e406ca5`** (`runs/release-1.1.rst`:
 `lane-signoff-22` SIGNOFF PASS, `top-signoff-22` SIGNOFF OPEN on the same
@@ -210,8 +215,8 @@ Open, with the items in `signoff/pending`:
   cell, is the mend at the cause; it changes the lane's views and with them
   every top stage and sign-off, and was not built. The last stage meets
   flat timing with delay cells placed on the views' figures with margins
-  taken from that build (45 ps at FF, 75 ps at SS); its comment names the lanes' clock-tree OCV as the cause, which the
-  probe does not bear out (`runs/release-1.2.rst`, section 3.2). The
+  taken from that build (45 ps at FF, 75 ps at SS; `runs/release-1.2.rst`,
+  section 3.2, where the cause was still open). The
   lane-input stage and the last stage both work the paths into the lanes'
   scan inputs, the last taking out repeaters and `lane_in` cells that the
   first put in; one stage doing it once would be the mend at the cause.
